@@ -1,0 +1,202 @@
+markhor-idm interface
+=====================
+
+This is what is seen at the ports and registers of markhor_idm and of its partition idm_channel. The behaviour
+behind them is in the markhor-idm specification. All core-domain ports are sampled and driven on the rising edge
+of clk, and all ring ports on the rising edge of ring_clk.
+
+Top-level ports
+---------------
+
+=====================================  =====  =====  =========================================================
+port                                   dir    edge   meaning
+=====================================  =====  =====  =========================================================
+clk                                    in     north  core clock, 137.5 MHz
+rst_n                                  in     north  core reset, active low, asynchronous assertion
+test_mode                              in     north  1 bypasses the reset synchronizers
+scan_en                                in     north  1 shifts the scan chains and opens every clock gate
+scan_in[18:0], scan_out[18:0]          in/out north  scan chains (0 to 15 partitions, 16 and 17 core, 18 ring)
+smpN_i[9:0], smpN_q[9:0]               in     west   channel N sample, signed, one chip per cycle
+rpN_valid, rpN_ready                   in/out west   channel N range-profile handshake
+rpN_data[31:0]                         in     west   bin: I in 31:16, Q in 15:0, signed
+rpN_period[3:0]                        in     west   number of the period the profile came from
+rpN_last                               in     west   last bin of the profile
+decN_valid, decN_ready                 out/in east   channel N decoded-word handshake
+decN_data[31:0]                        out    east   word: I in 31:16, Q in 15:0, signed
+decN_last                              out    east   last word of a block
+period_strobe                          in     notch  chip 0 of a period is at the sample pins
+period_number[3:0]                     in     notch  the sequencer's period count modulo 16
+slot_valid                             out    notch  one-cycle hop command
+slot_index[7:0]                        out    notch  slot to hop to
+ring_clk                               in     south  ring clock, 25 MHz
+ring_rst_n                             in     south  ring reset, active low, asynchronous assertion
+ring_in_valid, ring_in_data[7:0]       in     south  ring byte in
+ring_out_valid, ring_out_data[7:0]     out    south  ring byte out
+ring_irq                               out    south  masked status, ring domain
+=====================================  =====  =====  =========================================================
+
+N runs from 0 to 3. Every output leaves from a flop, and every handshake follows the usual valid/ready rule:
+a transfer happens in a cycle with both high, and valid and data hold while valid is high and ready is low.
+
+Budgets in func (input and output delay against the mean clock arrival at the registers, at least):
+
+============================================  ==============  ============
+ports                                         budget          clock
+============================================  ==============  ============
+smpN_*                                        3.3 ns in       clk
+rpN_* (both directions)                       2.9 ns          clk
+decN_* (both directions, 20 fF load)          3.6 ns          clk
+period_strobe, period_number, slot_*          2.6 ns          clk
+ring_in_*, ring_out_*, ring_irq               16 ns           ring_clk
+============================================  ==============  ============
+
+Partition ports
+---------------
+
+All on the north edge. Every input is registered inside the partition at the pin and every output leaves from
+a flop.
+
+===========================================  =====  ==========================================================
+port                                         dir    meaning
+===========================================  =====  ==========================================================
+clk, rst_n                                   in     core clock and the top's synchronized, pipelined reset
+test_mode, scan_en                           in     test controls
+scan_in[3:0], scan_out[3:0]                  in/out scan chains 0 to 3
+smp_i[9:0], smp_q[9:0]                       in     sample, aligned with period_start at chip 0
+period_start                                 in     chip 0 of a period is at smp_i and smp_q
+period_number[3:0]                           in     that period's number
+sweep_start                                  in     that period is window 0
+rp_valid, rp_ready, rp_data[31:0],
+rp_period[3:0], rp_last                      in/out range-profile handshake, as at the top
+dec_valid, dec_ready, dec_data[31:0],
+dec_last                                     out/in decoded-word handshake, as at the top
+mag_valid                                    out    one cycle per lag, k = 0 first
+mag_a[18:0], mag_b[18:0]                     out    magnitudes of codes A and B
+erase_valid, erase_bit, erase_period[3:0]    in     one erasure bit per period
+cfg_seed_a1[8:0], cfg_seed_a2[8:0],
+cfg_seed_b1[8:0], cfg_seed_b2[8:0]           in     code seeds, static while a sweep runs
+sts_rp_drop                                  out    one-cycle pulse for each dropped profile
+sts_rp_len                                   out    one-cycle pulse for each length error
+===========================================  =====  ==========================================================
+
+Contract with the transmit sequencer
+------------------------------------
+
+period_strobe is high for one cycle in the cycle in which chip 0 of a period is at the smpN pins, and
+period_number gives that period's number, the sequencer's period count modulo 16. Its two low bits are the
+Hadamard row. Strobes come at least 512 cycles apart. A longer gap (between frames, say) is allowed. A shorter
+one is outside the contract: the cut period gives no magnitudes and the design's behaviour is then unspecified
+until the next core reset.
+
+slot_valid is a one-cycle pulse with the new slot in slot_index. The sequencer applies it at a period boundary
+of its own choosing.
+
+Contract with the range compressor
+----------------------------------
+
+The profile of period q carries rp_period = q on every bin. Profiles are sent in period order, each as 256 bins
+in bin order, the last with rp_last. A profile starts after chip 511 of its period has been at the sample pins,
+and its last bin is offered within eight periods of its period's end. Bins may come at any rate up to one per
+cycle. A steady source of one bin every two cycles keeps the full throughput, and so does any source that
+completes each profile within its own 512-cycle period on average.
+
+Pairing is by number, not by order, which keeps block alignment through a reset of the core alone. A profile
+whose period started before the core left reset, that is more than eight periods old when its first bin is
+transferred, that repeats a period, or that comes out of period order is accepted and dropped, and counted in
+RP_ERRORSN. rp_last on a bin other than 255 is counted there as a length error.
+
+Contract with the Doppler block
+-------------------------------
+
+Each block gives 1,024 words, bin by bin and transmitter 0 to 3 within a bin, the last with decN_last. The
+Doppler block may hold decN_ready low for any time. A long hold stalls the channel's profile input and
+eventually makes profiles too old, which are dropped (their rows decode as erased) without stopping the
+channel.
+
+Register ring
+-------------
+
+The ring is byte-wide at 25 MHz. A byte moves in each ring_clk cycle with ring_in_valid (or ring_out_valid)
+high, and gaps between the bytes of a frame are allowed. A frame is seven bytes:
+
+=======  ======================================  ==========================================
+byte     request (host to node)                  response (node to host)
+=======  ======================================  ==========================================
+0        {0, node[6:0]}                          {1, NODE_ID}
+1        {write, address[6:0]}                   request byte 1, echoed
+2 to 5   write data, bits 31:24 first            read data (write: the written data)
+6        ignored                                 status
+=======  ======================================  ==========================================
+
+NODE_ID is 0x4D. A frame whose byte 0 has bit 7 set, or another node number, is forwarded unchanged, each byte
+one ring_clk cycle after it arrived. A request to this node is consumed, and the response goes out as seven
+consecutive bytes once the access is finished. The host keeps one request outstanding on the ring at a time;
+a byte that arrives while the node sends a response is outside the contract.
+
+=======  ============================================================================
+status   meaning
+=======  ============================================================================
+0x00     done
+0x01     not ready: the core is in reset, or reset during the access, which was not performed
+0x02     no register at this address: nothing written, read data 0
+=======  ============================================================================
+
+A ring reset between a request and its response aborts it with no response. The ring node counts frame bytes
+from its reset, so the host must start frames on a byte count of seven after the ring reset.
+
+Registers
+---------
+
+Word addresses, 32-bit registers. Unlisted bits read 0 and ignore writes. RW registers take the written value,
+RO registers ignore writes, W1C bits clear where 1 is written.
+
+=======  ================  =====  ===========  ====================================================================
+address  name              type   reset        fields
+=======  ================  =====  ===========  ====================================================================
+0x00     ID                RO     0x4D4901LL   31:16 0x4D49, 15:8 version 1, 7:0 LAGS
+0x01     CTRL              RW     0x00000005   0 erase_enable, 1 erase_force, 2 sched_enable, 3 floor_clear
+                                               (write 1 to clear the floor, reads 0)
+0x02     SEED_A            RW     0x01000001   8:0 seed 1 of code A, 24:16 seed 2 of code A
+0x03     SEED_B            RW     0x013C00B5   8:0 seed 1 of code B, 24:16 seed 2 of code B
+0x04     FLOOR_CFG         RW     0x00080804   3:0 sh, 15:8 WARMUP periods, 23:16 LIMIT of erased periods
+0x05     THRESHOLD         RW     0x00000100   15:0 K, unsigned with four fraction bits
+0x06     SCHED_CFG         RW     0x00040100   15:0 WEIGHT, 19:16 DECAY
+0x07     SCHED_MARGIN      RW     0x00000400   31:0 margin
+0x08     STATUS            mixed  0x00000000   0 forced (W1C), 1 hop (W1C), 2 rp_error (W1C),
+                                               3 sched_ready (RO), 4 last period erased (RO)
+0x09     IRQ_MASK          RW     0x00000000   2:0 mask of STATUS bits 2:0
+0x0A     CUR_SLOT          RO     0x00000000   7:0 current slot
+0x0B     HOP_COUNT         RO     0x00000000   15:0 hops since reset, saturating
+0x0C     FORCED_COUNT      RO     0x00000000   15:0 forced commits since reset, saturating
+0x0D     ERASED_COUNT      RO     0x00000000   31:0 erased periods since reset, saturating
+0x0E     PERIOD_COUNT      RO     0x00000000   31:0 decided periods since reset, saturating
+0x0F     ERASE_LATENCY     RO     0x00000000   7:0 last period's erasure latency, 15:8 largest since reset
+0x10+N   RP_ERRORSN        RW     0x00000000   7:0 dropped profiles, 15:8 length errors, channel N, saturating;
+                                               any write clears both
+0x14     FLOOR_MEAN_A      RO     0x00000000   20:0 committed M of code A
+0x15     FLOOR_MEAN_B      RO     0x00000000   20:0 committed M of code B
+0x16     PEAK_A            RO     0x00000000   20:0 peak P of the last decided period, 28:24 its k
+0x17     PEAK_B            RO     0x00000000   the same for code B
+0x20     SLOT_ADDR         RW     0x00000000   7:0 slot for SLOT_DATA
+0x21     SLOT_DATA         RW     0x00000000   31:0 the count of slot SLOT_ADDR, through the scheduler SRAM
+=======  ================  =====  ===========  ====================================================================
+
+LL in ID is LAGS in hexadecimal (0x10 at 16). STATUS.rp_error is set by any dropped profile or length error on
+any channel. Seeds and the floor, threshold and scheduler settings may be changed at any time, but take a
+defined effect only when written between sweeps (seeds) or between periods (the rest).
+
+Where requests meet
+-------------------
+
+=========================================================  ===============================================================
+case                                                       outcome
+=========================================================  ===============================================================
+write and read of one bin of one SRAM                      never in one cycle: a write for a later block waits for the read
+two increments of one slot in one period                   both land (the second reads the first's written value)
+increment and scan of one slot                             increments of a sweep land before its scan, later ones after
+ring access and increment of one slot                      order free; each is whole
+ring access during the SRAM clear after reset              waits for the clear
+ring write and a status event on one STATUS bit            the event wins: the bit stays set
+ring write to RP_ERRORSN and an error on that channel      the write wins for that cycle; later errors count from zero
+floor clear during a lag stream                            takes effect at the start of the next lag stream
+=========================================================  ===============================================================

@@ -1,0 +1,409 @@
+markhor-idm specification
+=========================
+
+markhor-idm is the interference detector and erasure-weighted slow-time decoder of a 77 GHz PMCW radar
+receiver. Each of the four receive channels correlates its baseband samples against two foreign Gold codes,
+so that another radar transmitting one of them shows up as a correlation peak, and stores the range profiles
+that the upstream range compressor sends for the same periods. The top sums the four channels' correlation
+magnitudes, compares the peak with a running noise floor and marks each period as erased or clean. Every channel
+then decodes its Hadamard-4 block of four periods with the erased periods zeroed and the rest rescaled, and
+streams the result to the Doppler block. A scheduler keeps interference counts for 256 candidate transmit slots
+and tells the transmit sequencer when to hop.
+
+The block is built on IHP SG13G2 for an AEC-Q100 Grade 1 part and signed off at 137.5 MHz at the slow corner
+(1.08 V, 125 C). Ports, registers and the contracts with the neighbouring blocks are in the interface document
+(markhor-idm interface). This document gives the behaviour, the arithmetic and the physical plan.
+
+Levels, clocks and modes
+------------------------
+
+=================  ==============  =========================================================================
+item               name            notes
+=================  ==============  =========================================================================
+top level          markhor_idm     L-shaped, four partitions and one single-port 256x32 SRAM
+partition          idm_channel     hardened once, placed four times as u_chan0 to u_chan3
+core clock         clk             137.5 MHz (7.2727 ns) in func, 25 MHz (40 ns) in shift
+ring clock         ring_clk        25 MHz (40 ns) in both modes, asynchronous to clk
+modes              func, shift     shift holds scan_en and test_mode at 1
+core reset         rst_n           active low, asserted asynchronously, released through a synchronizer
+ring reset         ring_rst_n      the same for the ring domain
+=================  ==============  =========================================================================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both clocks in both modes. The partitions have no
+ring clock. They receive clk and a core reset that the top has already synchronized and pipelined, so all four
+leave reset in the same cycle, and their rst_n is timed as a synchronous input (recovery and removal) at both
+levels.
+
+The sizing parameter is LAGS, the number of lags per code in each channel. It is a package constant with no
+override at the partition's instances, planned at 16 and allowed from 8 to 24. A sweep of all 512 lags takes
+WINDOWS = ceil(512 / LAGS) periods (32 at 16). The value in force and how it was chosen are recorded in the
+sizing record of the runs.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously to their own clock. Each must be held low for
+at least 200 ns (five ring_clk periods). That is long enough for the ring domain to see a core reset through its
+two-stage synchronizer at 25 MHz, and for every pipeline, slice and handshake of either domain to clear.
+
+===================  ========================================================================================
+event                effect
+===================  ========================================================================================
+rst_n alone          All core logic, the four partitions included, returns to its reset state. The registers
+                     return to their defaults, every count and the noise floor return to zero, and profiles,
+                     erasure bits and decoded words in flight are lost. rp*_ready and dec*_valid are low while
+                     the core is in reset. After release the scheduler SRAM is cleared (256 cycles) before any
+                     increment, scan or ring access to it is granted. The ring node keeps forwarding frames and
+                     answers its own frames with the not-ready status while it sees the core in reset. An access
+                     in flight when the core reset arrives is answered not-ready.
+ring_rst_n alone     The ring node returns to its reset state. An access in flight is aborted with no answer.
+                     The core's registers keep their values: a ring write whose write strobe in the core domain
+                     came before the synchronized ring reset is performed whole, any later one not at all. The
+                     core side of the handshake is held in reset until the ring reset has been released and seen
+                     through its synchronizer, so no access is invented or repeated.
+both                 Everything resets. The first access after release is served normally once the scheduler
+                     SRAM clear has finished (for SLOT_DATA) or at once (for every other register).
+===================  ========================================================================================
+
+Each reset reaches the other domain only through that domain's own two-stage synchronizer, and there it acts
+synchronously, on assertion too. The request and acknowledge toggles of the handshake cross through three
+stages, one more than the resets. A toggle that a reset has just cleared therefore reaches the far side only
+after that side has seen the reset and cleared its own end, so it is never taken as a new request. The held
+address and data have no reset and are stable whenever a request toggle is in flight.
+
+In test mode (test_mode = 1) the reset synchronizers are bypassed, so the tester drives the internal resets
+from the pins.
+
+Partition idm_channel
+---------------------
+
+The partition is a pipeline from sample pins to magnitudes, and a store with a decoder from range-profile pins
+to decoded outputs. Every port is registered inside the partition at the pins.
+
+Code generation
+~~~~~~~~~~~~~~~
+
+Each of the two codes (A and B) is a Gold code made from two 9-bit shift-register sequences with the preferred
+pair of polynomials x^9 + x^4 + 1 and x^9 + x^6 + x^4 + x^3 + 1. The seeds give the first nine chips of each
+sequence:
+
+* a[i] = bit i of seed 1 and b[i] = bit i of seed 2, for i = 0 to 8,
+* a[i+9] = a[i+4] xor a[i],
+* b[i+9] = b[i+6] xor b[i+4] xor b[i+3] xor b[i],
+* c[i] = a[i] xor b[i] for i = 0 to 510, and c[511] = c[0].
+
+Chip value 0 stands for +1 and 1 for -1. Both polynomials are primitive, so with non-zero seeds both sequences
+have period 511, and index 511 repeats index 0. An all-zero seed gives a constant sequence, which is legal.
+The code's seeds come from SEED_A and SEED_B.
+
+Lag window
+~~~~~~~~~~
+
+Lag L correlates sample x[n] (n = 0 to 511 within a period) with c[(n - L) mod 512]. The window of a period
+covers lags w + k mod 512 for k = 0 to LAGS - 1, with w = LAGS * window. The window index counts periods within
+a sweep: a period whose period_start comes with sweep_start has window 0, and every other period has the next
+window after the previous period's (WINDOWS - 1 wraps to 0). Both levels count the window this way from the same
+strobes, so they always agree.
+
+Each code's generator runs at index (n - w) mod 512 and feeds a tap register of LAGS chips, tap k holding
+c[(n - w - k) mod 512], which is the chip for lag w + k at sample n. At chip 512 - LAGS the generator state and
+the tap register are copied into a shadow, which is exactly the state that window w + LAGS needs at its chip 0.
+The generator holds for one chip where its index passes from 511 to 0.
+
+A period of window 0 starts instead from the seeds, with tap 0 = c[0], tap 1 = c[511] = c[0] and tap k =
+c[512 - k] for k = 2 to LAGS - 1. These chips are a fixed linear function of the seeds (the sequences stepped
+backwards from the seeds), so they are formed from the seed registers directly. The first period after a reset
+always has window 0 (the top asserts sweep_start with it), and a window 0 is right whatever LAGS is, including
+values that do not divide 512.
+
+Accumulation and magnitude
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each code and each k there are two accumulators of 20 bits, for I and Q:
+
+  acc_I[k] = sum over n = 0..511 of s(c[(n - w - k) mod 512]) * smp_i[n], with s(0) = +1 and s(1) = -1,
+
+and the same for Q. smp_i and smp_q are signed 10-bit values. The sum never leaves the 20-bit range (at most
+512 * 512 in size). At chip 0 the accumulators restart from the first term. Chip n of a period is the sample
+that is at the partition's pins n cycles after the cycle of period_start. A new period_start before chip 511
+restarts the period, and the cut period gives no magnitudes. Samples after chip 511 and before the next
+period_start are ignored.
+
+After chip 511 the final sums load a readout bank, which shifts out one k per cycle, k = 0 first, into two
+magnitude units (codes A and B):
+
+  mag = max(|I|, |Q|) + floor(min(|I|, |Q|) / 2),
+
+a 19-bit unsigned value. mag_valid is high for LAGS consecutive cycles, one per k, and mag_a and mag_b carry
+the magnitudes. The first cycle of mag_valid comes a fixed number of cycles after chip 511 (see the erasure
+budget below).
+
+Range-profile store
+~~~~~~~~~~~~~~~~~~~
+
+Each range profile is 256 bins of 16-bit I (rp_data[31:16]) and Q (rp_data[15:0]), with the 4-bit number of
+the period whose chips it came from in rp_period. Bins arrive in order, one per accepted transfer, and the bin
+count restarts after every rp_last. The profile of period q is written into SRAM q mod 4 (one SRAM per Hadamard
+row), at the bin's address.
+
+Period ages count from period_number. At each period_start the channel records the period's number as the
+current period cp and marks that number as seen since reset. The age of period q is (cp - q) mod 16.
+
+When a profile's first bin is offered (rp_valid with a new profile), the channel decides its fate:
+
+* Every period r seen since reset that is older than q (age(r) > age(q)) and has no profile yet is marked
+  missing: the range compressor sends profiles in period order, so its profile will never come.
+* The profile is stored if q was seen since reset, its age is 1 to 8 at the first bin's transfer, and period q
+  has no profile yet. Otherwise it is dropped: all its bins are accepted and discarded, the period is marked
+  missing, and the drop is counted.
+* rp_last on a bin other than 255 is a length error, counted for stored and dropped profiles alike. A stored
+  profile that ends early has only its bins 0 to j written. Bins past 255 are discarded and counted at the
+  profile's rp_last.
+
+Erasure table
+~~~~~~~~~~~~~
+
+The top sends one erasure bit per period (erase_valid, erase_bit, erase_period). The channel keeps them in a
+16-entry table indexed by period number, each entry with a valid flag. period_start with number q clears entry
+q, because the period that last used that number is sixteen periods old and out of the eight-period window. A
+profile therefore meets its own period's bit however late it comes within the window, and a reset alone cannot
+shift the pairing.
+
+Decoder
+~~~~~~~
+
+A block is the four periods 4j to 4j + 3 (period numbers with equal bits 3:2), and row m of the block is the
+period with number 4j + m, stored in SRAM m. The decoder handles blocks in order of their periods, beginning
+after reset with the block of the first period seen. Periods of that block that came before the first seen
+period are missing.
+
+For bin b of the current block and each row m, the row is present when its profile is stored and bin b has
+been written, absent when the period is missing or dropped or its profile ended before bin b, and pending
+otherwise. The decoder reads bin b of all four SRAMs in one cycle (port B) once no row is pending and the
+erasure bit of every present row is valid. Rows that are absent or erased are zeroed, and k is their number.
+For transmitter t (row t of the Sylvester Hadamard matrix H = [[1,1,1,1], [1,-1,1,-1], [1,1,-1,-1],
+[1,-1,-1,1]]) and for I and Q alike:
+
+  S = sum over rows m that are present and not erased of H[t][m] * x_m,
+
+  y = floor((S * R_k + 2^15) / 2^16), saturated to [-32768, 32767],
+
+with R_k = 16384, 21845, 32768, 65536 for k = 0 to 3, and y = 0 for k = 4. The read data is registered at the
+SRAM edge with no logic in between. Words leave bin by bin, transmitters 0 to 3 within a bin, one per cycle,
+through a registered output buffer: dec_data[31:16] is y for I and dec_data[15:0] y for Q, and dec_last marks
+bin 255 of transmitter 3.
+
+A block with at least one stored profile gives all its 1,024 words. A block all of whose rows are absent gives
+no words, and the decoder moves to the next block. The rows are judged bin by bin, so a profile cut short by a
+reset upstream, or ended early by rp_last, still lets its block finish.
+
+Flow control: a write of bin b into SRAM m for a later block waits, with rp_ready low, until the decoder has
+read bin b of the block whose data SRAM m holds, or has finished that block. The same address is never read
+and written in one cycle, because the SRAM has no collision handling. The decoder reads bin b as soon as every
+row's copy of bin b is written, so with a steady source of one bin every two cycles (256 bins in 512 cycles)
+the reads stay ahead of the next block's writes. Throughput is 1,024 words per 2,048-cycle block: each block
+needs 256 reads and 1,024 output cycles, and up to 1,024 writes arrive per block.
+
+Top markhor_idm
+---------------
+
+West and east interfaces
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four sample buses are registered at the west edge and again next to the partitions. period_strobe and
+period_number are registered at the notch and take the same number of cycles to the partitions, so chip 0 of a
+period reaches the partitions' sample pins in the same cycle as period_start. Each range-profile channel has a
+two-entry register slice at the west edge, so rp*_ready leaves from a flop at the pin, and each decoded-output
+channel has a two-entry register slice at the east edge.
+
+Period and sweep control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every period_strobe starts a period. The first period after reset is window 0 and carries sweep_start, and
+sweep_start is then asserted every WINDOWS periods. The top keeps the window of each period for the lag stream
+that comes back from the partitions.
+
+Adder tree
+~~~~~~~~~~
+
+The tree sums the four channels' mag_a and the four mag_b, one k per cycle, in two registered stages, into two
+21-bit lag sums s.
+
+Noise floor
+~~~~~~~~~~~
+
+Each code has a committed floor, a mean M (21 bits) and a mean square Q (42 bits), both unsigned integers that
+reset to zero. During a period's lag stream a working copy starts from the committed floor and is updated once
+per lag (every k, including the lags that the last window wraps past 511):
+
+  M <- M + floor((s - M) / 2^sh),    Q <- Q + floor((s^2 - Q) / 2^sh),
+
+with the shift sh from FLOOR_CFG (0 to 15). At the period's decision the working copy becomes the committed
+floor if the period commits, and is dropped otherwise.
+
+A period commits when it is not erased, when it is a warm-up period, or when it is forced. After reset and after
+a floor clear, the next WARMUP periods (FLOOR_CFG) are warm-up periods: they commit and raise no erasure. A run
+of erased periods that did not commit is counted. When a period is erased while that count has reached LIMIT
+(FLOOR_CFG, 8 by default), it commits anyway, the count restarts, FORCED_COUNT is incremented and STATUS.forced
+is set. A clean period restarts the count. So a step in the noise level can hold the floor, and every output,
+in erasure for at most LIMIT periods at a time.
+
+A floor clear (CTRL.floor_clear) sets both codes' committed floor to zero, reloads the warm-up count and
+restarts the erased-run count, at the start of the next lag stream.
+
+Peak and decision
+~~~~~~~~~~~~~~~~~
+
+For each code the period's peak P is the largest lag sum over the lags that count, with its k (the first on a
+tie). In the last window of a sweep only lags w + k below 512 count, so no lag is counted twice in a sweep when
+LAGS does not divide 512. With the committed floor from before the period:
+
+  d = P - M,  var = max(Q - M^2, 0),
+
+  code detects  <=>  d > 0 and 16 * d^2 > K * var,
+
+where K is THRESHOLD (unsigned, four fraction bits, so 0x0100 is 16.0). The period's erasure bit is
+
+  erase = CTRL.erase_force or (CTRL.erase_enable and not warm-up and (A detects or B detects)).
+
+It is broadcast to all four partitions with its period number, with equal latency.
+
+Slot scheduler
+~~~~~~~~~~~~~~
+
+A single-port 256x32 SRAM holds an interference count for each of 256 candidate transmit slots. Outside warm-up,
+each code that detects adds WEIGHT (SCHED_CFG) to slot ((w + k_peak) mod 512) / 2, saturating at 2^32 - 1. At
+the end of each sweep, after the increments of its last period, the scan reads every count, writes back
+c - floor(c / 2^DECAY) (DECAY from SCHED_CFG), and finds the lowest decayed count (the lowest slot number on a
+tie). If CTRL.sched_enable is set and that lowest count plus SCHED_MARGIN is below the current slot's decayed
+count, the scheduler hops: slot_valid is high for one cycle with slot_index, the new slot becomes the current
+slot, HOP_COUNT is incremented and STATUS.hop is set. The current slot is 0 after reset.
+
+A steady single-code interferer is detected once per sweep, so its count settles at WEIGHT * 2^DECAY (4,096 by
+default), while one false alarm decays from WEIGHT. The margin is in the same units (1,024 by default).
+
+After every core reset the scheduler writes zero to all 256 words before it grants anything else, and
+STATUS.sched_ready rises when that is done. Then the SRAM is shared by fixed priority, each read-modify-write
+granted as one unit:
+
+1. the scan (one unit per address),
+2. increments, in the order of their periods and codes (A before B),
+3. ring accesses to SLOT_DATA.
+
+Increments that come while a scan runs wait for it, so every increment of a sweep lands before that sweep's
+scan and every later one after it. An access to the address of a write still in flight takes the written
+value, so two detections in one slot in one period add two. A ring access is served between units; its order
+against increments is free, and a ring read returns the count as left by the units granted before it.
+
+Register-ring node
+~~~~~~~~~~~~~~~~~~
+
+The ring-domain part decodes frames addressed to this node and forwards the rest (frame format in the interface
+document). A register access crosses to the core with a toggle request and toggle acknowledge, each through a
+three-stage synchronizer, with address and data held stable while they cross. The register file is in the core
+domain. ring_irq is a ring-domain output: the masked status (STATUS and IRQ_MASK) synchronized into the ring
+domain and registered.
+
+Erasure latency budget
+----------------------
+
+The limit is 48 cycles from the cycle in which a period's chip 511 is at the partitions' sample pins to the
+cycle in which every partition has registered that period's erasure bit. The count in the RTL:
+
+================================================================  =========
+step                                                              cycles
+================================================================  =========
+sample register, replica register, last accumulate into snapshot  3
+magnitude pipeline and output register, lag 0                     3
+remaining lags, one per cycle                                     LAGS - 1
+partition to top, with one register near the partition            2
+adder tree                                                        2
+floor and peak update, d, d^2, compare, erasure register          6
+broadcast to the partitions, with one register near each          2
+partition input register                                          1
+total                                                             18 + LAGS
+================================================================  =========
+
+That is 34 cycles at LAGS = 16 and 42 at 24. The top measures the latency of every period with a counter and
+keeps the last and the largest in ERASE_LATENCY, which the workload test reads.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a 1.5:1 tall rectangle at 52% utilization, counting cells and the four SRAMs (96,267 um2
+each). With about 330,000 um2 of cells the core is about 1.38 mm2, near 957 x 1,436 um. The final outline is
+derived again from the placed cell area (sizing record of the runs).
+
+The SRAM strips (703 x 137 um, pins along one long edge on Metal2, Metal1 to Metal4 blocked) lie in the southern
+half as two facing pairs, periods 0 and 1 around one channel and 2 and 3 around the other, with the lower SRAM of
+each pair mirrored so that its pins face the channel. Each channel holds the write drivers, the read capture
+flops and the first Hadamard butterfly of its pair. The strips are centred, leaving a column of about 125 um on
+each side: the west column carries the write path down from the range-profile pins, the east column the second
+butterfly, scaling and output buffer up to the decoded-output pins. Only Metal5, which runs horizontally, passes
+over a strip, so no signal crosses a strip from north to south. The correlator array fills the northern half,
+fed from the sample pins by the replica registers.
+
+Pins are on the north edge only. Every pin except the decoded output sits in the west 280 um of that edge, and
+the decoded output sits in the east third. Signals use Metal1 to Metal5. Power uses Metal5 (horizontal, also
+crossing the SRAMs' Metal4 supply pins) and TopMetal1 (vertical), with the supply pins on TopMetal1.
+
+Top
+~~~
+
+The outline is an L: a bounding box twice as wide as it is tall, with the northeast corner notched by 35% of
+the width and 40% of the height for the transmit sequencer. Utilization is 54%, counting standard cells, the
+single-port SRAM and the partitions' footprints over the L's core area. With the partition above, the core is
+about 10.8 mm2, a bounding box near 5,010 x 2,505 um with a lower leg 1,503 um high.
+
+The four partitions stand in a row along the south edge from the west, with plain channels of at most 30 um
+between them, so partition 3 reaches under the notch. Above partitions 0 to 2 lies the street that holds the
+top's logic: the west interface at the west edge, the adder tree, floor and decision above the middle of the
+row, and the period control, scheduler and its SRAM near the notch's inner corner. The ring pins sit on the south
+edge at the mouth of the channel between partitions 2 and 3, and their wires run up that channel to the ring
+node in the street, so the ring never crosses to the east. The region under the notch east of partition 3 holds
+only the east interface.
+
+The strip between partition 3's north edge and the notch is about 65 um high. Every wire to the east region
+must pass through it: the decoded-output buses of partitions 0 to 2 and the east region's clock, reset and scan,
+about 150 of some 300 horizontal Metal3 and Metal5 tracks. The scheduler SRAM stays clear of the strip's mouth.
+The floorplan check counts the nets that cross the notch's west edge below the notch against the strip's tracks
+and fails above 70%.
+
+Pins by edge: west carries samples and range profiles, east the decoded outputs, the notch edges the slot
+command and the period strobe, south the ring and interrupt, and the north edge of the left leg clock, reset,
+test and scan. Signals use Metal1 to Metal5, power TopMetal1 and TopMetal2; the partitions are joined from
+TopMetal2, and the single-port SRAM's upright Metal4 supply stripes get TopMetal1 straps in a macro grid, reached
+by via stacks only.
+
+Clock, power and test
+---------------------
+
+clk enters on the north edge above the middle of the partition row. Its trunk and every clock net except leaf
+nets (nets whose loads are only register, latch or SRAM clock pins) run on Metal4 and Metal5 at twice the
+minimum width and spacing, and below Metal4 a trunk has only the via stack at each pin. The top's tree balances
+to the partitions' insertion delay from their timing views. SRAM clock pins may be taken from an earlier point
+of the tree where their read paths need it. Maximum transition is 0.9 ns on data nets and 0.45 ns on clock nets.
+
+Static IR drop is shared out as 2.0% inside a partition and 1.0% at the top, 3% in total. Electromigration is
+checked against the technology LEF's DC current limits.
+
+Full scan uses sg13g2_sdfrbpq_1: flops are swapped after the floorplan and stitched by location after global
+placement. Each partition has four chains (scan_in[3:0], scan_out[3:0]). At the top, chains 0 to 15 are the
+partitions' (chain 4k + j is chain j of channel k), 16 and 17 are the top's core chains and 18 is the ring
+chain. No chain mixes clocks, and no chain ends on a synchronizer's first stage. Every clock gate is
+sg13g2_slgcp_1 with its test enable on scan_en.
+
+Timing
+------
+
+Cell delays carry the aging derate on top of the 5% OCV: 1.113 late (1.05 x 1.06) and 0.912 early
+(0.95 x 0.96). Net delays carry 1.05 and 0.95. Both apply at both levels and every corner.
+
+The SRAM read path binds. The two-port SRAM's clock-to-output is 5.30 to 5.33 ns at the slow corner with real
+slews and loads, 5.90 to 5.93 ns derated. After 0.22 ns of uncertainty and the scan flop's setup of about
+0.3 ns, 0.75 to 0.85 ns is left for the DOUT wire and clock skew. The capture flops therefore stand within a
+few tens of um of the DOUT pins, and the SRAM clocks are taken early from the tree, which also helps the SRAM
+inputs' hold requirement of up to 1 ns.
