@@ -138,7 +138,7 @@ status   meaning
 =======  ============================================================================
 0x00     done
 0x01     not ready: the core is in reset, or reset during the access, which was not performed
-0x02     no register at this address: nothing written, read data 0
+0x02     no register at this address: nothing written, data bytes 0
 =======  ============================================================================
 
 A ring reset between a request and its response aborts it with no response. The ring node counts frame bytes

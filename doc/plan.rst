@@ -126,7 +126,8 @@ For each code and each k there are two accumulators of 20 bits, for I and Q:
 and the same for Q. smp_i and smp_q are signed 10-bit values. The sum never leaves the 20-bit range (at most
 512 * 512 in size). At chip 0 the accumulators restart from the first term. Chip n of a period is the sample
 that is at the partition's pins n cycles after the cycle of period_start. A new period_start before chip 511
-restarts the period, and the cut period gives no magnitudes. Samples after chip 511 and before the next
+restarts the period, and the cut period gives no magnitudes. A cut period also leaves the shadow of the next
+window stale, so the windows that follow it are wrong until the next window 0. Samples after chip 511 and before the next
 period_start are ignored.
 
 After chip 511 the final sums load a readout bank, which shifts out one k per cycle, k = 0 first, into two
@@ -153,9 +154,10 @@ When a profile's first bin is offered (rp_valid with a new profile), the channel
 
 * Every period r seen since reset that is older than q (age(r) > age(q)) and has no profile yet is marked
   missing: the range compressor sends profiles in period order, so its profile will never come.
-* The profile is stored if q was seen since reset, its age is 1 to 8 at the first bin's transfer, and period q
-  has no profile yet. Otherwise it is dropped: all its bins are accepted and discarded, the period is marked
-  missing, and the drop is counted.
+* The profile is stored if q was seen since reset, its age is 0 to 8 at the first bin's transfer, and period q
+  has no profile yet (it is neither stored nor marked missing). Otherwise it is dropped: all its bins are
+  accepted and discarded and the drop is counted. A dropped period that had no profile is marked missing, and a
+  dropped repeat of a stored period leaves the stored profile in place.
 * rp_last on a bin other than 255 is a length error, counted for stored and dropped profiles alike. A stored
   profile that ends early has only its bins 0 to j written. Bins past 255 are discarded and counted at the
   profile's rp_last.
