@@ -1,0 +1,77 @@
+# idm_channel settings, by stage
+
+# Design
+set DESIGN_NAME idm_channel
+set SDC_FILE constraints/idm_channel.func.sdc
+set MACROS {RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# Floorplan
+# Utilization counts the cells with every flop at its scan size, and the four SRAMs.
+set CORE_UTILIZATION 52
+set CORE_ASPECT_RATIO 1.5
+set CORE_MARGIN 3.36
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+
+# Pins
+# All pins are on the north edge. The groups fill its west 280 um from west to east in this order, each in a
+# stretch as wide as its share of the pins: the range profiles lead into the west column that runs down to the
+# SRAMs, and the sample and seed pins sit over the correlator array. The decoded output has the east third.
+set IO_PLACER_V Metal4
+set IO_PLACER_H Metal3
+set PIN_WEST_SPAN 280
+set PIN_WEST_GROUPS {
+    {rp_* sts_*}
+    {erase_*}
+    {clk rst_n test_mode scan_*}
+    {smp_* period_* sweep_start}
+    {cfg_*}
+    {mag_*}
+}
+set PIN_DECODED_PORTS {dec_*}
+
+# Macros
+# Two facing pairs of SRAM strips: the row of period m of a block is in SRAM m, rows 0 and 1 share the
+# southern channel and rows 2 and 3 the one above it.
+set MACRO_PAIRS {{0 1} {2 3}}
+set MACRO_CHANNEL 60
+set MACRO_PAIR_GAP 8
+set MACRO_SOUTH_MARGIN 0
+set MACRO_PLACE_HALO {4 4}
+
+# Power grid
+# The Metal5 pitch is shorter than the SRAMs' VDD! pins (47 um) less a strap, so a strap of each supply crosses
+# every Metal4 supply pin of a strip in either orientation.
+set PDN_RAIL_WIDTH 0.44
+set PDN_M5_WIDTH 2.2
+set PDN_M5_PITCH 37.8
+set PDN_M5_OFFSET 9.45
+set PDN_TM1_WIDTH 2.2
+set PDN_TM1_PITCH 75.6
+set PDN_TM1_OFFSET 18.9
+
+# Placement
+set PLACE_DENSITY 0.62
+set TIE_SEPARATION 5
+set TIE_SHARE_DISTANCE 40
+set TIE_MAX_FANOUT 8
+
+# Scan
+# Chains by clock, each with the indexes of its scan_in and scan_out bits. The flops are taken in bands of
+# eight rows, east and west by turns, from north to south, and the run is cut into chains of equal length.
+# The wrappers' synchronizers hold their first stage in bit 0 of a register named stage, and no chain may end
+# there.
+set SCAN_CHAINS {clk {0 1 2 3}}
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_BAND_ROWS 8
+set SCAN_SYNC_FIRST_STAGE {*stage\[0\]*}
+
+# Repair
+set SETUP_SLACK_MARGIN 0.0
+
+# Floorplan check
+# Repair adds buffers to the placed cells, so the placed utilization may stand two points over the target.
+set CHECK_UTILIZATION_TOLERANCE 2.0
+set CHECK_KEEPOUTS [list [lindex $MACROS 0] [lindex $MACRO_PLACE_HALO 0]]
+set CHECK_SCAN_CHAINS 4

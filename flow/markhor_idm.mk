@@ -1,0 +1,81 @@
+# Top level markhor_idm, placed around four hardened copies of idm_channel
+
+TOP := markhor_idm
+TOP_BUILD := $(BUILD_ROOT)/$(TOP)
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_REPORTS := $(TOP_BUILD)/reports
+PARTITION_VIEWS := $(BUILD_ROOT)/idm_channel/views
+
+TOP_SETTINGS := flow/platform.tcl flow/$(TOP).tcl flow/outline_top.tcl
+TOP_SDC_FILES := constraints/common.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+TOP_VIEWS := $(PARTITION_VIEWS)/idm_channel.lef $(PARTITION_VIEWS)/idm_channel_slow.lib
+
+TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
+
+# The top's stages run with its own level, build folder and netlist, whatever LEVEL says.
+top_env := LEVEL=$(TOP) BUILD=$(TOP_BUILD) NETLIST=$(TOP_NETLIST)
+
+# Content stamps of the top's inputs, kept in its own folder
+top_stamped = $(patsubst %,$(TOP_BUILD)/stamps/%.md5,$(1))
+
+$(TOP_BUILD)/stamps/%.md5: %
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: top-synth top-floorplan top-scan_swap top-macros top-pins top-power top-global_place top-scan_stitch \
+        top-detail_place top-picture top-floorplan-check floorplan-check
+
+# Synthesis
+# The partition is a black box with the timing view of its own layout.
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(call top_stamped,$(RTL_FILES) $(TOP_SDC_FILES) $(TOP_SETTINGS) $(TOOL_FILES) $(TOP_VIEWS))
+	@mkdir -p $(@D) $(TOP_LOGS) $(TOP_REPORTS)
+	$(top_env) DESIGN=$(TOP) RTL_FILES="$(RTL_FILES)" REPORTS=$(TOP_REPORTS) STAGES=$(TOP_BUILD)/synth/stages \
+	  $(synthesize) > $(TOP_LOGS)/synth.log 2>&1
+
+# Layout stages
+# The outline, macros, pins and grid are the top's own; scan and placement are the stages of both levels.
+define top_stage
+top-$(1): $(TOP_BUILD)/$(1).odb
+
+$(TOP_BUILD)/$(1).odb: $(call top_stamped,$(2) $(3) flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_VIEWS) tools/tools.mk)
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	$(top_env) $(call layout,$(3),$(TOP_LOGS)/$(1).log) > /dev/null
+endef
+
+$(eval $(call top_stage,floorplan,$(TOP_NETLIST),flow/floorplan_top.tcl))
+$(eval $(call top_stage,scan_swap,$(TOP_BUILD)/floorplan.odb,flow/scan_swap.tcl))
+$(eval $(call top_stage,macros,$(TOP_BUILD)/scan_swap.odb,flow/macros_top.tcl))
+$(eval $(call top_stage,pins,$(TOP_BUILD)/macros.odb,flow/pins_top.tcl))
+$(eval $(call top_stage,power,$(TOP_BUILD)/pins.odb,flow/pdn_top.tcl))
+$(eval $(call top_stage,global_place,$(TOP_BUILD)/power.odb,flow/global_place.tcl))
+$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb,flow/scan_stitch.tcl))
+$(eval $(call top_stage,detail_place,$(TOP_BUILD)/scan_stitch.odb,flow/detail_place.tcl))
+
+$(TOP_BUILD)/detail_place.def: $(TOP_BUILD)/detail_place.odb
+	@test -f $@
+
+# Picture
+top-picture: $(TOP_BUILD)/placed.png
+
+$(TOP_BUILD)/placed.png: $(call top_stamped,$(TOP_BUILD)/detail_place.def flow/picture_top.tcl $(TOP_SETTINGS))
+	$(top_env) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	  -log $(TOP_LOGS)/picture.log flow/picture_top.tcl > /dev/null
+
+# Floorplan check
+# One line a check in reports/floorplan_check.txt; any failure, or a check that could not run, stops make.
+FLOORPLAN_CHECK_STAGE ?= detail_place
+
+define floorplan_check
+	@mkdir -p $(2)/logs $(2)/reports
+	LEVEL=$(1) BUILD=$(2) CHECK_INPUT=$(2)/$(FLOORPLAN_CHECK_STAGE).odb \
+	  $(call layout,scripts/check_floorplan.tcl,$(2)/logs/floorplan_check.log) > /dev/null; \
+	  status=$$?; cat $(2)/reports/floorplan_check.txt; exit $$status
+endef
+
+top-floorplan-check: $(TOP_BUILD)/$(FLOORPLAN_CHECK_STAGE).odb
+	$(call floorplan_check,$(TOP),$(TOP_BUILD))
+
+floorplan-check: $(BUILD)/$(FLOORPLAN_CHECK_STAGE).odb
+	$(call floorplan_check,$(LEVEL),$(BUILD))

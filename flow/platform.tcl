@@ -1,0 +1,47 @@
+# IHP SG13G2 views shared by every level and stage
+
+set PLATFORM_KIT [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set STDCELL_DIR [file join $PLATFORM_KIT sg13g2_stdcell]
+set SRAM_DIR [file join $PLATFORM_KIT sg13g2_sram]
+
+# Technology and cells
+set TECH_LEF [file join $STDCELL_DIR lef sg13g2_tech.lef]
+set SC_LEF [file join $STDCELL_DIR lef sg13g2_stdcell.lef]
+set SLOW_LIB_FILES [list [file join $STDCELL_DIR lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+set PLACE_SITE CoreSite
+
+# SRAM views, by macro name
+proc sram_liberty {macro corner} {
+    global SRAM_DIR
+    set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    return [file join $SRAM_DIR lib ${macro}_${suffix}.lib]
+}
+
+proc sram_lef {macro} {
+    global SRAM_DIR
+    return [file join $SRAM_DIR lef $macro.lef]
+}
+
+# Views of a hardened block, which its own level writes beside this one's build
+proc block_view {block file} {
+    return [file join [file dirname $::env(BUILD)] $block views $file]
+}
+
+# Cells kept out of the netlist
+# Every flop is swapped for sg13g2_sdfrbpq_1 after the floorplan, so only its plain twin may be used. Every
+# clock gate is the wrapper's sg13g2_slgcp_1, which nothing infers, and latches and the signal holder serve
+# no logic.
+set DONT_USE_CELLS {
+    sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+    sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_lgcp_1 sg13g2_sighold
+}
+set SCAN_FLOP sg13g2_sdfrbpq_1
+set CLOCK_GATE_CELL sg13g2_slgcp_1
+set TIEHI_CELL_AND_PORT {sg13g2_tiehi L_HI}
+set TIELO_CELL_AND_PORT {sg13g2_tielo L_LO}
+
+# Wire values
+# The kit's flow holds the fitted resistance and capacitance of each layer; it is read where it lies.
+set SET_RC_TCL [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
