@@ -138,11 +138,15 @@ status   meaning
 =======  ============================================================================
 0x00     done
 0x01     not ready: the core is in reset, or reset during the access, which was not performed
-0x02     no register at this address: nothing written, data bytes 0
+0x02     no register at this address: nothing written
 =======  ============================================================================
 
-A ring reset between a request and its response aborts it with no response. The ring node counts frame bytes
-from its reset, so the host must start frames on a byte count of seven after the ring reset.
+A ring reset between a request and its response aborts it with no response. The ring node is released two
+ring_clk edges after ring_rst_n rises, so the host sends nothing in the first two ring_clk cycles after the
+release. The node counts frame bytes from its reset, so the first byte after that starts a frame. Responses
+with a status other than 0x00 carry data bytes 0, and a write's done response echoes the written data.
+A SLOT_DATA access waits for the scheduler SRAM, which can take up to about 150 ring_clk cycles during a scan
+or the clear after a core reset.
 
 Registers
 ---------
