@@ -6,7 +6,7 @@ EQUIV_BUDGET_S := 1800
 # Functional mode holds the scan shift off, as in the sign-off's [[inserted]] entry.
 EQUIV_CONSTANTS := scan_en: 0
 
-# Every clock and reset of the level, as its design file lists them, each reset as PORT=LEVEL
+# Every clock and reset of the level, as its design file lists them, each reset as PORT=VALUE in reset
 DESIGN_FILE = $(if $(wildcard designs/$(LEVEL).json),designs/$(LEVEL).json,design.json)
 EQUIV_CLOCKS = $(shell python3 -c 'import json, sys; \
   print(*[clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]])' $(DESIGN_FILE))
@@ -25,8 +25,8 @@ define check_equivalence
 	cp -r $(BUILD)/synth/stages $(1)/in/stages
 	DESIGN=$(LEVEL) RTL_FILES="$(RTL_FILES)" EQUIV_RUN=$(1) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
 	  EQUIV_RESETS="$(EQUIV_RESETS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
-	  $(SYNTH) tools/equiv.tcl > $(1)/reference.log 2>&1
-	cd "$$(realpath $(1))" && $(call prove,job.yaml) > eqcheck.out 2>&1; \
+	  $(pin) $(SYNTH) tools/equiv.tcl > $(1)/reference.log 2>&1
+	cd "$$(realpath $(1))" && $(pin) $(call prove,job.yaml) > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; \
 	  test $$status -eq 0 || { echo "equivalence: eqcheck exit $$status, see $(1)/equiv.log"; exit 1; }
 	grep -h 'Verdict' $(1)/eqcheck.out > $(1)/verdict.txt

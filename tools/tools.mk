@@ -1,15 +1,20 @@
 # Tools of the flow and their options
 
+# Threads of each run, and the cores that every run is pinned to. The router's stages take more threads.
 THREADS := 4
+ROUTE_THREADS := 8
+CPUS ?= 0-7
+pin := taskset -c $(CPUS)
 
 # Synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-synthesize = $(SYNTH) $(SYNTH_SCRIPT)
+synthesize = $(pin) $(SYNTH) $(SYNTH_SCRIPT)
 
-# Layout: each stage script runs in a session of its own and exits at its end
+# Layout: each stage script runs in a session of its own and exits at its end, with THREADS threads or the
+# count given as a third argument
 PNR := laypnr
-layout = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+layout = THREADS=$(or $(3),$(THREADS)) $(pin) $(PNR) -exit -no_splash -threads $(or $(3),$(THREADS)) -log $(2) $(1)
 
 # Simulator
 SIM := poppy
