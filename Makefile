@@ -16,8 +16,9 @@ export LEVEL BUILD THREADS NETLIST
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan scan_swap macros pins power global_place scan_stitch detail_place views picture \
-        flow-check flow-ci netlist equiv equiv-ci early clean
+.PHONY: all synth floorplan scan_swap macros pins power global_place scan_stitch detail_place cts global_route \
+        detail_route final gds views views-placed trunk-report picture flow-check flow-ci netlist equiv equiv-ci \
+        early clean
 
 all: picture
 
@@ -39,6 +40,16 @@ SETTINGS := flow/platform.tcl flow/$(LEVEL).tcl
 # Synthesis
 NETLIST := $(BUILD)/synth/$(LEVEL).v
 
+# The top's synthesis and layout stages are the rules of flow/markhor_idm.mk, which run the top's own scripts
+# in its own folder. Named with LEVEL=markhor_idm, a stage of this file runs the top's rule of the same name, so
+# that no file has two rules.
+TOP_LEVEL := markhor_idm
+TOP_STAGES := synth floorplan scan_swap macros pins power global_place scan_stitch detail_place picture
+
+ifeq ($(LEVEL),$(TOP_LEVEL))
+$(foreach stage,$(TOP_STAGES),$(eval $(stage): top-$(stage)))
+else
+
 synth: $(NETLIST)
 
 $(NETLIST): $(call stamped,$(RTL_FILES) $(SDC_FILES) $(SETTINGS) $(TOOL_FILES))
@@ -47,7 +58,8 @@ $(NETLIST): $(call stamped,$(RTL_FILES) $(SDC_FILES) $(SETTINGS) $(TOOL_FILES))
 	  $(synthesize) > $(LOGS)/synth.log 2>&1
 
 # Layout stages
-# Each stage opens the checkpoint of the one before and writes its own.
+# Each stage opens the checkpoint of the one before and writes its own. The router's stages run with more
+# threads.
 LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk
 
 define layout_stage
@@ -55,7 +67,7 @@ $(1): $(BUILD)/$(1).odb
 
 $(BUILD)/$(1).odb: $(call stamped,$(2) flow/$(1).tcl $(LAYOUT_INPUTS))
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(call layout,flow/$(1).tcl,$(LOGS)/$(1).log) > /dev/null
+	$(call layout,flow/$(1).tcl,$(LOGS)/$(1).log,$(3)) > /dev/null
 endef
 
 $(eval $(call layout_stage,floorplan,$(NETLIST)))
@@ -66,13 +78,66 @@ $(eval $(call layout_stage,power,$(BUILD)/pins.odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/power.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts.odb,$(ROUTE_THREADS)))
+$(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb,$(ROUTE_THREADS)))
 
 # Stages that also write a DEF, for the picture and for tools that can't read the checkpoint
 $(BUILD)/global_place.def $(BUILD)/scan_stitch.def $(BUILD)/detail_place.def: $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
+# Picture
+picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(call stamped,$(BUILD)/detail_place.def flow/picture.tcl $(SETTINGS))
+	QT_QPA_PLATFORM=offscreen $(pin) openroad -exit -no_splash -threads $(THREADS) -log $(LOGS)/picture.log \
+	  flow/picture.tcl > /dev/null
+
+endif
+
+# Final layout
+# Fill and the hand-off files of the routed partition: database, DEF and netlist, then the extracted wires.
+FINAL := $(BUILD)/final/$(LEVEL)
+
+final: $(FINAL).gds $(STAMPS)/views-routed.done
+
+$(FINAL).odb: $(call stamped,$(BUILD)/detail_route.odb flow/final.tcl $(LAYOUT_INPUTS))
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call layout,flow/final.tcl,$(LOGS)/final.log) > /dev/null
+
+$(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).odb
+	@test -f $@
+
+# GDS
+# KLayout streams the DEF with the kit's layer map and takes every cell and SRAM from its own GDS.
+PYTHON ?= python3
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_CELLS := $(KIT)/libs.ref/sg13g2_stdcell
+KIT_SRAMS := $(KIT)/libs.ref/sg13g2_sram
+LEVEL_MACROS = $(shell sed -n 's/^set MACROS {\(.*\)}$$/\1/p' flow/$(LEVEL).tcl)
+
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(call stamped,$(FINAL).def flow/merge_gds.py)
+	$(PYTHON) flow/merge_gds.py --def $(FINAL).def --map $(KIT)/libs.tech/klayout/tech/sg13g2.map \
+	  --lef $(KIT_CELLS)/lef/sg13g2_tech.lef --lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(LEVEL_MACROS),--lef $(KIT_SRAMS)/lef/$(macro).lef) \
+	  --cells $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(foreach macro,$(LEVEL_MACROS),--cells $(KIT_SRAMS)/gds/$(macro).gds) \
+	  --out $@ > $(LOGS)/gds.log 2>&1
+
+# Clock trunk report
+# The report is kept when it fails; the stamp marks a pass.
+trunk-report: $(STAMPS)/trunk-report.pass
+
+$(STAMPS)/trunk-report.pass: $(call stamped,$(FINAL).odb scripts/trunk_report.tcl $(LAYOUT_INPUTS))
+	@mkdir -p $(REPORTS)
+	TRUNK_INPUT=$(FINAL).odb TRUNK_REPORT=$(REPORTS)/trunk_report.txt \
+	  $(call layout,scripts/trunk_report.tcl,$(LOGS)/trunk_report.log) > /dev/null; \
+	  status=$$?; tail -n 1 $(REPORTS)/trunk_report.txt; exit $$status
+	touch $@
+
 # Netlist of the stitched placement
-# The functional copy lacks the scan outputs, which the RTL ties low, and is the one compared with the RTL.
+# The functional copy lacks the scan outputs, which the RTL ties low, and is the copy that equivalence compares.
 LAYOUT_NETLIST := $(BUILD)/netlist/$(LEVEL).v
 FUNCTIONAL_NETLIST := $(BUILD)/netlist/$(LEVEL)_functional.v
 
@@ -96,18 +161,30 @@ $(EQUIV_RUN)/verdict.txt: $(call stamped,$(RTL_FILES) $(NETLIST) $(EQUIV_NETLIST
 	$(call check_equivalence,$(EQUIV_RUN),$(EQUIV_NETLIST))
 
 # Views for the level above
-# The LEF abstract and the slow timing model of the placed partition let the top be synthesized and placed
-# before the partition is routed.
-VIEWS := $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_slow.lib
+# Both targets write the partition's LEF abstract and timing models into $(BUILD)/views, where the top reads
+# them. views-placed takes the placed partition and the slow corner, so that the top can be synthesized and
+# placed before the partition is routed. views takes the routed partition with its extracted wires, one
+# session a corner. Each target drops the other's stamp, so the last one written is the one in force.
+VIEW_CORNERS := slow typ fast
 
-views: $(VIEWS)
+views: $(STAMPS)/views-routed.done
 
-$(BUILD)/views/$(LEVEL)_slow.lib: $(call stamped,$(BUILD)/detail_place.odb flow/views.tcl $(LAYOUT_INPUTS))
+$(STAMPS)/views-routed.done: $(call stamped,$(FINAL).odb $(FINAL).spef flow/views.tcl $(LAYOUT_INPUTS))
 	@mkdir -p $(LOGS)
-	$(call layout,flow/views.tcl,$(LOGS)/views.log) > /dev/null
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_STAGE=final/$(LEVEL) VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(LOGS)/views_$$corner.log) \
+	    > /dev/null || exit 1; \
+	done
+	rm -f $(STAMPS)/views-placed.done
+	touch $@
 
-$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views/$(LEVEL)_slow.lib
-	@test -f $@
+views-placed: $(STAMPS)/views-placed.done
+
+$(STAMPS)/views-placed.done: $(call stamped,$(BUILD)/detail_place.odb flow/views.tcl $(LAYOUT_INPUTS))
+	@mkdir -p $(LOGS)
+	VIEW_STAGE=detail_place VIEW_CORNER=slow $(call layout,flow/views.tcl,$(LOGS)/views_placed.log) > /dev/null
+	rm -f $(STAMPS)/views-routed.done $(foreach corner,$(filter-out slow,$(VIEW_CORNERS)),$(BUILD)/views/$(LEVEL)_$(corner).lib)
+	touch $@
 
 # Flow checks
 # They run on the stitched placement, in each mode: before the chains exist every scan data pin is an
@@ -130,33 +207,25 @@ equiv-ci:
 # own. PARTIAL is the best verdict of such a run and passes; FAIL and ERROR stop make, after both have run.
 SIGNOFF := signoff
 PARTITION_DEF := $(BUILD_ROOT)/idm_channel/scan_stitch.def
-TOP_NETLIST := $(BUILD_ROOT)/markhor_idm/synth/markhor_idm.v
 
 define early_signoff
-$(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(BUILD_ROOT)/signoff/$(1).early -j $(THREADS) $(3) \
+$(pin) $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(BUILD_ROOT)/signoff/$(1).early -j $(THREADS) $(3) \
   > $(BUILD_ROOT)/signoff/$(1).early.log 2>&1; \
   code=$$?; cat $(BUILD_ROOT)/signoff/$(1).early.log; \
   test $$code -eq 0 && tail -n 1 $(BUILD_ROOT)/signoff/$(1).early.log | grep -q '^SIGNOFF PARTIAL'
 endef
 
-# The placed partition has only its slow timing view so far. The top's run takes that view at every corner,
-# which the sdc check reads as a typical view alone and holds to the larger derate of such a view.
+# The top's run takes the partition's views of all three corners, so the partition is routed first. With the
+# placed partition's slow view alone at every corner, the sdc check takes that view for a typical one and asks
+# the larger derate of such a view. The top's netlist is the one of flow/markhor_idm.mk.
 early:
 	$(MAKE) LEVEL=idm_channel $(PARTITION_DEF) views
 	$(MAKE) LEVEL=markhor_idm synth
 	@mkdir -p $(BUILD_ROOT)/signoff
 	status=0; \
 	$(call early_signoff,idm_channel,$(PARTITION_DEF)) || status=1; \
-	$(call early_signoff,markhor_idm,$(TOP_NETLIST),-D build=$(BUILD_ROOT) -D channel_typical=slow -D channel_fast=slow) \
-	  || status=1; \
+	$(call early_signoff,markhor_idm,$(TOP_NETLIST),-D build=$(BUILD_ROOT)) || status=1; \
 	exit $$status
-
-# Picture
-picture: $(BUILD)/placed.png
-
-$(BUILD)/placed.png: $(call stamped,$(BUILD)/detail_place.def flow/picture.tcl $(SETTINGS))
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -log $(LOGS)/picture.log \
-	  flow/picture.tcl > /dev/null
 
 clean:
 	rm -rf $(BUILD)

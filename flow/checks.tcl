@@ -49,9 +49,20 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 # Unconstrained endpoints and other gaps in the constraints
+# Every line of the check's own output fails. Messages that the timer prints on the way carry a tag and are
+# kept as notes: at the top one tells that the partitions' scan_en pins are tied by the mode's case analysis.
 with_output_to_variable gaps {check_setup -verbose}
-if {[string trim $gaps] ne ""} {
-    fail "check_setup:\n$gaps"
+set findings {}
+set notes {}
+foreach line [split $gaps \n] {
+    if {[regexp {^\[(WARNING|INFO) [A-Z]+-[0-9]+\]} $line]} {
+        lappend notes $line
+    } elseif {[string trim $line] ne ""} {
+        lappend findings $line
+    }
+}
+if {[llength $findings]} {
+    fail "check_setup:\n[join $findings \n]"
 }
 
 # Macros
@@ -160,6 +171,9 @@ set report [open $BUILD/reports/checks_${stage}_$mode.txt w]
 puts $report "[llength $failures] failed checks on $stage in $mode mode, [llength $macros] macros and $stripes SRAM supply stripes seen"
 foreach failure $failures {
     puts $report $failure
+}
+foreach note $notes {
+    puts $report "note: $note"
 }
 close $report
 if {[llength $failures]} {

@@ -70,6 +70,25 @@ set SCAN_SYNC_FIRST_STAGE {*stage\[0\]*}
 # Repair
 set SETUP_SLACK_MARGIN 0.0
 
+# Clock tree
+# The library's fanout limit of 8 binds the clock nets too, so no sink cluster is larger. The skew bound keeps
+# the registers at the pins near the mean arrival that the port budgets count from. The SRAMs' clocks are
+# taken from the tree SRAM_CLOCK_ADVANCE ahead of that mean, which gives the read path into the capture flops
+# and the hold of the write inputs the same margin.
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SKEW 0.15
+set SRAM_CLOCK_BUFFER sg13g2_buf_8
+set SRAM_CLOCK_ADVANCE 0.5
+set HOLD_SLACK_MARGIN 0.1
+
+# Routing
+# The tracks are those of the floorplan, and 30% of each layer's capacity is kept back for the detailed
+# router. Clock trunks use the two upper signal layers at twice the minimum width and spacing.
+set ROUTING_LAYER_ADJUSTMENT 0.3
+set CLOCK_TRUNK_LAYERS Metal4-Metal5
+set ANTENNA_RATIO_MARGIN 10
+set DETAIL_ROUTE_TIME_LIMIT 5400
+
 # Floorplan check
 # Repair adds buffers to the placed cells, so the placed utilization may stand two points over the target.
 set CHECK_UTILIZATION_TOLERANCE 2.0

@@ -7,6 +7,11 @@ read_lef $SC_LEF
 foreach macro $MACROS {
     read_lef [sram_lef $macro]
 }
+if {[info exists BLOCKS]} {
+    foreach block $BLOCKS {
+        read_lef [block_view $block $block.lef]
+    }
+}
 read_def $::env(BUILD)/detail_place.def
 
 # The supply straps cover the whole block, so they are left out to show the cells.

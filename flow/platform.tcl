@@ -8,12 +8,14 @@ set SRAM_DIR [file join $PLATFORM_KIT sg13g2_sram]
 set TECH_LEF [file join $STDCELL_DIR lef sg13g2_tech.lef]
 set SC_LEF [file join $STDCELL_DIR lef sg13g2_stdcell.lef]
 set SLOW_LIB_FILES [list [file join $STDCELL_DIR lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+set TYP_LIB_FILES [list [file join $STDCELL_DIR lib sg13g2_stdcell_typ_1p20V_25C.lib]]
+set FAST_LIB_FILES [list [file join $STDCELL_DIR lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
 set PLACE_SITE CoreSite
 
 # SRAM views, by macro name
 proc sram_liberty {macro corner} {
     global SRAM_DIR
-    set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     return [file join $SRAM_DIR lib ${macro}_${suffix}.lib]
 }
 
@@ -39,9 +41,23 @@ set DONT_USE_CELLS {
 }
 set SCAN_FLOP sg13g2_sdfrbpq_1
 set CLOCK_GATE_CELL sg13g2_slgcp_1
+set ANTENNA_CELL sg13g2_antennanp
 set TIEHI_CELL_AND_PORT {sg13g2_tiehi L_HI}
 set TIELO_CELL_AND_PORT {sg13g2_tielo L_LO}
+
+# Fill
+# Decap cells go in before detailed routing, with the two smallest fill cells for the gaps that they can't
+# take, because decap cells placed beside routed wires break the kit's rule M1.b. Fill after routing uses
+# plain fill cells alone.
+set DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Via stacks at clock trunk pins
+# Each of these vias has a landing of minimum area on its upper layer, so a stack needs no patch. The first
+# is tried in both turns of its Metal1 enclosure.
+set TRUNK_STACK_VIAS {{Via1_XY_s Via1_YY_s} Via2_YX_s Via3_XY_s}
 
 # Wire values
 # The kit's flow holds the fitted resistance and capacitance of each layer; it is read where it lies.
 set SET_RC_TCL [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+set RCX_RULES [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
