@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Writes design.json (markhor_idm) and designs/idm_channel.json from the RTL's module hierarchy."""
+import json
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+KIT_MACROS = {"RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"}
+KIT_CELLS = re.compile(r"sg13g2_\w+")
+
+BENCH_FILES = ["tb/idm_ring_host.sv", "tb/idm_rp_source.sv", "tb/idm_dec_sink.sv", "tb/idm_made_cases.sv",
+               "tb/markhor_idm_tb.sv"]
+BENCH_RUNS = ["+test=workload", "+test=lag_sweep", "+test=core_reset", "+test=ring_reset",
+              "+test=resets_together", "+test=noise_step", "+test=scheduler", "+test=stalls",
+              "+test=registers", "+test=decoder"]
+BENCH_SECONDS = 40
+
+
+def modules():
+    found = {}
+    for path in sorted((ROOT / "rtl").glob("*.sv")):
+        text = path.read_text()
+        for name in re.findall(r"^\s*module\s+(\w+)", text, re.M):
+            found[name] = path
+    return found
+
+
+def children(path, known):
+    text = re.sub(r"//.*", "", path.read_text())
+    used = set(re.findall(r"^\s*(\w+)\s*(?:#\s*\(.*?\))?\s+u_\w+", text, re.M | re.S))
+    return sorted(name for name in used if name in known)
+
+
+def files_under(top, known):
+    order, seen, stack = [], set(), [top]
+    while stack:
+        name = stack.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        order.append(known[name])
+        stack.extend(children(known[name], known))
+    paths = sorted({str(p.relative_to(ROOT)) for p in order})
+    package = "rtl/idm_pkg.sv"
+    return [package] + [p for p in paths if p != package]
+
+
+def macros_under(files):
+    text = "\n".join((ROOT / f).read_text() for f in files)
+    return sorted(m for m in KIT_MACROS if m in text)
+
+
+def main():
+    known = modules()
+    top_files = files_under("markhor_idm", known)
+    channel_files = files_under("idm_channel", known)
+    clock = {"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727}
+    ring = {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    reset = {"port": "rst_n", "active": "low", "sync": False}
+    top = {
+        "top": "markhor_idm",
+        "files": top_files,
+        "inc": [],
+        "clocks": [clock, ring],
+        "reset": reset,
+        "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": False}],
+        "bench": {
+            "top": "markhor_idm_tb",
+            "files": BENCH_FILES,
+            "inc": [],
+            "data": ["tests/cases"],
+            "seconds": BENCH_SECONDS,
+            "plusargs": BENCH_RUNS,
+        },
+        "spec": "doc/plan.rst",
+        "model": "model/idm_model.py",
+        "macros": macros_under(top_files) + ["idm_channel"],
+        "platform": "ihp-sg13g2",
+        "flow": {"config": "flow/markhor_idm.tcl",
+                 "sdc": ["constraints/markhor_idm.func.sdc", "constraints/markhor_idm.shift.sdc"]},
+        "goal": {"figure": "bench_block_cycles", "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+    rest = [f for f in top_files if f not in channel_files or f == "rtl/idm_pkg.sv"]
+    channel = dict(top)
+    channel.update({
+        "top": "idm_channel",
+        "files": channel_files,
+        "clocks": [clock],
+        "more_resets": None,
+        "bench": {
+            "top": "markhor_idm_tb",
+            "files": [f for f in rest if f != "rtl/idm_pkg.sv"] + BENCH_FILES,
+            "inc": [],
+            "data": ["tests/cases"],
+            "seconds": BENCH_SECONDS,
+            "instance": "dut.u_chan0",
+            "plusargs": BENCH_RUNS[:1],
+        },
+        "macros": macros_under(channel_files),
+        "flow": {"config": "flow/idm_channel.tcl",
+                 "sdc": ["constraints/idm_channel.func.sdc", "constraints/idm_channel.shift.sdc"]},
+        "goal": {"figure": None, "claimed": None},
+    })
+    (ROOT / "design.json").write_text(json.dumps(top, indent=2) + "\n")
+    (ROOT / "designs").mkdir(exist_ok=True)
+    (ROOT / "designs" / "idm_channel.json").write_text(json.dumps(channel, indent=2) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,61 @@
+# idm_channel sign-off: one receive-channel partition, hardened once and placed four times
+include = "signoff/idm_channel.limits.toml"
+design = "designs/idm_channel.json"
+
+[files]
+synth = "build/idm_channel/synth/idm_channel.v"
+def = "build/idm_channel/final/idm_channel.def"
+gds = "build/idm_channel/final/idm_channel.gds"
+
+# The layout is built on the kit's own technology and cell LEF. The stock flow platform's copy, which sign-off
+# reads by default, lacks their generated via rules (viaTop1Array and viaTop2Array on the supply straps).
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/idm_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/idm_channel.shift.sdc"]
+
+# Port budgets
+# Every input is registered at the pin and every output leaves a flop, so the partition and the top share the
+# cycle evenly, each side taking half of the period less the setup uncertainty.
+[[timing.port]]
+name = "dec*"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.53]
+output_ns = [0.0, 3.53]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 19.89]
+output_ns = [0.0, 19.89]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the top's scheduler SRAM, for the top's testbench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
