@@ -2,7 +2,7 @@
 package idm_pkg;
 
   // lags per code in each channel (8 to 24)
-  localparam int LAGS = 16;
+  localparam int LAGS = 8;
 
   // windows per sweep, ceil(512 / LAGS)
   localparam int WINDOWS = (512 + LAGS - 1) / LAGS;
