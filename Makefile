@@ -230,5 +230,21 @@ early:
 clean:
 	rm -rf $(BUILD)
 
+# Verification
+# The model regenerates the committed vectors; the landing checks run every step and count them.
+.PHONY: model model-test bench ci
+
+model:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m pytest -q model/
+
+bench:
+	signoff run signoff/markhor_idm.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/markhor_idm.bench
+
+ci:
+	BUILD_ROOT=$(BUILD_ROOT) scripts/ci.sh
+
 # The top's own stages
 -include flow/markhor_idm.mk

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Landing checks: each step runs even when an earlier one failed, and the summary line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD_ROOT=${BUILD_ROOT:-build}
+mkdir -p "$BUILD_ROOT/ci"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$BUILD_ROOT/ci/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# sign-off verdicts that may land: PASS, OPEN (every miss is pending) and PARTIAL (checks left out)
+signoff_step() {
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" --out "$out" "$@" | tee "$out.log"
+  local code=${PIPESTATUS[0]}
+  [ "$code" -eq 0 ] && tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p "$BUILD_ROOT/signoff"
+
+# model
+step model-test python3 -m pytest -q model/
+
+# specification's checks of the function
+step signoff-function-top signoff_step signoff/markhor_idm.toml "$BUILD_ROOT/signoff/markhor_idm.ci" \
+  --only lock,design,bench,mutants -j 8
+step signoff-function-channel signoff_step signoff/idm_channel.toml "$BUILD_ROOT/signoff/idm_channel.ci" \
+  --only lock,design,bench -j 8
+
+# partition flow through global placement and scan stitching, with its checks
+step flow-partition make BUILD_ROOT="$BUILD_ROOT" flow-ci
+step floorplan-partition make BUILD_ROOT="$BUILD_ROOT" LEVEL=idm_channel floorplan-check
+
+# last netlist of that flow against the RTL
+step equivalence make BUILD_ROOT="$BUILD_ROOT" equiv-ci
+
+# constraints and taps of every level
+step early make BUILD_ROOT="$BUILD_ROOT" early
+
+# top placed on the partition's views
+step floorplan-top make BUILD_ROOT="$BUILD_ROOT" LEVEL=markhor_idm floorplan-check
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
