@@ -186,8 +186,11 @@ address  name              type   reset        fields
 =======  ================  =====  ===========  ====================================================================
 
 LL in ID is LAGS in hexadecimal (0x10 at 16). STATUS.rp_error is set by any dropped profile or length error on
-any channel. Seeds and the floor, threshold and scheduler settings may be changed at any time, but take a
-defined effect only when written between sweeps (seeds) or between periods (the rest).
+any channel. Settings may be written at any time and are sampled at fixed points: the seeds at each period_start of a
+window 0 (so they must be static while a sweep runs), FLOOR_CFG, THRESHOLD and the erase bits of CTRL when
+chip 511 of a period is at the partitions (they apply to that period's decision), WEIGHT at each decision, and
+DECAY, SCHED_MARGIN and sched_enable when a scan starts. The warm-up count is loaded from WARMUP at reset and
+at each floor clear.
 
 Where requests meet
 -------------------

@@ -1,8 +1,8 @@
 // Period decision: noise floors, peaks, erasure bit and slot increments
 //
 // The lag streams of both codes feed the noise floor unit, and six cycles after the last lag the erasure
-// register holds the period's decision, which also commits the floors, counts warm-up and erased runs, and
-// issues the slot increments. The bit is then launched along the street and registered once next to each
+// register holds the period's decision, which also decides the floor commit, counts warm-up and erased runs,
+// and issues the slot increments. The bit is then launched along the street and registered once next to each
 // partition. A counter measures each period from period_end to the erasure bit at the partition pins.
 module idm_detector
   import idm_pkg::*;
@@ -64,6 +64,7 @@ module idm_detector
   logic                     lag_counted;
   logic                     clear_pending;
   logic                     floor_cleared;
+  logic                     warmup_reload;
   logic [7:0]               warmup_count;
   logic [7:0]               erased_run;
 
@@ -149,11 +150,10 @@ module idm_detector
   end
 
   // floor clear, taken at the first lag of the next stream
-  // A reset counts as a clear, so the first stream after it loads the warm-up count. A pulse in the cycle of a
-  // first lag belongs to that stream and waits for the next one.
+  // A pulse in the cycle of a first lag belongs to that stream and waits for the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_pending <= 1'b1;
+      clear_pending <= 1'b0;
     end else if (floor_clear) begin
       clear_pending <= 1'b1;
     end else if (lag_first) begin
@@ -278,10 +278,22 @@ module idm_detector
   assign slot_a = 8'((window_base + 10'(run_lag[0])) >> 1);
   assign slot_b = 8'((window_base + 10'(run_lag[1])) >> 1);
 
+  // warm-up and erased-run counts
+  // The warm-up count is loaded in the first cycle after reset, while the settings still hold their defaults.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      warmup_reload <= 1'b1;
+    end else begin
+      warmup_reload <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       warmup_count <= 8'd0;
       erased_run <= 8'd0;
+    end else if (warmup_reload) begin
+      warmup_count <= cfg_warmup;
     end else if (lag_first && clear_pending) begin
       warmup_count <= warmup_length;
       erased_run <= 8'd0;

@@ -46,7 +46,6 @@ module idm_noise_floor
   logic                 square_a_clk;
   logic                 square_b_clk;
   logic                 variance_a_clk;
-  logic                 variance_b_clk;
   logic                 diff_clk;
   logic                 hold_clk;
 
@@ -67,7 +66,7 @@ module idm_noise_floor
   logic                 drain_first;
   logic [STEP_BITS-1:0] drain_step;
   logic                 drain_lag;
-  logic                 mean_b_load;
+  logic                 mean_a_square;
   logic [20:0]          queue_tail;
   logic [20:0]          queue_head;
 
@@ -97,18 +96,16 @@ module idm_noise_floor
   logic [41:0]          variance_next;
   logic                 floor_load;
   logic                 variance_a_load;
-  logic                 variance_b_load;
 
   assign lag_sum = {sum_b, sum_a};
   assign lag_first = lag_valid && lag_start;
   assign zero_now = lag_first && floor_zero;
   assign drain_lag = draining && drain_step < MEAN_A_STEP;
-  assign mean_b_load = draining && drain_step == MEAN_A_STEP;
+  assign mean_a_square = draining && drain_step == MEAN_A_STEP;
 
   // clock gates of the register banks
   assign floor_load = (tag_mean_b[1] && commit_pending) || zero_now;
   assign variance_a_load = (tag_mean_a[1] && commit_pending) || zero_now;
-  assign variance_b_load = (tag_mean_b[1] && commit_pending) || zero_now;
 
   idm_clock_gate u_work_a_gate (
     .clk(clk),
@@ -152,16 +149,9 @@ module idm_noise_floor
     .gclk(variance_a_clk)
   );
 
-  idm_clock_gate u_variance_b_gate (
-    .clk(clk),
-    .enable(variance_b_load),
-    .scan_en(scan_en),
-    .gclk(variance_b_clk)
-  );
-
   idm_clock_gate u_diff_gate (
     .clk(clk),
-    .enable(diff_a_load | diff_b_load | mean_b_load),
+    .enable(diff_a_load | diff_b_load | mean_a_square),
     .scan_en(scan_en),
     .gclk(diff_clk)
   );
@@ -271,7 +261,7 @@ module idm_noise_floor
     if (!rst_n) begin
       diff <= '0;
     end else begin
-      diff <= mean_b_load ? mean_work_b : mean_delta[20:0];
+      diff <= mean_a_square ? mean_work_b : mean_delta[20:0];
     end
   end
 
@@ -288,7 +278,7 @@ module idm_noise_floor
     if (!rst_n) begin
       square_from_diff <= 1'b0;
     end else begin
-      square_from_diff <= diff_a_load || diff_b_load || mean_b_load;
+      square_from_diff <= diff_a_load || diff_b_load || mean_a_square;
     end
   end
 
@@ -324,7 +314,7 @@ module idm_noise_floor
       tag_first <= {tag_first[0], lag_first || drain_first};
       tag_diff_a <= {tag_diff_a[0], diff_b_load};
       tag_diff_b <= {tag_diff_b[0], diff_b_square};
-      tag_mean_a <= {tag_mean_a[0], mean_b_load};
+      tag_mean_a <= {tag_mean_a[0], mean_a_square};
       tag_mean_b <= {tag_mean_b[0], draining && drain_step == MEAN_B_STEP};
     end
   end
@@ -366,8 +356,7 @@ module idm_noise_floor
     end
   end
 
-  // committed floors
-  // A floor clear loads zero through the same gate, because no commit is due at the first lag.
+  // commit, held until the queue has drained
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
@@ -378,6 +367,8 @@ module idm_noise_floor
     end
   end
 
+  // committed floors
+  // A floor clear loads zero through the same gates, because no commit is due at the first lag.
   always_ff @(posedge floor_clk or negedge rst_n) begin
     if (!rst_n) begin
       mean <= '0;
@@ -399,7 +390,7 @@ module idm_noise_floor
     end
   end
 
-  always_ff @(posedge variance_b_clk or negedge rst_n) begin
+  always_ff @(posedge floor_clk or negedge rst_n) begin
     if (!rst_n) begin
       variance_b <= '0;
     end else begin

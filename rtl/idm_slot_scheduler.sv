@@ -37,7 +37,6 @@ module idm_slot_scheduler (
   } phase_t;
 
   phase_t      phase;
-  logic [7:0]  clear_address;
   logic        pending_a;
   logic [7:0]  pending_slot_a;
   logic        pending_b;
@@ -112,14 +111,12 @@ module idm_slot_scheduler (
     end
   end
 
-  // clear after reset
+  // clear after reset, stepping the scan address once round
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
-      clear_address <= 8'd0;
-    end else if (!ready) begin
-      ready <= clear_address == 8'hFF;
-      clear_address <= clear_address + 8'd1;
+    end else if (scan_address == 8'hFF) begin
+      ready <= 1'b1;
     end
   end
 
@@ -227,7 +224,7 @@ module idm_slot_scheduler (
 
   always_comb begin
     if (!ready) begin
-      sram_address = clear_address;
+      sram_address = scan_address;
       sram_wdata = 32'd0;
     end else if (phase == PHASE_WRITE) begin
       sram_address = unit_address;
@@ -266,7 +263,7 @@ module idm_slot_scheduler (
       end else if (scan_write && unit_address == 8'hFF) begin
         scanning <= 1'b0;
       end
-      if (scan_write) begin
+      if (scan_write || !ready) begin
         scan_address <= scan_address + 8'd1;
       end
     end
