@@ -8,32 +8,32 @@ of clk, and all ring ports on the rising edge of ring_clk.
 Top-level ports
 ---------------
 
-=====================================  =====  =====  =========================================================
-port                                   dir    edge   meaning
-=====================================  =====  =====  =========================================================
-clk                                    in     north  core clock, 137.5 MHz
-rst_n                                  in     north  core reset, active low, asynchronous assertion
-test_mode                              in     north  1 bypasses the reset synchronizers
-scan_en                                in     north  1 shifts the scan chains and opens every clock gate
-scan_in[18:0], scan_out[18:0]          in/out north  scan chains (0 to 15 partitions, 16 and 17 core, 18 ring)
-smpN_i[9:0], smpN_q[9:0]               in     west   channel N sample, signed, one chip per cycle
-rpN_valid, rpN_ready                   in/out west   channel N range-profile handshake
-rpN_data[31:0]                         in     west   bin: I in 31:16, Q in 15:0, signed
-rpN_period[3:0]                        in     west   number of the period the profile came from
-rpN_last                               in     west   last bin of the profile
-decN_valid, decN_ready                 out/in east   channel N decoded-word handshake
-decN_data[31:0]                        out    east   word: I in 31:16, Q in 15:0, signed
-decN_last                              out    east   last word of a block
-period_strobe                          in     notch  chip 0 of a period is at the sample pins
-period_number[3:0]                     in     notch  the sequencer's period count modulo 16
-slot_valid                             out    notch  one-cycle hop command
-slot_index[7:0]                        out    notch  slot to hop to
-ring_clk                               in     south  ring clock, 25 MHz
-ring_rst_n                             in     south  ring reset, active low, asynchronous assertion
-ring_in_valid, ring_in_data[7:0]       in     south  ring byte in
-ring_out_valid, ring_out_data[7:0]     out    south  ring byte out
-ring_irq                               out    south  masked status, ring domain
-=====================================  =====  =====  =========================================================
+=====================================  ======  =====  =========================================================
+port                                   dir     edge   meaning
+=====================================  ======  =====  =========================================================
+clk                                    in      north  core clock, 137.5 MHz
+rst_n                                  in      north  core reset, active low, asynchronous assertion
+test_mode                              in      north  1 bypasses the reset synchronizers
+scan_en                                in      north  1 shifts the scan chains and opens every clock gate
+scan_in[18:0], scan_out[18:0]          in/out  north  scan chains (0 to 15 partitions, 16 and 17 core, 18 ring)
+smpN_i[9:0], smpN_q[9:0]               in      west   channel N sample, signed, one chip per cycle
+rpN_valid, rpN_ready                   in/out  west   channel N range-profile handshake
+rpN_data[31:0]                         in      west   bin: I in 31:16, Q in 15:0, signed
+rpN_period[3:0]                        in      west   number of the period the profile came from
+rpN_last                               in      west   last bin of the profile
+decN_valid, decN_ready                 out/in  east   channel N decoded-word handshake
+decN_data[31:0]                        out     east   word: I in 31:16, Q in 15:0, signed
+decN_last                              out     east   last word of a block
+period_strobe                          in      notch  chip 0 of a period is at the sample pins
+period_number[3:0]                     in      notch  the sequencer's period count modulo 16
+slot_valid                             out     notch  one-cycle hop command
+slot_index[7:0]                        out     notch  slot to hop to
+ring_clk                               in      south  ring clock, 25 MHz
+ring_rst_n                             in      south  ring reset, active low, asynchronous assertion
+ring_in_valid, ring_in_data[7:0]       in      south  ring byte in
+ring_out_valid, ring_out_data[7:0]     out     south  ring byte out
+ring_irq                               out     south  masked status, ring domain
+=====================================  ======  =====  =========================================================
 
 N runs from 0 to 3. Every output leaves from a flop, and every handshake follows the usual valid/ready rule:
 a transfer happens in a cycle with both high, and valid and data hold while valid is high and ready is low.
@@ -56,28 +56,28 @@ Partition ports
 All on the north edge. Every input is registered inside the partition at the pin and every output leaves from
 a flop.
 
-===========================================  =====  ==========================================================
-port                                         dir    meaning
-===========================================  =====  ==========================================================
-clk, rst_n                                   in     core clock and the top's synchronized, pipelined reset
-test_mode, scan_en                           in     test controls
-scan_in[3:0], scan_out[3:0]                  in/out scan chains 0 to 3
-smp_i[9:0], smp_q[9:0]                       in     sample, aligned with period_start at chip 0
-period_start                                 in     chip 0 of a period is at smp_i and smp_q
-period_number[3:0]                           in     that period's number
-sweep_start                                  in     that period is window 0
+===========================================  ======  ==========================================================
+port                                         dir     meaning
+===========================================  ======  ==========================================================
+clk, rst_n                                   in      core clock and the top's synchronized, pipelined reset
+test_mode, scan_en                           in      test controls
+scan_in[3:0], scan_out[3:0]                  in/out  scan chains 0 to 3
+smp_i[9:0], smp_q[9:0]                       in      sample, aligned with period_start at chip 0
+period_start                                 in      chip 0 of a period is at smp_i and smp_q
+period_number[3:0]                           in      that period's number
+sweep_start                                  in      that period is window 0
 rp_valid, rp_ready, rp_data[31:0],
-rp_period[3:0], rp_last                      in/out range-profile handshake, as at the top
+rp_period[3:0], rp_last                      in/out  range-profile handshake, as at the top
 dec_valid, dec_ready, dec_data[31:0],
-dec_last                                     out/in decoded-word handshake, as at the top
-mag_valid                                    out    one cycle per lag, k = 0 first
-mag_a[18:0], mag_b[18:0]                     out    magnitudes of codes A and B
-erase_valid, erase_bit, erase_period[3:0]    in     one erasure bit per period
+dec_last                                     out/in  decoded-word handshake, as at the top
+mag_valid                                    out     one cycle per lag, k = 0 first
+mag_a[18:0], mag_b[18:0]                     out     magnitudes of codes A and B
+erase_valid, erase_bit, erase_period[3:0]    in      one erasure bit per period
 cfg_seed_a1[8:0], cfg_seed_a2[8:0],
-cfg_seed_b1[8:0], cfg_seed_b2[8:0]           in     code seeds, static while a sweep runs
-sts_rp_drop                                  out    one-cycle pulse for each dropped profile
-sts_rp_len                                   out    one-cycle pulse for each length error
-===========================================  =====  ==========================================================
+cfg_seed_b1[8:0], cfg_seed_b2[8:0]           in      code seeds, static while a sweep runs
+sts_rp_drop                                  out     one-cycle pulse for each dropped profile
+sts_rp_len                                   out     one-cycle pulse for each length error
+===========================================  ======  ==========================================================
 
 Contract with the transmit sequencer
 ------------------------------------

@@ -127,13 +127,13 @@ and the same for Q. smp_i and smp_q are signed 10-bit values. The sum never leav
 512 * 512 in size). At chip 0 the accumulators restart from the first term. Chip n of a period is the sample
 that is at the partition's pins n cycles after the cycle of period_start. A new period_start before chip 511
 restarts the period, and the cut period gives no magnitudes. A cut period also leaves the shadow of the next
-window stale, so the windows that follow it are wrong until the next window 0. Samples after chip 511 and before the next
-period_start are ignored.
+window stale, so the windows that follow it are wrong until the next window 0. Samples after chip 511 and
+before the next period_start are ignored.
 
 After chip 511 the final sums load a readout bank, which shifts out one k per cycle, k = 0 first, into two
 magnitude units (codes A and B):
 
-  mag = max(|I|, |Q|) + floor(min(|I|, |Q|) / 2),
+  mag = max(abs(I), abs(Q)) + floor(min(abs(I), abs(Q)) / 2),
 
 a 19-bit unsigned value. mag_valid is high for LAGS consecutive cycles, one per k, and mag_a and mag_b carry
 the magnitudes. The first cycle of mag_valid comes a fixed number of cycles after chip 511 (see the erasure
