@@ -59,3 +59,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# The partition keeps test_mode in its port list, as the top's scan ports do, but its resets come already
+# bypassed from the top in test mode, so nothing inside reads it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top bypasses the reset synchronizers in test mode; the partition's port only completes its test port list"

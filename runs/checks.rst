@@ -1,0 +1,19 @@
+The project's own checks on bad inputs
+======================================
+
+Every check that the project writes was run once on a deliberately bad input and seen to fail. The bad inputs
+were made in scratch copies outside the repository, and none is committed.
+
+==========================  ==========================================================  =============================================
+check                       bad input                                                   result
+==========================  ==========================================================  =============================================
+floorplan check (top)       dec0_data[0] moved to the west edge, SRAM turned R90        exit 1: FAIL keep-outs, pin-sides, orientation
+floorplan check (top)       one scan input cut                                          exit 1: FAIL scan-chains, chain 17 broken,
+                                                                                        418 flops on no chain
+trunk report                routed partition DEF with one Metal5 segment of             exit 1: 74 failed, the extra one on
+                            clknet_0_clk moved to Metal3                                clknet_0_clk, Metal3 0.20 um
+equivalence                 stitched partition netlist with one nand2 in the word       eqcheck NOT-EQUIVALENT (exit 1), difference
+                            buffer changed to a nor2                                    at dec_data[10]; make stops
+model self-tests            each check also run against a broken copy of the            each fails there, as asserted by the test
+                            function it checks
+==========================  ==========================================================  =============================================
