@@ -85,7 +85,9 @@
       "+test=scheduler",
       "+test=stalls",
       "+test=registers",
-      "+test=decoder"
+      "+test=decoder",
+      "+test=threshold",
+      "+test=burst"
     ]
   },
   "spec": "doc/plan.rst",

@@ -109,7 +109,7 @@ Contract with the Doppler block
 -------------------------------
 
 Each block gives 1,024 words, bin by bin and transmitter 0 to 3 within a bin, the last with decN_last. The
-Doppler block may hold decN_ready low for any time. A long hold stalls the channel's profile input and
+Doppler block may hold decN_ready low for any time, and may lower it in reaction to a word it has just taken. A long hold stalls the channel's profile input and
 eventually makes profiles too old, which are dropped (their rows decode as erased) without stopping the
 channel.
 

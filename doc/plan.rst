@@ -72,7 +72,14 @@ after that side has seen the reset and cleared its own end, so it is never taken
 address and data have no reset and are stable whenever a request toggle is in flight.
 
 In test mode (test_mode = 1) the reset synchronizers are bypassed, so the tester drives the internal resets
-from the pins.
+from the pins. Test mode with scan_en at 0 carries normal traffic, and test_mode may be changed while both
+resets are low.
+
+The clocks may be stopped while a reset is asserted, provided they run again for at least 200 ns before the
+release. Every register that the reset clears takes its reset value at the assertion, with no clock edge, so
+rp*_ready, dec*_valid, slot_valid and ring_out_valid are low from then on. After a release of rst_n in func mode
+rp*_ready stays low for the first three clk edges (two in the synchronizer and one that raises the ready flop).
+In test mode it rises at the first edge.
 
 Partition idm_channel
 ---------------------
@@ -198,6 +205,9 @@ bin 255 of transmitter 3.
 A block with at least one stored profile gives all its 1,024 words. A block all of whose rows are absent gives
 no words, and the decoder moves to the next block. The rows are judged bin by bin, so a profile cut short by a
 reset upstream, or ended early by rp_last, still lets its block finish.
+
+Once every row of a block is written and dec_ready stays high, the words leave at one per cycle, including the
+last words of the previous block still in the output slice.
 
 Flow control: a write of bin b into SRAM m for a later block waits, with rp_ready low, until the decoder has
 read bin b of the block whose data SRAM m holds, or has finished that block. The same address is never read

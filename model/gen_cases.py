@@ -11,7 +11,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from idm_channel import BINS, join_word  # noqa: E402
-from idm_codes import windows  # noqa: E402
+from idm_codes import CHIPS, window_start, windows  # noqa: E402
 from idm_model import (CHANNELS, OUTCOME_DONE, OUTCOME_NOT_READY, OUTCOME_NO_RESPONSE, RESET_MARK, Case,  # noqa: E402
                        CaseError, RingOp, code_chips, run_case)
 from idm_top import (ADDRESSES, CONFIG_DEFAULTS, CTRL, CUR_SLOT, ERASE_LATENCY, ERASED_COUNT,  # noqa: E402
@@ -532,6 +532,67 @@ def registers(lags):
     return b.case
 
 
+def boundary_threshold(d, var):
+    """The largest K at which 16 d^2 > K var still holds."""
+    return -(-16 * d * d // var) - 1
+
+
+def threshold(lags):
+    b = Builder("threshold", 89, lags)
+    b.all_ready()
+    b.write(100, CTRL, 0x00000000)
+
+    counts = list(range(24))
+    blocks = [b.samples(3.0) for _ in counts]
+    strobes = b.periods(FIRST_STROBE, counts, blocks)
+    warmup = (CONFIG_DEFAULTS[FLOOR_CFG] >> 8) & 0xFF
+
+    # With erasure off every period commits, so K moves no floor and one run gives every d and var. After the
+    # warm-up, K sits at the boundary of code A and code B in turn, at the last K that detects or one above it.
+    floors = [(0, 0), (0, 0)]
+    plan = {}
+    for period in run_case(b.case).periods:
+        index = period.count
+        codes = period.decision.codes
+        if index >= warmup:
+            code = index % 2
+            mean, meansq = floors[code]
+            d = codes[code].peak - mean
+            var = max(meansq - mean * mean, 0)
+            if d <= 0 or var == 0:
+                raise CaseError(f"threshold: period {index} has d = {d}, var = {var}")
+            above = (index // 2) % 2
+            k = boundary_threshold(d, var) + above
+            if not 0 <= k <= 0xFFFF:
+                raise CaseError(f"threshold: K = {k} for period {index}")
+            b.write(strobes[index] + 240, THRESHOLD, k)
+            plan[index] = (code, not above)
+        floors = [(c.mean, c.meansq) for c in codes]
+
+    # both peaks' slots, which are the only ones a detection can reach
+    slots = []
+    for period in run_case(b.case).periods:
+        if period.count in plan:
+            code, detects = plan[period.count]
+            if period.decision.codes[code].detects != detects:
+                raise CaseError(f"threshold: period {period.count} misses its boundary")
+            w = window_start(period.window, lags)
+            slots += [((w + c.k) % CHIPS // 2, c.detects) for c in period.decision.codes]
+
+    # the first slot to take an increment starts near the top of its range, which it then saturates
+    full = next(slot for slot, detects in slots if detects)
+    b.write(300, SLOT_ADDR, full)
+    b.write(500, SLOT_DATA, 0xFFFFFF80)
+
+    # A profile on channel 0 that is newer than any before it but more than eight periods old is dropped.
+    b.case.profile(0, strobes[12] + 100, 2, b.profile_pool(1)[0])
+
+    cycle = tail_reads(b, strobes[-1] + PERIOD + 450, sorted({slot for slot, _ in slots}),
+                       (PERIOD_COUNT, ERASED_COUNT, THRESHOLD, FLOOR_MEAN_A, FLOOR_MEAN_B, RP_ERRORS[0], STATUS))
+    b.case.end = cycle + 200
+    return b.case
+
+
 class RingRegisters:
     """Register file of a run with no periods, where some values are known only as one of two."""
 
@@ -658,6 +719,7 @@ CASES = {
     "core_reset": core_reset,
     "stalls": stalls,
     "registers": registers,
+    "threshold": threshold,
     "ring_reset": ring_reset,
 }
 

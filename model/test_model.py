@@ -149,6 +149,20 @@ def test_floor_update():
     fails(check_ema, lambda value, sample, shift: value + int((sample - value) / 2 ** shift))
 
 
+def check_boundary(boundary):
+    for d, var in ((1, 16), (5, 7), (246, 17377), (427, 41584), (3, 65535)):
+        k = boundary(d, var)
+        assert 16 * d * d > k * var
+        assert not 16 * d * d > (k + 1) * var
+
+
+def test_threshold_boundary():
+    import gen_cases
+    check_boundary(gen_cases.boundary_threshold)
+    fails(check_boundary, lambda d, var: gen_cases.boundary_threshold(d, var) + 1)
+    fails(check_boundary, lambda d, var: 16 * d * d // var)
+
+
 def forced_pattern(top_class):
     top = top_class(16)
     top.write(FLOOR_CFG, 0x00020104)
@@ -513,8 +527,9 @@ def case_folders():
 
 
 def test_vector_format(tmp_path):
+    import gen_cases
     folders = case_folders()
-    assert len(folders) == 8
+    assert [folder.name for folder in folders] == sorted(gen_cases.CASES)
     for folder in folders:
         check_format(folder)
     broken = tmp_path / "workload"

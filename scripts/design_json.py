@@ -13,7 +13,7 @@ BENCH_FILES = ["tb/idm_ring_host.sv", "tb/idm_rp_source.sv", "tb/idm_dec_sink.sv
                "tb/markhor_idm_tb.sv"]
 BENCH_RUNS = ["+test=workload", "+test=lag_sweep", "+test=core_reset", "+test=ring_reset",
               "+test=resets_together", "+test=noise_step", "+test=scheduler", "+test=stalls",
-              "+test=registers", "+test=decoder"]
+              "+test=registers", "+test=decoder", "+test=threshold", "+test=burst"]
 BENCH_SECONDS = 40
 
 

@@ -9,7 +9,8 @@ module idm_dec_sink #(
   input  logic        dec_valid,
   input  logic        dec_ready,
   input  logic [31:0] dec_data,
-  input  logic        dec_last
+  input  logic        dec_last,
+  output logic        ready_hold
 );
 
   localparam int BLOCK_WORDS = 1024;
@@ -74,12 +75,43 @@ module idm_dec_sink #(
     offset = 0;
   endtask
 
+  // Hold plan: the transfer of one word pulls dec_ready low until a given cycle. After that the rest of the entry
+  // and the whole next one must leave at one word per cycle while dec_ready stays high.
+  int     hold_entry = -1;
+  int     hold_offset;
+  longint hold_until;
+  bit     holding = 0;
+  bit     rate_check = 0;
+  int     rate_entry;
+
+  initial begin
+    ready_hold = 1'b0;
+  end
+
+  task automatic arm_hold(input int entry_index, input int word, input longint last_cycle);
+    hold_entry = entry_index;
+    hold_offset = word;
+    hold_until = last_cycle;
+  endtask
+
   function automatic bit consumed();
     return entry >= entry_kind.size();
   endfunction
 
   always @(posedge clk) begin
     cycle++;
+
+    // the end of a hold, and the rate after it
+    if (rate_check && rst_n === 1'b1 && dec_ready === 1'b1 && dec_valid !== 1'b1) begin
+      fail($sformatf("no word in cycle %0d after the hold, entry %0d word %0d, with every row written", cycle - 1,
+                     entry, offset));
+    end
+    if (holding && cycle >= hold_until) begin
+      ready_hold <= 1'b0;
+      holding = 0;
+      rate_check = 1;
+      rate_entry = int'(entry) + 1;
+    end
 
     if (dec_valid === 1'b1 && dec_ready === 1'b1 && rst_n === 1'b1) begin
       if ($isunknown(dec_data) || $isunknown(dec_last)) begin
@@ -89,6 +121,11 @@ module idm_dec_sink #(
       end else if (entry_kind[entry] == RESET) begin
         fail($sformatf("word %0d where only a core reset may come (entry %0d): %h", words, entry, dec_data));
       end else begin
+        if (int'(entry) == hold_entry && int'(offset) == hold_offset) begin
+          ready_hold <= 1'b1;
+          holding = 1;
+          hold_entry = -1;
+        end
         if (dec_data !== word_data[entry_start[entry] + offset] ||
             dec_last !== (offset == BLOCK_WORDS - 1)) begin
           fail($sformatf("entry %0d word %0d (bin %0d tx %0d): %h last %b, expected %h last %b",
@@ -97,6 +134,9 @@ module idm_dec_sink #(
         end
         offset++;
         if (offset == BLOCK_WORDS) begin
+          if (rate_check && int'(entry) == rate_entry) begin
+            rate_check = 0;
+          end
           entry++;
           offset = 0;
         end

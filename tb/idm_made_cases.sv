@@ -16,11 +16,16 @@ module idm_made_cases;
   localparam logic [7:0] EV_DEC_READY = 8'h06;
   localparam logic [7:0] EV_PROFILE = 8'h07;
   localparam logic [7:0] EV_IRQ = 8'h08;
+  localparam logic [7:0] EV_DEC_HOLD = 8'h09;
+  localparam logic [7:0] EV_CLOCK_STOP = 8'h0A;
+  localparam logic [7:0] EV_TEST_MODE = 8'h0B;
   localparam logic [7:0] EV_END = 8'h0F;
 
   // ring outcomes
   localparam logic [7:0] DONE = 8'h01;
+  localparam logic [7:0] NOT_READY = 8'h02;
   localparam logic [7:0] NO_REGISTER = 8'h04;
+  localparam logic [7:0] NO_RESPONSE = 8'h08;
 
   // Sylvester Hadamard rows as the minus signs of H[t][m], bit 4t + m
   localparam logic [15:0] HADAMARD_MINUS = 16'b0110_1100_1010_0000;
@@ -53,7 +58,7 @@ module idm_made_cases;
   logic [31:0] expect_mask [128];
 
   function automatic bit known(input string name);
-    return name == "resets_together" || name == "decoder";
+    return name == "resets_together" || name == "decoder" || name == "burst";
   endfunction
 
   function automatic bit is_register(input int address);
@@ -245,16 +250,19 @@ module idm_made_cases;
   task automatic build(input string name);
     if (name == "resets_together") begin
       build_resets_together();
+    end else if (name == "burst") begin
+      build_burst();
     end else begin
       build_decoder();
     end
   endtask
 
   // Both resets together at their minimum length in mid-traffic, at several core and ring offsets, with each
-  // reset alone beside them. The samples are zero, so no period is erased and every result is worked out here.
-  localparam int RESET_PERIODS = 68;
+  // reset alone beside them. Three more fall while both clocks are stopped, and the last one switches to test
+  // mode, where the run ends. The samples are zero, so no period is erased and every result is worked out here.
+  localparam int RESET_PERIODS = 112;
   localparam longint RESET_FIRST = 4000;
-  localparam int RESETS = 6;
+  localparam int RESETS = 10;
 
   // how each reset is made
   localparam int BY_CORE = 1;
@@ -263,6 +271,24 @@ module idm_made_cases;
   localparam int BY_BOTH_WRITE = 4;
   localparam int BY_BOTH_READ = 5;
   localparam int BY_CORE_WRITE = 6;
+  localparam int BY_CORE_STOPPED = 7;
+  localparam int BY_RING_STOPPED = 8;
+  localparam int BY_BOTH_STOPPED = 9;
+  localparam int BY_BOTH_TEST = 10;
+
+  // The clocks stop after the event's edge, the resets fall 30 ns later and the clocks restart 100 ns after
+  // that. The release comes 32 edges after the stop, at least 200 ns after the restart.
+  localparam int STOP_BEFORE_NS = 30;
+  localparam int STOP_AFTER_NS = 100;
+  localparam int STOPPED_RELEASE = 32;
+
+  function automatic bit resets_core(input int kind);
+    return kind != BY_RING && kind != BY_RING_STOPPED;
+  endfunction
+
+  function automatic bit stops_clocks(input int kind);
+    return kind == BY_CORE_STOPPED || kind == BY_RING_STOPPED || kind == BY_BOTH_STOPPED;
+  endfunction
 
   task automatic build_resets_together();
     longint strobe [RESET_PERIODS + 1];
@@ -289,13 +315,16 @@ module idm_made_cases;
     full_rows = '{255, 255, 255, 255};
 
     // Resets fall 100 to 300 cycles into a period, so that the profile in flight is cut and the next strobe
-    // comes well after the release. The first period after each core reset is at row 3, 2, 1, 0 and 3.
-    reset_period = '{6, 14, 25, 36, 47, 58};
-    reset_offset = '{200, 300, 100, 150, 150, 150};
-    reset_kind = '{BY_CORE, BY_RING, BY_BOTH, BY_BOTH_WRITE, BY_BOTH_READ, BY_CORE_WRITE};
+    // comes well after the release. The first period after each core reset is at row 3, 2, 1, 0, 3, 2, 0 and 3.
+    // Every core reset leaves the sources a little further behind their profile events, about 180 cycles by the
+    // last reset, so that one falls 300 cycles into its period to keep the cut profile the previous period's.
+    reset_period = '{6, 14, 25, 36, 47, 58, 69, 80, 91, 102};
+    reset_offset = '{200, 300, 100, 150, 150, 150, 200, 300, 150, 300};
+    reset_kind = '{BY_CORE, BY_RING, BY_BOTH, BY_BOTH_WRITE, BY_BOTH_READ, BY_CORE_WRITE, BY_CORE_STOPPED,
+                   BY_RING_STOPPED, BY_BOTH_STOPPED, BY_BOTH_TEST};
     for (int r = 0; r < RESETS; r++) begin
       reset_at[r] = strobe[reset_period[r]] + reset_offset[r];
-      release_at[r] = reset_at[r] + 28;
+      release_at[r] = reset_at[r] + (stops_clocks(reset_kind[r]) ? STOPPED_RELEASE : 28);
     end
 
     add_event(10, EV_RELEASE, 0, '0, '0, '0);
@@ -316,12 +345,31 @@ module idm_made_cases;
       end
     end
     for (int r = 0; r < RESETS; r++) begin
-      if (reset_kind[r] == BY_CORE || reset_kind[r] == BY_BOTH) begin
-        add_event(reset_at[r], EV_RESET, 0, '0, '0, '0);
+      bit core_reset;
+      bit ring_reset;
+      if (reset_kind[r] >= BY_BOTH_WRITE && reset_kind[r] <= BY_CORE_WRITE) begin
+        continue;
+      end
+      core_reset = resets_core(reset_kind[r]);
+      ring_reset = reset_kind[r] != BY_CORE && reset_kind[r] != BY_CORE_STOPPED;
+      if (stops_clocks(reset_kind[r])) begin
+        add_event(reset_at[r], EV_CLOCK_STOP, 0, {14'h0000, ring_reset, core_reset}, STOP_BEFORE_NS,
+                  STOP_AFTER_NS);
+      end else begin
+        if (core_reset) begin
+          add_event(reset_at[r], EV_RESET, 0, '0, '0, '0);
+        end
+        if (ring_reset) begin
+          add_event(reset_at[r], EV_RING_RESET, 0, '0, '0, '0);
+        end
+      end
+      if (reset_kind[r] == BY_BOTH_TEST) begin
+        add_event(reset_at[r] + 4, EV_TEST_MODE, 0, 16'h0001, '0, '0);
+      end
+      if (core_reset) begin
         add_event(release_at[r], EV_RELEASE, 0, '0, '0, '0);
       end
-      if (reset_kind[r] == BY_RING || reset_kind[r] == BY_BOTH) begin
-        add_event(reset_at[r], EV_RING_RESET, 0, '0, '0, '0);
+      if (ring_reset) begin
         add_event(release_at[r], EV_RING_RELEASE, 0, '0, '0, '0);
       end
     end
@@ -330,7 +378,7 @@ module idm_made_cases;
     for (int i = 0; i < RESET_PERIODS; i++) begin
       epoch[i] = 0;
       for (int r = 0; r < RESETS; r++) begin
-        if (reset_kind[r] != BY_RING && reset_at[r] < strobe[i]) begin
+        if (resets_core(reset_kind[r]) && reset_at[r] < strobe[i]) begin
           epoch[i]++;
         end
       end
@@ -357,7 +405,7 @@ module idm_made_cases;
       end
       next_reset = -1;
       for (int r = RESETS - 1; r >= 0; r--) begin
-        if (reset_kind[r] != BY_RING && reset_at[r] > strobe[i]) begin
+        if (resets_core(reset_kind[r]) && reset_at[r] > strobe[i]) begin
           next_reset = r;
         end
       end
@@ -407,10 +455,15 @@ module idm_made_cases;
         BY_BOTH_WRITE: add_access(reset_at[r] - 77, 1'b1, 'h05, 32'h0000_1234, 8'h09, '0, '1, 3, 14, 0, 0);
         BY_BOTH_READ: add_access(reset_at[r] - 16, 1'b0, 'h03, '0, 8'h08, '0, '0, 3, 3, 0, 0);
         BY_CORE_WRITE: add_access(reset_at[r] - 66, 1'b1, 'h02, 32'h0055_0033, 8'h03, '0, '1, 1, 12, 0, 0);
+
+        // Frames still going in when the clocks stop. The one for another node keeps ring_out_valid high there.
+        BY_CORE_STOPPED: add_access(reset_at[r] - 20, 1'b0, 'h02, '0, NOT_READY, '0, '0, 0, 0, 0, 0);
+        BY_RING_STOPPED: add_forward(reset_at[r] - 20, 8'h12, 8'h85, 32'h0BAD_F00D, 0);
+        BY_BOTH_STOPPED: add_access(reset_at[r] - 20, 1'b1, 'h05, 32'h0000_4321, NO_RESPONSE, '0, '1, 0, 0, 0, 0);
         default: begin
         end
       endcase
-      if (reset_kind[r] != BY_RING) begin
+      if (resets_core(reset_kind[r])) begin
         expect_reset_values(1);
       end
 
@@ -420,7 +473,7 @@ module idm_made_cases;
         add_access(release_at[r], 1'b0, SLOT_DATA, '0, 8'h08, '0, '0, 2, 9, 0, 0);
         read(0, 'h02);
       end
-      if (reset_kind[r] != BY_RING) begin
+      if (resets_core(reset_kind[r])) begin
 
         // the cut profile in flight and the whole one of the period in progress are dropped
         for (int n = 0; n < 4; n++) begin
@@ -428,8 +481,9 @@ module idm_made_cases;
         end
         expect_value[STATUS][2] = 1'b1;
       end
-      write((reset_kind[r] >= BY_BOTH_WRITE || reset_kind[r] == BY_CORE) ? 0 : release_at[r], SCHED_MARGIN,
-            32'h0000_1000 + 32'(r), 0);
+      // the write goes right after an access that waits out the reset, else from the release
+      write((reset_kind[r] == BY_CORE || (reset_kind[r] >= BY_BOTH_WRITE && reset_kind[r] != BY_BOTH_TEST)) ?
+            0 : release_at[r], SCHED_MARGIN, 32'h0000_1000 + 32'(r), 0);
       read(0, SCHED_MARGIN);
       readback(release_at[r] + 900);
     end
@@ -628,6 +682,87 @@ module idm_made_cases;
     add_access(0, 1'b0, ERASE_LATENCY, '0, DONE, '0, '0, 0, 0, 0, 2);
     end_at = strobe[DECODER_PERIODS] + 5000;
     close_lists(end_at, 1);
+  endtask
+
+  // A block boundary under a hold of dec_ready. Row 3 of block 2 comes only after block 1 has left, and every
+  // channel holds dec_ready from word 1021 of block 1, so each output slice keeps the last two words with nothing
+  // behind them. The late row arrives during the hold. Once the hold ends, every row of block 2 is written, so the
+  // end of block 1 and the whole of block 2 must leave at one word per cycle. Period 9 is erased.
+  localparam int BURST_PERIODS = 20;
+  localparam longint BURST_FIRST = 2000;
+  localparam int LATE_PERIOD = 11;
+  localparam int ERASED_PERIOD = 9;
+
+  task automatic build_burst();
+    longint strobe [BURST_PERIODS + 1];
+    int     data [4][BURST_PERIODS];
+    int     full_rows [4];
+    longint end_at;
+
+    for (int i = 0; i <= BURST_PERIODS; i++) begin
+      strobe[i] = BURST_FIRST + 512 * i;
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < BURST_PERIODS; i++) begin
+        data[n][i] = add_profile_data(256);
+      end
+    end
+    full_rows = '{255, 255, 255, 255};
+
+    add_event(10, EV_RELEASE, 0, '0, '0, '0);
+    add_event(12, EV_RING_RELEASE, 0, '0, '0, '0);
+    for (int n = 0; n < 4; n++) begin
+      add_event(5, EV_DEC_READY, n, 16'h0001, '0, '0);
+    end
+    for (int i = 0; i <= BURST_PERIODS; i++) begin
+      add_event(strobe[i], EV_PERIOD, 0, 16'(i % 16), NONE, '0);
+    end
+
+    // Profiles follow their periods at one bin every two cycles. The late row and the profiles behind it in
+    // period order come at one bin per cycle, so the source catches up.
+    for (int i = 0; i < BURST_PERIODS; i++) begin
+      longint at;
+      int     spacing;
+      at = strobe[i + 1] + 2;
+      spacing = 2;
+      if (i >= LATE_PERIOD) begin
+        spacing = 1;
+      end
+      if (i >= LATE_PERIOD && i <= LATE_PERIOD + 2) begin
+        at = strobe[LATE_PERIOD + 3] + 100 + (i - LATE_PERIOD);
+      end
+      for (int n = 0; n < 4; n++) begin
+        add_event(at, EV_PROFILE, n, {4'h0, 4'(spacing), 4'h0, 4'(i % 16)}, 32'(data[n][i]), 32'd256);
+      end
+    end
+
+    // the hold, armed while block 1 waits for its row 3
+    for (int n = 0; n < 4; n++) begin
+      add_event(strobe[7], EV_DEC_HOLD, n, 16'd1021, 32'd1, 32'(strobe[LATE_PERIOD + 4]));
+    end
+
+    for (int j = 0; j < BURST_PERIODS / 4; j++) begin
+      for (int n = 0; n < 4; n++) begin
+        int block_data [4];
+        for (int m = 0; m < 4; m++) begin
+          block_data[m] = data[n][4 * j + m];
+        end
+        add_block(n, 0, 4'b1111, full_rows, (j == ERASED_PERIOD / 4) ? 4'(1 << (ERASED_PERIOD % 4)) : 4'b0000,
+                  block_data);
+      end
+    end
+
+    // ring: erase_force for one period, and every register at the end
+    expect_reset_values(0);
+    write(strobe[ERASED_PERIOD] + 60, CTRL, 32'h0000_0007, 0);
+    write(strobe[ERASED_PERIOD + 1] + 60, CTRL, 32'h0000_0005, 0);
+    expect_value[ERASED_COUNT] = 32'd1;
+    expect_value[PERIOD_COUNT] = 32'(BURST_PERIODS + 1);
+    expect_mask[ERASE_LATENCY] = '0;
+    end_at = strobe[BURST_PERIODS] + 5000;
+    readback(end_at - 4000);
+    add_access(0, 1'b0, ERASE_LATENCY, '0, DONE, '0, '0, 0, 0, 0, 2);
+    close_lists(end_at, 0);
   endtask
 
 endmodule

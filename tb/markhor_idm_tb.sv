@@ -24,6 +24,9 @@ module markhor_idm_tb;
   localparam logic [7:0] EV_DEC_READY = 8'h06;
   localparam logic [7:0] EV_PROFILE = 8'h07;
   localparam logic [7:0] EV_IRQ = 8'h08;
+  localparam logic [7:0] EV_DEC_HOLD = 8'h09;
+  localparam logic [7:0] EV_CLOCK_STOP = 8'h0A;
+  localparam logic [7:0] EV_TEST_MODE = 8'h0B;
   localparam logic [7:0] EV_END = 8'h0F;
 
   localparam int ERROR_LIMIT = 20;
@@ -55,22 +58,24 @@ module markhor_idm_tb;
   int unsigned slot_count = 0;
 
   // clocks
+  // A stopped clock finishes its high phase and stays low, and restarts on its own grid of edges.
   real  period_ns = 7.2727;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
+  bit   clocks_running = 1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      clk = !clk && clocks_running;
     end
   end
 
   initial begin
     #(RING_PHASE);
     forever begin
-      ring_clk = ~ring_clk;
+      ring_clk = !ring_clk && clocks_running;
       #20ns;
     end
   end
@@ -96,7 +101,9 @@ module markhor_idm_tb;
   logic [3:0]  rp_period [4];
   logic [3:0]  rp_last;
   logic [3:0]  dec_valid;
-  logic [3:0]  dec_ready = '0;
+  logic [3:0]  ready_level = '0;
+  logic [3:0]  ready_hold;
+  wire  [3:0]  dec_ready = ready_level & ~ready_hold;
   logic [31:0] dec_data [4];
   logic [3:0]  dec_last;
   logic        period_strobe = 1'b0;
@@ -201,19 +208,19 @@ module markhor_idm_tb;
   // decoded-word checkers
   idm_dec_sink #(.CHANNEL(0)) u_dec0 (
     .clk(clk), .rst_n(rst_n), .dec_valid(dec_valid[0]), .dec_ready(dec_ready[0]), .dec_data(dec_data[0]),
-    .dec_last(dec_last[0])
+    .dec_last(dec_last[0]), .ready_hold(ready_hold[0])
   );
   idm_dec_sink #(.CHANNEL(1)) u_dec1 (
     .clk(clk), .rst_n(rst_n), .dec_valid(dec_valid[1]), .dec_ready(dec_ready[1]), .dec_data(dec_data[1]),
-    .dec_last(dec_last[1])
+    .dec_last(dec_last[1]), .ready_hold(ready_hold[1])
   );
   idm_dec_sink #(.CHANNEL(2)) u_dec2 (
     .clk(clk), .rst_n(rst_n), .dec_valid(dec_valid[2]), .dec_ready(dec_ready[2]), .dec_data(dec_data[2]),
-    .dec_last(dec_last[2])
+    .dec_last(dec_last[2]), .ready_hold(ready_hold[2])
   );
   idm_dec_sink #(.CHANNEL(3)) u_dec3 (
     .clk(clk), .rst_n(rst_n), .dec_valid(dec_valid[3]), .dec_ready(dec_ready[3]), .dec_data(dec_data[3]),
-    .dec_last(dec_last[3])
+    .dec_last(dec_last[3]), .ready_hold(ready_hold[3])
   );
 
   // register-ring host
@@ -525,9 +532,24 @@ module markhor_idm_tb;
             if (control[23:16] > 3) begin
               fail($sformatf("dec_ready event for channel %0d", control[23:16]));
             end else begin
-              dec_ready[control[17:16]] <= control[0];
+              ready_level[control[17:16]] <= control[0];
             end
           end
+          EV_DEC_HOLD: begin
+            case (control[17:16])
+              2'd0: u_dec0.arm_hold(a, int'(control[9:0]), longint'(events[4 * next_event + 3]));
+              2'd1: u_dec1.arm_hold(a, int'(control[9:0]), longint'(events[4 * next_event + 3]));
+              2'd2: u_dec2.arm_hold(a, int'(control[9:0]), longint'(events[4 * next_event + 3]));
+              default: u_dec3.arm_hold(a, int'(control[9:0]), longint'(events[4 * next_event + 3]));
+            endcase
+          end
+          EV_CLOCK_STOP: begin
+            stop_resets = control[1:0];
+            stop_before_ns = int'(a);
+            stop_after_ns = int'(events[4 * next_event + 3]);
+            ->stop_request;
+          end
+          EV_TEST_MODE: test_mode <= control[0];
           EV_PROFILE: begin
           end
           EV_IRQ: begin
@@ -569,6 +591,54 @@ module markhor_idm_tb;
     end
   end
 
+  // Clock stop: the resets fall while both clocks are stopped, so only their asynchronous assertion can act, and
+  // the outputs that a reset clears must be low before the next edge.
+  event     stop_request;
+  bit [1:0] stop_resets;
+  int       stop_before_ns;
+  int       stop_after_ns;
+
+  initial begin
+    forever begin
+      @(stop_request);
+      clocks_running = 0;
+      #(stop_before_ns * 1ns);
+      if (stop_resets[0]) begin
+        event_rst_n = 1'b0;
+      end
+      if (stop_resets[1]) begin
+        event_ring_rst_n = 1'b0;
+      end
+      #1ns;
+      if (stop_resets[0] && (dec_valid !== 4'b0000 || rp_ready !== 4'b0000 || slot_valid !== 1'b0)) begin
+        fail($sformatf("with the clocks stopped, rst_n low leaves dec_valid %b rp_ready %b slot_valid %b",
+                       dec_valid, rp_ready, slot_valid));
+      end
+      if (stop_resets[1] && ring_out_valid !== 1'b0) begin
+        fail($sformatf("with the clocks stopped, ring_rst_n low leaves ring_out_valid %b", ring_out_valid));
+      end
+      #((stop_after_ns - 1) * 1ns);
+      clocks_running = 1;
+    end
+  end
+
+  // Release of the core reset at the ports. In func mode the synchronizer holds rp_ready low for its two edges
+  // and one more, while in test mode the first edge after the release already raises it.
+  int release_edges = -1;
+  bit release_in_test = 0;
+
+  always @(posedge clk) begin
+    if (loaded && release_edges >= 0 && rst_n === 1'b1) begin
+      release_edges++;
+      if (!release_in_test && release_edges <= 3 && rp_ready !== 4'b0000) begin
+        fail($sformatf("rp_ready %b at edge %0d after the release of rst_n", rp_ready, release_edges));
+      end
+      if (release_in_test && release_edges == 2 && rp_ready !== 4'b1111) begin
+        fail($sformatf("rp_ready %b at edge 2 after the release of rst_n in test mode", rp_ready));
+      end
+    end
+  end
+
   // a core reset moves every checker past its next RESET entry
   always @(negedge rst_n) begin
     if (core_released) begin
@@ -581,6 +651,8 @@ module markhor_idm_tb;
 
   always @(posedge rst_n) begin
     core_released = 1;
+    release_edges = 0;
+    release_in_test = test_mode === 1'b1;
   end
 
   always @(posedge ring_rst_n) begin
