@@ -14,7 +14,7 @@ synthesize = $(pin) $(SYNTH) $(SYNTH_SCRIPT)
 # Layout: each stage script runs in a session of its own and exits at its end, with THREADS threads or the
 # count given as a third argument
 PNR := laypnr
-layout = THREADS=$(or $(3),$(THREADS)) $(pin) $(PNR) -exit -no_splash -threads $(or $(3),$(THREADS)) -log $(2) $(1)
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl THREADS=$(or $(3),$(THREADS)) $(pin) $(PNR) -exit -no_splash -threads $(or $(3),$(THREADS)) -log $(2) $(1)
 
 # Simulator
 SIM := poppy
