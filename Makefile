@@ -11,14 +11,15 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
 include tools/tools.mk
+include tools/sim.mk
 
 export LEVEL BUILD THREADS NETLIST
 
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan scan_swap macros pins power global_place scan_stitch detail_place cts global_route \
-        detail_route final gds views views-placed trunk-report picture flow-check flow-ci netlist equiv equiv-ci \
-        early clean
+        detail_route final gds views views-placed trunk-report picture routed-picture flow-check flow-ci netlist equiv \
+        equiv-ci early clean
 
 all: picture
 
@@ -40,11 +41,20 @@ SETTINGS := flow/platform.tcl flow/$(LEVEL).tcl
 # Synthesis
 NETLIST := $(BUILD)/synth/$(LEVEL).v
 
+# Hand-off files of the routed level, and the kit's layouts that its GDS takes
+FINAL := $(BUILD)/final/$(LEVEL)
+PYTHON ?= python3
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_CELLS := $(KIT)/libs.ref/sg13g2_stdcell
+KIT_SRAMS := $(KIT)/libs.ref/sg13g2_sram
+LEVEL_MACROS = $(shell sed -n 's/^set MACROS {\(.*\)}$$/\1/p' flow/$(LEVEL).tcl)
+
 # The top's synthesis and layout stages are the rules of flow/markhor_idm.mk, which run the top's own scripts
 # in its own folder. Named with LEVEL=markhor_idm, a stage of this file runs the top's rule of the same name, so
 # that no file has two rules.
 TOP_LEVEL := markhor_idm
-TOP_STAGES := synth floorplan scan_swap macros pins power global_place scan_stitch detail_place picture
+TOP_STAGES := synth floorplan scan_swap macros pins power global_place scan_stitch detail_place cts global_route \
+              detail_route final gds trunk-report picture routed-picture
 
 ifeq ($(LEVEL),$(TOP_LEVEL))
 $(foreach stage,$(TOP_STAGES),$(eval $(stage): top-$(stage)))
@@ -86,19 +96,21 @@ $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb,$(ROUTE_THREAD
 $(BUILD)/global_place.def $(BUILD)/scan_stitch.def $(BUILD)/detail_place.def: $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
-# Picture
+# Pictures
 picture: $(BUILD)/placed.png
 
 $(BUILD)/placed.png: $(call stamped,$(BUILD)/detail_place.def flow/picture.tcl $(SETTINGS))
 	QT_QPA_PLATFORM=offscreen $(pin) openroad -exit -no_splash -threads $(THREADS) -log $(LOGS)/picture.log \
 	  flow/picture.tcl > /dev/null
 
-endif
+routed-picture: $(BUILD)/routed.png
+
+$(BUILD)/routed.png: $(call stamped,$(FINAL).def flow/picture_routed.tcl $(SETTINGS))
+	QT_QPA_PLATFORM=offscreen $(pin) openroad -exit -no_splash -threads $(THREADS) -log $(LOGS)/picture_routed.log \
+	  flow/picture_routed.tcl > /dev/null
 
 # Final layout
 # Fill and the hand-off files of the routed partition: database, DEF and netlist, then the extracted wires.
-FINAL := $(BUILD)/final/$(LEVEL)
-
 final: $(FINAL).gds $(STAMPS)/views-routed.done
 
 $(FINAL).odb: $(call stamped,$(BUILD)/detail_route.odb flow/final.tcl $(LAYOUT_INPUTS))
@@ -110,12 +122,6 @@ $(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).odb
 
 # GDS
 # KLayout streams the DEF with the kit's layer map and takes every cell and SRAM from its own GDS.
-PYTHON ?= python3
-KIT := $(PDK_ROOT)/ihp-sg13g2
-KIT_CELLS := $(KIT)/libs.ref/sg13g2_stdcell
-KIT_SRAMS := $(KIT)/libs.ref/sg13g2_sram
-LEVEL_MACROS = $(shell sed -n 's/^set MACROS {\(.*\)}$$/\1/p' flow/$(LEVEL).tcl)
-
 gds: $(FINAL).gds
 
 $(FINAL).gds: $(call stamped,$(FINAL).def flow/merge_gds.py)
@@ -135,6 +141,8 @@ $(STAMPS)/trunk-report.pass: $(call stamped,$(FINAL).odb scripts/trunk_report.tc
 	  $(call layout,scripts/trunk_report.tcl,$(LOGS)/trunk_report.log) > /dev/null; \
 	  status=$$?; tail -n 1 $(REPORTS)/trunk_report.txt; exit $$status
 	touch $@
+
+endif
 
 # Netlist of the stitched placement
 # The functional copy lacks the scan outputs, which the RTL ties low, and is the copy that equivalence compares.
@@ -246,5 +254,42 @@ bench:
 ci:
 	BUILD_ROOT=$(BUILD_ROOT) scripts/ci.sh
 
+# Gate-level checks
+# scan-shift sends a pattern through every chain of the level's netlist and compares each chain's length with
+# the stitch record. xprop resets the level's RTL and netlist from X and fails on any control output that is
+# still unknown. Both take the routed netlist, and the top links the routed partition. GATE_STAGE names an
+# earlier checkpoint instead, whose netlist is written into the run folder first. GATE_NETLIST, XPROP_REPLACE
+# (RTL files that stand in for the design's own) and GATE_RUN try the checks on changed copies.
+.PHONY: scan-shift xprop gate-netlist
+
+GATE_STAGE ?= final
+GATE_RUN ?= $(BUILD_ROOT)/gatesim/$(LEVEL)
+GATE_NETLIST ?= $(if $(filter final,$(GATE_STAGE)),$(BUILD)/final/$(LEVEL).v,$(GATE_RUN)/$(GATE_STAGE).v)
+PARTITION_BUILD := $(BUILD_ROOT)/idm_channel
+GATE_PARTITION := $(if $(filter $(TOP_LEVEL),$(LEVEL)),--partition-netlist $(PARTITION_BUILD)/final/idm_channel.v)
+SCAN_RECORDS := --record $(BUILD)/reports/scan_chains.txt \
+  $(if $(filter $(TOP_LEVEL),$(LEVEL)),--partition-record $(PARTITION_BUILD)/reports/scan_chains.txt)
+XPROP_REPLACE ?=
+
+gate_check = python3 scripts/$(1).py --level $(LEVEL) --netlist $(GATE_NETLIST) $(GATE_PARTITION) \
+  --run $(GATE_RUN)/$(1) --simulate '$(simulate_bench)' --timeout $(SIM_TIMEOUT_S)
+
+# The checkpoint is read as it stands, so that a check never starts a layout stage.
+gate-netlist:
+	@mkdir -p $(GATE_RUN)
+	test -f $(BUILD)/$(GATE_STAGE).odb
+	STAGE_DATABASE=$(BUILD)/$(GATE_STAGE).odb STAGE_NETLIST=$(GATE_RUN)/$(GATE_STAGE).v \
+	  $(call layout,scripts/stage_netlist.tcl,$(GATE_RUN)/$(GATE_STAGE)_netlist.log) > /dev/null
+	test -s $(GATE_RUN)/$(GATE_STAGE).v
+
+scan-shift: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
+	$(call gate_check,scan_shift) $(SCAN_RECORDS)
+
+xprop: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
+	$(call gate_check,xprop) $(if $(XPROP_REPLACE),--replace $(XPROP_REPLACE))
+
 # The top's own stages
 -include flow/markhor_idm.mk
+
+# Own checks of the targets that sign-off does not measure
+include scripts/checks.mk

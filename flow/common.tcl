@@ -4,6 +4,10 @@ source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
 set BUILD $::env(BUILD)
 set_thread_count $::env(THREADS)
+# the layout tool's own commands, where the session is that tool's
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 
 if {![info exists BLOCKS]} {
     set BLOCKS {}
@@ -44,15 +48,17 @@ proc read_layout_views {} {
 }
 
 # Opens the checkpoint of an earlier stage with its constraints and wire values
-# The layout times scan_en and test_mode free instead of held by the functional mode's case analysis. The
-# shift paths are then timed and repaired with the functional ones, and scan_en's net gets a buffer tree.
+# The layout times scan_en free instead of held by the functional mode's case analysis. The shift paths are
+# then timed and repaired with the functional ones, and scan_en's net gets a buffer tree. test_mode stays at 0:
+# at the top it bypasses the reset synchronizers, and free it would carry the reset pin's one-period bound of
+# the functional mode to every flop's reset, where shift mode allows 40 ns.
 proc open_stage {name {corners slow}} {
     global BUILD SDC_FILE SET_RC_TCL DONT_USE_CELLS
     read_views $corners
     read_db $BUILD/$name.odb
     source $SET_RC_TCL
     read_sdc $SDC_FILE
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports scan_en]
     set_dont_use $DONT_USE_CELLS
 }
 
@@ -136,7 +142,7 @@ proc route_clock_trunks {} {
     if {[llength $nets] != [llength $trunk]} {
         error "clock: [llength $trunk] trunk nets, [llength $nets] found by name"
     }
-    set_net_routing -layers $CLOCK_TRUNK_LAYERS $nets
+    route_nets_on_layers $CLOCK_TRUNK_LAYERS $nets
     puts "clock: [llength $trunk] trunk nets on $CLOCK_TRUNK_LAYERS, [llength $leaf] leaf nets"
     return $trunk
 }
@@ -171,4 +177,42 @@ proc report_flop_arrivals {clock corners} {
             $least $most $mean [expr {$most - $least}]]
     }
     join $lines \n
+}
+
+# Markers of a router report, less touches at the die's notch
+# The router takes the notch of an L-shaped die as an obstruction, so a port whose pin ends on the notch's
+# edge is reported as a short with it, a marker a few nanometres wide that no wire can mend. Such markers are
+# printed and not counted. Returns the count of the others.
+proc router_markers {report_file} {
+    set block [ord::get_db_block]
+    set edges {}
+    set points [[$block getDieAreaPolygon] getPoints]
+    foreach first $points second [concat [lrange $points 1 end] [lrange $points 0 0]] {
+        lappend edges [concat {*}$first {*}$second]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set stream [open $report_file]
+    set text [read $stream]
+    close $stream
+    set counted 0
+    foreach {match type sources x0 y0 x1 y1 layer} [regexp -all -inline -line \
+            {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+        set touch 0
+        if {$type eq "Short" && [string match *obstruction:* $sources]} {
+            foreach edge $edges {
+                lassign [lmap value $edge { expr {double($value) / $dbu} }] ex0 ey0 ex1 ey1
+                set thin_x [expr {$x1 - $x0 <= 0.005 && abs(($x0 + $x1) / 2 - $ex0) <= 0.005 && $ex0 == $ex1}]
+                set thin_y [expr {$y1 - $y0 <= 0.005 && abs(($y0 + $y1) / 2 - $ey0) <= 0.005 && $ey0 == $ey1}]
+                if {$thin_x || $thin_y} {
+                    set touch 1
+                }
+            }
+        }
+        if {$touch} {
+            puts "router: not counted, a port's touch of the die's notch: $sources at ($x0 $y0) on $layer"
+        } else {
+            incr counted
+        }
+    }
+    return $counted
 }

@@ -105,9 +105,7 @@ foreach pin $left {
 # A route that has not converged within the time limit stops with violations left, and the stage fails
 # without a checkpoint.
 detailed_route -output_drc $BUILD/reports/detail_route_drc.rpt -droute_time_limit $DETAIL_ROUTE_TIME_LIMIT
-set drc_report [open $BUILD/reports/detail_route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc_report]]
-close $drc_report
+set violations [router_markers $BUILD/reports/detail_route_drc.rpt]
 if {$violations} {
     error "detailed routing left $violations violations, see $BUILD/reports/detail_route_drc.rpt"
 }

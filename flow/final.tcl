@@ -10,12 +10,10 @@ global_connect
 check_placement
 
 # Checks of the routed layout
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 set antenna_faults [check_antennas -report_file $BUILD/reports/final_antennas.txt]
 drt::check_drc -output_file $BUILD/reports/final_drc.rpt
-set drc_report [open $BUILD/reports/final_drc.rpt]
-set drc_markers [regexp -all -line {^violation type} [read $drc_report]]
-close $drc_report
+set drc_markers [router_markers $BUILD/reports/final_drc.rpt]
 
 # Database, DEF and netlist
 # Both layouts are written before extraction. The netlist leaves out the fill and decap cells, which have no

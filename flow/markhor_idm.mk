@@ -23,7 +23,8 @@ $(TOP_BUILD)/stamps/%.md5: %
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
 .PHONY: top-synth top-floorplan top-scan_swap top-macros top-pins top-power top-global_place top-scan_stitch \
-        top-detail_place top-picture top-floorplan-check floorplan-check
+        top-detail_place top-cts top-global_route top-detail_route top-final top-gds top-trunk-report top-picture \
+        top-routed-picture top-floorplan-check floorplan-check
 
 # Synthesis
 # The partition is a black box with the timing view of its own layout.
@@ -41,7 +42,7 @@ top-$(1): $(TOP_BUILD)/$(1).odb
 
 $(TOP_BUILD)/$(1).odb: $(call top_stamped,$(2) $(3) flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_VIEWS) tools/tools.mk)
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	$(top_env) $(call layout,$(3),$(TOP_LOGS)/$(1).log) > /dev/null
+	$(top_env) $(call layout,$(3),$(TOP_LOGS)/$(1).log,$(4)) > /dev/null
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP_NETLIST),flow/floorplan_top.tcl))
@@ -52,16 +53,65 @@ $(eval $(call top_stage,power,$(TOP_BUILD)/pins.odb,flow/pdn_top.tcl))
 $(eval $(call top_stage,global_place,$(TOP_BUILD)/power.odb,flow/global_place.tcl))
 $(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb,flow/scan_stitch.tcl))
 $(eval $(call top_stage,detail_place,$(TOP_BUILD)/scan_stitch.odb,flow/detail_place.tcl))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/detail_place.odb,flow/cts_top.tcl))
+$(eval $(call top_stage,global_route,$(TOP_BUILD)/cts.odb,flow/global_route.tcl,$(ROUTE_THREADS)))
+$(eval $(call top_stage,detail_route,$(TOP_BUILD)/global_route.odb,flow/detail_route.tcl,$(ROUTE_THREADS)))
 
 $(TOP_BUILD)/detail_place.def: $(TOP_BUILD)/detail_place.odb
 	@test -f $@
 
-# Picture
+# Final layout
+# Fill and the hand-off files of the routed top, by the partition's own final stage.
+TOP_FINAL := $(TOP_BUILD)/final/$(TOP)
+
+top-final: $(TOP_FINAL).gds
+
+$(TOP_FINAL).odb: $(call top_stamped,$(TOP_BUILD)/detail_route.odb flow/final.tcl flow/common.tcl $(TOP_SETTINGS) \
+                    $(TOP_SDC_FILES) $(TOP_VIEWS) tools/tools.mk)
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	$(top_env) $(call layout,flow/final.tcl,$(TOP_LOGS)/final.log) > /dev/null
+
+$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).odb
+	@test -f $@
+
+# GDS
+# Each partition is taken from the GDS of its own final layout, which holds its SRAMs and cells.
+PARTITION_GDS := $(BUILD_ROOT)/idm_channel/final/idm_channel.gds
+TOP_MACROS = $(shell sed -n 's/^set MACROS {\(.*\)}$$/\1/p' flow/$(TOP).tcl)
+
+top-gds: $(TOP_FINAL).gds
+
+$(TOP_FINAL).gds: $(call top_stamped,$(TOP_FINAL).def flow/merge_gds.py $(PARTITION_GDS) $(PARTITION_VIEWS)/idm_channel.lef)
+	$(PYTHON) flow/merge_gds.py --def $(TOP_FINAL).def --map $(KIT)/libs.tech/klayout/tech/sg13g2.map \
+	  --lef $(KIT_CELLS)/lef/sg13g2_tech.lef --lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(TOP_MACROS),--lef $(KIT_SRAMS)/lef/$(macro).lef) --lef $(PARTITION_VIEWS)/idm_channel.lef \
+	  --cells $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),--cells $(KIT_SRAMS)/gds/$(macro).gds) \
+	  --block $(PARTITION_GDS) --out $@ > $(TOP_LOGS)/gds.log 2>&1
+
+# Clock trunk report
+# The report is kept when it fails; the stamp marks a pass.
+top-trunk-report: $(TOP_BUILD)/stamps/trunk-report.pass
+
+$(TOP_BUILD)/stamps/trunk-report.pass: $(call top_stamped,$(TOP_FINAL).odb scripts/trunk_report.tcl flow/common.tcl \
+                                         $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_VIEWS))
+	@mkdir -p $(TOP_REPORTS)
+	$(top_env) TRUNK_INPUT=$(TOP_FINAL).odb TRUNK_REPORT=$(TOP_REPORTS)/trunk_report.txt \
+	  $(call layout,scripts/trunk_report.tcl,$(TOP_LOGS)/trunk_report.log) > /dev/null; \
+	  status=$$?; tail -n 1 $(TOP_REPORTS)/trunk_report.txt; exit $$status
+	touch $@
+
+# Pictures
 top-picture: $(TOP_BUILD)/placed.png
+
+top-routed-picture: $(TOP_BUILD)/routed.png
 
 $(TOP_BUILD)/placed.png: $(call top_stamped,$(TOP_BUILD)/detail_place.def flow/picture_top.tcl $(TOP_SETTINGS))
 	$(top_env) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	  -log $(TOP_LOGS)/picture.log flow/picture_top.tcl > /dev/null
+
+$(TOP_BUILD)/routed.png: $(call top_stamped,$(TOP_FINAL).def flow/picture_routed.tcl $(TOP_SETTINGS))
+	$(top_env) QT_QPA_PLATFORM=offscreen $(pin) openroad -exit -no_splash -threads $(THREADS) \
+	  -log $(TOP_LOGS)/picture_routed.log flow/picture_routed.tcl > /dev/null
 
 # Floorplan check
 # One line a check in reports/floorplan_check.txt; any failure, or a check that could not run, stops make.

@@ -68,6 +68,23 @@ set SCAN_SYNC_FIRST_STAGE {*stage\[0\]*}
 # Repair
 set SETUP_SLACK_MARGIN 0.0
 
+# Clock tree
+# The library's fanout limit of 8 binds the clock nets too. The scheduler SRAM's clock is taken from the tree
+# SRAM_CLOCK_ADVANCE ahead of the flops' mean arrival, for its read path and the hold of its inputs.
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SKEW 0.15
+set SRAM_CLOCK_BUFFER sg13g2_buf_8
+set SRAM_CLOCK_PIN A_CLK
+set SRAM_CLOCK_ADVANCE 0.5
+set HOLD_SLACK_MARGIN 0.1
+
+# Routing
+# Clock trunks use the two upper signal layers at twice the minimum width and spacing.
+set ROUTING_LAYER_ADJUSTMENT 0.3
+set CLOCK_TRUNK_LAYERS Metal4-Metal5
+set ANTENNA_RATIO_MARGIN 10
+set DETAIL_ROUTE_TIME_LIMIT 5400
+
 # Floorplan check
 # Repair adds a little to the top's own cells, which are a twentieth of the area, so the placed utilization
 # stays within two points of the target.

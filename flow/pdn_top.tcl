@@ -73,35 +73,49 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 pdngen
 
 # Scheduler SRAM
-# Its supplies are upright Metal4 stripes, VDD and VSS in turn. TopMetal1 straps of the stripes' width and
-# pitch, read from the SRAM's view at its two westmost VDD stripes (the mirror about x keeps them in place),
-# lie over them and reach them through via stacks, with no Metal5 strap. Near the middle of the SRAM the
-# stripes break the pitch, and five of them overlap a strap too little for a via; each is joined to the rest of
-# its pin inside the SRAM. One strap for each stripe would fit, but pdngen drops a strap that lies this close
-# to a strap of the other net from another add_pdn_stripe.
+# Its supplies are upright Metal4 stripes, VDD and VSS in turn, at a pitch that breaks near the middle of the
+# SRAM. Each stripe gets a TopMetal1 strap of its own width right over it, read from the SRAM's view (the mirror
+# about x keeps them in place), and a VDD! stripe shares its strap with the VDDARRAY! stripe above it. The
+# straps are drawn directly, because pdngen drops a strap that stands as close to a strap of the other net as
+# these do near the middle, unless both come from one regular add_pdn_stripe. pdngen then adds the via stacks
+# down to the stripes, with no Metal5 strap, and the vias up to TopMetal2.
 odb::dbObstruction_destroy $sram_keepout
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
 
 set sram_master [$sram getMaster]
-set vdd_stripes {}
-foreach mpin [[$sram_master findMTerm VDD!] getMPins] {
-    foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "Metal4"} {
-            lappend vdd_stripes [list [$box xMin] [$box xMax]]
+set sram_stripes {}
+foreach mterm [$sram_master getMTerms] {
+    set net [[$sram findITerm [$mterm getName]] getNet]
+    if {[$mterm getSigType] ni {POWER GROUND} || $net eq "NULL"} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "Metal4"} {
+                dict set sram_stripes [$net getName] "[$box xMin] [$box xMax]" 1
+            }
         }
     }
 }
-lassign [lsort -integer -index 0 $vdd_stripes] first second
-set strap_width [expr {double([lindex $first 1] - [lindex $first 0]) / $dbu}]
-set strap_pitch [expr {double([lindex $second 0] - [lindex $first 0]) / $dbu}]
-set strap_offset [expr {([lindex $first 0] + [lindex $first 1]) / 2.0 / $dbu}]
 
-define_pdn_grid -name sram -macro -instances [$sram getName] -grid_over_boundary -starts_with POWER
-add_pdn_stripe -grid sram -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+set sram_box [$sram getBBox]
+dict for {net stripes} $sram_stripes {
+    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    foreach stripe [dict keys $stripes] {
+        lassign $stripe x0 x1
+        odb::dbSBox_create $wire $topmetal1 [expr {[$sram_box xMin] + $x0}] [$sram_box yMin] \
+            [expr {[$sram_box xMin] + $x1}] [$sram_box yMax] STRIPE
+    }
+}
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing
+define_pdn_grid -name sram -macro -instances [$sram getName] -grid_over_boundary
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
-
 pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 save_stage power

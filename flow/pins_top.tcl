@@ -35,12 +35,23 @@ proc track_step {layer} {
 set step_x [track_step $IO_PLACER_V]
 set step_y [track_step $IO_PLACER_H]
 
-# Clock
-# clk enters on the north edge above the middle of the partition row.
+# Clocks
+# clk enters on the north edge above the middle of the partition row, and ring_clk on the south edge at the
+# middle of the channel between partitions 2 and 3. Both pins are on the lower trunk layer at the trunk's
+# width, so that the trunk reaches them at its own width and without a wire below it.
+set trunk_layer [lindex [split $CLOCK_TRUNK_LAYERS -] 0]
+set trunk_width [microns [expr {2 * [[[ord::get_db_tech] findLayer $trunk_layer] getWidth]}]]
+set clock_pin_size [list $trunk_width 1.0]
 set row_west [microns [[[lindex $partitions 0] getBBox] xMin]]
 set row_east [microns [[[lindex $partitions end] getBBox] xMax]]
 set clock_x [expr {round(($row_west + $row_east) / 2 / $step_x) * $step_x}]
-place_pin -pin_name clk -layer $IO_PLACER_V -location [list $clock_x $die_height] -force_to_die_boundary
+place_pin -pin_name clk -layer $trunk_layer -location [list $clock_x [expr {$die_height - 0.5}]] \
+    -pin_size $clock_pin_size
+
+set mouth_west [microns [[[lindex $partitions 2] getBBox] xMax]]
+set mouth_east [microns [[[lindex $partitions 3] getBBox] xMin]]
+set ring_clock_x [expr {round(($mouth_west + $mouth_east) / 2 / $step_x) * $step_x}]
+place_pin -pin_name ring_clk -layer $trunk_layer -location [list $ring_clock_x 0.5] -pin_size $clock_pin_size
 
 # Notch
 # The period strobe and the slot command meet the sequencer on the notch's inner vertical edge, just above
@@ -74,13 +85,12 @@ set_io_pin_constraint -region top:$PIN_CORNER_CLEARANCE-$high \
 
 # South
 # The ring enters at the mouth of the channel between partitions 2 and 3 and runs up that channel.
-set mouth_west [microns [[[lindex $partitions 2] getBBox] xMax]]
-set mouth_east [microns [[[lindex $partitions 3] getBBox] xMin]]
-set_io_pin_constraint -region bottom:$mouth_west-$mouth_east -pin_names [port_names ring_*]
+set_io_pin_constraint -region bottom:$mouth_west-$mouth_east \
+    -pin_names [port_names {ring_rst_n ring_in_* ring_out_* ring_irq}]
 
 # Every port belongs to one edge, or place_pins would choose one for it.
-set grouped [concat clk [port_names {period_strobe period_number[*] slot_valid slot_index[*] smp* rp* dec*}] \
-    [port_names {rst_n test_mode scan_en scan_in[*] scan_out[*] ring_*}]]
+set grouped [concat clk ring_clk [port_names {period_strobe period_number[*] slot_valid slot_index[*] smp* rp* dec*}] \
+    [port_names {rst_n test_mode scan_en scan_in[*] scan_out[*] ring_rst_n ring_in_* ring_out_* ring_irq}]]
 set missing [lmap name [port_names *] { expr {$name in $grouped ? [continue] : $name} }]
 if {[llength $missing] || [llength $grouped] != [llength [lsort -unique $grouped]]} {
     error "pins: ports on no edge or on two: $missing"

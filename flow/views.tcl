@@ -29,3 +29,43 @@ write_timing_model -library_name ${DESIGN_NAME}_$corner $BUILD/views/${DESIGN_NA
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $BUILD/views/$DESIGN_NAME.lef
 }
+
+# TopMetal1 holds only the supply pins, which the top joins from TopMetal2. The abstract blocks that layer over
+# the whole partition too, pins included, so its block is cut into the strips between the pins.
+if {$corner eq "slow"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set pins {}
+    foreach port [$block getBTerms] {
+        foreach bpin [$port getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                    lappend pins [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    set strips {}
+    set x [$die xMin]
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin x0 x1
+        if {$x0 > $x} {
+            lappend strips [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($x) / $dbu}] \
+                [expr {double([$die yMin]) / $dbu}] [expr {double($x0) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+        }
+        set x [expr {max($x, $x1)}]
+    }
+    lappend strips [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($x) / $dbu}] \
+        [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+    set stream [open $BUILD/views/$DESIGN_NAME.lef]
+    set lef [read $stream]
+    close $stream
+    if {![regsub {(\n    LAYER TopMetal1 ;\n)     RECT [^\n]*\n} $lef "\\1[join $strips \n]\n" lef]} {
+        error "views: the abstract has no TopMetal1 block"
+    }
+    set stream [open $BUILD/views/$DESIGN_NAME.lef w]
+    puts -nonewline $stream $lef
+    close $stream
+}

@@ -12,7 +12,7 @@ floorplan check (top)       one scan input cut                                  
                                                                                         418 flops on no chain
 trunk report                routed partition DEF with one Metal5 segment of             exit 1: 74 failed, the extra one on
                             clknet_0_clk moved to Metal3                                clknet_0_clk, Metal3 0.20 um
-equivalence                 stitched partition netlist with one nand2 in the word       eqcheck NOT-EQUIVALENT (exit 1), difference
+equivalence                 stitched partition netlist with one nand2 in the word       the prover: not equivalent (exit 1), difference
                             buffer changed to a nor2                                    at dec_data[10]; make stops
 model self-tests            each check also run against a broken copy of the            each fails there, as asserted by the test
                             function it checks

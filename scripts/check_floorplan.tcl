@@ -104,12 +104,16 @@ check outline {
 }
 
 # Utilization
-# Cells, SRAMs and partitions over the core, the L's core at the top.
+# Cells, SRAMs and partitions over the core, the L's core at the top. Fill and decap cells of a routed layout
+# are left out.
 check utilization {
     set cell_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
@@ -363,7 +367,10 @@ check routing-layers {
             continue
         }
         incr wired
-        foreach shape [[$net getWire] getShapes] {
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$shapes next $shape]} {
             if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level_index} {
                 lappend problems "[$net getName] on [[$shape getTechLayer] getName]"
                 break
