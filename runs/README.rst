@@ -14,11 +14,31 @@ route-01    idm_channel  16     final           +0.650     0         +0.067     
 place-02    idm_channel  8      detail place    +0.849     0         n/a        n/a       n/a    316,865
 place-02    markhor_idm  8      detail place    +0.508     0         n/a        n/a       n/a    313,842
 route-02    idm_channel  8      final           +0.401     0         +0.054     0         0      n/a
+place-03    markhor_idm  8      detail place    +0.478     0         n/a        n/a       n/a    310,979
+route-03    idm_channel  8      final           +0.308     0         +0.067     0         0      n/a
+route-03    markhor_idm  8      final           +0.278     0         +0.075     0         0      n/a
 ==========  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
+
+Sign-off and check runs:
+
+==============  ===========  =======================================================================================
+run             level        result
+==============  ===========  =======================================================================================
+signoff-01      idm_channel  whole run on route-02: 26 checks pass, FAIL on mutants (16 of 30), structure, record
+topsignoff-01   markhor_idm  layout and timing groups on route-03: all 13 pass, setup +0.322 ns, hold +0.069 ns
+flat-01         both         func and shift, slow and fast: between registers setup +0.372 ns, hold +0.043 ns
+ir-01           markhor_idm  parasitics and ir on route-03: drop 0.418%; own EM check worst ratio 0.61
+bench-02        markhor_idm  bench, mutants and coverage: 12 runs pass, 26 of 30 and 19 of 20, 100% lines and branches
+==============  ===========  =======================================================================================
 
 Records:
 
 - sizing.rst: the cell counts of place-01 and the choice of LAGS.
 - route-01.rst: the partition's clock tree and the trunk rule.
+- signoff-01.rst: the first whole sign-off of the partition.
+- route-03.rst: the top's clock tree, routing and first sign-off groups, and the own checks.
+- checks.rst: the project's own checks on bad inputs.
+- reports/: summary lines of the sign-off runs.
 
-Pictures: idm_channel_placed.png and markhor_idm_placed.png (place-02).
+Pictures: idm_channel_placed.png and markhor_idm_placed.png (place-02), idm_channel_routed.png and
+markhor_idm_routed.png (route-03).

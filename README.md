@@ -16,36 +16,45 @@ the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**: no whole `signoff` run has been made yet, and the clock-trunk rule is missed
-at the partition's clock-gate pins. Figures come from the runs named (see [runs/](runs/README.rst)), at LAGS = 8.
+The design is **not signed off**. The partition's whole sign-off run passes every layout, timing, DRC and LVS
+check; the top has passed the sign-off command's layout and timing groups but no whole run yet, and the
+clock-trunk rule is missed at both levels. Figures come from the runs named in [runs/](runs/README.rst), at
+LAGS = 8, on commit-level sources of this repository's main branch.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | block throughput | at most 2,048 cycles per 1,024 words | 2,048 | bench workload |
 | erasure latency | at most 48 cycles | 26 | bench workload |
-| placed cells, whole design | about 76,500 | 81,823 (4 x 16,201 + 17,019) | place-02 |
-| partition setup slack, slow corner, derated | at least 0 | +0.849 ns placed, +0.401 ns routed | place-02, route-02 |
-| partition hold slack, derated | at least 0 | +0.054 ns routed (fast corner) | route-02 |
-| top setup slack, slow corner, derated | at least 0 | +0.508 ns placed, ideal clocks | place-02 |
-| partition utilization | 52% | 53.6% | place-02 |
-| top utilization (plan's definition) | 54% | 54.2% | place-02 |
-| channels between partitions | at most 30 um | 16.32 um | place-02 |
-| strip above partition 3 | at most 70% of its tracks | 36.0% | place-02 |
-| router markers, partition | 0 | 0 | route-02 |
-| clock trunks on Metal4/Metal5 at 0.4 um | no exception | 73 segments fail (partition) | route-02 |
-| static IR drop | 2.0% partition, 1.0% top | not run | |
-| SIGNOFF PASS at both levels | required | not run | |
+| placed cells, whole design | about 76,500 | 81,513 (4 x 16,201 + 16,709) at detailed placement | place-03 |
+| partition setup / hold, derated | at least 0 | +0.607 / +0.055 ns | signoff-01 |
+| top setup / hold, derated | at least 0 | +0.322 / +0.069 ns | topsignoff-01 |
+| flat setup / hold between registers | at least 0 | +0.372 / +0.043 ns | flat-01 |
+| maximum transition | 0.9 ns data, 0.45 ns clock | met at both levels | signoff-01, topsignoff-01 |
+| static IR drop | 2.0% partition, 1.0% top | 0.125%, 0.418% | signoff-01, ir-01 |
+| electromigration of the grid | within the DC limits | worst 0.61 of the limit | ir-01 |
+| partition utilization | 52% | 53.6% | place-03 |
+| top utilization (plan's definition) | 54% | 54.3% | route-03 |
+| channels between partitions | at most 30 um | 16.32 um | route-03 |
+| strip above partition 3 | at most 70% of its tracks | 36% | route-03 |
+| router markers | 0 | 0 at both levels | route-03 |
+| clock trunks on Metal4/Metal5 at 0.4 um | no exception | 71 (partition) and 59 (top) segments fail | route-03 |
+| mutants caught | 26 of 30 and 14 of 20 | top 26 and 19; partition 16 and pass | bench-02, signoff-01 |
+| line and branch coverage | 90% | 100% (top) | bench-02 |
+| SIGNOFF PASS at both levels | required | partition FAIL on mutants and record; top not run whole | signoff-01 |
+
+![routed partition](runs/idm_channel_routed.png)
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the bit-exact reference model, the full-size RTL of both levels,
-the ten-run self-checking testbench (all runs pass in the sign-off command's bench check), both levels
-synthesized and placed on their designed floorplans within the timing target, the partition routed to GDS,
-equivalence of the partition's stitched netlist with its RTL, and early sign-off of both levels.
+the twelve-run self-checking testbench, both levels placed, routed and merged to GDS on their designed
+floorplans, equivalence of the partition's stitched netlist with its RTL, early sign-off of both levels, the
+scan-shift simulation through all 19 chains and the four-state simulation at both levels, and the project's
+SDC, clock, IR-share, electromigration and flat-timing checks.
 
-Open items stand in [signoff/pending](signoff/pending) with their figures. The main ones are the clock-trunk
-rule at the clock-gate pins, the top's clock tree and routing, the power and IR-drop checks, and the whole
-sign-off runs.
+Open items stand in [signoff/pending](signoff/pending) with their figures: the clock-trunk rule at the clock
+gates and tapered pin wires, the partition's mutant draw, and a whole sign-off run of the top. RTL freeze is
+not declared yet.
 
 ## Using the repository
 
@@ -73,6 +82,10 @@ Other targets:
 | `make bench` | the testbench runs, through the sign-off command |
 | `make LEVEL=idm_channel final` | the partition from synthesis to GDS and its timing views |
 | `make LEVEL=markhor_idm detail_place` | the top through detailed placement on the partition's views |
+| `make LEVEL=markhor_idm final` | the top from synthesis to its merged GDS |
+| `make LEVEL=<level> scan-shift` | a scan shift simulation through every chain of the routed netlist |
+| `make LEVEL=<level> xprop` | the four-state simulation: no control output unknown after reset |
+| `make own-checks` | the SDC, clock, electromigration, IR-share and flat-timing checks |
 | `make LEVEL=<level> floorplan-check` | the floorplan and scan check of a placed level |
 | `make LEVEL=idm_channel trunk-report` | the clock-trunk report of the routed partition |
 | `make equiv-ci` | the equivalence proof of the partition's stitched netlist |
