@@ -293,3 +293,25 @@ xprop: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
+
+# Whole sign-off
+# Both levels from their sources to GDS, a whole run of the sign-off command at each level (the partition first,
+# because the top's levels check reads its verdict), then the project's own checks. Every step runs even when
+# an earlier one failed, and make fails at the end if any did.
+.PHONY: signoff
+
+signoff:
+	@status=0; \
+	for level in idm_channel markhor_idm; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level final || status=1; \
+	done; \
+	for level in idm_channel markhor_idm; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(ROUTE_THREADS) --out $(BUILD_ROOT)/signoff/$$level || status=1; \
+	done; \
+	for level in idm_channel markhor_idm; do \
+	  for check in trunk-report floorplan-check scan-shift xprop; do \
+	    $(MAKE) --no-print-directory LEVEL=$$level FLOORPLAN_CHECK_STAGE=final/$$level $$check || status=1; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
