@@ -66,7 +66,12 @@
     "seconds": 40,
     "instance": "dut.u_chan0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lag_sweep",
+      "+test=core_reset",
+      "+test=stalls",
+      "+test=decoder",
+      "+test=burst"
     ]
   },
   "spec": "doc/plan.rst",

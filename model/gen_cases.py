@@ -56,15 +56,22 @@ class Builder:
 
     def samples(self, sigma, interferers=()):
         """One period of samples: complex noise plus codes at fixed lags, each with its own phase per channel."""
+        injections = []
+        for code, lag, amplitude in interferers:
+            phases = [2 * math.pi * ((lag * 7 + channel * 3) % 16) / 16 for channel in range(CHANNELS)]
+            injections.append((code, lag, [(amplitude * math.cos(p), amplitude * math.sin(p)) for p in phases]))
+        return self.injected(sigma, injections)
+
+    def injected(self, sigma, injections):
+        """One period of samples: complex noise plus codes at fixed lags, with I and Q amplitudes per channel."""
         block = self.rng.normal(0.0, sigma, (PERIOD, 2 * CHANNELS))
         n = np.arange(PERIOD)
-        for code, lag, amplitude in interferers:
+        for code, lag, amplitudes in injections:
             chips = code_chips(*self.code(code))
             sign = 1 - 2 * chips[(n - lag) % PERIOD].astype(np.float64)
-            for channel in range(CHANNELS):
-                phase = 2 * math.pi * ((lag * 7 + channel * 3) % 16) / 16
-                block[:, 2 * channel] += amplitude * math.cos(phase) * sign
-                block[:, 2 * channel + 1] += amplitude * math.sin(phase) * sign
+            for channel, (i_amplitude, q_amplitude) in enumerate(amplitudes):
+                block[:, 2 * channel] += i_amplitude * sign
+                block[:, 2 * channel + 1] += q_amplitude * sign
         block = np.clip(np.rint(block), -512, 511).astype(np.int64)
         self.case.samples.append(block)
         return len(self.case.samples) - 1
@@ -259,8 +266,10 @@ def workload(lags):
     strobes = b.periods(FIRST_STROBE, counts, blocks)
     b.steady_profiles(strobes, counts, b.profile_pool(17))
 
-    for index in (3, 7, 16, 21):
-        settle_reads(b, strobes[index], (PEAK_A, PEAK_B))
+    # peak and floor of one code after every period but the last, codes A and B in turn
+    for index in range(len(strobes) - 1):
+        code_reads = (PEAK_A, FLOOR_MEAN_A) if index % 2 == 0 else (PEAK_B, FLOOR_MEAN_B)
+        settle_reads(b, strobes[index] + PERIOD, code_reads)
     last = strobes[-1] + PERIOD + DRAIN
     for offset, address in enumerate((PERIOD_COUNT, ERASED_COUNT, FORCED_COUNT, STATUS, FLOOR_MEAN_A)):
         b.read(last - 1200 + 220 * offset, address)
@@ -279,12 +288,55 @@ def lag_sweep(lags):
 
     interferers = [("A", 0, 10), ("B", 15, 10), ("A", 16, 10), ("B", 17, 9), ("A", 300, 10), ("A", 511, 10)]
     blocks = [b.samples(40.0, interferers) for _ in range(8)]
-    counts = list(range(windows(lags) + 2))
-    strobes = b.periods(FIRST_STROBE, counts, blocks)
-    for index in range(len(strobes)):
-        settle_reads(b, strobes[index] + PERIOD, (PEAK_A, PEAK_B))
+    sweep = windows(lags)
+    counts = list(range(sweep + 2))
+    chosen = {index: blocks[index % len(blocks)] for index in counts}
 
-    cycle = tail_reads(b, strobes[-1] + PERIOD + 450, (0, 7, 8, 150, 255, 100),
+    # Full-scale codes with a sign of I and Q per channel. Code A's Q sum passes 2^17 in three channels, and
+    # the strongest reach the top bits of the accumulators and magnitudes.
+    strong = [
+        [("A", 26, [(300, 300), (-300, 300), (300, -300), (-200, 310)])],
+        [("B", 37, [(-511, 0), (511, 100), (0, -511), (-400, -300)])],
+        [("A", 47, [(250, 280), (-250, 280), (280, -250), (-280, -250)]),
+         ("B", 40, [(-200, 200), (200, 200), (200, -200), (-200, -200)])],
+        [("A", 333, [(-511, -511), (-511, -511), (511, 511), (-511, 511)])],
+        [("B", 509, [(511, -511), (-511, 511), (400, 400), (-511, -511)]),
+         ("A", 505, [(0, 100), (100, 0), (0, -100), (-100, 0)])],
+    ]
+    for injections in strong:
+        index = injections[0][1] // lags
+        chosen[index] = b.injected(30.0, injections)
+
+    # The first sweep runs at 760 cycles a period, which leaves room for four reads between one decision and
+    # the next.
+    spacing = 760
+    reads = (PEAK_A, PEAK_B, FLOOR_MEAN_A, FLOOR_MEAN_B)
+    first_read = 592
+    strobes = [FIRST_STROBE + spacing * index for index in range(sweep)]
+    for index, cycle in enumerate(strobes):
+        b.strobe(cycle, index, chosen[index])
+
+    # Every seed bit changes for the second sweep. The writes land after the last window's chips and well
+    # before the next window 0, where the seeds are taken.
+    last = strobes[-1]
+    b.write(last + first_read + 150 * len(reads), SEED_A, 0x00FF01FE)
+    b.write(last + first_read + 150 * (len(reads) + 1), SEED_B, 0x005A01FF)
+    second = [last + 2100, last + 2100 + spacing]
+    second_blocks = [
+        b.injected(30.0, [("A", 1, [(300, 300), (300, -300), (-300, 300), (-300, -300)]),
+                          ("B", 5, [(-200, 200), (200, -200), (150, 150), (-150, -150)])]),
+        b.injected(30.0, [("A", lags + 4, [(300, 300), (-300, 300), (300, -300), (300, 300)]),
+                          ("B", 2 * lags - 1, [(200, -200), (-200, 200), (-150, -150), (150, 150)])]),
+    ]
+    for offset, cycle in enumerate(second):
+        b.strobe(cycle, sweep + offset, second_blocks[offset])
+    strobes += second
+
+    for cycle in strobes:
+        for offset, address in enumerate(reads):
+            b.read(cycle + first_read + 150 * offset, address)
+
+    cycle = tail_reads(b, strobes[-1] + first_read + 150 * len(reads), (0, 7, 8, 150, 255, 100, 13, 18),
                        (PERIOD_COUNT, ERASED_COUNT, HOP_COUNT, CUR_SLOT, FLOOR_MEAN_B))
     b.case.end = cycle + 200
     return b.case
@@ -407,7 +459,7 @@ def stalls(lags):
 
     interferers = [("A", 40, 10), ("B", 150, 10), ("A", 260, 10)]
     blocks = [b.samples(40.0, interferers) for _ in range(8)]
-    counts = list(range(30))
+    counts = list(range(50))
     strobes = b.periods(FIRST_STROBE, counts, blocks)
     pool = b.profile_pool(13)
     extreme = b.extreme_profile()
@@ -419,10 +471,13 @@ def stalls(lags):
             stamp = strobes[index + 1] + PROFILE_DELAY
         b.case.profile(channel, stamp, count, block, rate, length)
 
-    # channel 0 leaves out a whole block and one row of another
+    # Channel 0 leaves out a whole block and one row of another. From period 28 on, a row 0 ends at bin 100,
+    # and blocks begin with row 1 or consist of row 3 alone, each right after a block that reached row 3.
+    left_out = set(range(12, 16)) | {21, 32, 35, 36, 37, 38, 40, 43, 44, 45, 46}
     for index, count in enumerate(counts[:-1]):
-        if not 12 <= count <= 15 and count != 21:
-            send(0, index, count, block=extreme if count in (24, 25, 26, 27) else None)
+        if count not in left_out:
+            send(0, index, count, block=extreme if count in (24, 25, 26, 27) else None,
+                 length=101 if count == 28 else BINS)
 
     # channel 1 bursts through a long dec_ready stall; its source then leaves out two blocks to catch up
     for index, count in enumerate(counts[:-1]):
@@ -431,9 +486,15 @@ def stalls(lags):
     b.ready(1, strobes[6] + 100, False)
     b.ready(1, strobes[17] + 100, True)
 
-    # channel 2 bursts at one bin per cycle
+    # Channel 2 bursts at one bin per cycle. Later, with dec_ready low, three blocks queue up: row 0 alone, row 1
+    # alone, then rows 1 and 2, whose row 1 must wait for the middle block's reads although the head lacks it.
+    # That row comes a period late, so that its age stays clear of 0 while its first bin waits.
+    left_out = {33, 34, 35, 36, 38, 39, 40, 43}
     for index, count in enumerate(counts[:-1]):
-        send(2, index, count, rate=1)
+        if count not in left_out:
+            send(2, index, count, rate=1, stamp=strobes[index + 2] + PROFILE_DELAY if count == 41 else None)
+    b.ready(2, strobes[35], False)
+    b.ready(2, strobes[43] + 300, True)
 
     # channel 3: an over-long profile, a repeat and two profiles out of order
     for index, count in enumerate(counts[:-1]):

@@ -144,7 +144,7 @@ class ChannelSim:
 
     def start_profile(self, cycle, number):
         count = self.seen.get(number)
-        stored = (count is not None and 1 <= self.age(number) <= MAX_AGE and count not in self.fate)
+        stored = (count is not None and 0 <= self.age(number) <= MAX_AGE and count not in self.fate)
         age = self.age(number) if count is not None else None
         self.fates.append(Fate(count, number, stored, cycle, self.source.stamp, age, queued=self.throttled))
         if stored:

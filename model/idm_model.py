@@ -527,7 +527,7 @@ class CaseModel:
                     ages.add(fate.age - 1)
                 if fate.age is not None and fate.transferred < cycle < late:
                     ages.add(fate.age + 1)
-            if len({1 <= age <= MAX_AGE for age in ages}) > 1:
+            if len({0 <= age <= MAX_AGE for age in ages}) > 1:
                 raise CaseError(f"channel {channel}: profile of number {fate.number} taken at {fate.transferred} "
                                 f"with age {fate.age} is too near a strobe")
 

@@ -16,6 +16,11 @@ BENCH_RUNS = ["+test=workload", "+test=lag_sweep", "+test=core_reset", "+test=ri
               "+test=registers", "+test=decoder", "+test=threshold", "+test=burst"]
 BENCH_SECONDS = 40
 
+# The partition is judged by the runs that drive its correlator and profile store hardest. The others add little
+# there and would lengthen its gate-level simulations.
+CHANNEL_RUNS = ["+test=workload", "+test=lag_sweep", "+test=core_reset", "+test=stalls", "+test=decoder",
+                "+test=burst"]
+
 
 def modules():
     found = {}
@@ -96,7 +101,7 @@ def main():
             "data": ["tests/cases"],
             "seconds": BENCH_SECONDS,
             "instance": "dut.u_chan0",
-            "plusargs": BENCH_RUNS[:1],
+            "plusargs": CHANNEL_RUNS,
         },
         "macros": macros_under(channel_files),
         "flow": {"config": "flow/idm_channel.tcl",

@@ -687,20 +687,32 @@ module idm_made_cases;
   // A block boundary under a hold of dec_ready. Row 3 of block 2 comes only after block 1 has left, and every
   // channel holds dec_ready from word 1021 of block 1, so each output slice keeps the last two words with nothing
   // behind them. The late row arrives during the hold. Once the hold ends, every row of block 2 is written, so the
-  // end of block 1 and the whole of block 2 must leave at one word per cycle. Period 9 is erased.
-  localparam int BURST_PERIODS = 20;
+  // end of block 1 and the whole of block 2 must leave at one word per cycle.
+  //
+  // Apart from the late rows, every profile starts right after its period, before the period's erasure bit
+  // reaches the channel, so stored rows wait for their bits. Rows 1 and 3 of block 0 are erased, so the first bins
+  // of row 3 are the last to be known. Number 3 is clean again in period 19, and number 14 is erased in period 14
+  // and clean in period 30, so an entry left from sixteen periods before gives the wrong bit. Periods 23 and 26 run
+  // 640 cycles, and their profiles start right after chip 511, at age 0.
+  localparam int BURST_PERIODS = 36;
   localparam longint BURST_FIRST = 2000;
   localparam int LATE_PERIOD = 11;
-  localparam int ERASED_PERIOD = 9;
+  localparam logic [BURST_PERIODS-1:0] BURST_ERASED = (36'd1 << 1) | (36'd1 << 3) | (36'd1 << 9) | (36'd1 << 14) |
+                                                      (36'd1 << 23);
+  localparam logic [BURST_PERIODS-1:0] AGE_ZERO = (36'd1 << 23) | (36'd1 << 26);
+  localparam int LONG_PERIOD = 640;
 
   task automatic build_burst();
     longint strobe [BURST_PERIODS + 1];
     int     data [4][BURST_PERIODS];
     int     full_rows [4];
+    int     erased_count;
+    logic [31:0] control;
     longint end_at;
 
-    for (int i = 0; i <= BURST_PERIODS; i++) begin
-      strobe[i] = BURST_FIRST + 512 * i;
+    strobe[0] = BURST_FIRST;
+    for (int i = 0; i < BURST_PERIODS; i++) begin
+      strobe[i + 1] = strobe[i] + (AGE_ZERO[i] ? LONG_PERIOD : 512);
     end
     for (int n = 0; n < 4; n++) begin
       for (int i = 0; i < BURST_PERIODS; i++) begin
@@ -723,7 +735,7 @@ module idm_made_cases;
     for (int i = 0; i < BURST_PERIODS; i++) begin
       longint at;
       int     spacing;
-      at = strobe[i + 1] + 2;
+      at = AGE_ZERO[i] ? strobe[i] + 512 : strobe[i + 1] + 2;
       spacing = 2;
       if (i >= LATE_PERIOD) begin
         spacing = 1;
@@ -747,16 +759,26 @@ module idm_made_cases;
         for (int m = 0; m < 4; m++) begin
           block_data[m] = data[n][4 * j + m];
         end
-        add_block(n, 0, 4'b1111, full_rows, (j == ERASED_PERIOD / 4) ? 4'(1 << (ERASED_PERIOD % 4)) : 4'b0000,
-                  block_data);
+        add_block(n, 0, 4'b1111, full_rows, BURST_ERASED[4 * j +: 4], block_data);
       end
     end
 
-    // ring: erase_force for one period, and every register at the end
+    // ring: erase_force for the erased periods, written early in each period that changes it
     expect_reset_values(0);
-    write(strobe[ERASED_PERIOD] + 60, CTRL, 32'h0000_0007, 0);
-    write(strobe[ERASED_PERIOD + 1] + 60, CTRL, 32'h0000_0005, 0);
-    expect_value[ERASED_COUNT] = 32'd1;
+    control = 32'h0000_0005;
+    erased_count = 0;
+    for (int i = 0; i <= BURST_PERIODS; i++) begin
+      logic [31:0] next;
+      next = (i < BURST_PERIODS && BURST_ERASED[i]) ? 32'h0000_0007 : 32'h0000_0005;
+      if (next != control) begin
+        write(strobe[i] + 60, CTRL, next, 0);
+        control = next;
+      end
+      if (i < BURST_PERIODS && BURST_ERASED[i]) begin
+        erased_count++;
+      end
+    end
+    expect_value[ERASED_COUNT] = 32'(erased_count);
     expect_value[PERIOD_COUNT] = 32'(BURST_PERIODS + 1);
     expect_mask[ERASE_LATENCY] = '0;
     end_at = strobe[BURST_PERIODS] + 5000;
