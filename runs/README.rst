@@ -29,6 +29,8 @@ topsignoff-01   markhor_idm  layout and timing groups on route-03: all 13 pass, 
 flat-01         both         func and shift, slow and fast: between registers setup +0.372 ns, hold +0.043 ns
 ir-01           markhor_idm  parasitics and ir on route-03: drop 0.418%; own EM check worst ratio 0.61
 bench-02        markhor_idm  bench, mutants and coverage: 12 runs pass, 26 of 30 and 19 of 20, 100% lines and branches
+signoff-02      idm_channel  whole run on route-03: SIGNOFF OPEN, 27 checks pass, mutants 17 of 30 (open)
+bench-03        both         partition bench (6 runs) and mutants 28 of 30, 17 of 20; top unchanged at 26 and 19
 ==============  ===========  =======================================================================================
 
 Records:

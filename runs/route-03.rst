@@ -1,5 +1,5 @@
 route-03: the top routed, its first sign-off groups and the own checks
-=====================================================================
+======================================================================
 
 Both levels were built from synthesis to merged GDS at LAGS = 8 (``make LEVEL=idm_channel final`` then
 ``make LEVEL=markhor_idm final``, under a minute together on eight cores).

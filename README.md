@@ -16,9 +16,10 @@ the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The partition's whole sign-off run passes every layout, timing, DRC and LVS
-check; the top has passed the sign-off command's layout and timing groups but no whole run yet, and the
-clock-trunk rule is missed at both levels. Figures come from the runs named in [runs/](runs/README.rst), at
+The design is **not signed off**. The partition's second whole sign-off run ended SIGNOFF OPEN with 27 checks
+passing and only its mutant draw open, which the later bench (bench-03) now catches; the top has passed the
+sign-off command's layout and timing groups, and the clock-trunk rule and the routed partition's utilization
+are missed. Figures come from the runs named in [runs/](runs/README.rst), at
 LAGS = 8, on commit-level sources of this repository's main branch.
 
 | target | specification | measured | run |
@@ -38,9 +39,9 @@ LAGS = 8, on commit-level sources of this repository's main branch.
 | strip above partition 3 | at most 70% of its tracks | 36% | route-03 |
 | router markers | 0 | 0 at both levels | route-03 |
 | clock trunks on Metal4/Metal5 at 0.4 um | no exception | 71 (partition) and 59 (top) segments fail | route-03 |
-| mutants caught | 26 of 30 and 14 of 20 | top 26 and 19; partition 16 and pass | bench-02, signoff-01 |
+| mutants caught | 26 of 30 and 14 of 20 | top 26 and 19; partition 28 and 17 | bench-02, bench-03 |
 | line and branch coverage | 90% | 100% (top) | bench-02 |
-| SIGNOFF PASS at both levels | required | partition FAIL on mutants and record; top not run whole | signoff-01 |
+| SIGNOFF PASS at both levels | required | partition OPEN, mutants its only open item, since caught by bench-03; top in progress | signoff-02 |
 
 ![routed partition](runs/idm_channel_routed.png)
 
@@ -53,8 +54,9 @@ scan-shift simulation through all 19 chains and the four-state simulation at bot
 SDC, clock, IR-share, electromigration and flat-timing checks.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures: the clock-trunk rule at the clock
-gates and tapered pin wires, the partition's mutant draw, and a whole sign-off run of the top. RTL freeze is
-not declared yet.
+gates and tapered pin wires, and the routed partition's utilization (54.7% against 52% within 2 points). A
+whole sign-off of the top and a repeat of the partition's with the current bench are still to be recorded. RTL
+freeze is not declared yet.
 
 ## Using the repository
 
