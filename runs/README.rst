@@ -27,10 +27,11 @@ run             level        result
 signoff-01      idm_channel  whole run on route-02: 26 checks pass, FAIL on mutants (16 of 30), structure, record
 topsignoff-01   markhor_idm  layout and timing groups on route-03: all 13 pass, setup +0.322 ns, hold +0.069 ns
 flat-01         both         func and shift, slow and fast: between registers setup +0.372 ns, hold +0.043 ns
-ir-01           markhor_idm  parasitics and ir on route-03: drop 0.418%; own EM check worst ratio 0.61
+ir-01           markhor_idm  parasitics and ir on route-03, without the partitions' power: drop 0.418%; own EM worst 0.61
 bench-02        markhor_idm  bench, mutants and coverage: 12 runs pass, 26 of 30 and 19 of 20, 100% lines and branches
 signoff-02      idm_channel  whole run on route-03: SIGNOFF OPEN, 27 checks pass, mutants 17 of 30 (open)
 bench-03        both         partition bench (6 runs) and mutants 28 of 30, 17 of 20; top unchanged at 26 and 19
+signoff-top-01  markhor_idm  whole run on route-03: 25 checks pass, ir fails (1.005% of 1.0%), drc not recorded
 ==============  ===========  =======================================================================================
 
 Records:
@@ -39,6 +40,7 @@ Records:
 - route-01.rst: the partition's clock tree and the trunk rule.
 - signoff-01.rst: the first whole sign-off of the partition.
 - route-03.rst: the top's clock tree, routing and first sign-off groups, and the own checks.
+- signoff-top-01.rst: the first whole sign-off of the top.
 - checks.rst: the project's own checks on bad inputs.
 - reports/: summary lines of the sign-off runs.
 

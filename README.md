@@ -19,7 +19,7 @@ the review findings in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**. The partition's second whole sign-off run ended SIGNOFF OPEN with 27 checks
 passing and only its mutant draw open, which the later bench (bench-03) now catches; the top has passed the
 sign-off command's layout and timing groups, and the clock-trunk rule and the routed partition's utilization
-are missed. Figures come from the runs named in [runs/](runs/README.rst), at
+are missed, as is the top's IR-drop share by 0.005 points. Figures come from the runs named in [runs/](runs/README.rst), at
 LAGS = 8, on commit-level sources of this repository's main branch.
 
 | target | specification | measured | run |
@@ -31,7 +31,7 @@ LAGS = 8, on commit-level sources of this repository's main branch.
 | top setup / hold, derated | at least 0 | +0.322 / +0.069 ns | topsignoff-01 |
 | flat setup / hold between registers | at least 0 | +0.372 / +0.043 ns | flat-01 |
 | maximum transition | 0.9 ns data, 0.45 ns clock | met at both levels | signoff-01, topsignoff-01 |
-| static IR drop | 2.0% partition, 1.0% top | 0.125%, 0.418% | signoff-01, ir-01 |
+| static IR drop | 2.0% partition, 1.0% top | 0.125%, 1.005% (open) | signoff-02, signoff-top-01 |
 | electromigration of the grid | within the DC limits | worst 0.61 of the limit | ir-01 |
 | partition utilization | 52% | 53.6% | place-03 |
 | top utilization (plan's definition) | 54% | 54.3% | route-03 |
@@ -41,7 +41,7 @@ LAGS = 8, on commit-level sources of this repository's main branch.
 | clock trunks on Metal4/Metal5 at 0.4 um | no exception | 71 (partition) and 59 (top) segments fail | route-03 |
 | mutants caught | 26 of 30 and 14 of 20 | top 26 and 19; partition 28 and 17 | bench-02, bench-03 |
 | line and branch coverage | 90% | 100% (top) | bench-02 |
-| SIGNOFF PASS at both levels | required | partition OPEN, mutants its only open item, since caught by bench-03; top in progress | signoff-02 |
+| SIGNOFF PASS at both levels | required | partition OPEN (mutants, since caught by bench-03); top: 25 checks pass, IR open, DRC not recorded | signoff-02, signoff-top-01 |
 
 ![routed partition](runs/idm_channel_routed.png)
 
@@ -54,8 +54,9 @@ scan-shift simulation through all 19 chains and the four-state simulation at bot
 SDC, clock, IR-share, electromigration and flat-timing checks.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures: the clock-trunk rule at the clock
-gates and tapered pin wires, and the routed partition's utilization (54.7% against 52% within 2 points). A
-whole sign-off of the top and a repeat of the partition's with the current bench are still to be recorded. RTL
+gates and tapered pin wires, the routed partition's utilization (54.7% against 52% within 2 points) and the
+top's static IR drop (1.005% against 1.0%). The top's DRC result and a repeat of the partition's sign-off with
+the current bench are still to be recorded. RTL
 freeze is not declared yet.
 
 ## Using the repository
