@@ -31,7 +31,7 @@ ir-01           markhor_idm  parasitics and ir on route-03, without the partitio
 bench-02        markhor_idm  bench, mutants and coverage: 12 runs pass, 26 of 30 and 19 of 20, 100% lines and branches
 signoff-02      idm_channel  whole run on route-03: SIGNOFF OPEN, 27 checks pass, mutants 17 of 30 (open)
 bench-03        both         partition bench (6 runs) and mutants 28 of 30, 17 of 20; top unchanged at 26 and 19
-signoff-top-01  markhor_idm  whole run on route-03: 25 checks pass, ir fails (1.005% of 1.0%), drc not recorded
+signoff-top-01  markhor_idm  whole run on route-03: SIGNOFF FAIL, 28 checks pass, ir fails (1.005% of 1.0%), levels open
 ==============  ===========  =======================================================================================
 
 Records:

@@ -1,11 +1,11 @@
 signoff-top-01: first whole sign-off of markhor_idm
 ===================================================
 
-A whole run of the sign-off command on the top of route-03 (with the bench of bench-02) was started with six
-jobs. When these lines were written, after 47 minutes, every check but drc had reported (the summary lines are
-in reports/markhor_idm_signoff-01.txt): 25 passed, among them LVS, routing, gate-level simulation of all twelve
-runs from random starts, the mutant draws, coverage, crossings and slack in both modes at every corner. One
-failed:
+A whole run of the sign-off command on the top of route-03 (with the bench of bench-02) took about an hour
+with six jobs and ended SIGNOFF FAIL (the summary lines are in reports/markhor_idm_signoff-01.txt). 28 checks
+passed, among them DRC, LVS, routing, gate-level simulation of all twelve runs from random starts, the mutant
+draws, coverage, crossings and slack in both modes at every corner (setup +0.322 ns, hold +0.069 ns, power
+100.9 mW). The levels check is open because the partition's own run is OPEN. One check failed:
 
     FAIL  ir  1 of 2 items passed
           fail drop/VDD: 1.0053 % (at most 1), 12.1 mV at u_chan2 (2392.98, 708.955)
@@ -16,4 +16,4 @@ points at the ends of the TopMetal2 straps on the outline. The earlier run of th
 read 0.418%, before the partition's own run was there to give its power. The fix is more TopMetal2 straps over
 the partition row or feed points along the south edge; it has not been made yet.
 
-Not recorded: the drc check and the verdict, and so no top row in runs/signoff.csv yet.
+The run was made with --record, so runs/signoff.csv now holds the top's figures too.

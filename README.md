@@ -41,7 +41,7 @@ LAGS = 8, on commit-level sources of this repository's main branch.
 | clock trunks on Metal4/Metal5 at 0.4 um | no exception | 71 (partition) and 59 (top) segments fail | route-03 |
 | mutants caught | 26 of 30 and 14 of 20 | top 26 and 19; partition 28 and 17 | bench-02, bench-03 |
 | line and branch coverage | 90% | 100% (top) | bench-02 |
-| SIGNOFF PASS at both levels | required | partition OPEN (mutants, since caught by bench-03); top: 25 checks pass, IR open, DRC not recorded | signoff-02, signoff-top-01 |
+| SIGNOFF PASS at both levels | required | partition OPEN (mutants, since caught by bench-03); top FAIL: 28 checks pass, IR fails, levels open | signoff-02, signoff-top-01 |
 
 ![routed partition](runs/idm_channel_routed.png)
 
@@ -55,8 +55,8 @@ SDC, clock, IR-share, electromigration and flat-timing checks.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures: the clock-trunk rule at the clock
 gates and tapered pin wires, the routed partition's utilization (54.7% against 52% within 2 points) and the
-top's static IR drop (1.005% against 1.0%). The top's DRC result and a repeat of the partition's sign-off with
-the current bench are still to be recorded. RTL
+top's static IR drop (1.005% against 1.0%). A repeat of the partition's sign-off with the current bench is
+still to be run. RTL
 freeze is not declared yet.
 
 ## Using the repository
