@@ -89,6 +89,8 @@ module idm_noise_floor
   logic [1:0]           tag_mean_b;
 
   logic                 square_code;
+  logic                 square_first;
+  logic                 square_carry;
   logic [41:0]          square_base;
   logic signed [42:0]   square_delta;
   logic [41:0]          square_step;
@@ -323,11 +325,23 @@ module idm_noise_floor
   assign diff_ready_b = tag_diff_b[1];
 
   // mean square datapath, shared by both codes
-  // With the carry-in cleared it gives M^2 - Q - 1, whose complement is the variance Q - M^2 when positive.
-  assign square_code = tag_lag_b[1] || tag_mean_b[1];
+  // The operand selects are decoded a cycle ahead from the first tag stages, because the two adders and the
+  // shifter behind them fill the rest of the period. With the carry-in cleared the datapath gives M^2 - Q - 1,
+  // whose complement is the variance Q - M^2 when positive.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_code <= 1'b0;
+      square_first <= 1'b0;
+      square_carry <= 1'b1;
+    end else begin
+      square_code <= tag_lag_b[0] || tag_mean_b[0];
+      square_first <= tag_first[0];
+      square_carry <= !(tag_mean_a[0] || tag_mean_b[0]);
+    end
+  end
 
   always_comb begin
-    case ({square_code, tag_first[1]})
+    case ({square_code, square_first})
       2'b00: square_base = square_work_a;
       2'b01: square_base = square_floor_a;
       2'b10: square_base = square_work_b;
@@ -335,7 +349,7 @@ module idm_noise_floor
     endcase
   end
 
-  assign square_delta = {1'b0, square} + {1'b1, ~square_base} + 43'(!(tag_mean_a[1] || tag_mean_b[1]));
+  assign square_delta = {1'b0, square} + {1'b1, ~square_base} + 43'(square_carry);
   assign square_step = 42'(square_delta >>> shift);
   assign square_next = square_base + square_step;
   assign variance_next = square_delta[42] ? ~square_delta[41:0] : 42'd0;
