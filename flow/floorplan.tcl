@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# Placement, the clock tree and repair add to the synthesized cells, so the outline is sized for the routed
+# cell area that CELL_AREA_GROWTH predicts.
+set cell_area [expr {$cell_area * $CELL_AREA_GROWTH}]
 set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
 set core_width [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]

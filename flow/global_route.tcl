@@ -12,6 +12,11 @@ route_clock_trunks
 # leaves at the end stands in that table, and the detailed router has to clear it or its stage fails.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
+if {[info exists LAYER_ADJUSTMENTS]} {
+    dict for {layer adjustment} $LAYER_ADJUSTMENTS {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 file delete $BUILD/reports/global_route_overflow.rpt
 with_output_to_variable congestion {
     global_route -verbose -congestion_report_file $BUILD/reports/global_route_overflow.rpt

@@ -6,8 +6,10 @@ set SDC_FILE constraints/idm_channel.func.sdc
 set MACROS {RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # Floorplan
-# Utilization counts the cells with every flop at its scan size, and the four SRAMs.
+# Utilization counts the cells with every flop at its scan size, and the four SRAMs. From synthesis to the
+# routed layout the cell area grew by 12% in route-03, mostly clock tree and hold buffers.
 set CORE_UTILIZATION 52
+set CELL_AREA_GROWTH 1.12
 set CORE_ASPECT_RATIO 1.5
 set CORE_MARGIN 3.36
 set MIN_ROUTING_LAYER Metal2

@@ -34,7 +34,11 @@ set PARTITION_PIN_SPAN 280
 set PARTITION_CHANNEL 16
 set PARTITION_HALO 4
 set SRAM_HALO 10
-set SRAM_NOTCH_CLEARANCE 60
+
+# The scheduler SRAM stands this far west of the notch and above the strip's mouth. The decoded outputs of
+# three partitions pass under it to the strip, and at 60 um their corridor overflowed at the SRAM's west
+# edge (route-04).
+set SRAM_NOTCH_CLEARANCE 120
 
 # Pins
 set IO_PLACER_V Metal2
@@ -47,7 +51,7 @@ set PIN_STREET_CLEARANCE 30
 set PDN_RAIL_WIDTH 0.44
 set PDN_TM1_WIDTH 2.2
 set PDN_TM1_PITCH 75.6
-set PDN_TM2_WIDTH 2.2
+set PDN_TM2_WIDTH 8.0
 set PDN_TM2_PITCH 75.6
 
 # Placement
@@ -79,8 +83,11 @@ set SRAM_CLOCK_ADVANCE 0.5
 set HOLD_SLACK_MARGIN 0.1
 
 # Routing
-# Clock trunks use the two upper signal layers at twice the minimum width and spacing.
+# Clock trunks use the two upper signal layers at twice the minimum width and spacing. The via stacks under
+# the TopMetal1 straps take horizontal tracks in the corridor under the SRAM, so the horizontal layers keep
+# back only 15% of their capacity there as everywhere.
 set ROUTING_LAYER_ADJUSTMENT 0.3
+set LAYER_ADJUSTMENTS {Metal3 0.15 Metal5 0.15}
 set CLOCK_TRUNK_LAYERS Metal4-Metal5
 set ANTENNA_RATIO_MARGIN 10
 set DETAIL_ROUTE_TIME_LIMIT 5400
