@@ -42,9 +42,9 @@ step model-test python3 -m pytest -q model/
 
 # specification's checks of the function
 step signoff-function-top signoff_step signoff/markhor_idm.toml "$BUILD_ROOT/signoff/markhor_idm.ci" \
-  --only lock,design,bench,mutants -j 8
+  --only lock,design,bench,mutants,coverage -j 8
 step signoff-function-channel signoff_step signoff/idm_channel.toml "$BUILD_ROOT/signoff/idm_channel.ci" \
-  --only lock,design,bench -j 8
+  --only lock,design,bench,coverage -j 8
 
 # partition flow through global placement and scan stitching, with its checks
 step flow-partition make BUILD_ROOT="$BUILD_ROOT" flow-ci
