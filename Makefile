@@ -315,3 +315,30 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Hand-off
+# Views of the routed block for chip integration, gathered in one folder: the merged GDS, the abstract, a timing
+# model per corner, both levels' netlists and parasitics (one extraction each, used at every corner), the
+# constraints of each mode, and the timing and trunk reports of both levels. The trunk reports go with the
+# views whether or not the rule holds, since make signoff is where the rule is judged.
+HANDOFF := $(BUILD_ROOT)/views
+HANDOFF_PARTITION := $(BUILD_ROOT)/idm_channel
+HANDOFF_TOP := $(BUILD_ROOT)/markhor_idm
+
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory LEVEL=idm_channel final
+	$(MAKE) --no-print-directory LEVEL=markhor_idm final top-views
+	-$(MAKE) --no-print-directory LEVEL=idm_channel trunk-report
+	-$(MAKE) --no-print-directory LEVEL=markhor_idm trunk-report
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/reports
+	cp $(HANDOFF_TOP)/final/markhor_idm.gds $(HANDOFF_TOP)/views/markhor_idm.lef $(HANDOFF_TOP)/views/*.lib \
+	  $(HANDOFF_TOP)/views/*.sdc $(HANDOFF_TOP)/final/markhor_idm.v $(HANDOFF_TOP)/final/markhor_idm.spef \
+	  $(HANDOFF_PARTITION)/final/idm_channel.v $(HANDOFF_PARTITION)/final/idm_channel.spef $(HANDOFF)/
+	for level in idm_channel markhor_idm; do \
+	  for report in final_setup_paths final_hold_paths final_summary trunk_report; do \
+	    cp $(BUILD_ROOT)/$$level/reports/$$report.txt $(HANDOFF)/reports/$${level}_$$report.txt || exit 1; \
+	  done; \
+	done
+	ls $(HANDOFF) $(HANDOFF)/reports

@@ -9,18 +9,23 @@ document.
 Views
 -----
 
-``make views`` builds every hand-off view from a clean checkout into build/views/:
+``make handoff`` builds every hand-off view from a clean checkout and gathers them in build/views/:
 
 =============================  =========================================================================
 view                           contents
 =============================  =========================================================================
 markhor_idm.gds                layout with the partitions' and SRAMs' cells merged
-markhor_idm.lef                abstract: L-shaped outline, pins, obstructions, supply pins on TopMetal2
-markhor_idm_CORNER.lib         timing model for each corner (slow, typical, fast), each written alone
+markhor_idm.lef                abstract: the L outline on the OVERLAP layer, pins, obstructions over the
+                               outline only (the notch is free), supply pins on TopMetal2
+markhor_idm_CORNER.lib         timing model for each corner (slow, typ, fast), each written in a session
+                               of its own
 markhor_idm.v                  final netlist (partitions as instances of idm_channel)
 idm_channel.v                  the partition's final netlist
-markhor_idm_CORNER.spef        parasitics of the top, and idm_channel_CORNER.spef of the partition
-markhor_idm.func.sdc           constraints of the functional mode, and .shift.sdc of scan shift
+markhor_idm.spef               parasitics of the top, and idm_channel.spef of the partition, one
+                               extraction each, used at every corner
+markhor_idm.func.sdc           constraints of the functional mode as the timer holds them on the routed
+                               top, and markhor_idm.shift.sdc of scan shift
+reports/                       final setup and hold paths, timing summary and trunk report of each level
 =============================  =========================================================================
 
 The timing models include the aging derate of the automotive grade: cell delays 1.113 late and 0.912 early,
@@ -41,7 +46,8 @@ Power
 -----
 
 The block's grid uses TopMetal1 and TopMetal2. The chip grid must feed VDD and VSS at the ends of the
-TopMetal2 straps on the outline. The block's static IR drop is within 1.0% at its own level and 2.0% inside
+TopMetal2 straps on the outline, which are the supply pins: every strap ends in a pin on the west edge, and
+the straps of the southern band also on the east edge. The block's static IR drop is within 1.0% at its own level and 2.0% inside
 each partition, so the chip grid's own drop to those points must stay within its share of the supply budget
 that the chip allots. Signals use Metal1 to Metal5 only, and nothing of the block is above TopMetal2.
 

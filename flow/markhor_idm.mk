@@ -24,7 +24,7 @@ $(TOP_BUILD)/stamps/%.md5: %
 
 .PHONY: top-synth top-floorplan top-scan_swap top-macros top-pins top-power top-global_place top-scan_stitch \
         top-detail_place top-cts top-global_route top-detail_route top-final top-gds top-trunk-report top-picture \
-        top-routed-picture top-floorplan-check floorplan-check
+        top-routed-picture top-floorplan-check floorplan-check top-views
 
 # Synthesis
 # The partition is a black box with the timing view of its own layout.
@@ -87,6 +87,28 @@ $(TOP_FINAL).gds: $(call top_stamped,$(TOP_FINAL).def flow/merge_gds.py $(PARTIT
 	  $(foreach macro,$(TOP_MACROS),--lef $(KIT_SRAMS)/lef/$(macro).lef) --lef $(PARTITION_VIEWS)/idm_channel.lef \
 	  --cells $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),--cells $(KIT_SRAMS)/gds/$(macro).gds) \
 	  --block $(PARTITION_GDS) --out $@ > $(TOP_LOGS)/gds.log 2>&1
+
+# Views for the chip
+# The LEF abstract and a timing model for each corner, one session a corner, and the constraints of each mode
+# as the timer holds them on the routed top.
+TOP_VIEW_CORNERS := slow typ fast
+TOP_MODES := func shift
+
+top-views: $(TOP_BUILD)/stamps/views.done
+
+$(TOP_BUILD)/stamps/views.done: $(call top_stamped,$(TOP_FINAL).odb $(TOP_FINAL).spef flow/views.tcl \
+                                  flow/handoff_sdc.tcl flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_VIEWS) \
+                                  tools/tools.mk)
+	@mkdir -p $(TOP_LOGS)
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(top_env) VIEW_STAGE=final/$(TOP) VIEW_CORNER=$$corner \
+	    $(call layout,flow/views.tcl,$(TOP_LOGS)/views_$$corner.log) > /dev/null || exit 1; \
+	done
+	for mode in $(TOP_MODES); do \
+	  $(top_env) HANDOFF_MODE=$$mode $(call layout,flow/handoff_sdc.tcl,$(TOP_LOGS)/handoff_sdc_$$mode.log) \
+	    > /dev/null || exit 1; \
+	done
+	touch $@
 
 # Clock trunk report
 # The report is kept when it fails; the stamp marks a pass.
