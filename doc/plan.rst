@@ -346,8 +346,10 @@ Partition
 ~~~~~~~~~
 
 The partition is a 1.5:1 tall rectangle at 52% utilization, counting cells and the four SRAMs (96,267 um2
-each). With about 330,000 um2 of cells the core is about 1.38 mm2, near 957 x 1,436 um. The final outline is
-derived again from the placed cell area (sizing record of the runs).
+each). The outline is derived from the synthesized cells, with every flop at its scan size, plus 12% for
+what placement, the clock tree and repair add (the growth seen in route-03). With about 294,000 um2 of
+synthesized cells that gives a core of 957.12 x 1,436.40 um and a die of 963.84 x 1,443.96 um, on which the
+routed partition holds 51.9% (route-04).
 
 The SRAM strips (703 x 137 um, pins along one long edge on Metal2, Metal1 to Metal4 blocked) lie in the southern
 half as two facing pairs, periods 0 and 1 around one channel and 2 and 3 around the other, with the lower SRAM of
@@ -368,7 +370,8 @@ Top
 The outline is an L: a bounding box twice as wide as it is tall, with the northeast corner notched by 35% of
 the width and 40% of the height for the transmit sequencer. Utilization is 54%, counting standard cells, the
 single-port SRAM and the partitions' footprints over the L's core area. With the partition above, the core is
-about 10.8 mm2, a bounding box near 5,010 x 2,505 um with a lower leg 1,503 um high.
+about 10.9 mm2, and the die's bounding box is 5,057.76 x 2,528.82 um with a lower leg 1,515.78 um high
+(route-04).
 
 The four partitions stand in a row along the south edge from the west, with plain channels of at most 30 um
 between them, so partition 3 reaches under the notch. Above partitions 0 to 2 lies the street that holds the
@@ -399,8 +402,11 @@ minimum width and spacing, and below Metal4 a trunk has only the via stack at ea
 to the partitions' insertion delay from their timing views. SRAM clock pins may be taken from an earlier point
 of the tree where their read paths need it. Maximum transition is 0.9 ns on data nets and 0.45 ns on clock nets.
 
-Static IR drop is shared out as 2.0% inside a partition and 1.0% at the top, 3% in total. Electromigration is
-checked against the technology LEF's DC current limits.
+Static IR drop is shared out as 2.0% inside a partition and 1.0% at the top, 3% in total. The top is fed at the
+ends of its TopMetal2 straps on the outline, and most of its drop builds up along those straps towards the
+middle of the partition row, where the partitions draw four fifths of the power. The straps are therefore 8 um
+wide at a 75.6 um pitch; at 2.2 um the top's drop was 1.005% (signoff-top-01). Electromigration is checked
+against the technology LEF's DC current limits.
 
 Full scan uses sg13g2_sdfrbpq_1: flops are swapped after the floorplan and stitched by location after global
 placement. Each partition has four chains (scan_in[3:0], scan_out[3:0]). At the top, chains 0 to 15 are the
