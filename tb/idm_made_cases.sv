@@ -19,6 +19,7 @@ module idm_made_cases;
   localparam logic [7:0] EV_DEC_HOLD = 8'h09;
   localparam logic [7:0] EV_CLOCK_STOP = 8'h0A;
   localparam logic [7:0] EV_TEST_MODE = 8'h0B;
+  localparam logic [7:0] EV_RP_DRAINED = 8'h0C;
   localparam logic [7:0] EV_END = 8'h0F;
 
   // ring outcomes
@@ -702,12 +703,76 @@ module idm_made_cases;
   localparam logic [BURST_PERIODS-1:0] AGE_ZERO = (36'd1 << 23) | (36'd1 << 26);
   localparam int LONG_PERIOD = 640;
 
+  // After the burst, a write two blocks ahead of the decoder. Periods 36 to 38 fill rows 0 to 2 of a block whose
+  // row 3 never comes, period 43 is alone in the next block, and period 45 opens the block after that. Period 43
+  // comes late, so the first block starts to decode only when it is offered, and period 45 follows at one bin
+  // per cycle. SRAM 1 then holds data of the first block alone, so period 45's bins must follow the decoder
+  // through that block and all be taken within a few cycles of its last word. Periods 46 and 47 run 640
+  // cycles, and their profiles wait for the last strobe, so that nothing else is queued at that check.
+  localparam int TAIL_PERIODS = 12;
+  localparam logic [TAIL_PERIODS-1:0] TAIL_STORED = 12'b1110_1000_0111;
+  localparam int LATE_TAIL = 7;
+  localparam int AHEAD_TAIL = 9;
+  localparam int DRAIN_MARGIN = 32;
+
+  task automatic add_tail(input longint first, output longint last);
+    longint strobe [TAIL_PERIODS + 1];
+    int     data [4][TAIL_PERIODS];
+    int     rows [4];
+
+    strobe[0] = first;
+    for (int t = 0; t < TAIL_PERIODS; t++) begin
+      strobe[t + 1] = strobe[t] + ((t >= TAIL_PERIODS - 2) ? LONG_PERIOD : 512);
+      add_event(strobe[t + 1], EV_PERIOD, 0, 16'((BURST_PERIODS + t + 1) % 16), NONE, '0);
+    end
+    last = strobe[TAIL_PERIODS];
+
+    for (int t = 0; t < TAIL_PERIODS; t++) begin
+      longint at;
+      if (!TAIL_STORED[t]) begin
+        continue;
+      end
+      if (t == LATE_TAIL) begin
+        at = strobe[AHEAD_TAIL + 1] + 2;
+      end else if (t == AHEAD_TAIL) begin
+        at = strobe[AHEAD_TAIL + 1] + 3;
+      end else if (t > AHEAD_TAIL) begin
+        at = strobe[TAIL_PERIODS] + 2 + (t - AHEAD_TAIL);
+      end else begin
+        at = strobe[t + 1] + 2;
+      end
+      for (int n = 0; n < 4; n++) begin
+        data[n][t] = add_profile_data(256);
+        add_event(at, EV_PROFILE, n, {4'h0, 4'h1, 4'h0, 4'((BURST_PERIODS + t) % 16)}, 32'(data[n][t]),
+                  32'd256);
+      end
+    end
+
+    // the bins of period 45 are judged once the first block of the tail has left
+    for (int n = 0; n < 4; n++) begin
+      add_event(strobe[AHEAD_TAIL + 1] + 4, EV_RP_DRAINED, n, 16'(DRAIN_MARGIN), 32'(expected_dec[n].size()),
+                '0);
+    end
+
+    rows = '{255, 255, 255, 255};
+    for (int j = 0; j < TAIL_PERIODS / 4; j++) begin
+      for (int n = 0; n < 4; n++) begin
+        int block_data [4];
+        for (int m = 0; m < 4; m++) begin
+          block_data[m] = TAIL_STORED[4 * j + m] ? data[n][4 * j + m] : 0;
+        end
+        add_block(n, 0, TAIL_STORED[4 * j +: 4], rows, 4'b0000, block_data);
+      end
+    end
+  endtask
+
   task automatic build_burst();
     longint strobe [BURST_PERIODS + 1];
     int     data [4][BURST_PERIODS];
     int     full_rows [4];
     int     erased_count;
     logic [31:0] control;
+    longint last_strobe;
     longint end_at;
 
     strobe[0] = BURST_FIRST;
@@ -762,6 +827,7 @@ module idm_made_cases;
         add_block(n, 0, 4'b1111, full_rows, BURST_ERASED[4 * j +: 4], block_data);
       end
     end
+    add_tail(strobe[BURST_PERIODS], last_strobe);
 
     // ring: erase_force for the erased periods, written early in each period that changes it
     expect_reset_values(0);
@@ -779,9 +845,9 @@ module idm_made_cases;
       end
     end
     expect_value[ERASED_COUNT] = 32'(erased_count);
-    expect_value[PERIOD_COUNT] = 32'(BURST_PERIODS + 1);
+    expect_value[PERIOD_COUNT] = 32'(BURST_PERIODS + TAIL_PERIODS + 1);
     expect_mask[ERASE_LATENCY] = '0;
-    end_at = strobe[BURST_PERIODS] + 5000;
+    end_at = last_strobe + 5000;
     readback(end_at - 4000);
     add_access(0, 1'b0, ERASE_LATENCY, '0, DONE, '0, '0, 0, 0, 0, 2);
     close_lists(end_at, 0);

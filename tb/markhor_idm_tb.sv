@@ -27,6 +27,7 @@ module markhor_idm_tb;
   localparam logic [7:0] EV_DEC_HOLD = 8'h09;
   localparam logic [7:0] EV_CLOCK_STOP = 8'h0A;
   localparam logic [7:0] EV_TEST_MODE = 8'h0B;
+  localparam logic [7:0] EV_RP_DRAINED = 8'h0C;
   localparam logic [7:0] EV_END = 8'h0F;
 
   localparam int ERROR_LIMIT = 20;
@@ -468,6 +469,51 @@ module markhor_idm_tb;
   bit          core_released = 0;
   bit          ring_released = 0;
 
+  // Profile bins that must all be taken a few cycles after a given block has left the channel, because that
+  // block was the last one whose data their SRAM held.
+  int drain_block [4] = '{-1, -1, -1, -1};
+  int drain_margin [4];
+
+  function automatic int unsigned blocks_ended(input int channel);
+    case (channel)
+      0: return u_dec0.block_end.size();
+      1: return u_dec1.block_end.size();
+      2: return u_dec2.block_end.size();
+      default: return u_dec3.block_end.size();
+    endcase
+  endfunction
+
+  function automatic longint block_end_cycle(input int channel, input int block);
+    case (channel)
+      0: return longint'(u_dec0.block_end[block]);
+      1: return longint'(u_dec1.block_end[block]);
+      2: return longint'(u_dec2.block_end[block]);
+      default: return longint'(u_dec3.block_end[block]);
+    endcase
+  endfunction
+
+  function automatic int unsigned bins_pending(input int channel);
+    case (channel)
+      0: return u_rp0.pending();
+      1: return u_rp1.pending();
+      2: return u_rp2.pending();
+      default: return u_rp3.pending();
+    endcase
+  endfunction
+
+  task automatic check_drained();
+    for (int n = 0; n < 4; n++) begin
+      if (drain_block[n] >= 0 && blocks_ended(n) > drain_block[n] &&
+          cycle >= block_end_cycle(n, drain_block[n]) + drain_margin[n]) begin
+        if (bins_pending(n) != 0) begin
+          fail($sformatf("channel %0d: %0d profile bins still not taken %0d cycles after block %0d left",
+                         n, bins_pending(n), drain_margin[n], drain_block[n]));
+        end
+        drain_block[n] = -1;
+      end
+    end
+  endtask
+
   task automatic queue_profiles_up_to(input longint last);
     while (next_profile_event < event_count && longint'(events[4 * next_profile_event]) <= last) begin
       logic [31:0] control;
@@ -550,6 +596,10 @@ module markhor_idm_tb;
             ->stop_request;
           end
           EV_TEST_MODE: test_mode <= control[0];
+          EV_RP_DRAINED: begin
+            drain_block[control[17:16]] = int'(a);
+            drain_margin[control[17:16]] = int'(control[15:0]);
+          end
           EV_PROFILE: begin
           end
           EV_IRQ: begin
@@ -563,6 +613,7 @@ module markhor_idm_tb;
         next_event++;
       end
       queue_profiles_up_to(cycle + 1);
+      check_drained();
 
       // Samples of the period in flight. Outside every period the design must ignore them, so they are random.
       for (int n = 0; n < 4; n++) begin
@@ -736,6 +787,12 @@ module markhor_idm_tb;
     end
     if (next_slot != slot_count) begin
       fail($sformatf("%0d of %0d slot commands seen", next_slot, slot_count));
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (drain_block[n] >= 0) begin
+        fail($sformatf("channel %0d: block %0d never left, so its profile bins were not judged", n,
+                       drain_block[n]));
+      end
     end
     if (u_ring.busy()) begin
       fail($sformatf("ring records left: %0d of %0d made", u_ring.next_record, u_ring.records));
