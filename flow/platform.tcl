@@ -54,8 +54,22 @@ set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Via stacks at clock trunk pins
 # Each of these vias has a landing of minimum area on its upper layer, so a stack needs no patch. The first
-# is tried in both turns of its Metal1 enclosure.
-set TRUNK_STACK_VIAS {{Via1_XY_s Via1_YY_s} Via2_YX_s Via3_XY_s}
+# is tried in both turns of its Metal1 enclosure. The landing on Metal4 is square: with the long one the router
+# moved some stacks aside and joined them to their Metal4 on Metal3. Stacks whose long Metal3 landings would
+# crowd each other take the vias of the second list above Metal2.
+set TRUNK_STACK_VIAS {{Via1_XY_s Via1_YY_s} Via2_YX_s Via3_s}
+set TRUNK_CROWDED_VIAS {Via2_s Via3_s}
+
+# Length of the trunk-wide wire that leads from each clock port into the die, in microns
+set TRUNK_PORT_STUB 2.0
+
+# Stacks of one net at most this many microns apart in x and in y are joined on the trunk layers, and joins
+# on Metal5 take this via
+set TRUNK_JOIN_DISTANCE 4.0
+set TRUNK_JOIN_VIA Via4_s
+
+# Rounds in which trunk nets that the router narrowed are routed again
+set TRUNK_REROUTE_ROUNDS 3
 
 # Wire values
 # The kit's flow holds the fitted resistance and capacitance of each layer; it is read where it lies.
