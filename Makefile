@@ -297,7 +297,9 @@ include scripts/checks.mk
 # Whole sign-off
 # Both levels from their sources to GDS, a whole run of the sign-off command at each level (the partition first,
 # because the top's levels check reads its verdict), then the project's own checks. Every step runs even when
-# an earlier one failed, and make fails at the end if any did.
+# an earlier one failed, and make fails at the end if any did. SIGNOFF_FLAGS=--record writes the runs' figures
+# into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 
 signoff:
@@ -306,7 +308,8 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level final || status=1; \
 	done; \
 	for level in idm_channel markhor_idm; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(ROUTE_THREADS) --out $(BUILD_ROOT)/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(ROUTE_THREADS) --out $(BUILD_ROOT)/signoff/$$level $(SIGNOFF_FLAGS) \
+	    || status=1; \
 	done; \
 	for level in idm_channel markhor_idm; do \
 	  for check in trunk-report floorplan-check scan-shift xprop; do \
