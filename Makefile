@@ -172,14 +172,19 @@ $(EQUIV_RUN)/verdict.txt: $(call stamped,$(RTL_FILES) $(NETLIST) $(EQUIV_NETLIST
 # Both targets write the partition's LEF abstract and timing models into $(BUILD)/views, where the top reads
 # them. views-placed takes the placed partition and the slow corner, so that the top can be synthesized and
 # placed before the partition is routed. views takes the routed partition with its extracted wires, one
-# session a corner. Each target drops the other's stamp, so the last one written is the one in force.
+# session a corner. The kit's extraction rules are nominal, so each corner's wires are the nominal ones with
+# their capacitance scaled as the sign-off command scales it (flow/scale_spef.py). Each target drops the other's
+# stamp, so the last one written is the one in force.
 VIEW_CORNERS := slow typ fast
 
 views: $(STAMPS)/views-routed.done
 
-$(STAMPS)/views-routed.done: $(call stamped,$(FINAL).odb $(FINAL).spef flow/views.tcl $(LAYOUT_INPUTS))
+$(STAMPS)/views-routed.done: $(call stamped,$(FINAL).odb $(FINAL).spef flow/views.tcl flow/scale_spef.py \
+                                $(LAYOUT_INPUTS))
 	@mkdir -p $(LOGS)
 	for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) flow/scale_spef.py $(FINAL).spef $(FINAL)_$$corner.spef --corner $$corner \
+	    || exit 1; \
 	  VIEW_STAGE=final/$(LEVEL) VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(LOGS)/views_$$corner.log) \
 	    > /dev/null || exit 1; \
 	done
@@ -321,7 +326,7 @@ signoff:
 
 # Hand-off
 # Views of the routed block for chip integration, gathered in one folder: the merged GDS, the abstract, a timing
-# model per corner, both levels' netlists and parasitics (one extraction each, used at every corner), the
+# model per corner, both levels' netlists and parasitics of each corner, the
 # constraints of each mode, and the timing and trunk reports of both levels. The trunk reports go with the
 # views whether or not the rule holds, since make signoff is where the rule is judged.
 HANDOFF := $(BUILD_ROOT)/views
@@ -337,8 +342,8 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/reports
 	cp $(HANDOFF_TOP)/final/markhor_idm.gds $(HANDOFF_TOP)/views/markhor_idm.lef $(HANDOFF_TOP)/views/*.lib \
-	  $(HANDOFF_TOP)/views/*.sdc $(HANDOFF_TOP)/final/markhor_idm.v $(HANDOFF_TOP)/final/markhor_idm.spef \
-	  $(HANDOFF_PARTITION)/final/idm_channel.v $(HANDOFF_PARTITION)/final/idm_channel.spef $(HANDOFF)/
+	  $(HANDOFF_TOP)/views/*.sdc $(HANDOFF_TOP)/final/markhor_idm.v $(HANDOFF_TOP)/final/markhor_idm_*.spef \
+	  $(HANDOFF_PARTITION)/final/idm_channel.v $(HANDOFF_PARTITION)/final/idm_channel_*.spef $(HANDOFF)/
 	for level in idm_channel markhor_idm; do \
 	  for report in final_setup_paths final_hold_paths final_summary trunk_report; do \
 	    cp $(BUILD_ROOT)/$$level/reports/$$report.txt $(HANDOFF)/reports/$${level}_$$report.txt || exit 1; \

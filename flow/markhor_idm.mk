@@ -97,10 +97,12 @@ TOP_MODES := func shift
 top-views: $(TOP_BUILD)/stamps/views.done
 
 $(TOP_BUILD)/stamps/views.done: $(call top_stamped,$(TOP_FINAL).odb $(TOP_FINAL).spef flow/views.tcl \
-                                  flow/handoff_sdc.tcl flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES) $(TOP_VIEWS) \
-                                  tools/tools.mk)
+                                  flow/scale_spef.py flow/handoff_sdc.tcl flow/common.tcl $(TOP_SETTINGS) \
+                                  $(TOP_SDC_FILES) $(TOP_VIEWS) tools/tools.mk)
 	@mkdir -p $(TOP_LOGS)
 	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(PYTHON) flow/scale_spef.py $(TOP_FINAL).spef $(TOP_FINAL)_$$corner.spef --corner $$corner \
+	    || exit 1; \
 	  $(top_env) VIEW_STAGE=final/$(TOP) VIEW_CORNER=$$corner \
 	    $(call layout,flow/views.tcl,$(TOP_LOGS)/views_$$corner.log) > /dev/null || exit 1; \
 	done

@@ -6,7 +6,8 @@ set stage $::env(VIEW_STAGE)
 set corner $::env(VIEW_CORNER)
 
 # A driving cell on the clock port would count into every arc of the timing model, so the constraints are
-# read here without their driving cells. A routed stage is timed on its tree and its extracted wires.
+# read here without their driving cells. A routed stage is timed on its tree and on its extracted wires as
+# scaled for the corner.
 if {$stage ne "detail_place"} {
     set ::clock_tree_built 1
 }
@@ -19,7 +20,7 @@ rename ::views_set_driving_cell set_driving_cell
 if {$stage eq "detail_place"} {
     estimate_parasitics -placement
 } else {
-    read_spef $BUILD/final/$DESIGN_NAME.spef
+    read_spef $BUILD/final/${DESIGN_NAME}_$corner.spef
 }
 file mkdir $BUILD/views
 write_timing_model -library_name ${DESIGN_NAME}_$corner $BUILD/views/${DESIGN_NAME}_$corner.lib
