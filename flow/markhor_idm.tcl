@@ -71,7 +71,10 @@ set SCAN_BAND_ROWS 8
 set SCAN_SYNC_FIRST_STAGE {*stage\[0\]*}
 
 # Repair
-set SETUP_SLACK_MARGIN 0.0
+# The long wires across the L move by up to half a nanosecond between global routing and the extracted layout
+# on the partitions' views (dec_ready of partition 0, from the east edge, went from +0.58 to +0.06 ns between
+# two runs of route-05), so setup is repaired to a margin.
+set SETUP_SLACK_MARGIN 0.2
 
 # Clock tree
 # The library's fanout limit of 8 binds the clock nets too. The scheduler SRAM's clock is taken from the tree
