@@ -91,7 +91,7 @@ repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 
 # Hold buffers can stand before long wires, so slews are mended once more.
-repair_design
+repair_design -slew_margin $SLEW_MARGIN
 detailed_placement
 check_placement
 

@@ -28,6 +28,39 @@ detailed_placement
 # flops come out near the partitions' own. Both clocks get a tree of their own.
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -apply_ndr none
 set ::clock_tree_built 1
+
+# Clock port buffers
+# The tree builder places each clock's first buffer among its sinks, and ring_clk's port then drove 1,000 um of
+# wire to it, 0.46 ns of slew against the 0.45 ns limit (route-05). A port whose first buffer stands farther
+# than CLOCK_PORT_BUFFER_DISTANCE away gets a strong buffer beside it, which drives that wire instead. Moving
+# the first buffer to the port instead crowded the tree's next nets into the channel mouth, where two of them
+# broke the trunk rule.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_full_name $source]]
+        set box [$port getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        set loads [[$port getNet] getITerms]
+        set far 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) > $CLOCK_PORT_BUFFER_DISTANCE * $dbu} {
+                set far 1
+            }
+        }
+        if {!$far} {
+            continue
+        }
+        set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        insert_buffer -buffer_cell $CLOCK_PORT_BUFFER -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name [$port getName]_port_buffer -net_name [$port getName]_port
+        puts "clock: [$port getName] buffered beside its port"
+    }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # SRAM clock off the tree
@@ -80,7 +113,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-repair_design
+repair_design -slew_margin $SLEW_MARGIN
 detailed_placement
 check_placement
 

@@ -10,7 +10,7 @@ buffer_ports
 # test_mode is held at 0 in the layout, and the timer leaves a constant net as it is. It is freed for this
 # repair alone, so that its net is buffered against the transition limit like any other.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $SLEW_MARGIN
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 

@@ -66,8 +66,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 
-# Hold buffers can stand before long wires, so slews are mended once more.
-repair_design
+# Hold buffers can stand before long wires, so slews are mended once more. At a wide slew margin that repair
+# rebuffers nets that hold repair had slowed, so a level can ask for hold to be repaired once more after it.
+repair_design -slew_margin $SLEW_MARGIN
+if {$HOLD_AFTER_SLEW_REPAIR} {
+    repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+}
 detailed_placement
 global_route -end_incremental
 

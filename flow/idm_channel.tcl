@@ -71,7 +71,10 @@ set SCAN_BAND_ROWS 8
 set SCAN_SYNC_FIRST_STAGE {*stage\[0\]*}
 
 # Repair
+# SLEW_MARGIN is the share of the transition limit, in percent, that repair_design keeps back.
 set SETUP_SLACK_MARGIN 0.0
+set SLEW_MARGIN 0
+set HOLD_AFTER_SLEW_REPAIR 0
 
 # Clock tree
 # The library's fanout limit of 8 binds the clock nets too, so no sink cluster is larger. The skew bound keeps

@@ -68,4 +68,14 @@ foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
     $blockage setSoft
 }
 
+# Ring channel mouth
+# The ring's wires and the ring clock's trunk come up the channel between partitions 2 and 3 and fan out at
+# its north end. A clock buffer placed there could not keep the trunk's width and spacing (route-05), so no
+# cell stands over the mouth.
+set left_box [[lindex $partitions 2] getBBox]
+set right_box [[lindex $partitions 3] getBBox]
+lassign $RING_MOUTH_KEEPOUT margin height
+odb::dbBlockage_create $block [expr {[$left_box xMax] - round($margin * $dbu)}] [$left_box yMax] \
+    [expr {[$right_box xMin] + round($margin * $dbu)}] [expr {[$left_box yMax] + round($height * $dbu)}]
+
 save_stage macros

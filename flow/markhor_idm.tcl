@@ -35,6 +35,9 @@ set PARTITION_CHANNEL 16
 set PARTITION_HALO 4
 set SRAM_HALO 10
 
+# Keep-out over the north end of the ring's channel: margin beside the channel and height above the row, in um
+set RING_MOUTH_KEEPOUT {20 30}
+
 # The scheduler SRAM stands this far west of the notch and above the strip's mouth. The decoded outputs of
 # three partitions pass under it to the strip, and at 60 um their corridor overflowed at the SRAM's west
 # edge (route-04).
@@ -76,6 +79,15 @@ set SCAN_SYNC_FIRST_STAGE {*stage\[0\]*}
 # two runs of route-05), so setup is repaired to a margin.
 set SETUP_SLACK_MARGIN 0.2
 
+# Repair estimates wires without their coupling. On the long nets from the west-edge input buffers to their
+# hold buffers the extracted capacitance came out 1.7 times the estimate (0.152 against 0.09 pF) and the slew
+# 0.97 ns against the 0.9 ns limit (route-05), so repair keeps 40% of the limit back.
+set SLEW_MARGIN 40
+
+# That repair took the delay out of the sample inputs' hold buffers (-0.054 ns at smp1_q[6], route-05), so hold
+# is repaired again after it at global routing.
+set HOLD_AFTER_SLEW_REPAIR 1
+
 # Clock tree
 # The library's fanout limit of 8 binds the clock nets too. The scheduler SRAM's clock is taken from the tree
 # SRAM_CLOCK_ADVANCE ahead of the flops' mean arrival, for its read path and the hold of its inputs.
@@ -85,6 +97,8 @@ set SRAM_CLOCK_BUFFER sg13g2_buf_8
 set SRAM_CLOCK_PIN A_CLK
 set SRAM_CLOCK_ADVANCE 0.5
 set HOLD_SLACK_MARGIN 0.1
+set CLOCK_PORT_BUFFER sg13g2_buf_16
+set CLOCK_PORT_BUFFER_DISTANCE 100
 
 # Routing
 # Clock trunks use the two upper signal layers at twice the minimum width and spacing. The via stacks under
