@@ -766,6 +766,70 @@ module idm_made_cases;
     end
   endtask
 
+  // Blocks of one or two rows behind two holds of dec_ready. In the first hold, blocks of rows 0, 1, 2 and 3
+  // fill all four block entries, and the row 0 profile queued behind them must wait at rp_ready until the head
+  // block has been read. A row 3 profile closes that block before the second hold. There a row 1 profile of one
+  // bin, two entries behind the head, waits at the writer while the row 1 block between them waits for the
+  // decoder, and the next profile's first bin is taken and judged in the other register of the input slice.
+  localparam int ROWS_LAST = 106;
+  localparam int ROWS_PROFILES = 11;
+  localparam int ROWS_PERIOD [ROWS_PROFILES] = '{56, 61, 66, 71, 72, 75, 88, 93, 97, 100, 103};
+  localparam int ROWS_BINS [ROWS_PROFILES] = '{256, 256, 256, 256, 256, 256, 256, 256, 1, 256, 256};
+  localparam logic [ROWS_PROFILES-1:0] ROWS_JOINED = 11'b100_0010_0000;
+  localparam int HOLDS = 2;
+  localparam int HOLD_FROM [HOLDS] = '{56, 88};
+  localparam int HOLD_UNTIL [HOLDS] = '{73, 102};
+  localparam int HOLD_EXTRA [HOLDS] = '{100, 300};
+
+  task automatic add_single_rows(input longint first, output longint last);
+    longint   strobe [ROWS_LAST + 2];
+    int       data [4][4];
+    int       rows [4];
+    bit [3:0] stored;
+
+    // strobes from the one after the tail's last
+    for (int g = BURST_PERIODS + TAIL_PERIODS; g <= ROWS_LAST + 1; g++) begin
+      strobe[g] = first + 512 * (g - BURST_PERIODS - TAIL_PERIODS);
+      if (g > BURST_PERIODS + TAIL_PERIODS && g <= ROWS_LAST) begin
+        add_event(strobe[g], EV_PERIOD, 0, 16'(g % 16), NONE, '0);
+      end
+    end
+    last = strobe[ROWS_LAST];
+
+    for (int h = 0; h < HOLDS; h++) begin
+      for (int n = 0; n < 4; n++) begin
+        add_event(strobe[HOLD_FROM[h]], EV_DEC_READY, n, 16'h0000, '0, '0);
+        add_event(strobe[HOLD_UNTIL[h]] + HOLD_EXTRA[h], EV_DEC_READY, n, 16'h0001, '0, '0);
+      end
+    end
+
+    for (int k = 0; k < ROWS_PROFILES; k++) begin
+      int period;
+      int length;
+      period = ROWS_PERIOD[k];
+      length = ROWS_BINS[k];
+      if (!ROWS_JOINED[k]) begin
+        for (int n = 0; n < 4; n++) begin
+          data[n] = '{0, 0, 0, 0};
+        end
+        rows = '{255, 255, 255, 255};
+        stored = 4'b0000;
+      end
+      stored[period % 4] = 1'b1;
+      rows[period % 4] = length - 1;
+      for (int n = 0; n < 4; n++) begin
+        data[n][period % 4] = add_profile_data(256);
+        add_event(strobe[period + 1] + 2, EV_PROFILE, n, {4'h0, 4'h1, 4'h0, 4'(period % 16)},
+                  32'(data[n][period % 4]), 32'(length));
+      end
+      if (k == ROWS_PROFILES - 1 || !ROWS_JOINED[k + 1]) begin
+        for (int n = 0; n < 4; n++) begin
+          add_block(n, 0, stored, rows, 4'b0000, data[n]);
+        end
+      end
+    end
+  endtask
+
   task automatic build_burst();
     longint strobe [BURST_PERIODS + 1];
     int     data [4][BURST_PERIODS];
@@ -828,6 +892,7 @@ module idm_made_cases;
       end
     end
     add_tail(strobe[BURST_PERIODS], last_strobe);
+    add_single_rows(last_strobe, last_strobe);
 
     // ring: erase_force for the erased periods, written early in each period that changes it
     expect_reset_values(0);
@@ -845,7 +910,13 @@ module idm_made_cases;
       end
     end
     expect_value[ERASED_COUNT] = 32'(erased_count);
-    expect_value[PERIOD_COUNT] = 32'(BURST_PERIODS + TAIL_PERIODS + 1);
+    expect_value[PERIOD_COUNT] = 32'(ROWS_LAST + 1);
+
+    // the profile of one bin is a length error on every channel
+    expect_value[STATUS] |= 32'h0000_0004;
+    for (int n = 0; n < 4; n++) begin
+      expect_value[RP_ERRORS0 + n] = 32'h0000_0100;
+    end
     expect_mask[ERASE_LATENCY] = '0;
     end_at = last_strobe + 5000;
     readback(end_at - 4000);
