@@ -111,6 +111,25 @@ puts [format "cts: SRAM clock on %s, %.3f ns at its driver, %.0f um away" [$net 
 read_sdc $SDC_FILE
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# Input port buffers
+# Hold repair swapped the west edge's input buffers for delay cells, which then drove the long wires to their
+# loads at up to 1.0 ns of slew at the sign-off's slow corner (signoff-top-03). The buffers at the input ports
+# keep their cells, so that hold repair adds its delay beside the loads.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$port getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "cts: $port_buffers input port buffers kept as they are"
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 repair_design -slew_margin $SLEW_MARGIN
