@@ -350,3 +350,14 @@ handoff:
 	  done; \
 	done
 	ls $(HANDOFF) $(HANDOFF)/reports
+
+# Pictures of the run records
+# Both levels' placed and routed pictures, scaled down with ImageMagick into runs/.
+.PHONY: run-pictures
+run-pictures:
+	$(MAKE) --no-print-directory LEVEL=idm_channel picture routed-picture
+	$(MAKE) --no-print-directory LEVEL=markhor_idm picture routed-picture
+	convert $(BUILD_ROOT)/idm_channel/placed.png -resize 500x runs/idm_channel_placed.png
+	convert $(BUILD_ROOT)/idm_channel/routed.png -resize 450x runs/idm_channel_routed.png
+	convert $(BUILD_ROOT)/markhor_idm/placed.png -resize 900x runs/markhor_idm_placed.png
+	convert $(BUILD_ROOT)/markhor_idm/routed.png -resize 900x runs/markhor_idm_routed.png

@@ -17,6 +17,10 @@ route-02    idm_channel  8      final           +0.401     0         +0.054     
 place-03    markhor_idm  8      detail place    +0.478     0         n/a        n/a       n/a    310,979
 route-03    idm_channel  8      final           +0.308     0         +0.067     0         0      n/a
 route-03    markhor_idm  8      final           +0.278     0         +0.075     0         0      n/a
+route-04    idm_channel  8      final           +0.484     0         +0.077     0         0      n/a
+route-04    markhor_idm  8      final           +0.324     0         +0.048     0         0      n/a
+route-05    idm_channel  8      final           +0.482     0         +0.077     0         0      n/a
+route-05    markhor_idm  8      final           +0.536     0         +0.030     0         0      n/a
 ==========  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
 
 Sign-off and check runs:
@@ -32,6 +36,14 @@ bench-02        markhor_idm  bench, mutants and coverage: 12 runs pass, 26 of 30
 signoff-02      idm_channel  whole run on route-03: SIGNOFF OPEN, 27 checks pass, mutants 17 of 30 (open)
 bench-03        both         partition bench (6 runs) and mutants 28 of 30, 17 of 20; top unchanged at 26 and 19
 signoff-top-01  markhor_idm  whole run on route-03: SIGNOFF FAIL, 28 checks pass, ir fails (1.005% of 1.0%), levels open
+ir-02           markhor_idm  ir alone on route-04: 0.239%, with the partitions given no power (not a sign-off figure)
+bench-04        both         mutant draws after the RTL freeze: top 26 of 30, 20 of 20; partition 29 of 30, 18 of 20
+signoff-03      idm_channel  whole run on route-05, bench before the partition's tests: SIGNOFF PASS, 28 checks
+signoff-04      idm_channel  whole run on route-05 with the final bench: SIGNOFF PASS, 28 checks
+signoff-top-02  markhor_idm  whole run on an earlier build of route-05: SIGNOFF FAIL, electrical (slew 0.906 ns)
+signoff-top-03  markhor_idm  whole run on a later build, stopped after electrical failed (slew 1.007 ns)
+signoff-top-04  markhor_idm  whole run on route-05 after signoff-04: SIGNOFF PASS, 30 checks
+checks-02       both         own checks on route-05: all pass but the clock report (partition skew 0.318 ns)
 ==============  ===========  =======================================================================================
 
 Records:
@@ -42,7 +54,13 @@ Records:
 - route-03.rst: the top's clock tree, routing and first sign-off groups, and the own checks.
 - signoff-top-01.rst: the first whole sign-off of the top.
 - checks.rst: the project's own checks on bad inputs.
+- route-04.rst: the partition's outline, the top's IR drop, the noise-floor timing and the SRAM corridor.
+- route-05.rst: the clock-trunk rule, the corner-scaled views, the transition limit at the top.
+- bench-04.rst: the mutant draws and their survivors.
+- signoff-03.rst, signoff-04.rst: the partition's passing sign-off runs.
+- signoff-top-04.rst: the top's sign-off run on route-05.
+- rtl-freeze.rst: the RTL freeze.
 - reports/: summary lines of the sign-off runs.
 
-Pictures: idm_channel_placed.png and markhor_idm_placed.png (place-02), idm_channel_routed.png and
-markhor_idm_routed.png (route-03).
+Pictures: idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
+all of route-05.

@@ -36,3 +36,30 @@ during reset, and the contract keeps both clocks running for at least 200 ns of 
 - 24 lets the SRAM's output show the word being written. The scheduler uses read data only two cycles after its
   own read with no write in between, and a ring write's answer echoes the request, so the written word never
   reaches a port or register.
+
+The partition's own draw (signoff-03) caught 28 of 30 and 17 of 20 and left five more survivors. The burst run
+now also sends one-row blocks (periods 49 to 106, on every channel) that fill all four block entries, so that a
+further profile must wait at rp_ready until the head block has been read, and a one-bin profile two entries
+behind the head must wait at the writer while the next profile's first bin is judged:
+
+==========  =======================================================================  ==================
+survivor    mutant (partition)                                                       now
+==========  =======================================================================  ==================
+28          range-profile slice: bit 2 of the reserved-block count stuck at 0        caught by burst
+30          block decoder: head_erase_valid[0] stuck at 1 in the unknown-row term    survives
+95          range-profile slice: one enable bit of slot_entry stuck at 1             caught by burst
+100         u_corr.mag_valid is never reset                                          survives
+102         profile table: newer stuck at 1 in same_block                            survives
+==========  =======================================================================  ==================
+
+Under 28 rp_ready rose with all four entries in use and the fifth block overwrote the head entry; under 95 the
+waiting profile's entry was overwritten and its bin went over the block ahead. Both show as wrong decoded words.
+The three left are weaknesses of the partition's draw, argued from the RTL and the mutated netlist, not shown by
+simulation:
+
+- 30: row 0 always opens its block, and its erasure bit arrives 505 to 580 cycles after its period's strobe,
+  while the rows after it stay pending until a newer profile, at least 1,024 cycles after that strobe.
+- 100: mag_valid's input is held at 0 by its own reset, so one clock edge in reset clears it, and the detector
+  that reads it is in reset too. It differs only while the clocks are stopped with the reset low.
+- 102: the term matters only for a profile that is not newer than the newest one offered, which is never kept,
+  so only the entry number recorded for its first bin changes, and its bins drain without being stored.

@@ -16,54 +16,59 @@ the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The partition's second whole sign-off run ended SIGNOFF OPEN with 27 checks
-passing and only its mutant draw open, which the later bench (bench-03) now catches; the top has passed the
-sign-off command's layout and timing groups, and the clock-trunk rule and the routed partition's utilization
-are missed, as is the top's IR-drop share by 0.005 points. Figures come from the runs named in [runs/](runs/README.rst), at
-LAGS = 8, on commit-level sources of this repository's main branch.
+Both levels are signed off: the partition's whole sign-off run (signoff-04) and the top's (signoff-top-04)
+each ended SIGNOFF PASS, with the aging derate, the transition limits and the clock-trunk rule in force.
+Figures come from the runs named in [runs/](runs/README.rst), at LAGS = 8, built from this repository's main
+branch. The RTL is frozen ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | block throughput | at most 2,048 cycles per 1,024 words | 2,048 | bench workload |
 | erasure latency | at most 48 cycles | 26 | bench workload |
-| placed cells, whole design | about 76,500 | 81,513 (4 x 16,201 + 16,709) at detailed placement | place-03 |
-| partition setup / hold, derated | at least 0 | +0.607 / +0.055 ns | signoff-01 |
-| top setup / hold, derated | at least 0 | +0.322 / +0.069 ns | topsignoff-01 |
-| flat setup / hold between registers | at least 0 | +0.372 / +0.043 ns | flat-01 |
-| maximum transition | 0.9 ns data, 0.45 ns clock | met at both levels | signoff-01, topsignoff-01 |
-| static IR drop | 2.0% partition, 1.0% top | 0.125%, 1.005% (open) | signoff-02, signoff-top-01 |
-| electromigration of the grid | within the DC limits | worst 0.61 of the limit | ir-01 |
-| partition utilization | 52% | 53.6% | place-03 |
-| top utilization (plan's definition) | 54% | 54.3% | route-03 |
-| channels between partitions | at most 30 um | 16.32 um | route-03 |
-| strip above partition 3 | at most 70% of its tracks | 36% | route-03 |
-| router markers | 0 | 0 at both levels | route-03 |
-| clock trunks on Metal4/Metal5 at 0.4 um | no exception | 71 (partition) and 59 (top) segments fail | route-03 |
-| mutants caught | 26 of 30 and 14 of 20 | top 26 and 19; partition 28 and 17 | bench-02, bench-03 |
-| line and branch coverage | 90% | 100% (top) | bench-02 |
-| SIGNOFF PASS at both levels | required | partition OPEN (mutants, since caught by bench-03); top FAIL: 28 checks pass, IR fails, levels open | signoff-02, signoff-top-01 |
+| placed cells, whole design | about 76,500 | 88,797 routed (4 x 17,405 + 19,177); 81,513 at detailed placement in place-03 | signoff-04, signoff-top-04 |
+| partition setup / hold, derated | at least 0 | +0.631 / +0.046 ns | signoff-04 |
+| top setup / hold, derated | at least 0 | +0.093 / +0.055 ns | signoff-top-04 |
+| flat setup / hold between registers | at least 0 | +0.038 / +0.031 ns | checks-02 |
+| maximum transition | 0.9 ns data, 0.45 ns clock | met at both levels | signoff-04, signoff-top-04 |
+| static IR drop | 2.0% partition, 1.0% top | 0.098%, 0.415% | signoff-04, signoff-top-04 |
+| electromigration of the grid | within the DC limits | worst 0.42 of the limit | checks-02 |
+| partition utilization | 52% | 51.9% | signoff-04 |
+| top utilization (plan's definition) | 54% | 54.4% | route-05 |
+| channels between partitions | at most 30 um | 16.32 um | route-05 |
+| strip above partition 3 | at most 70% of its tracks | 36% | route-05 |
+| clock trunks on Metal4/Metal5 at 0.4 um | no exception | 0 failing segments at both levels | route-05 |
+| mutants caught | 85% of all, 70% of control | 29 of 30 and 18 of 20 (partition), 26 of 30 and 20 of 20 (top) | signoff-04, signoff-top-04 |
+| line and branch coverage | 90% | top 100% and 100%, partition 99.5% and 99.4% | signoff-04, signoff-top-04 |
+| SIGNOFF PASS at both levels | required | SIGNOFF PASS at both levels | signoff-04, signoff-top-04 |
 
 ![routed partition](runs/idm_channel_routed.png)
 
 ## What is closed and what is open
 
-Closed: the specification and review table, the bit-exact reference model, the full-size RTL of both levels,
-the twelve-run self-checking testbench, both levels placed, routed and merged to GDS on their designed
-floorplans, equivalence of the partition's stitched netlist with its RTL, early sign-off of both levels, the
-scan-shift simulation through all 19 chains and the four-state simulation at both levels, and the project's
-SDC, clock, IR-share, electromigration and flat-timing checks.
+Closed: the specification and review table, the bit-exact reference model, the full-size RTL of both levels
+(frozen), the twelve-run self-checking testbench, both levels placed, routed and merged to GDS on their
+designed floorplans with the clock-trunk rule met, the hand-off views (`make handoff`), equivalence of the
+partition's stitched netlist with its RTL, early sign-off of both levels, the scan-shift simulation through all
+19 chains and the four-state simulation at both levels, and the project's SDC, IR-share, electromigration and
+flat-timing checks.
 
-Open items stand in [signoff/pending](signoff/pending) with their figures: the clock-trunk rule at the clock
-gates and tapered pin wires, the routed partition's utilization (54.7% against 52% within 2 points) and the
-top's static IR drop (1.005% against 1.0%). A repeat of the partition's sign-off with the current bench is
-still to be run. RTL
-freeze is not declared yet.
+Open items stand in [signoff/pending](signoff/pending): the project's own clock report, which finds 0.318 ns
+of flop skew in the routed partition at the slow corner against the 0.3 ns that the project set itself, and
+the locked limits' cell counts, which are twice the requirements' figures (the locked files are kept as they
+are). The mutant survivors that no test at the ports can catch are listed with their reasons in
+[runs/bench-04.rst](runs/bench-04.rst). The whole design has 88,797 placed cells after routing, 16% above the
+plan's estimate of about 76,500, at the smallest LAGS that the plan allows. The thinnest margins are the top's
+setup (+0.093 ns, a configuration register to partition 0) and flat setup between registers (+0.038 ns).
+Flat timing shows up to -0.069 ns of hold on 25 port paths at the fast corner, because flat the mean clock
+arrival that the port budgets count from includes the partitions' flops; each level's own sign-off judges its
+ports. No release run of the sign-off command has been made.
 
 ## Using the repository
 
 The project needs these tools on the machine: the sign-off command `signoff`, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst)
-with their versions; OpenROAD and KLayout; Verilator; and Python 3 with numpy and pytest. The IHP SG13G2 PDK is
+with their versions; OpenROAD and KLayout; Verilator; ImageMagick for the pictures of the run records; and
+Python 3 with numpy and pytest. The IHP SG13G2 PDK is
 read from `$PDK_ROOT/ihp-sg13g2`. Make `build/` a link to a folder outside the checkout if you like; every
 result is rebuilt from the committed files.
 
@@ -71,10 +76,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-tests, the sign-off command's lock, design, bench and mutant checks, the partition's
-flow through global placement and scan stitching with its checks, the floorplan checks of both levels, the
-equivalence proof of the partition's stitched netlist, and the early sign-off of both levels, and ends with a
-line `ci: N passed, M failed`.
+It runs the model's self-tests, the sign-off command's lock, design, bench, mutant and coverage checks, the
+partition's flow through global placement and scan stitching with its checks, the floorplan checks of both
+levels, the equivalence proof of the partition's stitched netlist, and the early sign-off of both levels, and
+ends with a line `ci: N passed, M failed`.
 
 Other targets:
 
@@ -90,7 +95,10 @@ Other targets:
 | `make LEVEL=<level> xprop` | the four-state simulation: no control output unknown after reset |
 | `make own-checks` | the SDC, clock, electromigration, IR-share and flat-timing checks |
 | `make LEVEL=<level> floorplan-check` | the floorplan and scan check of a placed level |
-| `make LEVEL=idm_channel trunk-report` | the clock-trunk report of the routed partition |
+| `make LEVEL=<level> trunk-report` | the clock-trunk report of a routed level |
+| `make handoff` | both levels to GDS and the hand-off views in build/views/ |
+| `make signoff` | both levels rebuilt, a whole sign-off run of each, and every own check |
+| `make run-pictures` | the layout pictures of both levels into runs/ |
 | `make equiv-ci` | the equivalence proof of the partition's stitched netlist |
 | `make early` | early sign-off of both levels |
 
