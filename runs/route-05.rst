@@ -2,10 +2,11 @@ route-05: the clock-trunk rule met at both levels
 =================================================
 
 route-05 is route-04 with the trunk pre-routes of the detailed-routing stage reworked. The trunk report,
-which lists every wire segment of each trunk net by layer and width, now passes at both levels:
+which lists every wire segment of each trunk net by layer and width, now passes at both levels (final build
+of route-05; the first build with the new pre-routes had 133 trunk nets at the top, all passing):
 
     idm_channel   trunk report: 134 trunk nets, 2028 wire segments, 0 failed
-    markhor_idm   trunk report: 133 trunk nets, 1613 wire segments, 0 failed
+    markhor_idm   trunk report: 159 trunk nets, 1683 wire segments, 0 failed
 
 ===========================  ==========  ==========  ==========
 failing segments             route-03    route-04    route-05

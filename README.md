@@ -35,7 +35,7 @@ branch. The RTL is frozen ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 | partition utilization | 52% | 51.9% | signoff-04 |
 | top utilization (plan's definition) | 54% | 54.4% | route-05 |
 | channels between partitions | at most 30 um | 16.32 um | route-05 |
-| strip above partition 3 | at most 70% of its tracks | 36% | route-05 |
+| strip above partition 3 | at most 70% of its tracks | 36.6% (118 nets on 322 tracks) | route-05 |
 | clock trunks on Metal4/Metal5 at 0.4 um | no exception | 0 failing segments at both levels | route-05 |
 | mutants caught | 85% of all, 70% of control | 29 of 30 and 18 of 20 (partition), 26 of 30 and 20 of 20 (top) | signoff-04, signoff-top-04 |
 | line and branch coverage | 90% | top 100% and 100%, partition 99.5% and 99.4% | signoff-04, signoff-top-04 |
