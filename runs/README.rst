@@ -44,6 +44,8 @@ signoff-top-02  markhor_idm  whole run on an earlier build of route-05: SIGNOFF 
 signoff-top-03  markhor_idm  whole run on a later build, stopped after electrical failed (slew 1.007 ns)
 signoff-top-04  markhor_idm  whole run on route-05 after signoff-04: SIGNOFF PASS, 30 checks
 checks-02       both         own checks on route-05: all pass but the clock report (partition skew 0.318 ns)
+release-01      both         release runs on route-05: SIGNOFF PASS, 29 checks (partition) and 31 (top), record
+                             within 2% of runs/signoff.csv
 ==============  ===========  =======================================================================================
 
 Records:

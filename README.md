@@ -17,7 +17,8 @@ the review findings in [doc/design_review.rst](doc/design_review.rst).
 ## Targets and results
 
 Both levels are signed off: the partition's whole sign-off run (signoff-04) and the top's (signoff-top-04)
-each ended SIGNOFF PASS, with the aging derate, the transition limits and the clock-trunk rule in force.
+each ended SIGNOFF PASS, with the aging derate, the transition limits and the clock-trunk rule in force, and
+the release runs of both levels on the same layouts (release-01) passed too.
 Figures come from the runs named in [runs/](runs/README.rst), at LAGS = 8, built from this repository's main
 branch. The RTL is frozen ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
@@ -61,7 +62,7 @@ plan's estimate of about 76,500, at the smallest LAGS that the plan allows. The 
 setup (+0.093 ns, a configuration register to partition 0) and flat setup between registers (+0.038 ns).
 Flat timing shows up to -0.069 ns of hold on 25 port paths at the fast corner, because flat the mean clock
 arrival that the port budgets count from includes the partitions' flops; each level's own sign-off judges its
-ports. No release run of the sign-off command has been made.
+ports.
 
 ## Using the repository
 
