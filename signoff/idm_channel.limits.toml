@@ -24,3 +24,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 7.2727
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at 52% utilization, from the frozen RTL's routed partition
+[[goal]]
+figure = "die_area_um2"
+max = 1400000

@@ -85,3 +85,8 @@ max = 2048
 [[goal]]
 figure = "bench_erasure_latency_cycles"
 max = 48
+
+# Bounding box of the L at 54% utilization, from the frozen RTL's routed top
+[[goal]]
+figure = "die_area_um2"
+max = 12900000
