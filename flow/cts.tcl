@@ -42,8 +42,8 @@ estimate_parasitics -placement
 
 # SRAM clocks off the tree
 # Each SRAM buffer takes the nearest net of the ungated, uninverted tree whose slow arrival is at least
-# SRAM_CLOCK_ADVANCE ahead of the registers' mean.
-set target [expr {[mean_clock_arrival clk slow] - $SRAM_CLOCK_ADVANCE}]
+# SRAM_CLOCK_ADVANCE ahead of the registers' mean, less SRAM_TAP_DELAY for the buffer that joins it to that net.
+set target [expr {[mean_clock_arrival clk slow] - $SRAM_CLOCK_ADVANCE - $SRAM_TAP_DELAY}]
 set root [[$block findBTerm clk] getNet]
 set candidates {}
 set queue [list $root]
@@ -63,6 +63,7 @@ while {[llength $queue]} {
         lappend queue [$output getNet]
     }
 }
+set tapped {}
 foreach buffer $sram_buffers {
     lassign [$buffer getLocation] x y
     set best ""
@@ -78,9 +79,27 @@ foreach buffer $sram_buffers {
     }
     lassign $best distance driver net late
     [$buffer findITerm A] connect $net
+    dict lappend tapped [$net getName] [list $buffer $driver]
     puts [format "cts: %s on %s, %.3f ns at its driver, %.0f um away" [$buffer getName] [$net getName] $late \
         [expr {$distance / double($dbu)}]]
 }
+
+# Buffers at the taps
+# The SRAM buffers stand in the channels, hundreds of microns from their tap. Hung on the tap directly, that
+# wire slowed the tap's own branch, which feeds the clock gates of the Hadamard stage and of the slice: their
+# registers came up to 0.23 ns after the mean and set the flop skew at 0.318 ns (route-05, checks-02). Each tap
+# therefore drives its SRAM buffers through a buffer of their own beside the tap's driver, and its branch
+# keeps the load that the tree was balanced for.
+dict for {name buffers} $tapped {
+    set pins [lmap item $buffers { get_pins [[lindex $item 0] getName]/A }]
+    lassign [[lindex $buffers 0 1] getLocation] x y
+    insert_buffer -buffer_cell $SRAM_CLOCK_BUFFER -load_pins $pins -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]] -buffer_name sram_tap_buffer -net_name sram_tap
+    puts "cts: [llength $pins] SRAM buffers on $name through a buffer of their own"
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: with the SRAM clocks, [report_flop_arrivals clk {slow fast}]"
 
 # Timing repair
 # The port budgets count from the registers' mean arrival, so the constraints are read again on the tree.

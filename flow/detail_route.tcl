@@ -478,8 +478,9 @@ detailed_route -output_drc $BUILD/reports/detail_route_drc.rpt -droute_time_limi
 # Narrowed trunks
 # Where a trunk cannot keep its spacing, mostly beside the pads of the supply straps on Metal5, the router
 # narrows a short piece of it to the default width. Such a net is routed again from its stacks with a
-# blockage over that piece, for up to TRUNK_REROUTE_ROUNDS rounds. A piece below the trunk layers touches a
-# stack and gets no blockage.
+# blockage over that piece, for up to TRUNK_REROUTE_ROUNDS rounds. A piece below the trunk layers that
+# touches a stack gets no blockage. One that touches none is a jog between two trunk wires, where the router
+# found no room on the trunk layers, as at a supply via: it is blocked too, so that the next run goes round.
 set round 0
 while 1 {
     set narrowed {}
@@ -491,6 +492,19 @@ while 1 {
         foreach piece $pieces {
             if {[[lindex $piece 0] getRoutingLevel] >= [$port_layer getRoutingLevel]} {
                 lappend blockages [odb::dbObstruction_create $block {*}$piece]
+            } else {
+                lassign $piece layer x0 y0 x1 y1
+                set at_stack 0
+                foreach point [lindex [dict get $pre_routes [$net getName]] 0] {
+                    lassign $point x y
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        set at_stack 1
+                    }
+                }
+                if {!$at_stack} {
+                    lappend blockages [odb::dbObstruction_create $block {*}$piece]
+                    puts "clock: [$net getName] routed again with its jog on [$layer getName] blocked"
+                }
             }
         }
         lappend narrowed $net

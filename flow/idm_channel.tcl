@@ -80,12 +80,16 @@ set HOLD_AFTER_SLEW_REPAIR 0
 # The library's fanout limit of 8 binds the clock nets too, so no sink cluster is larger. The skew bound keeps
 # the registers at the pins near the mean arrival that the port budgets count from. The SRAMs' clocks are
 # taken from the tree SRAM_CLOCK_ADVANCE ahead of that mean, which gives the read path into the capture flops
-# and the hold of the write inputs the same margin.
+# and the hold of the write inputs the same margin. SRAM_TAP_DELAY is the delay of the buffer that joins them
+# to the tree, with its wire to the channels: 0.45 ns at the slow corner brought the SRAM clock pins 0.49 ns
+# ahead of the flops' mean on the routed partition. Hold repair keeps HOLD_SLACK_MARGIN on the placement's wire
+# estimates; routing took up to 0.055 ns of that from the range-profile inputs into the slice.
 set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.15
 set SRAM_CLOCK_BUFFER sg13g2_buf_8
 set SRAM_CLOCK_ADVANCE 0.5
-set HOLD_SLACK_MARGIN 0.1
+set SRAM_TAP_DELAY 0.45
+set HOLD_SLACK_MARGIN 0.14
 
 # Routing
 # The tracks are those of the floorplan, and 30% of each layer's capacity is kept back for the detailed
