@@ -18,7 +18,7 @@ export LEVEL BUILD THREADS NETLIST
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan scan_swap macros pins power global_place scan_stitch detail_place cts global_route \
-        detail_route final gds views views-placed trunk-report picture routed-picture flow-check flow-ci netlist equiv \
+        detail_route eco final gds views views-placed trunk-report picture routed-picture flow-check flow-ci netlist equiv \
         equiv-ci early clean
 
 all: picture
@@ -54,7 +54,7 @@ LEVEL_MACROS = $(shell sed -n 's/^set MACROS {\(.*\)}$$/\1/p' flow/$(LEVEL).tcl)
 # that no file has two rules.
 TOP_LEVEL := markhor_idm
 TOP_STAGES := synth floorplan scan_swap macros pins power global_place scan_stitch detail_place cts global_route \
-              detail_route final gds trunk-report picture routed-picture
+              detail_route eco final gds trunk-report picture routed-picture
 
 ifeq ($(LEVEL),$(TOP_LEVEL))
 $(foreach stage,$(TOP_STAGES),$(eval $(stage): top-$(stage)))
@@ -91,6 +91,7 @@ $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb,$(ROUTE_THREADS)))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb,$(ROUTE_THREADS)))
+$(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb,$(ROUTE_THREADS)))
 
 # Stages that also write a DEF, for the picture and for tools that can't read the checkpoint
 $(BUILD)/global_place.def $(BUILD)/scan_stitch.def $(BUILD)/detail_place.def: $(BUILD)/%.def: $(BUILD)/%.odb
@@ -113,7 +114,7 @@ $(BUILD)/routed.png: $(call stamped,$(FINAL).def flow/picture_routed.tcl $(SETTI
 # Fill and the hand-off files of the routed partition: database, DEF and netlist, then the extracted wires.
 final: $(FINAL).gds $(STAMPS)/views-routed.done
 
-$(FINAL).odb: $(call stamped,$(BUILD)/detail_route.odb flow/final.tcl $(LAYOUT_INPUTS))
+$(FINAL).odb: $(call stamped,$(BUILD)/eco.odb flow/final.tcl $(LAYOUT_INPUTS))
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call layout,flow/final.tcl,$(LOGS)/final.log) > /dev/null
 

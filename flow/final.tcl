@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage detail_route {slow fast}
+open_stage eco {slow fast}
 
 # Fill
 filler_placement $FILL_CELLS

@@ -88,6 +88,9 @@ set SLEW_MARGIN 40
 # is repaired again after it at global routing.
 set HOLD_AFTER_SLEW_REPAIR 1
 
+# On the routed layout, nets whose extracted slew comes within 20% of the limit are repaired once more.
+set ECO_SLEW_MARGIN 20
+
 # Clock tree
 # The library's fanout limit of 8 binds the clock nets too. The scheduler SRAM's clock is taken from the tree
 # SRAM_CLOCK_ADVANCE ahead of the flops' mean arrival, for its read path and the hold of its inputs.
