@@ -18,7 +18,7 @@ export LEVEL BUILD THREADS NETLIST
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan scan_swap macros pins power global_place scan_stitch detail_place cts global_route \
-        detail_route eco final gds views views-placed trunk-report picture routed-picture flow-check flow-ci netlist equiv \
+        detail_route eco_shift eco final gds views views-placed trunk-report picture routed-picture flow-check flow-ci netlist equiv \
         equiv-ci early clean
 
 all: picture
@@ -54,7 +54,7 @@ LEVEL_MACROS = $(shell sed -n 's/^set MACROS {\(.*\)}$$/\1/p' flow/$(LEVEL).tcl)
 # that no file has two rules.
 TOP_LEVEL := markhor_idm
 TOP_STAGES := synth floorplan scan_swap macros pins power global_place scan_stitch detail_place cts global_route \
-              detail_route eco final gds trunk-report picture routed-picture
+              detail_route eco_shift eco final gds trunk-report picture routed-picture
 
 ifeq ($(LEVEL),$(TOP_LEVEL))
 $(foreach stage,$(TOP_STAGES),$(eval $(stage): top-$(stage)))
@@ -91,7 +91,8 @@ $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb,$(ROUTE_THREADS)))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb,$(ROUTE_THREADS)))
-$(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb,$(ROUTE_THREADS)))
+$(eval $(call layout_stage,eco_shift,$(BUILD)/detail_route.odb,$(ROUTE_THREADS)))
+$(eval $(call layout_stage,eco,$(BUILD)/eco_shift.odb,$(ROUTE_THREADS)))
 
 # Stages that also write a DEF, for the picture and for tools that can't read the checkpoint
 $(BUILD)/global_place.def $(BUILD)/scan_stitch.def $(BUILD)/detail_place.def: $(BUILD)/%.def: $(BUILD)/%.odb

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage detail_route {slow fast}
+open_stage eco_shift {slow fast}
 
 # Limits on extracted wires
 # The router takes some long nets at the top through a crowded band with a layer change every few tracks, and

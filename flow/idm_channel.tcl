@@ -76,6 +76,7 @@ set SETUP_SLACK_MARGIN 0.0
 set SLEW_MARGIN 0
 set HOLD_AFTER_SLEW_REPAIR 0
 set ECO_SLEW_MARGIN 20
+set ECO_HOLD_MARGIN 0.04
 
 # Clock tree
 # The library's fanout limit of 8 binds the clock nets too, so no sink cluster is larger. The skew bound keeps

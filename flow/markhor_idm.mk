@@ -23,7 +23,7 @@ $(TOP_BUILD)/stamps/%.md5: %
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
 .PHONY: top-synth top-floorplan top-scan_swap top-macros top-pins top-power top-global_place top-scan_stitch \
-        top-detail_place top-cts top-global_route top-detail_route top-eco top-final top-gds top-trunk-report top-picture \
+        top-detail_place top-cts top-global_route top-detail_route top-eco_shift top-eco top-final top-gds top-trunk-report top-picture \
         top-routed-picture top-floorplan-check floorplan-check top-views
 
 # Synthesis
@@ -56,7 +56,8 @@ $(eval $(call top_stage,detail_place,$(TOP_BUILD)/scan_stitch.odb,flow/detail_pl
 $(eval $(call top_stage,cts,$(TOP_BUILD)/detail_place.odb,flow/cts_top.tcl))
 $(eval $(call top_stage,global_route,$(TOP_BUILD)/cts.odb,flow/global_route.tcl,$(ROUTE_THREADS)))
 $(eval $(call top_stage,detail_route,$(TOP_BUILD)/global_route.odb,flow/detail_route.tcl,$(ROUTE_THREADS)))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/detail_route.odb,flow/eco.tcl,$(ROUTE_THREADS)))
+$(eval $(call top_stage,eco_shift,$(TOP_BUILD)/detail_route.odb,flow/eco_shift.tcl,$(ROUTE_THREADS)))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/eco_shift.odb,flow/eco.tcl,$(ROUTE_THREADS)))
 
 $(TOP_BUILD)/detail_place.def: $(TOP_BUILD)/detail_place.odb
 	@test -f $@

@@ -90,6 +90,7 @@ set HOLD_AFTER_SLEW_REPAIR 1
 
 # On the routed layout, nets whose extracted slew comes within 20% of the limit are repaired once more.
 set ECO_SLEW_MARGIN 20
+set ECO_HOLD_MARGIN 0.04
 
 # Clock tree
 # The library's fanout limit of 8 binds the clock nets too. The scheduler SRAM's clock is taken from the tree
