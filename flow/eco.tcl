@@ -10,7 +10,6 @@ open_stage eco_shift {slow fast}
 # flow's extraction, 1.07 ns at sign-off, for 0.9). Each such net is repaired on the extracted wires, with
 # ECO_SLEW_MARGIN percent of the limit kept back, since the sign-off extraction counts the cuts' resistance
 # higher. Only the touched nets are routed again, and the log gives the pins over the limits before and after.
-repair_routed_timing -rounds 2 -skip_hold -skip_layers -extract_args [list -ext_model_file $RCX_RULES] \
-    -design_args [list -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_SLEW_MARGIN]
+repair_routed_limits $ECO_SLEW_MARGIN $RCX_RULES
 
 save_stage eco

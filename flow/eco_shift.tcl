@@ -12,7 +12,6 @@ set_dont_use $DONT_USE_CELLS
 # synchronizers are bypassed and the pins' removal at their flops is timed against clk, which only sign-off
 # saw (0.037 ns at the top's synchronizer, -0.003 ns in flat timing). Hold is repaired once more here with the
 # shift mode's constraints; the limits stage that follows times the functional mode again.
-repair_routed_timing -rounds 2 -skip_design -skip_layers -hold_margin $ECO_HOLD_MARGIN \
-    -extract_args [list -ext_model_file $RCX_RULES]
+repair_routed_hold $ECO_HOLD_MARGIN $RCX_RULES
 
 save_stage eco_shift
