@@ -19,4 +19,6 @@ model self-tests            each check also run against a broken copy of the    
 SPEF corner scaling         a SPEF whose *CAP section holds the line "1 a"              exit 1: unexpected capacitance line
 bench RP_DRAINED check      mutant 99 of the top's draw (profile table holds writes     burst fails: 242 bins of channel 1 pending
                             two blocks ahead)                                           32 cycles after the block left
+flat timing                 the top's SDC with every port budget's early input delay    exit 1: FAIL func fast, hold on port paths
+                            at -0.5 ns, on route-05                                     misses by 0.485 ns (smp2_i[8])
 ==========================  ==========================================================  =============================================
