@@ -18,8 +18,8 @@ export LEVEL BUILD THREADS NETLIST
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan scan_swap macros pins power global_place scan_stitch detail_place cts global_route \
-        detail_route eco_shift eco final gds views views-placed trunk-report picture routed-picture flow-check flow-ci netlist equiv \
-        equiv-ci early clean
+        detail_route eco_shift eco final gds views views-placed handoff-sdc trunk-report picture routed-picture \
+        flow-check flow-ci netlist equiv equiv-ci early timing-reports clean
 
 all: picture
 
@@ -35,6 +35,7 @@ $(STAMPS)/%.md5: %
 # Sources and constraints
 RTL_PACKAGE := rtl/idm_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+MODES := func shift
 SDC_FILES := constraints/common.tcl constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 SETTINGS := flow/platform.tcl flow/$(LEVEL).tcl
 
@@ -201,11 +202,26 @@ $(STAMPS)/views-placed.done: $(call stamped,$(BUILD)/detail_place.odb flow/views
 	rm -f $(STAMPS)/views-routed.done $(foreach corner,$(filter-out slow,$(VIEW_CORNERS)),$(BUILD)/views/$(LEVEL)_$(corner).lib)
 	touch $@
 
+# The wires of each corner come with the routed views, the top's from its own rule.
+$(foreach corner,$(VIEW_CORNERS),$(FINAL)_$(corner).spef): \
+    $(STAMPS)/$(if $(filter $(TOP_LEVEL),$(LEVEL)),views.done,views-routed.done)
+	@test -f $@
+
+# Constraints of each mode as the timer holds them on the routed partition, for the hand-off. The top writes its
+# own with its views. This target and timing-reports name final first. Reached first through one of their files
+# that is missing, the level's stamps are taken as secondary files whose sources' dates count, and after a fresh
+# checkout make rebuilt the level from synthesis although nothing had changed.
+ifneq ($(LEVEL),$(TOP_LEVEL))
+handoff-sdc: final $(foreach mode,$(MODES),$(BUILD)/views/$(LEVEL).$(mode).sdc)
+
+$(BUILD)/views/$(LEVEL).%.sdc: $(call stamped,$(FINAL).odb $(FINAL).spef flow/handoff_sdc.tcl $(LAYOUT_INPUTS))
+	@mkdir -p $(LOGS)
+	HANDOFF_MODE=$* $(call layout,flow/handoff_sdc.tcl,$(LOGS)/handoff_sdc_$*.log) > /dev/null
+endif
+
 # Flow checks
 # They run on the stitched placement, in each mode: before the chains exist every scan data pin is an
 # unconstrained endpoint.
-MODES := func shift
-
 flow-check: $(foreach mode,$(MODES),$(REPORTS)/checks_scan_stitch_$(mode).txt)
 
 $(REPORTS)/checks_scan_stitch_%.txt: $(call stamped,$(BUILD)/scan_stitch.odb flow/checks.tcl $(LAYOUT_INPUTS))
@@ -326,32 +342,66 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Hand-off timing
+# Setup and hold of the routed level in each mode at the slow and fast corners, each in a session of its own on
+# that corner's views and wires: paths in handoff_MODE_CORNER_setup.txt and _hold.txt, worst and total negative
+# slack by path group in _summary.txt. The top also reads the partition's model of the corner.
+HANDOFF_CORNERS := slow fast
+LEVEL_BLOCKS = $(shell sed -n 's/^set BLOCKS {\(.*\)}$$/\1/p' flow/$(LEVEL).tcl)
+TIMING_INPUTS := flow/timing_reports.tcl flow/common.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk
+
+define timing_report
+$(REPORTS)/handoff_$(1)_$(2)_summary.txt: $(call stamped,$(FINAL).odb $(FINAL)_$(2).spef $(TIMING_INPUTS) \
+    $(foreach block,$(LEVEL_BLOCKS),$(BUILD_ROOT)/$(block)/views/$(block)_$(2).lib))
+	@mkdir -p $(LOGS) $(REPORTS)
+	TIMING_MODE=$(1) TIMING_CORNER=$(2) $(call layout,flow/timing_reports.tcl,$(LOGS)/handoff_$(1)_$(2).log) \
+	  > /dev/null
+
+$(REPORTS)/handoff_$(1)_$(2)_setup.txt $(REPORTS)/handoff_$(1)_$(2)_hold.txt: $(REPORTS)/handoff_$(1)_$(2)_summary.txt
+	@test -f $$@
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+
+timing-reports: final \
+    $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_$(mode)_$(corner)_summary.txt))
+
 # Hand-off
-# Views of the routed block for chip integration, gathered in one folder: the merged GDS, the abstract, a timing
-# model per corner, both levels' netlists and parasitics of each corner, the
-# constraints of each mode, and the timing and trunk reports of both levels. The trunk reports go with the
-# views whether or not the rule holds, since make signoff is where the rule is judged.
+# Views of both routed levels for chip integration, the top's in build/views and the partition's in
+# build/views/idm_channel. Each level gives its GDS, abstract and final netlist, a timing model and wires for
+# every corner, the constraints of each mode, and in reports/ its hand-off timing and trunk report. The trunk
+# reports go with the views whether or not the rule holds, since make signoff is where the rule is judged. Any
+# file that is missing or empty is named, and fails the target.
 HANDOFF := $(BUILD_ROOT)/views
-HANDOFF_PARTITION := $(BUILD_ROOT)/idm_channel
-HANDOFF_TOP := $(BUILD_ROOT)/markhor_idm
+HANDOFF_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold summary, \
+                    handoff_$(mode)_$(corner)_$(check).txt))) trunk_report.txt
+
+handoff_folder = $(HANDOFF)$(if $(filter $(TOP_LEVEL),$(1)),,/$(1))
+handoff_views = $(addprefix $(BUILD_ROOT)/$(1)/,final/$(1).gds views/$(1).lef final/$(1).v \
+  $(foreach corner,$(VIEW_CORNERS),views/$(1)_$(corner).lib final/$(1)_$(corner).spef) \
+  $(foreach mode,$(MODES),views/$(1).$(mode).sdc))
+handoff_reports = $(addprefix $(BUILD_ROOT)/$(1)/reports/,$(HANDOFF_REPORTS))
+
+# Copies files into a folder, and names each one that is missing or empty
+define gather
+mkdir -p $(2); \
+for file in $(1); do \
+  if test -s $$file; then cp $$file $(2)/; else echo "handoff: $$file is missing or empty"; status=1; fi; \
+done;
+endef
 
 .PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory LEVEL=idm_channel final
-	$(MAKE) --no-print-directory LEVEL=markhor_idm final top-views
+	$(MAKE) --no-print-directory LEVEL=idm_channel final handoff-sdc timing-reports
+	$(MAKE) --no-print-directory LEVEL=markhor_idm final top-views timing-reports
 	-$(MAKE) --no-print-directory LEVEL=idm_channel trunk-report
 	-$(MAKE) --no-print-directory LEVEL=markhor_idm trunk-report
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/reports
-	cp $(HANDOFF_TOP)/final/markhor_idm.gds $(HANDOFF_TOP)/views/markhor_idm.lef $(HANDOFF_TOP)/views/*.lib \
-	  $(HANDOFF_TOP)/views/*.sdc $(HANDOFF_TOP)/final/markhor_idm.v $(HANDOFF_TOP)/final/markhor_idm_*.spef \
-	  $(HANDOFF_PARTITION)/final/idm_channel.v $(HANDOFF_PARTITION)/final/idm_channel_*.spef $(HANDOFF)/
-	for level in idm_channel markhor_idm; do \
-	  for report in final_setup_paths final_hold_paths final_summary trunk_report; do \
-	    cp $(BUILD_ROOT)/$$level/reports/$$report.txt $(HANDOFF)/reports/$${level}_$$report.txt || exit 1; \
-	  done; \
-	done
-	ls $(HANDOFF) $(HANDOFF)/reports
+	@status=0; \
+	$(foreach level,$(LEVELS),$(call gather,$(call handoff_views,$(level)),$(call handoff_folder,$(level))) \
+	  $(call gather,$(call handoff_reports,$(level)),$(call handoff_folder,$(level))/reports)) \
+	exit $$status
+	cd $(HANDOFF) && find . -type f | sort
 
 # Pictures of the run records
 # Both levels' placed and routed pictures, scaled down with ImageMagick into runs/.

@@ -9,27 +9,141 @@ document.
 Views
 -----
 
-``make handoff`` builds every hand-off view from a clean checkout and gathers them in build/views/:
+``make handoff`` builds every hand-off view from a clean checkout and gathers them in build/views/. The block's
+own views stand at the top of the folder and are the ones the chip places and times. The views of the
+idm_channel partition, which is merged four times into the block's layout, stand in build/views/idm_channel/ for
+checks across the hierarchy, such as flat timing. Each level has its layout, abstract and final netlist, a timing
+model and extracted wires at each corner, its constraints in each mode, and in reports/ its derated timing and
+its clock-trunk report. The target fails, and names the file, if any of them is missing or empty.
 
-=============================  =========================================================================
-view                           contents
-=============================  =========================================================================
-markhor_idm.gds                layout with the partitions' and SRAMs' cells merged
-markhor_idm.lef                abstract: the L outline on the OVERLAP layer, pins, obstructions over the
-                               outline only (the notch is free), supply pins on TopMetal2
-markhor_idm_CORNER.lib         timing model for each corner (slow, typ, fast), each written in a session
-                               of its own
-markhor_idm.v                  final netlist (partitions as instances of idm_channel)
-idm_channel.v                  the partition's final netlist
-markhor_idm.spef               parasitics of the top, and idm_channel.spef of the partition, one
-                               extraction each, used at every corner
-markhor_idm.func.sdc           constraints of the functional mode as the timer holds them on the routed
-                               top, and markhor_idm.shift.sdc of scan shift
-reports/                       final setup and hold paths, timing summary and trunk report of each level
-=============================  =========================================================================
+The corners are those of the kit's cells: slow at 1.08 V and 125 C, typ at 1.20 V and 25 C, and fast at 1.32 V
+and -40 C (the SRAMs' fast view is at -55 C). The wires of every corner come from one extraction with the kit's
+nominal rules, whose capacitance is scaled by 1.12 at slow, 1.0 at typ and 0.88 at fast, with the resistance
+left nominal. The modes are func (clk at 137.5 MHz) and shift (scan shift at 25 MHz).
 
-The timing models include the aging derate of the automotive grade: cell delays 1.113 late and 0.912 early,
-nets 1.05 and 0.95, on top of which the chip applies nothing further for this block.
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 14 38
+
+   * - file
+     - level
+     - corner or mode
+     - use
+   * - markhor_idm.gds
+     - block
+     -
+     - layout of the block, with the partitions, SRAMs and cells merged in
+   * - markhor_idm.lef
+     - block
+     -
+     - abstract for placement and routing: the L outline on the OVERLAP layer, the pins, obstructions over the
+       outline only (the notch is free) and the supply pins on TopMetal2
+   * - markhor_idm_slow.lib, markhor_idm_typ.lib, markhor_idm_fast.lib
+     - block
+     - slow, typ, fast
+     - timing model for the chip's timing, each corner written in a session of its own
+   * - markhor_idm.v
+     - block
+     -
+     - final netlist, with the partitions as instances of idm_channel and without fill and decap cells
+   * - markhor_idm_slow.spef, markhor_idm_typ.spef, markhor_idm_fast.spef
+     - block
+     - slow, typ, fast
+     - wires of the block's own nets, for timing it from its netlist
+   * - markhor_idm.func.sdc, markhor_idm.shift.sdc
+     - block
+     - func, shift
+     - the block's constraints as the timer holds them on the routed layout
+   * - reports/handoff_func_slow_setup.txt, reports/handoff_func_fast_setup.txt,
+       reports/handoff_shift_slow_setup.txt, reports/handoff_shift_fast_setup.txt
+     - block
+     - mode and corner as named
+     - the five worst late paths (setup, recovery, maximum delay) of each path group, with slew, capacitance
+       and fanout
+   * - reports/handoff_func_slow_hold.txt, reports/handoff_func_fast_hold.txt,
+       reports/handoff_shift_slow_hold.txt, reports/handoff_shift_fast_hold.txt
+     - block
+     - mode and corner as named
+     - the five worst early paths (hold, removal) of each path group
+   * - reports/handoff_func_slow_summary.txt, reports/handoff_func_fast_summary.txt,
+       reports/handoff_shift_slow_summary.txt, reports/handoff_shift_fast_summary.txt
+     - block
+     - mode and corner as named
+     - worst slack, total negative slack and failing endpoints of each path group, for setup and hold
+   * - reports/trunk_report.txt
+     - block
+     -
+     - clock-trunk report of the routed block
+   * - idm_channel/idm_channel.gds
+     - partition
+     -
+     - the partition's own layout, the one merged into markhor_idm.gds
+   * - idm_channel/idm_channel.lef
+     - partition
+     -
+     - abstract that the block was placed and routed with, supply pins on TopMetal1
+   * - idm_channel/idm_channel_slow.lib, idm_channel/idm_channel_typ.lib, idm_channel/idm_channel_fast.lib
+     - partition
+     - slow, typ, fast
+     - timing models that the block was timed with
+   * - idm_channel/idm_channel.v
+     - partition
+     -
+     - final netlist of the partition
+   * - idm_channel/idm_channel_slow.spef, idm_channel/idm_channel_typ.spef, idm_channel/idm_channel_fast.spef
+     - partition
+     - slow, typ, fast
+     - wires of the partition, for timing it from its netlist, or flat with one copy for each of u_chan0 to
+       u_chan3
+   * - idm_channel/idm_channel.func.sdc, idm_channel/idm_channel.shift.sdc
+     - partition
+     - func, shift
+     - the partition's constraints as the timer holds them on its routed layout
+   * - idm_channel/reports/handoff_func_slow_setup.txt, idm_channel/reports/handoff_func_fast_setup.txt,
+       idm_channel/reports/handoff_shift_slow_setup.txt, idm_channel/reports/handoff_shift_fast_setup.txt
+     - partition
+     - mode and corner as named
+     - the five worst late paths of each path group
+   * - idm_channel/reports/handoff_func_slow_hold.txt, idm_channel/reports/handoff_func_fast_hold.txt,
+       idm_channel/reports/handoff_shift_slow_hold.txt, idm_channel/reports/handoff_shift_fast_hold.txt
+     - partition
+     - mode and corner as named
+     - the five worst early paths of each path group
+   * - idm_channel/reports/handoff_func_slow_summary.txt, idm_channel/reports/handoff_func_fast_summary.txt,
+       idm_channel/reports/handoff_shift_slow_summary.txt, idm_channel/reports/handoff_shift_fast_summary.txt
+     - partition
+     - mode and corner as named
+     - worst slack, total negative slack and failing endpoints of each path group
+   * - idm_channel/reports/trunk_report.txt
+     - partition
+     -
+     - clock-trunk report of the routed partition
+
+Each timing report comes from a session of its own with one corner's views and wires, the final layout and the
+mode's constraints, with the clocks propagated on the built tree.
+
+Derates and uncertainties
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were closed with the margins of constraints/common.tcl: a clock uncertainty of 0.22 ns for setup and
+0.05 ns for hold on every clock, and the aging derate of the automotive grade on top of on-chip variation, with
+cell delays at 1.113 late and 0.912 early and nets at 1.05 and 0.95. Every timing model is written from the
+functional constraints without their driving cells, on the corner's wires, with test_mode held at 0 and scan_en
+left free, so the shift paths are in the model too. The margins reach the models in different ways:
+
+* The setup and hold constraints at the input pins, the minimum pulse width and the minimum period already hold
+  the derate. The chip must not derate them again, so the block's instance gets no ``-cell_check`` derate.
+* The clock-to-output arcs and the clock latencies (``min_clock_tree_path``, ``max_clock_tree_path``) are
+  written without derate. The chip applies the grade's cell derate, 1.113 late and 0.912 early, to the block's
+  instance once, as to its own cells. A ``set_timing_derate -cell_delay`` that covers the instance does that,
+  as the block's own constraints do for its four partitions.
+* No constraint or arc of the models holds the clock uncertainty, and only the minimum period includes the
+  0.22 ns. The chip applies its own ``set_clock_uncertainty`` to the clocks that reach clk and ring_clk. The
+  paths inside the block were closed with 0.22 ns and 0.05 ns.
+
+The SDC files of each mode describe the block by itself. They set its clocks, the uncertainties and the derates
+above, and their port budgets count from registers inside the block (``-reference_pin``). They serve to time the
+block from its netlist and wires, and must not be read into the chip's constraints.
 
 Placement
 ---------

@@ -97,6 +97,7 @@ Other targets:
 | `make own-checks` | the SDC, clock, electromigration, IR-share and flat-timing checks |
 | `make LEVEL=<level> floorplan-check` | the floorplan and scan check of a placed level |
 | `make LEVEL=<level> trunk-report` | the clock-trunk report of a routed level |
+| `make LEVEL=<level> timing-reports` | the derated setup and hold reports of a routed level, both modes at the slow and fast corners |
 | `make handoff` | both levels to GDS and the hand-off views in build/views/ |
 | `make signoff` | both levels rebuilt, a whole sign-off run of each, and every own check |
 | `make run-pictures` | the layout pictures of both levels into runs/ |
