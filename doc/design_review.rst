@@ -33,7 +33,7 @@ First review
      - high
      - Strip above partition 3 (about 65 um) had to carry about 230 wires on about 215 usable tracks.
      - All partition pins but the decoded output in the west 280 um of the north edge, ring pins at the mouth of the channel between partitions 2 and 3, scheduler SRAM clear of the strip's mouth.
-     - floorplan check of the routed top: 118 nets on 322 tracks (36.6%), route-05
+     - floorplan check of the routed top: 114 nets on 322 tracks (35.4%), signoff-05
    * - R4
      - high
      - A ring reset alone after an odd number of accesses made the core see a toggle and perform a phantom access; a core reset alone repeated the last ring write.
@@ -53,17 +53,17 @@ First review
      - low
      - SRAM read margin taken from the best clock-to-output (5.25 ns) instead of 5.30 to 5.33 ns at real loads.
      - Budget restated (0.75 to 0.85 ns left); capture flops near the DOUT pins; SRAM clocks taken early.
-     - derated read path after the partition's tree: +1.26 to +1.34 ns, run route-02; the partition's sign-off passes setup at every corner (signoff-04)
+     - derated read path after the partition's tree: +1.26 to +1.34 ns, run route-02; the partition's sign-off passes setup at every corner (signoff-05)
    * - R8
      - low
      - Trunk stubs below Metal4 would break the trunk rule.
      - Only via stacks below Metal4; the trunk report fails on any lower or narrower segment.
-     - trunk report: seen to fail on a bad layout; 0 failing segments at both routed levels (route-05)
+     - trunk report: seen to fail on a bad layout; 0 failing segments at both routed levels (signoff-05)
    * - R9
      - low
      - The top's single-port SRAM had upright Metal4 supply stripes and no way onto a TopMetal1/TopMetal2 grid.
      - Macro grid of TopMetal1 straps over the stripes, via stacks only.
-     - sign-off macros and grid checks on the routed top: pass (signoff-top-04)
+     - sign-off macros and grid checks on the routed top: pass (signoff-05)
    * - R10
      - low
      - LAGS chosen from synthesized cells while the target counts placed cells would land five steps too high.

@@ -159,11 +159,26 @@ scan chains are on the north edge of the left leg.
 Power
 -----
 
-The block's grid uses TopMetal1 and TopMetal2. The chip grid must feed VDD and VSS at the ends of the
-TopMetal2 straps on the outline, which are the supply pins: every strap ends in a pin on the west edge, and
-the straps of the southern band also on the east edge. The block's static IR drop is within 1.0% at its own level and 2.0% inside
-each partition, so the chip grid's own drop to those points must stay within its share of the supply budget
-that the chip allots. Signals use Metal1 to Metal5 only, and nothing of the block is above TopMetal2.
+The block has one supply, VDD and VSS at 1.2 V typical, on the TopMetal2 straps of its own grid, which are 8 um
+wide at a 75.6 um pitch. Every strap ends in a supply pin on the outline: on the west edge, and for the
+straps of the southern band also on the east edge, 54 pin shapes of VDD and 53 of VSS. The chip grid must feed VDD and VSS at those
+pins, and the block's grid carries the current from there to the partitions, which are joined from TopMetal2
+and draw four fifths of it.
+
+The workload run of the testbench (129 us of clk at 137.5 MHz) gives 101.7 mW at the typical corner
+(signoff-05), an average of 85 mA from VDD at 1.2 V. The four partitions take 78.3 mW of it, 19.56 mW each. The peak current was not measured: the sign-off's power is an
+average over the run, and no analysis over time was made.
+
+Static IR drop is shared out as 2.0% inside a partition and 1.0% at the block's own level. The measured drops
+are 0.132% in the partition and 0.421% at the block level (signoff-05), 0.553% together, with the supplies ideal at the pins. The requirement is 3% in all
+from the block's pins down, so the chip grid's own drop to the pins comes on top and is the chip's to budget.
+
+Routing over the block
+----------------------
+
+The block uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for its grid. The abstract blocks
+every routing layer, Metal1 to TopMetal2, over the whole L, so no chip wire may cross the block; the notch is
+free. Chip nets reach the block only at its signal pins, which lie on Metal2 to Metal5 at the outline.
 
 Clocks and resets
 -----------------
@@ -173,12 +188,63 @@ resets are active low, asserted asynchronously and released synchronously inside
 held for at least 200 ns. A reset of either domain alone is safe at any time (see the specification's table of
 resets). In test mode (test_mode = 1) the reset synchronizers are bypassed.
 
+The chip's clock tree must allow for the block's insertion delay from its clock pins to its registers. The
+table gives the mean arrival at the block's own registers, which the port budgets count from, and the
+largest distance of a port register from that mean, as the sign-off measured them in the functional mode
+(signoff-05). The partitions' flops arrive within the same window: their clk pins are reached 1.12 ns (slow)
+and 0.50 ns (fast) after the block's clk pin, and each partition adds 1.27, 0.82 and 0.55 ns at slow, typ and
+fast. Across all registers of a clock the spread is 0.17 ns at the block's level and 0.25 ns inside a
+partition at the slow corner (own clock report).
+
+=========  ===================  ==================  =======================  ======================
+corner     clk mean arrival     clk port skew       ring_clk mean arrival    ring_clk port skew
+=========  ===================  ==================  =======================  ======================
+slow       2.611 ns             0.079 ns            0.844 ns                 0.006 ns
+typ        1.690 ns             0.067 ns            0.543 ns                 0.005 ns
+fast       1.164 ns             0.062 ns            0.374 ns                 0.004 ns
+=========  ===================  ==================  =======================  ======================
+
 Test
 ----
 
-There are 19 scan chains on scan_in[18:0] and scan_out[18:0]: chains 0 to 15 run through the partitions
-(4k + j is chain j of partition k), 16 and 17 through the top's core logic, and 18 through the ring domain.
-Shift at 25 MHz with scan_en and test_mode held at 1. Every clock gate opens while scan_en is 1.
+There are 19 scan chains on scan_in[18:0] and scan_out[18:0]. Shift at 25 MHz with scan_en and test_mode
+held at 1; every clock gate opens while scan_en is 1. Each chain shifts from its scan_in pin through its flops
+in the order of the stitch record (build/LEVEL/reports/scan_chains.txt, flops listed from scan_in to
+scan_out), which follows the placement row by row.
+
+=============  =========  ====================================================  ========
+chains         clock      flops                                                 length
+=============  =========  ====================================================  ========
+4k             clk        chain 0 of partition k (u_chan0 to u_chan3)           772
+4k + 1 to 4k + 3  clk     chains 1 to 3 of partition k                          773
+16, 17         clk        the block's own core logic                            1,421
+18             ring_clk   the ring domain                                       72
+=============  =========  ====================================================  ========
+
+The lengths are those of the scan shift simulation through all 19 chains of the routed netlist (signoff-05).
+
+What the chip must check
+------------------------
+
+* Fill and density: the block carries no metal fill, and its DRC was run without the density rules.
+* The notch: the transmit sequencer placed in the notch must keep the kit's spacing to the block's outline and
+  meet its pins on the notch edges; the block's own checks saw no neighbour there.
+* Antennas of chip nets that end on the block's pins, since the abstract gives only the pins' own areas.
+* The chip grid's drop to the block's supply pins, within what the chip leaves of the supply budget.
+
+Known weaknesses
+----------------
+
+* Mutants that no test at the ports catches: 4 of 30 at the top (9, 21, 24, 30) and 1 of 30 in the partition
+  (30), with 2 of 20 control mutants in the partition (100, 102). The run record of the mutant draws argues
+  each as not visible at the ports within the contract; that argument was not shown by simulation.
+* Thinnest margins (signoff-05): hold +0.061 ns in the partition (u_store.u_decoder.rd_addr[4] into the
+  SRAM's B_ADDR[4], fast), hold +0.081 ns at the block level (into u_detector.u_floor.square_work_a[16] on its
+  scan input, fast), and flat hold +0.033 ns from a partition's decoder address into its SRAM. Setup is
+  +0.297 ns at the block level (the channel reset stage into partition 0) and +0.337 ns in the partition (the
+  recovery of rst_n).
+* The peak supply current was not measured.
+* No pending item: every check of the sign-off and every own check passed (signoff-05).
 
 Contracts
 ---------

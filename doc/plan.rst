@@ -39,6 +39,14 @@ override at the partition's instances, planned at 16 and allowed from 8 to 24. A
 WINDOWS = ceil(512 / LAGS) periods (32 at 16). The value in force and how it was chosen are recorded in the
 sizing record of the runs.
 
+The requirements estimate each partition at about 16,000 cells and the top's own logic at about 12,500, some
+76,500 placed cells in all. The ceiling on each level's synthesized cells is twice its estimate, 32,000 for
+the partition and 25,000 for the top, because synthesis settings alone move a count by about half, and the
+sign-off's size check holds each level to it. At the planned LAGS of 16 the first placement held 112,302
+cells, so LAGS is set to 8, the lowest value allowed, and the size of record is the count at LAGS 8: 81,513
+placed cells at detailed placement (place-03) and 92,257 (4 x 18,244 + 19,281) after routing (signoff-05), where the clock trees,
+hold buffers and repair add the rest.
+
 Resets
 ------
 
@@ -400,7 +408,10 @@ clk enters on the north edge above the middle of the partition row. Its trunk an
 nets (nets whose loads are only register, latch or SRAM clock pins) run on Metal4 and Metal5 at twice the
 minimum width and spacing, and below Metal4 a trunk has only the via stack at each pin. The top's tree balances
 to the partitions' insertion delay from their timing views. SRAM clock pins may be taken from an earlier point
-of the tree where their read paths need it. Maximum transition is 0.9 ns on data nets and 0.45 ns on clock nets.
+of the tree where their read paths need it. In the partition each facing pair of SRAMs has a clock buffer in its
+channel, which is fed from such a point through a buffer of its own, so that the long wire to the channel
+loads no branch of the tree. Every flop of a clock must arrive within 0.3 ns of every other at each corner,
+the distance from the mean that the port budgets allow a register at a pin. Maximum transition is 0.9 ns on data nets and 0.45 ns on clock nets.
 
 Static IR drop is shared out as 2.0% inside a partition and 1.0% at the top, 3% in total. The top is fed at the
 ends of its TopMetal2 straps on the outline, and most of its drop builds up along those straps towards the

@@ -21,6 +21,8 @@ route-04    idm_channel  8      final           +0.484     0         +0.077     
 route-04    markhor_idm  8      final           +0.324     0         +0.048     0         0      n/a
 route-05    idm_channel  8      final           +0.482     0         +0.077     0         0      n/a
 route-05    markhor_idm  8      final           +0.536     0         +0.030     0         0      n/a
+route-06    idm_channel  8      final           +0.562     0         +0.094     0         0      n/a
+route-06    markhor_idm  8      final           +0.550     0         +0.095     0         0      n/a
 ==========  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
 
 Sign-off and check runs:
@@ -46,6 +48,14 @@ signoff-top-04  markhor_idm  whole run on route-05 after signoff-04: SIGNOFF PAS
 checks-02       both         own checks on route-05: all pass but the clock report (partition skew 0.318 ns)
 release-01      both         release runs on route-05: SIGNOFF PASS, 29 checks (partition) and 31 (top), record
                              within 2% of runs/signoff.csv
+try-06          both         slack and electrical on the route-06 layouts: partition pass; top FAIL on slew (1.07 ns)
+                             before the ECO stage for the limits, pass after it (setup +0.297 ns, hold +0.037 ns)
+                             and +0.081 ns after the ECO stage for shift hold
+signoff-05      both         make signoff on a clean clone of 1923df6: SIGNOFF PASS at both levels (29 and 30
+                             checks), every own check passes
+checks-03       both         own checks of signoff-05: all pass, partition flop skew 0.253 ns
+release-1.0     both         release runs on the build of signoff-05: SIGNOFF PASS, 30 checks (partition) and 31
+                             (top), record within 2%
 ==============  ===========  =======================================================================================
 
 Records:
@@ -62,7 +72,10 @@ Records:
 - signoff-03.rst, signoff-04.rst: the partition's passing sign-off runs.
 - signoff-top-04.rst: the top's sign-off run on route-05.
 - rtl-freeze.rst: the RTL freeze.
+- route-06.rst: the partition's clock tree (flop skew), the trunk reroute, the ECO stages at the top.
+- signoff-05.rst: the clean rebuild and whole sign-off of both levels, with the figures against route-05.
+- release-1.0.rst: the release runs of both levels.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
-all of route-05.
+all of route-06 (the build of signoff-05).

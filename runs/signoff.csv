@@ -1,30 +1,30 @@
 name,figure,value
 idm_channel,bench_block_cycles,2048
 idm_channel,bench_erasure_latency_cycles,26
-idm_channel,cell_area_um2,328348
+idm_channel,cell_area_um2,337264
 idm_channel,core_area_um2,1.37481e+06
 idm_channel,die_area_um2,1.39175e+06
 idm_channel,excepted_endpoints,0
 idm_channel,exceptions,2
-idm_channel,hold_slack_ns,0.045991
+idm_channel,hold_slack_ns,0.060957
 idm_channel,period_ns,7.2727
-idm_channel,power_mw,19.2769
-idm_channel,setup_slack_ns,0.631121
+idm_channel,power_mw,19.565
+idm_channel,setup_slack_ns,0.336673
 idm_channel,synth_cells,13133
 idm_channel,timed_endpoints,14020
-idm_channel,wire_length_um,867765
+idm_channel,wire_length_um,874845
 markhor_idm,bench_block_cycles,2048
 markhor_idm,bench_erasure_latency_cycles,26
-markhor_idm,cell_area_um2,334407
+markhor_idm,cell_area_um2,336254
 markhor_idm,core_area_um2,1.27277e+07
 markhor_idm,die_area_um2,1.27902e+07
 markhor_idm,excepted_endpoints,266
 markhor_idm,exceptions,12
-markhor_idm,hold_slack_ns,0.055463
+markhor_idm,hold_slack_ns,0.080705
 markhor_idm,max_delays_ns,47.2727
 markhor_idm,period_ns,7.2727
-markhor_idm,power_mw,100.595
-markhor_idm,setup_slack_ns,0.092505
-markhor_idm,synth_cells,12947
+markhor_idm,power_mw,101.695
+markhor_idm,setup_slack_ns,0.29669
+markhor_idm,synth_cells,12902
 markhor_idm,timed_endpoints,17187
-markhor_idm,wire_length_um,1.95486e+06
+markhor_idm,wire_length_um,1.95224e+06

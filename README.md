@@ -14,33 +14,42 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and cont
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and
 the review findings in [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.0
+
+This is release 1.0 of markhor-idm (tag `v1.0`). Both levels are signed off: one `make signoff` from a clean
+checkout of commit 1923df6 rebuilt both levels to GDS and gave SIGNOFF PASS at both, with the aging derate,
+the transition limits and the clock-trunk rule in force, and every one of the project's own checks passed
+(run signoff-05, [runs/signoff-05.rst](runs/signoff-05.rst)). The release runs of the sign-off command on
+that build are recorded in [runs/release-1.0.rst](runs/release-1.0.rst). The commits after 1923df6 change no
+layout stage or its inputs: they complete the hand-off targets, which read the routed levels, and the
+documents. The RTL is frozen ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)), and changes after the release go
+in as ECOs ([eco/README.rst](eco/README.rst)) or as a new release.
+
 ## Targets and results
 
-Both levels are signed off: the partition's whole sign-off run (signoff-04) and the top's (signoff-top-04)
-each ended SIGNOFF PASS, with the aging derate, the transition limits and the clock-trunk rule in force, and
-the release runs of both levels on the same layouts (release-01) passed too.
-Figures come from the runs named in [runs/](runs/README.rst), at LAGS = 8, built from this repository's main
-branch. The RTL is frozen ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
+All figures are from signoff-05 at LAGS = 8, unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block throughput | at most 2,048 cycles per 1,024 words | 2,048 | bench workload |
-| erasure latency | at most 48 cycles | 26 | bench workload |
-| placed cells, whole design | about 76,500 | 88,797 routed (4 x 17,405 + 19,177); 81,513 at detailed placement in place-03 | signoff-04, signoff-top-04 |
-| partition setup / hold, derated | at least 0 | +0.631 / +0.046 ns | signoff-04 |
-| top setup / hold, derated | at least 0 | +0.093 / +0.055 ns | signoff-top-04 |
-| flat setup / hold between registers | at least 0 | +0.038 / +0.031 ns | checks-02 |
-| maximum transition | 0.9 ns data, 0.45 ns clock | met at both levels | signoff-04, signoff-top-04 |
-| static IR drop | 2.0% partition, 1.0% top | 0.098%, 0.415% | signoff-04, signoff-top-04 |
-| electromigration of the grid | within the DC limits | worst 0.42 of the limit | checks-02 |
-| partition utilization | 52% | 51.9% | signoff-04 |
-| top utilization (plan's definition) | 54% | 54.4% | route-05 |
-| channels between partitions | at most 30 um | 16.32 um | route-05 |
-| strip above partition 3 | at most 70% of its tracks | 36.6% (118 nets on 322 tracks) | route-05 |
-| clock trunks on Metal4/Metal5 at 0.4 um | no exception | 0 failing segments at both levels | route-05 |
-| mutants caught | 85% of all, 70% of control | 29 of 30 and 18 of 20 (partition), 26 of 30 and 20 of 20 (top) | signoff-04, signoff-top-04 |
-| line and branch coverage | 90% | top 100% and 100%, partition 99.5% and 99.4% | signoff-04, signoff-top-04 |
-| SIGNOFF PASS at both levels | required | SIGNOFF PASS at both levels | signoff-04, signoff-top-04 |
+| block throughput | at most 2,048 cycles per 1,024 words | 2,048 | bench workload, signoff-05 |
+| erasure latency | at most 48 cycles | 26 | bench workload, signoff-05 |
+| placed cells, whole design | about 76,500 (ceiling of synthesized cells 32,000 and 25,000 a level) | 92,257 routed (4 x 18,244 + 19,281); 81,513 at detailed placement in place-03 | signoff-05 |
+| partition setup / hold, derated | at least 0 | +0.337 / +0.061 ns | signoff-05 |
+| top setup / hold, derated | at least 0 | +0.297 / +0.081 ns | signoff-05 |
+| flat setup / hold, registers and ports | at least 0 | +0.319 / +0.033 ns | signoff-05 (own flat timing) |
+| maximum transition | 0.9 ns data, 0.45 ns clock | met at both levels | signoff-05 |
+| flop skew of a clock (own bound) | at most 0.3 ns | partition 0.253 ns, top 0.171 ns (slow) | signoff-05 (own clock report) |
+| static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.132%, 0.421%, 0.553% | signoff-05 |
+| electromigration of the grid | within the DC limits | worst 0.230 of the limit | signoff-05 (own check) |
+| power, workload at typ | none given | 101.7 mW (partition 19.56 mW) | signoff-05 |
+| partition outline and utilization | 1.5:1, 52%, at most 1,400,000 um2 | 963.84 x 1,443.96 um (1,391,746 um2), 52.5% | signoff-05 |
+| top outline and utilization (plan's definition) | L, 2:1, notch 35% x 40%, 54%, at most 12,900,000 um2 | 5,057.76 x 2,528.82 um (12,790,165 um2), notch 35.0% x 40.1%, 54.4% | signoff-05 |
+| channels between partitions | at most 30 um | 16.32 um | signoff-05 |
+| strip above partition 3 | at most 70% of its tracks | 35.4% (114 nets on 322 tracks) | signoff-05 |
+| clock trunks on Metal4/Metal5 at 0.4 um | no exception | 0 failing segments at both levels | signoff-05 (own trunk report) |
+| mutants caught | 85% of all, 70% of control | 29 of 30 and 18 of 20 (partition), 26 of 30 and 20 of 20 (top) | signoff-05 |
+| line and branch coverage | 90% | top 100% and 100%, partition 99.5% and 99.4% | signoff-05 |
+| SIGNOFF PASS at both levels | required | SIGNOFF PASS at both levels | signoff-05 |
 
 ![routed partition](runs/idm_channel_routed.png)
 
@@ -48,21 +57,16 @@ branch. The RTL is frozen ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
 Closed: the specification and review table, the bit-exact reference model, the full-size RTL of both levels
 (frozen), the twelve-run self-checking testbench, both levels placed, routed and merged to GDS on their
-designed floorplans with the clock-trunk rule met, the hand-off views (`make handoff`), equivalence of the
-partition's stitched netlist with its RTL, early sign-off of both levels, the scan-shift simulation through all
-19 chains and the four-state simulation at both levels, and the project's SDC, IR-share, electromigration and
-flat-timing checks.
+designed floorplans with the clock-trunk rule met, the whole sign-off of both levels from a clean rebuild, the
+hand-off views of both levels (`make handoff`), equivalence of the partition's stitched netlist with its RTL,
+the scan-shift simulation through all 19 chains and the four-state simulation at both levels, and the
+project's SDC, clock, IR-share, electromigration and flat-timing checks.
 
-Open items stand in [signoff/pending](signoff/pending): the project's own clock report, which finds 0.318 ns
-of flop skew in the routed partition at the slow corner against the 0.3 ns that the project set itself, and
-the locked limits' cell counts, which are twice the requirements' figures (the locked files are kept as they
-are). The mutant survivors that no test at the ports can catch are listed with their reasons in
-[runs/bench-04.rst](runs/bench-04.rst). The whole design has 88,797 placed cells after routing, 16% above the
-plan's estimate of about 76,500, at the smallest LAGS that the plan allows. The thinnest margins are the top's
-setup (+0.093 ns, a configuration register to partition 0) and flat setup between registers (+0.038 ns).
-Flat timing shows up to -0.069 ns of hold on 25 port paths at the fast corner, because flat the mean clock
-arrival that the port budgets count from includes the partitions' flops; each level's own sign-off judges its
-ports.
+Nothing is pending. The known weaknesses are listed in the integration notes: the mutant survivors that no
+test at the ports catches (argued in [runs/bench-04.rst](runs/bench-04.rst), not shown by simulation), the
+thinnest margins (flat hold +0.033 ns into a partition's SRAM, partition hold +0.061 ns), the peak supply
+current, which was not measured, and the size, 92,257 placed cells after routing, 21% above the
+requirements' estimate of about 76,500 at the smallest LAGS that the plan allows.
 
 ## Using the repository
 
@@ -72,6 +76,12 @@ with their versions; OpenROAD and KLayout; Verilator; ImageMagick for the pictur
 Python 3 with numpy and pytest. The IHP SG13G2 PDK is
 read from `$PDK_ROOT/ihp-sg13g2`. Make `build/` a link to a folder outside the checkout if you like; every
 result is rebuilt from the committed files.
+
+The hand-off views are rebuilt with `make handoff`: both levels from the committed files to GDS, then for each
+level its GDS, LEF abstract, final netlist, a timing model and wires at the slow, typ and fast corners, the
+constraints of each mode, the derated timing reports and the trunk report, in build/views/ (the block) and
+build/views/idm_channel/ (the partition). The target fails on any file that is missing or empty, and the
+integration notes list every file. `make signoff` repeats the whole sign-off of signoff-05.
 
 The test command, which CI runs, is:
 
@@ -115,7 +125,8 @@ Other targets:
 | constraints/ | SDC of each level and mode |
 | flow/ | the layout scripts, one per stage, and the settings of each level |
 | scripts/ | the project's own checks and build scripts |
-| signoff/ | sign-off configurations, the locked limits and the pending list |
+| signoff/ | sign-off configurations and the locked limits |
+| eco/ | how changes after release 1.0 are made |
 | tools/ | everything that names the tools, with their versions |
 | runs/ | the table of runs, run records, pictures and report excerpts |
 | doc/ | specification, interface, integration notes, review table |
