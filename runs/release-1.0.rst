@@ -24,3 +24,7 @@ What was not run: in both release runs the DRC left out the kit's extra rules, a
 release of over 10,000 cells (the whole runs of signoff-05 ran the deck as configured, without the density
 rules). The chip-level checks that the integration notes list (fill and density, the notch's neighbour, chip
 antennas and grid) are outside the block's runs.
+
+The hand-off views were built by ``make handoff`` on a fresh clone of commit dc4a037 with an empty build folder:
+48 files in 104 s, with both levels' final DEFs identical (md5) to those of signoff-05. CI (``make ci``) passed on
+a clean clone of the same commit, 8 passed and 0 failed in 8 minutes.
