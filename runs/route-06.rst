@@ -23,6 +23,18 @@ route-05: SRAM buffers on the tap               0.171 ns        0.270 ns
 route-06: through a buffer beside the tap       0.171 ns        0.171 ns
 ============================================  ==============  ======================
 
+The tree itself is the same in both: 557 buffers, eight levels, paths 6 to 8 deep. On the routed partition,
+with the flow's wires scaled for the slow corner, the gated groups came in:
+
+==========================================  ==================  ==================
+registers (slow corner, mean / latest)      route-05            route-06
+==========================================  ==================  ==================
+all 3,091 flops                             1.293 / 1.492 ns    1.278 / 1.432 ns
+140 behind the Hadamard pair gate           1.414 / 1.492 ns    1.352 / 1.432 ns
+4 x 32 behind the capture gates             1.365 to 1.415 ns   1.335 to 1.355 ns
+40 behind the writer's port gate            1.356 ns            1.353 ns
+==========================================  ==================  ==================
+
 Each tap now drives its SRAM buffers through a buffer of their own, placed beside the tap's driver, so the
 branch keeps the load that the tree was balanced for. The buffer and its wire add about 0.45 ns, so the tap is
 taken that much earlier (SRAM_TAP_DELAY), which keeps the SRAM clocks about 0.5 ns ahead of the flops' mean as
