@@ -157,7 +157,7 @@ RO registers ignore writes, W1C bits clear where 1 is written.
 =======  ================  =====  ===========  ====================================================================
 address  name              type   reset        fields
 =======  ================  =====  ===========  ====================================================================
-0x00     ID                RO     0x4D4901LL   31:16 0x4D49, 15:8 version 1, 7:0 LAGS
+0x00     ID                RO     0x4D4902LL   31:16 0x4D49, 15:8 version 2, 7:0 LAGS
 0x01     CTRL              RW     0x00000005   0 erase_enable, 1 erase_force, 2 sched_enable, 3 floor_clear
                                                (write 1 to clear the floor, reads 0)
 0x02     SEED_A            RW     0x01000001   8:0 seed 1 of code A, 24:16 seed 2 of code A
@@ -167,8 +167,9 @@ address  name              type   reset        fields
 0x06     SCHED_CFG         RW     0x00040100   15:0 WEIGHT, 19:16 DECAY
 0x07     SCHED_MARGIN      RW     0x00000400   31:0 margin
 0x08     STATUS            mixed  0x00000000   0 forced (W1C), 1 hop (W1C), 2 rp_error (W1C),
-                                               3 sched_ready (RO), 4 last period erased (RO)
-0x09     IRQ_MASK          RW     0x00000000   2:0 mask of STATUS bits 2:0
+                                               3 sched_ready (RO), 4 last period erased (RO),
+                                               5 block_lost (W1C)
+0x09     IRQ_MASK          RW     0x00000000   2:0 mask of STATUS bits 2:0, 5 mask of STATUS bit 5
 0x0A     CUR_SLOT          RO     0x00000000   7:0 current slot
 0x0B     HOP_COUNT         RO     0x00000000   15:0 hops since reset, saturating
 0x0C     FORCED_COUNT      RO     0x00000000   15:0 forced commits since reset, saturating
@@ -181,12 +182,24 @@ address  name              type   reset        fields
 0x15     FLOOR_MEAN_B      RO     0x00000000   20:0 committed M of code B
 0x16     PEAK_A            RO     0x00000000   20:0 peak P of the last decided period, 28:24 its k
 0x17     PEAK_B            RO     0x00000000   the same for code B
+0x18     LOST_BLOCKS       RO     0x00000000   15:0 lost blocks since reset, saturating
 0x20     SLOT_ADDR         RW     0x00000000   7:0 slot for SLOT_DATA
 0x21     SLOT_DATA         RW     0x00000000   31:0 the count of slot SLOT_ADDR, through the scheduler SRAM
 =======  ================  =====  ===========  ====================================================================
 
 LL in ID is LAGS in hexadecimal (0x10 at 16). STATUS.rp_error is set by any dropped profile or length error on
-any channel. Settings may be written at any time and are sampled at fixed points: the seeds at each period_start of a
+any channel. STATUS.block_lost is set and LOST_BLOCKS counts when the decision of period 4j + 3 completes a
+block whose four periods were decided one after another since the last core reset and were all erased (the
+specification's section on lost blocks gives the exact rule). Neither a floor clear nor a ring reset alone touches
+them, and a core reset clears both. ring_irq is high when any status bit is set together with its IRQ_MASK bit;
+the core registers the masked status one clk cycle after the bit, and the ring domain takes it through a
+two-stage synchronizer and a register, so ring_irq rises at the third or fourth ring_clk edge after that, and falls
+as late after the W1C write or the mask write.
+After either reset the first access is served as the reset table of the specification says, and reads the
+reset values above. Release 1.0 (ID version 1) has no bit 5 in STATUS or IRQ_MASK and no LOST_BLOCKS, which it
+answers with status 0x02.
+
+Settings may be written at any time and are sampled at fixed points: the seeds at each period_start of a
 window 0 (so they must be static while a sweep runs), FLOOR_CFG, THRESHOLD and the erase bits of CTRL when
 chip 511 of a period is at the partitions (they apply to that period's decision), WEIGHT at each decision, and
 DECAY, SCHED_MARGIN and sched_enable when a scan starts. The warm-up count is loaded from WARMUP at reset and
@@ -205,5 +218,7 @@ ring access and increment of one slot                      order free; each is w
 ring access during the SRAM clear after reset              waits for the clear
 ring write and a status event on one STATUS bit            the event wins: the bit stays set
 ring write to RP_ERRORSN and an error on that channel      the write wins for that cycle; later errors count from zero
+W1C write of STATUS bit 5 and a lost block in one cycle    the event wins: the bit stays set, LOST_BLOCKS counts the block
+ring read of STATUS or LOST_BLOCKS and a lost block        the read returns the value before the event
 floor clear during a lag stream                            takes effect at the start of the next lag stream
 =========================================================  ===============================================================

@@ -288,6 +288,33 @@ where K is THRESHOLD (unsigned, four fraction bits, so 0x0100 is 16.0). The peri
 
 It is broadcast to all four partitions with its period number, with equal latency.
 
+Lost blocks
+~~~~~~~~~~~
+
+A block whose four periods are all erased decodes to 1,024 zero words in every channel, and the Doppler block
+would take that for a quiet scene. The top therefore reports such a block. It follows the decisions in the order
+in which they are made and counts a run of erased decisions within a block: the decision of period 4j starts the
+run at 1 if it is erased, and the decision of period 4j + m (m = 1 to 3) extends it to m + 1 if it is erased and
+the decision just before it was that of period 4j + m - 1, also erased. Any other decision ends the run. When
+the decision of period 4j + 3 brings the run to 4, the block is lost: STATUS.block_lost is set and LOST_BLOCKS
+is incremented (saturating at 65,535), in the same cycle in which PERIOD_COUNT and ERASED_COUNT count that
+decision. If IRQ_MASK bit 5 is set, ring_irq then rises as for the other status bits.
+
+The reason for the erasure does not matter: detection, CTRL.erase_force, or both. Warm-up periods are decided
+like any other, and since warm-up raises no erasure by detection, they are erased only under CTRL.erase_force. A
+floor clear does not touch the run. A core reset clears the run with everything else, so a block whose first
+periods were decided before the reset is not counted, even though the partitions may decode it to zeros because
+those rows are missing there. In the same way a block that decodes to zeros because its profiles were dropped is
+not counted: the count reports what the decisions say, not what the decoder sends. A ring reset alone does not
+touch the run, the bit or the count.
+
+Example: CTRL.erase_force is written to 1 while period 6 runs, so it applies from period 6's decision on.
+Periods 6 and 7 are rows 2 and 3 of block 1, which started with the clean period 4, so they start no run.
+Period 8 starts one, and the decision of period 11 sets STATUS.block_lost and makes LOST_BLOCKS 1. Had erase_force
+been cleared for period 10 alone and no code detected there, the run would have ended at that clean decision
+and block 2 would not be counted. If a core reset then comes between
+the decisions of periods 13 and 14, block 3 is not counted, and after the reset erase_force is 0 again.
+
 Slot scheduler
 ~~~~~~~~~~~~~~
 
