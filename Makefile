@@ -317,6 +317,9 @@ xprop: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
+# ECOs after release 1.0
+include eco/lost_blocks/lost_blocks.mk
+
 # Whole sign-off
 # Both levels from their sources to GDS, a whole run of the sign-off command at each level (the partition first,
 # because the top's levels check reads its verdict), then the project's own checks. Every step runs even when
