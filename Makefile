@@ -12,6 +12,7 @@ REPORTS := $(BUILD)/reports
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/module_equiv.mk
 
 export LEVEL BUILD THREADS NETLIST
 

@@ -21,4 +21,18 @@ bench RP_DRAINED check      mutant 99 of the top's draw (profile table holds wri
                             two blocks ahead)                                           32 cycles after the block left
 flat timing                 the top's SDC with every port budget's early input delay    exit 1: FAIL func fast, hold on port paths
                             at -0.5 ns, on route-05                                     misses by 0.485 ns (smp2_i[8])
+squarer equivalence         the squarer's own netlist with nand2 _1664_, in the adder   the prover: not equivalent (exit 1), difference
+                            of the cross product, changed to a nor2                     at square[23], suspect _1664_; make stops
 ==========================  ==========================================================  =============================================
+
+Squarer equivalence
+-------------------
+
+The sign-off's RTL check of the top leaves the middle bits of the squarer's cross product to random
+simulation, so ``make squarer-equiv`` proves idm_squarer on its own. It synthesizes the module alone with the
+levels' slow library, dont-use list and register settings, on the core clock of 7.2727 ns, and proves that
+netlist equal to the RTL from one clock of reset. Only a proof passes: a difference, an undecided proof or a run
+past its budget of 1,800 s fails the target. On the release RTL the whole target took 1 s, of which the proof
+took 0.7 s, and a register-by-register proof of the same netlist, tried by hand, passed as well. Note that the
+netlist is the squarer's own synthesis and not the cells of u_squarer in the top's netlist, which are built
+together with the noise floor around them.

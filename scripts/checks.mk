@@ -5,7 +5,7 @@ CHECKS_ROOT ?= $(BUILD_ROOT)/ownchecks
 SIGNOFF_ROOT ?= $(BUILD_ROOT)/signoff
 LEVELS := idm_channel markhor_idm
 CHECK_LEVELS ?= $(LEVELS)
-OWN_CHECKS := sdc-check clock-report em-check ir-share flat-timing
+OWN_CHECKS := sdc-check clock-report em-check ir-share flat-timing squarer-equiv
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -97,3 +97,13 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# Equivalence of the squarer alone
+# The top's RTL check leaves the middle bits of the squarer's cross product to random simulation, so the
+# squarer is synthesized alone with the levels' settings and proved against its RTL. SQUARER_NETLIST names a
+# changed copy of that netlist to prove instead.
+SQUARER_RUN ?= $(BUILD_ROOT)/checks/squarer_equiv
+SQUARER_NETLIST ?=
+
+squarer-equiv:
+	$(call module_equivalence,idm_squarer,scripts/idm_squarer.sdc,clk,rst_n=0,$(SQUARER_RUN),$(SQUARER_NETLIST))

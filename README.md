@@ -104,7 +104,8 @@ Other targets:
 | `make LEVEL=markhor_idm final` | the top from synthesis to its merged GDS |
 | `make LEVEL=<level> scan-shift` | a scan shift simulation through every chain of the routed netlist |
 | `make LEVEL=<level> xprop` | the four-state simulation: no control output unknown after reset |
-| `make own-checks` | the SDC, clock, electromigration, IR-share and flat-timing checks |
+| `make own-checks` | the SDC, clock, electromigration, IR-share and flat-timing checks, and the squarer's equivalence proof |
+| `make squarer-equiv` | the equivalence proof of the squarer, synthesized alone, against its RTL |
 | `make LEVEL=<level> floorplan-check` | the floorplan and scan check of a placed level |
 | `make LEVEL=<level> trunk-report` | the clock-trunk report of a routed level |
 | `make LEVEL=<level> timing-reports` | the derated setup and hold reports of a routed level, both modes at the slow and fast corners |
