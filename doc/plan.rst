@@ -463,3 +463,72 @@ slews and loads, 5.90 to 5.93 ns derated. After 0.22 ns of uncertainty and the s
 0.3 ns, 0.75 to 0.85 ns is left for the DOUT wire and clock skew. The capture flops therefore stand within a
 few tens of um of the DOUT pins, and the SRAM clocks are taken early from the tree, which also helps the SRAM
 inputs' hold requirement of up to 1 ns.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is release 1.0 with the lost-block report added to the top, made as an ECO on 1.0's routed top. The
+partition's RTL, netlist, layout, views and 1.0 sign-off stand unchanged: no file that the partition compiles
+is patched, idm_pkg.sv included, so the LOST_BLOCKS address is a constant of the register file. The released
+RTL, testbench and layout scripts are not edited either, so that make still rebuilds 1.0's databases exactly.
+The RTL change is a patch that make applies to a copy, and the ECO is a set of layout stages that start from
+1.0's routed top.
+
+Patch
+~~~~~
+
+The patched RTL is synthesized with the same script and settings as 1.0. Gate and net names differ between two
+runs of synthesis, so the ECO compares functions: every net of both netlists gets the values that it takes
+under 4,096 random assignments of the registers' outputs, the macros' outputs and the ports, the same in both.
+A register or macro input whose values differ, or that is new, has a changed fan-in cone. This finds the 23
+new registers (lost_run, lost_block and decided_lost in the decision unit, status_lost, irq_mask_lost and
+lost_count in the register file) and three released register groups whose input changed: irq_status, and the
+ring core's answer register (resp_rdata[15:0] and resp_error), which takes the read data. Nothing else
+changes. The changed cones are copied from the new synthesis down to registers, macros and ports, and down to
+any net whose values a net of 1.0's netlist already has, which is reused. That is the patch: 455 gates and 23
+registers, P = 478 cells. Equal values are no proof, so the sign-off's equivalence check compares the patched
+layout with the new synthesis. The 1.0 gates that drive nothing once the patch is in are removed.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+New cells go into free sites beside the cells that they join. Each starts at the centre of the pins that it
+connects to, the decap cells nearest to it are taken out to make room, and detailed placement moves only the
+new cells while every 1.0 cell is locked, so no 1.0 cell moves.
+
+Every leaf buffer of the top's clk tree drives up to eight flops, the library's fanout limit, which holds on
+clock nets too. A new flop therefore joins a clk net that has a free place: a leaf net of the ungated clk
+where one lies near the register file and the decision unit, and otherwise a net at the leaf level of the
+tree that also feeds clock gates. The flop is placed among that net's flops, so its clock arrives as theirs
+does and the 0.3 ns skew bound holds. No clock cell is added. A net of the second kind is a trunk, so its new
+pin gets the via stack of the trunk rule and the net is routed again on Metal4 and Metal5 at trunk width,
+as the 1.0 flow routes its trunks.
+
+Each new flop is a scan flop (sg13g2_sdfrbpq_1) with its scan enable on scan_en's net, and is stitched into the
+core chain (16 or 17) of the chain flop nearest to it, right after that flop. The integration notes give the
+chains' new lengths.
+
+Routing, repair and fill
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the nets that the ECO touches are routed again: the patch's nets, the released nets that gained or lost
+a pin, and the clock and scan nets of the new flops. Slew, capacitance and hold are then repaired on the
+extracted wires, as in 1.0's last stages, and 1.0's final stage adds the fill and writes the layout.
+
+Targets
+~~~~~~~
+
+The 1.1 configuration holds the routed top to these goals, from the patch's size P:
+
+==================  =========  ==============================================================================
+figure              bound      reason
+==================  =========  ==============================================================================
+cells_added         <= 2 P     the patch, with room for as many buffers and repair cells again
+cells_moved         0          no 1.0 cell moves
+cells_removed       <= P       only gates that the patch leaves without a load
+nets_rerouted       <= 3 P     each patch cell's output net and up to two released nets that it touches
+==================  =========  ==============================================================================
+
+Its frozen table starts from 1.0's routed top and keeps the ports, pin shapes and order, the outline, every
+1.0 cell's place and the clock tree. Only the new flops, which the clock tree gains as sinks, and the removed
+gates, which placement would count, are listed as exceptions.
