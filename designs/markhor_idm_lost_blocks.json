@@ -1,40 +1,40 @@
 {
   "top": "markhor_idm",
   "files": [
-    "build/lost_blocks/src/rtl/idm_pkg.sv",
-    "build/lost_blocks/src/rtl/idm_adder_tree.sv",
-    "build/lost_blocks/src/rtl/idm_block_decoder.sv",
-    "build/lost_blocks/src/rtl/idm_channel.sv",
-    "build/lost_blocks/src/rtl/idm_clock_gate.sv",
-    "build/lost_blocks/src/rtl/idm_code_gen.sv",
-    "build/lost_blocks/src/rtl/idm_correlator.sv",
-    "build/lost_blocks/src/rtl/idm_decode_scale.sv",
-    "build/lost_blocks/src/rtl/idm_detector.sv",
-    "build/lost_blocks/src/rtl/idm_erasure_table.sv",
-    "build/lost_blocks/src/rtl/idm_hadamard.sv",
-    "build/lost_blocks/src/rtl/idm_lag_queue.sv",
-    "build/lost_blocks/src/rtl/idm_magnitude.sv",
-    "build/lost_blocks/src/rtl/idm_noise_floor.sv",
-    "build/lost_blocks/src/rtl/idm_period_ctrl.sv",
-    "build/lost_blocks/src/rtl/idm_profile_store.sv",
-    "build/lost_blocks/src/rtl/idm_profile_table.sv",
-    "build/lost_blocks/src/rtl/idm_profile_writer.sv",
-    "build/lost_blocks/src/rtl/idm_regfile.sv",
-    "build/lost_blocks/src/rtl/idm_reset_ctrl.sv",
-    "build/lost_blocks/src/rtl/idm_reset_sync.sv",
-    "build/lost_blocks/src/rtl/idm_ring_core.sv",
-    "build/lost_blocks/src/rtl/idm_ring_node.sv",
-    "build/lost_blocks/src/rtl/idm_rp_slice.sv",
-    "build/lost_blocks/src/rtl/idm_sample_pipe.sv",
-    "build/lost_blocks/src/rtl/idm_skid.sv",
-    "build/lost_blocks/src/rtl/idm_slot_scheduler.sv",
-    "build/lost_blocks/src/rtl/idm_squarer.sv",
-    "build/lost_blocks/src/rtl/idm_sram_1p.sv",
-    "build/lost_blocks/src/rtl/idm_sram_2p.sv",
-    "build/lost_blocks/src/rtl/idm_sync.sv",
-    "build/lost_blocks/src/rtl/idm_threshold.sv",
-    "build/lost_blocks/src/rtl/idm_word_buffer.sv",
-    "build/lost_blocks/src/rtl/markhor_idm.sv"
+    "build/release-1.1/markhor_idm/src/rtl/idm_pkg.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_adder_tree.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_block_decoder.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_channel.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_clock_gate.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_code_gen.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_correlator.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_decode_scale.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_detector.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_erasure_table.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_hadamard.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_lag_queue.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_magnitude.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_noise_floor.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_period_ctrl.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_profile_store.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_profile_table.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_profile_writer.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_regfile.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_reset_ctrl.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_reset_sync.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_ring_core.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_ring_node.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_rp_slice.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_sample_pipe.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_skid.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_slot_scheduler.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_squarer.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_sram_1p.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_sram_2p.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_sync.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_threshold.sv",
+    "build/release-1.1/markhor_idm/src/rtl/idm_word_buffer.sv",
+    "build/release-1.1/markhor_idm/src/rtl/markhor_idm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -64,15 +64,15 @@
   "bench": {
     "top": "markhor_idm_tb",
     "files": [
-      "build/lost_blocks/src/tb/idm_ring_host.sv",
-      "build/lost_blocks/src/tb/idm_rp_source.sv",
-      "build/lost_blocks/src/tb/idm_dec_sink.sv",
-      "build/lost_blocks/src/tb/idm_made_cases.sv",
-      "build/lost_blocks/src/tb/markhor_idm_tb.sv"
+      "build/release-1.1/markhor_idm/src/tb/idm_ring_host.sv",
+      "build/release-1.1/markhor_idm/src/tb/idm_rp_source.sv",
+      "build/release-1.1/markhor_idm/src/tb/idm_dec_sink.sv",
+      "build/release-1.1/markhor_idm/src/tb/idm_made_cases.sv",
+      "build/release-1.1/markhor_idm/src/tb/markhor_idm_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/lost_blocks/src/tests/cases"
+      "build/release-1.1/markhor_idm/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -91,7 +91,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/lost_blocks/src/model/idm_model.py",
+  "model": "build/release-1.1/markhor_idm/src/model/idm_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",

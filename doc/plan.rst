@@ -497,12 +497,14 @@ connects to, the decap cells nearest to it are taken out to make room, and detai
 new cells while every 1.0 cell is locked, so no 1.0 cell moves.
 
 Every leaf buffer of the top's clk tree drives up to eight flops, the library's fanout limit, which holds on
-clock nets too. A new flop therefore joins a clk net that has a free place: a leaf net of the ungated clk
-where one lies near the register file and the decision unit, and otherwise a net at the leaf level of the
-tree that also feeds clock gates. The flop is placed among that net's flops, so its clock arrives as theirs
-does and the 0.3 ns skew bound holds. No clock cell is added. A net of the second kind is a trunk, so its new
-pin gets the via stack of the trunk rule and the net is routed again on Metal4 and Metal5 at trunk width,
-as the 1.0 flow routes its trunks.
+clock nets too, and only a few leaf nets near the register file and the decision unit have a free place. A new
+flop joins such a net if the centre of that net's flops lies within 60 um of the flop's logic, and is placed
+among them, so that its clock arrives as theirs does. Otherwise it goes on a new leaf buffer of the same cell as
+the nearest leaf buffer, fed from the same net, which must have a free place itself, so the new buffer stands at
+the same level of the tree as its neighbours and the 0.3 ns skew bound holds. On 1.0's layout no leaf net with a
+free place lies that close, and the 23 flops take three new leaf buffers. The nets that feed them are trunks:
+their wires are drawn again from 1.0's via stack at every pin, including the new ones, and the router joins the
+stacks on Metal4 and Metal5 at trunk width, as the 1.0 flow routes its trunks.
 
 Each new flop is a scan flop (sg13g2_sdfrbpq_1) with its scan enable on scan_en's net, and is stitched into the
 core chain (16 or 17) of the chain flop nearest to it, right after that flop. The integration notes give the
@@ -526,9 +528,11 @@ figure              bound      reason
 cells_added         <= 2 P     the patch, with room for as many buffers and repair cells again
 cells_moved         0          no 1.0 cell moves
 cells_removed       <= P       only gates that the patch leaves without a load
-nets_rerouted       <= 3 P     each patch cell's output net and up to two released nets that it touches
+nets_rerouted       <= 4 P     each patch cell's output net and up to three nets that it takes from 1.0, or
+                               that a gate it replaces gave up
 ==================  =========  ==============================================================================
 
 Its frozen table starts from 1.0's routed top and keeps the ports, pin shapes and order, the outline, every
-1.0 cell's place and the clock tree. Only the new flops, which the clock tree gains as sinks, and the removed
-gates, which placement would count, are listed as exceptions.
+1.0 cell's place and the clock tree. The exceptions are the new flops, which the clock tree gains as sinks, the
+new leaf buffers, and the removed gates, which placement counts. The patch stage writes that list, and the
+sign-off compares the committed copy with it.

@@ -1,5 +1,5 @@
 # markhor_idm release 1.1: ECO lost_blocks on release 1.0's routed top, with the partition of release 1.0
-include = "signoff/markhor_idm.limits.toml"
+include = ["signoff/markhor_idm.limits.toml", "eco/lost_blocks/frozen_except.toml"]
 design = "designs/markhor_idm_lost_blocks.json"
 name = "markhor_idm_lost_blocks"
 
@@ -17,9 +17,9 @@ lef = [
 
 # The patched RTL's synthesis, and the layout of the ECO's last stage
 [files]
-synth = "$build/lost_blocks/synth/markhor_idm.v"
-def = "$build/lost_blocks/final/markhor_idm.def"
-gds = "$build/lost_blocks/final/markhor_idm.gds"
+synth = "$build/release-1.1/markhor_idm/synth/markhor_idm.v"
+def = "$build/release-1.1/markhor_idm/final/markhor_idm.def"
+gds = "$build/release-1.1/markhor_idm/final/markhor_idm.gds"
 
 [[mode]]
 name = "func"
@@ -128,3 +128,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# Release 1.0's routed top is the start. Its ports, pin shapes and order, outline, cell places and clock tree stay.
+[frozen]
+start = "$build/markhor_idm/final/markhor_idm.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is an ECO on release 1.0's routed top"
+
+# The frozen table's exceptions, written by the patch stage and committed beside the ECO
+[[rebuilt]]
+committed = "eco/lost_blocks/frozen_except.toml"
+built = "$build/release-1.1/markhor_idm/reports/frozen_except.toml"
+
+# Targets of the ECO, from the patch's size P = 478 cells (specification, Release 1.1 ECO)
+[[goal]]
+figure = "cells_added"
+max = 956
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 478
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1912
