@@ -322,10 +322,11 @@ include scripts/checks.mk
 include eco/lost_blocks/lost_blocks.mk
 
 # Whole sign-off
-# Both levels from their sources to GDS, a whole run of the sign-off command at each level (the partition first,
-# because the top's levels check reads its verdict), then the project's own checks. Every step runs even when
-# an earlier one failed, and make fails at the end if any did. SIGNOFF_FLAGS=--record writes the runs' figures
-# into runs/signoff.csv.
+# Both levels of release 1.0 from their sources to GDS, then release 1.1's ECO on 1.0's routed top. A whole run
+# of the sign-off command follows at each level (the partition first, because the tops' levels check reads its
+# verdict) and on 1.1's top, then the project's own checks of 1.0 and of 1.1. Every step runs even when an
+# earlier one failed, and make fails at the end if any did. SIGNOFF_FLAGS=--record writes the runs' figures into
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 
@@ -334,8 +335,9 @@ signoff:
 	for level in idm_channel markhor_idm; do \
 	  $(MAKE) --no-print-directory LEVEL=$$level final || status=1; \
 	done; \
-	for level in idm_channel markhor_idm; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(ROUTE_THREADS) --out $(BUILD_ROOT)/signoff/$$level $(SIGNOFF_FLAGS) \
+	$(MAKE) --no-print-directory eco-source eco-final || status=1; \
+	for config in idm_channel markhor_idm markhor_idm_lost_blocks; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(ROUTE_THREADS) --out $(BUILD_ROOT)/signoff/$$config $(SIGNOFF_FLAGS) \
 	    || status=1; \
 	done; \
 	for level in idm_channel markhor_idm; do \
@@ -344,6 +346,7 @@ signoff:
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Hand-off timing

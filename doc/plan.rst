@@ -477,24 +477,29 @@ The RTL change is a patch that make applies to a copy, and the ECO is a set of l
 Patch
 ~~~~~
 
-The patched RTL is synthesized with the same script and settings as 1.0. Gate and net names differ between two
-runs of synthesis, so the ECO compares functions: every net of both netlists gets the values that it takes
-under 4,096 random assignments of the registers' outputs, the macros' outputs and the ports, the same in both.
-A register or macro input whose values differ, or that is new, has a changed fan-in cone. This finds the 23
-new registers (lost_run, lost_block and decided_lost in the decision unit, status_lost, irq_mask_lost and
-lost_count in the register file) and three released register groups whose input changed: irq_status, and the
-ring core's answer register (resp_rdata[15:0] and resp_error), which takes the read data. Nothing else
-changes. The changed cones are copied from the new synthesis down to registers, macros and ports, and down to
-any net whose values a net of 1.0's netlist already has, which is reused. That is the patch: 455 gates and 23
-registers, P = 478 cells. Equal values are no proof, so the sign-off's equivalence check compares the patched
-layout with the new synthesis. The 1.0 gates that drive nothing once the patch is in are removed.
+The patched RTL is synthesized with the same script and settings as 1.0. Gate and net names differ between
+that synthesis and 1.0's routed netlist, whose repairs added, removed and rewired gates, while register and
+port names stay. The ECO therefore compares functions: every net of both netlists gets the values that it
+takes under 4,096 random assignments of the registers' outputs, the macros' outputs and the ports, the same in
+both. A register or macro input whose values differ, or that is new, has a changed fan-in cone. This finds the
+23 new registers (lost_run, lost_block and decided_lost in the decision unit, status_lost, irq_mask_lost and
+lost_count in the register file) and the released registers whose input changed: irq_status, and the ring
+core's answer register (resp_rdata[15:0] and resp_error), which takes the read data. Nothing else changes.
+
+The changed cones are copied from the new synthesis down to registers, macros and ports, and down to any net of
+1.0's routed netlist that computes the same function, which is then reused. A net is reused only where both
+cones rest on the same registers, macros and ports, at most 16 of them, and agree on every assignment of
+those, so the reuse is exact. That is the patch: 508 gates and 23 registers, P = 531 cells, with 112 nets of
+1.0 reused. The 1.0 gates that drive nothing once the patch is in are removed, 339 of them. The sign-off's
+equivalence check then compares the whole patched layout with the new synthesis.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-New cells go into free sites beside the cells that they join. Each starts at the centre of the pins that it
-connects to, the decap cells nearest to it are taken out to make room, and detailed placement moves only the
-new cells while every 1.0 cell is locked, so no 1.0 cell moves.
+New cells go into free sites beside the cells that they join. Each starts at the mean place of the pins that it
+connects to, takes the nearest stretch of a row that holds only decap cells and is wide enough for it, and
+those decap cells are taken out. Detailed placement then legalizes the new cells alone while every 1.0 cell is
+locked, so no 1.0 cell moves, and decap fills the gaps that are left.
 
 Every leaf buffer of the top's clk tree drives up to eight flops, the library's fanout limit, which holds on
 clock nets too, and only a few leaf nets near the register file and the decision unit have a free place. A new

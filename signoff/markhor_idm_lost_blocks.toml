@@ -140,10 +140,10 @@ reason = "release 1.1 is an ECO on release 1.0's routed top"
 committed = "eco/lost_blocks/frozen_except.toml"
 built = "$build/release-1.1/markhor_idm/reports/frozen_except.toml"
 
-# Targets of the ECO, from the patch's size P = 478 cells (specification, Release 1.1 ECO)
+# Targets of the ECO, from the patch's size P = 531 cells (specification, Release 1.1 ECO)
 [[goal]]
 figure = "cells_added"
-max = 956
+max = 1062
 
 [[goal]]
 figure = "cells_moved"
@@ -151,8 +151,8 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 478
+max = 531
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1912
+max = 2124

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Patch of a functional ECO: the changed fan-in cones of a new synthesis, against the released one.
+"""Patch of a functional ECO: the changed fan-in cones of a new synthesis, against the released layout.
 
-Gate and net names differ between two runs of synthesis, register and port names do not, and synthesis may map
-an unchanged function to other gates. Every net is therefore given a functional signature: its values under
+Gate and net names differ between synthesis and the routed layout, whose repairs add, remove and rewire gates,
+and between two runs of synthesis; register and port names do not. Every net is therefore given a functional signature: its values under
 PATTERNS random assignments of the registers' outputs, the macros' outputs and the ports, the same for both
 netlists. A register or macro pin whose signature differs, or that is new, has a changed cone. Its cone is
-copied from the new netlist down to registers, macros and ports, and down to any net whose signature a net of the
-released netlist has, which is then reused. Equal signatures are not a proof: the sign-off's equivalence check
-compares the patched layout with the new synthesis.
+copied from the new netlist down to registers, macros and ports, and down to any net of the released netlist
+that computes the same function, which is then reused. A net is reused only where both cones rest on the same
+few edge nets and agree on every assignment of them; the sign-off's equivalence check then compares the patched
+layout with the new synthesis.
 """
 
 import argparse
@@ -22,6 +23,9 @@ PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 # A net is reused only where its signature has enough ones and zeros to single out its function.
 RICH = 64
+# and only where both cones rest on the same registers, macros and ports, at most this many, and agree on every
+# assignment of them.
+EXACT_EDGES = 16
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
@@ -137,6 +141,61 @@ class Netlist:
             stack.pop()
         return self.signatures[self.resolve(net)]
 
+    def support(self, net, limit):
+        """Edge nets (registers, macros, ports, constants) of a net's cone, or None past limit of them."""
+        seen = set()
+        edges = set()
+        stack = [self.resolve(net)]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            edge = self.source(current)
+            if edge is not None:
+                if edge[0] != "const":
+                    edges.add(tuple(edge))
+                    if len(edges) > limit:
+                        return None
+                continue
+            cell, pin = self.driver[current]
+            stack.extend(self.resolve(nets[0]) for p, nets in self.cells[cell][1].items() if p != pin)
+        return frozenset(edges)
+
+    def truth_table(self, net, inputs):
+        """Values of a net over every assignment of its edge nets, given in order, as one integer."""
+        size = 1 << len(inputs)
+        mask = (1 << size) - 1
+        values = {}
+        for index, edge in enumerate(inputs):
+            block = (1 << (1 << index)) - 1
+            pattern = 0
+            for start in range(1 << index, size, 2 << index):
+                pattern |= block << start
+            values[edge] = pattern
+        memo = {}
+        stack = [self.resolve(net)]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            edge = self.source(current)
+            if edge is not None:
+                memo[current] = mask if edge == ("const", 1) else 0 if edge[0] == "const" else values[tuple(edge)]
+                stack.pop()
+                continue
+            cell, pin = self.driver[current]
+            master, connections = self.cells[cell]
+            inputs_of = {p: self.resolve(nets[0]) for p, nets in connections.items() if p != pin}
+            waiting = [n for n in inputs_of.values() if n not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            memo[current] = evaluate(self.functions[master][pin], {p: memo[n] for p, n in inputs_of.items()}) & mask
+            stack.pop()
+        return memo[self.resolve(net)]
+
     def sinks(self):
         """Each input pin of a register or macro, with the net that it takes."""
         result = {}
@@ -194,6 +253,16 @@ def write_tcl(path, plan, sources):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
+def same_function(new, new_net, old, old_net):
+    """Exact comparison of two nets whose signatures agree: their cones must rest on the same edge nets, at most
+    EXACT_EDGES of them, and agree on every assignment of those."""
+    edges = new.support(new_net, EXACT_EDGES)
+    if edges is None or edges != old.support(old_net, EXACT_EDGES):
+        return False
+    inputs = sorted(edges)
+    return new.truth_table(new_net, inputs) == old.truth_table(old_net, inputs)
+
+
 def rich(value):
     ones = bin(value).count("1")
     return RICH <= ones <= PATTERNS - RICH
@@ -201,7 +270,7 @@ def rich(value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="netlist of the released synthesis")
+    parser.add_argument("--old", required=True, help="netlist of the released routed layout")
     parser.add_argument("--new", required=True, help="netlist of the patched synthesis")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--macro", action="append", default=[], help="cells taken as boxes (SRAMs, blocks)")
@@ -242,7 +311,8 @@ def main():
         edge = new.source(net)
         if edge is not None:
             sources[net] = list(edge)
-        elif rich(new.signature(net)) and new.signature(net) in released:
+        elif rich(new.signature(net)) and new.signature(net) in released and \
+                same_function(new, net, old, released[new.signature(net)]):
             sources[net] = ["old", released[new.signature(net)]]
         else:
             sources[net] = ["new", net]

@@ -61,15 +61,16 @@ $(ECO_NETLIST): $(ECO_SRC)/applied $(call eco_stamped,$(TOP_SDC_FILES) $(TOP_SET
 	  STAGES=$(ECO_BUILD)/synth/stages $(synthesize) > $(ECO_LOGS)/synth.log 2>&1
 
 # Patch
-# The changed cones between 1.0's synthesis and the patched one, as Tcl lists for the layout stages
+# The changed cones between 1.0's routed netlist and the patched synthesis, as Tcl lists for the layout stages
 ECO_PATCH := $(ECO_BUILD)/patch/patch_data.tcl
-ECO_LIBERTY := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_LIBERTY := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(TOP_MACROS),$(KIT_SRAMS)/lib/$(macro)_slow_1p08V_125C.lib) $(PARTITION_VIEWS)/idm_channel_slow.lib
 
 eco-patch: $(ECO_PATCH)
 
-$(ECO_PATCH): $(call eco_stamped,$(TOP_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/cones.py)
+$(ECO_PATCH): $(call eco_stamped,$(TOP_FINAL).v $(ECO_NETLIST) $(ECO_LIBERTY) $(ECO_DIR)/cones.py)
 	@mkdir -p $(@D)
-	$(PYTHON) $(ECO_DIR)/cones.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
+	$(PYTHON) $(ECO_DIR)/cones.py --old $(TOP_FINAL).v --new $(ECO_NETLIST) $(addprefix --liberty ,$(ECO_LIBERTY)) \
 	  $(foreach macro,$(TOP_MACROS) idm_channel,--macro $(macro)) --out $(@D)/patch.json --tcl $@ \
 	  > $(@D)/cones.txt
 	head -n 1 $(@D)/cones.txt
@@ -128,3 +129,29 @@ eco-scan-shift: eco-final
 
 eco-xprop: eco-final
 	$(release_11) GATE_RUN=$(RELEASE_11)/gatesim/$(TOP_LEVEL) XPROP_REPLACE="$(ECO_REPLACED)" xprop
+
+# Own checks of 1.1
+# The same checks as 1.0's, on release 1.1's build root. Their sign-off runs are found through links: the
+# partition's 1.0 run, and the 1.1 run of the top.
+ECO_SIGNOFF := $(BUILD_ROOT)/signoff/markhor_idm_lost_blocks
+
+.PHONY: eco-signoff-root eco-own-checks eco-floorplan-check eco-checks
+
+eco-signoff-root:
+	@mkdir -p $(RELEASE_11)/signoff
+	@ln -sfn ../../signoff/idm_channel $(RELEASE_11)/signoff/idm_channel
+	@ln -sfn ../../signoff/markhor_idm_lost_blocks $(RELEASE_11)/signoff/$(TOP_LEVEL)
+
+eco-own-checks: eco-final eco-signoff-root
+	$(release_11) SIGNOFF_ROOT=$(RELEASE_11)/signoff own-checks
+
+eco-floorplan-check: eco-final
+	$(release_11) FLOORPLAN_CHECK_STAGE=final/$(TOP_LEVEL) floorplan-check
+
+# Every own check of 1.1, each run even when one before failed
+eco-checks:
+	@status=0; \
+	for check in eco-trunk-report eco-floorplan-check eco-scan-shift eco-xprop eco-own-checks; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
