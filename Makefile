@@ -378,16 +378,17 @@ timing-reports: final \
 # build/views/idm_channel. Each level gives its GDS, abstract and final netlist, a timing model and wires for
 # every corner, the constraints of each mode, and in reports/ its hand-off timing and trunk report. The trunk
 # reports go with the views whether or not the rule holds, since make signoff is where the rule is judged. Any
-# file that is missing or empty is named, and fails the target.
-HANDOFF := $(BUILD_ROOT)/views
+# file that is missing or empty is named, and fails the target. make handoff gives release 1.1, whose partition
+# is 1.0's; make handoff-1.0 gives release 1.0 in build/views-1.0.
 HANDOFF_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold summary, \
                     handoff_$(mode)_$(corner)_$(check).txt))) trunk_report.txt
 
-handoff_folder = $(HANDOFF)$(if $(filter $(TOP_LEVEL),$(1)),,/$(1))
-handoff_views = $(addprefix $(BUILD_ROOT)/$(1)/,final/$(1).gds views/$(1).lef final/$(1).v \
+# Files of level $(1) in build root $(2), and the folder $(3) that takes them
+handoff_folder = $(3)$(if $(filter $(TOP_LEVEL),$(1)),,/$(1))
+handoff_views = $(addprefix $(2)/$(1)/,final/$(1).gds views/$(1).lef final/$(1).v \
   $(foreach corner,$(VIEW_CORNERS),views/$(1)_$(corner).lib final/$(1)_$(corner).spef) \
   $(foreach mode,$(MODES),views/$(1).$(mode).sdc))
-handoff_reports = $(addprefix $(BUILD_ROOT)/$(1)/reports/,$(HANDOFF_REPORTS))
+handoff_reports = $(addprefix $(2)/$(1)/reports/,$(HANDOFF_REPORTS))
 
 # Copies files into a folder, and names each one that is missing or empty
 define gather
@@ -397,18 +398,31 @@ for file in $(1); do \
 done;
 endef
 
-.PHONY: handoff
-handoff:
+# Gathers the partition from root $(1) and the top from root $(2) into folder $(3)
+define handoff_gather
+rm -rf $(3)
+@status=0; \
+$(call gather,$(call handoff_views,idm_channel,$(1)),$(call handoff_folder,idm_channel,$(1),$(3))) \
+$(call gather,$(call handoff_reports,idm_channel,$(1)),$(call handoff_folder,idm_channel,$(1),$(3))/reports) \
+$(call gather,$(call handoff_views,$(TOP_LEVEL),$(2)),$(call handoff_folder,$(TOP_LEVEL),$(2),$(3))) \
+$(call gather,$(call handoff_reports,$(TOP_LEVEL),$(2)),$(call handoff_folder,$(TOP_LEVEL),$(2),$(3))/reports) \
+exit $$status
+cd $(3) && find . -type f | sort
+endef
+
+.PHONY: handoff handoff-1.0 handoff-partition
+handoff-partition:
 	$(MAKE) --no-print-directory LEVEL=idm_channel final handoff-sdc timing-reports
-	$(MAKE) --no-print-directory LEVEL=markhor_idm final top-views timing-reports
 	-$(MAKE) --no-print-directory LEVEL=idm_channel trunk-report
+
+handoff-1.0: handoff-partition
+	$(MAKE) --no-print-directory LEVEL=markhor_idm final top-views timing-reports
 	-$(MAKE) --no-print-directory LEVEL=markhor_idm trunk-report
-	rm -rf $(HANDOFF)
-	@status=0; \
-	$(foreach level,$(LEVELS),$(call gather,$(call handoff_views,$(level)),$(call handoff_folder,$(level))) \
-	  $(call gather,$(call handoff_reports,$(level)),$(call handoff_folder,$(level))/reports)) \
-	exit $$status
-	cd $(HANDOFF) && find . -type f | sort
+	$(call handoff_gather,$(BUILD_ROOT),$(BUILD_ROOT),$(BUILD_ROOT)/views-1.0)
+
+handoff: handoff-partition eco-timing-reports
+	-$(MAKE) --no-print-directory eco-trunk-report
+	$(call handoff_gather,$(BUILD_ROOT),$(RELEASE_11),$(BUILD_ROOT)/views)
 
 # Pictures of the run records
 # Both levels' placed and routed pictures, scaled down with ImageMagick into runs/.

@@ -1,16 +1,46 @@
 ECOs after release 1.0
 ======================
 
-Release 1.0 (tag v1.0) stays buildable as it is: its RTL, constraints and layout scripts are not edited
-afterwards, so ``make`` rebuilds its routed databases exactly. A later change goes in either as a new release,
-with a new freeze and a whole sign-off, or as an ECO in this folder.
+Release 1.0 (tag v1.0) stays buildable as it is: its RTL, testbench, constraints and layout scripts are not
+edited afterwards, so ``make`` rebuilds its routed databases exactly. A later change goes in either as a new
+release, with a new freeze and a whole sign-off, or as an ECO in this folder.
 
 An ECO has a folder of its own, ``eco/NAME/``, holding:
 
-- a script that opens the released level's final database, makes the change and writes the patched layout,
-  with any touched nets routed again;
-- any RTL or test change as a patch, which make applies to a copy of the tree, never to the released files;
-- its own sign-off configuration, ``eco/NAME/LEVEL.toml``, which includes the same locked limits, lists the
-  released cells and nets that must not move in a ``[frozen]`` table and states the ECO's own targets.
+- any RTL, testbench or model change as a patch, which make applies to a copy of the released sources under the
+  ECO's build folder, never to the released files;
+- the scripts of its layout stages, which open the released level's routed database, make the change, and
+  write checkpoints that 1.0's final stage then finishes;
+- a make include with its rules.
 
-No ECO has been made on release 1.0.
+Its sign-off configuration lives beside the others, as ``signoff/LEVEL_NAME.toml``. It includes the same locked
+limits, reads the patched RTL and its synthesis, holds the released layout in a ``[frozen]`` table and states
+the ECO's own targets as goals.
+
+Release 1.0 has no spare cells, so no change to it can be metal-only: every ECO places new cells, takes out
+decap cells to make room for them, and changes the base layers in that region.
+
+lost_blocks (release 1.1)
+-------------------------
+
+STATUS.block_lost, IRQ_MASK bit 5, LOST_BLOCKS and ID version 2 in the top's decision unit and register file.
+The specification's section on the release 1.1 ECO gives the method and the targets, and the run record
+``runs/eco-1.rst`` the result.
+
+==========================  ==============================================================================
+file                        role
+==========================  ==============================================================================
+rtl.patch                   the top's decision unit, register file and their wiring in markhor_idm.sv
+tb.patch, model.patch, tb/  the bench and reference model of 1.1, and its new bench files
+lost_blocks.mk              patched sources, synthesis, patch, layout stages, 1.1's views and own checks
+cones.py                    the changed fan-in cones against 1.0's routed netlist, with exact net reuse
+patch.tcl                   cells in, dead gates out, clock and scan hook-up, placement with 1.0 locked
+route.tcl                   changed trunks from 1.0's via stacks, routing of the touched nets
+repair.tcl                  slew, capacitance, setup and hold on extracted wires, functional and shift modes
+settings.tcl                the ECO's settings, by stage
+frozen_except.py            writes the frozen table's exceptions from the patch stage's reports
+frozen_except.toml          the committed copy of those exceptions, checked against the built one
+==========================  ==============================================================================
+
+Release 1.1 has its own build root, ``build/release-1.1``, with the ECO's top as ``markhor_idm`` and a link to
+1.0's partition, so that 1.0's rules for the final layout, GDS, views and reports serve it unchanged.

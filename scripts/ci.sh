@@ -40,9 +40,13 @@ mkdir -p "$BUILD_ROOT/signoff"
 # model
 step model-test python3 -m pytest -q model/
 
-# specification's checks of the function
+# specification's checks of the function, of release 1.0 and of release 1.1's patched sources
 step signoff-function-top signoff_step signoff/markhor_idm.toml "$BUILD_ROOT/signoff/markhor_idm.ci" \
   --only lock,design,bench,mutants,coverage -j 8
+step eco-source make BUILD_ROOT="$BUILD_ROOT" eco-source
+step model-test-1.1 python3 -m pytest -q "$BUILD_ROOT/release-1.1/markhor_idm/src/model"
+step signoff-function-1.1 signoff_step signoff/markhor_idm_lost_blocks.toml \
+  "$BUILD_ROOT/signoff/markhor_idm_lost_blocks.ci" --only lock,design,bench,mutants -j 8
 step signoff-function-channel signoff_step signoff/idm_channel.toml "$BUILD_ROOT/signoff/idm_channel.ci" \
   --only lock,design,bench,coverage -j 8
 
