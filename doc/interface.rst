@@ -192,9 +192,10 @@ any channel. STATUS.block_lost is set and LOST_BLOCKS counts when the decision o
 block whose four periods were decided one after another since the last core reset and were all erased (the
 specification's section on lost blocks gives the exact rule). Neither a floor clear nor a ring reset alone touches
 them, and a core reset clears both. ring_irq is high when any status bit is set together with its IRQ_MASK bit;
-the core registers the masked status one clk cycle after the bit, and the ring domain takes it through a
-two-stage synchronizer and a register, so ring_irq rises at the third or fourth ring_clk edge after that, and falls
-as late after the W1C write or the mask write.
+the core registers the masked status one clk cycle after the later of the bit and its mask bit, and the ring
+domain takes it through a two-stage synchronizer and a register, so ring_irq rises at the third or fourth ring_clk
+edge after that, and falls as late after the W1C write, the mask write or a core reset. A ring reset alone
+holds ring_irq at 0, and after its release ring_irq follows the core's masked status again by the same path.
 After either reset the first access is served as the reset table of the specification says, and reads the
 reset values above. Release 1.0 (ID version 1) has no bit 5 in STATUS or IRQ_MASK and no LOST_BLOCKS, which it
 answers with status 0x02.

@@ -64,7 +64,9 @@ rst_n alone          All core logic, the four partitions included, returns to it
                      increment, scan or ring access to it is granted. The ring node keeps forwarding frames and
                      answers its own frames with the not-ready status while it sees the core in reset. An access
                      in flight when the core reset arrives is answered not-ready.
-ring_rst_n alone     The ring node returns to its reset state. An access in flight is aborted with no answer.
+ring_rst_n alone     The ring node returns to its reset state, and ring_irq is 0 until the masked status has
+                     come through the ring domain's synchronizer again after the release. An access in
+                     flight is aborted with no answer.
                      The core's registers keep their values: a ring write whose write strobe in the core domain
                      came before the synchronized ring reset is performed whole, any later one not at all. The
                      core side of the handshake is held in reset until the ring reset has been released and seen
@@ -294,11 +296,12 @@ Lost blocks
 A block whose four periods are all erased decodes to 1,024 zero words in every channel, and the Doppler block
 would take that for a quiet scene. The top therefore reports such a block. It follows the decisions in the order
 in which they are made and counts a run of erased decisions within a block: the decision of period 4j starts the
-run at 1 if it is erased, and the decision of period 4j + m (m = 1 to 3) extends it to m + 1 if it is erased and
-the decision just before it was that of period 4j + m - 1, also erased. Any other decision ends the run. When
+run at 1 if it is erased, and the decision of period 4j + m (m = 1 to 3) extends a run that stands at m to m + 1
+if it is erased. A run stands at m only when the decisions of periods 4j to 4j + m - 1 were the last m decisions
+and all erased. Any other decision ends the run, at 0. When
 the decision of period 4j + 3 brings the run to 4, the block is lost: STATUS.block_lost is set and LOST_BLOCKS
 is incremented (saturating at 65,535), in the same cycle in which PERIOD_COUNT and ERASED_COUNT count that
-decision. If IRQ_MASK bit 5 is set, ring_irq then rises as for the other status bits.
+decision. Once the count has saturated, a lost block still sets the bit. If IRQ_MASK bit 5 is set, ring_irq then rises as for the other status bits.
 
 The reason for the erasure does not matter: detection, CTRL.erase_force, or both. Warm-up periods are decided
 like any other, and since warm-up raises no erasure by detection, they are erased only under CTRL.erase_force. A
@@ -308,8 +311,10 @@ those rows are missing there. In the same way a block that decodes to zeros beca
 not counted: the count reports what the decisions say, not what the decoder sends. A ring reset alone does not
 touch the run, the bit or the count.
 
-Example: CTRL.erase_force is written to 1 while period 6 runs, so it applies from period 6's decision on.
-Periods 6 and 7 are rows 2 and 3 of block 1, which started with the clean period 4, so they start no run.
+Example: CTRL.erase_force is written to 1 before chip 511 of period 6 is at the partitions, so it applies from
+period 6's decision on (written later, it would apply from period 7).
+Periods 6 and 7 are rows 2 and 3 of block 1, which started with the clean period 4, so the run stands at 0
+there and they leave it at 0.
 Period 8 starts one, and the decision of period 11 sets STATUS.block_lost and makes LOST_BLOCKS 1. Had erase_force
 been cleared for period 10 alone and no code detected there, the run would have ended at that clean decision
 and block 2 would not be counted. If a core reset then comes between
@@ -511,9 +516,12 @@ free place lies that close, and the 23 flops take three new leaf buffers. The ne
 their wires are drawn again from 1.0's via stack at every pin, including the new ones, and the router joins the
 stacks on Metal4 and Metal5 at trunk width, as the 1.0 flow routes its trunks.
 
-Each new flop is a scan flop (sg13g2_sdfrbpq_1) with its scan enable on scan_en's net, and is stitched into the
-core chain (16 or 17) of the chain flop nearest to it, right after that flop. The integration notes give the
-chains' new lengths.
+Each new flop is a scan flop (sg13g2_sdfrbpq_1). It is stitched into core chain 16 or 17 right after the
+flop of those two chains that stands nearest to it, and flops that pick the same point stand after it in the
+reverse order of their names. On 1.0's layout all 23 go into chain 16, which
+grows from 1,421 to 1,444 flops. Their reset and scan enable take 1.0's nets of the same function (the core
+reset after its test-mode select, and the scan_en port's net), which then drive more than eight loads, and the
+repair stage buffers them to the fanout limit like any other net.
 
 Routing, repair and fill
 ~~~~~~~~~~~~~~~~~~~~~~~~
