@@ -112,3 +112,66 @@ Second reading
      - Window 0 starts with stale taps 1 to LAGS - 1 after a reset, and in every sweep at LAGS 24 (the last window's copy holds c[496 - k] where c[512 - k] is needed).
      - Window 0 loads its taps from a fixed linear function of the seeds (the sequences stepped backwards), whatever LAGS is.
      - model self-test at LAGS 24; bench run lag_sweep
+
+Review of release 1.1
+---------------------
+
+The lost-block report and its ECO plan were reviewed by a reader who had no part in them and had the
+requirements, the updated specification and interface, and the ECO plan. The reader worked the cases through
+them and measured the released layout where the plan depended on it. Each finding holds for the plan as it was
+then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The plan added no clock cell and hung new flops on leaf nets with a free place, or else on clk nets that also feed clock gates. Near the register file and the decision unit no ungated leaf net with a free place lies within 150 um, and the gate-feeding nets there drive no flops and arrive 0.46 to 0.58 ns ahead of the register file's leaves at the slow corner, past the 0.3 ns bound.
+     - New flops go on new leaf buffers of the same cell, fed from the net that feeds the nearest leaf buffer, at the same level of the tree; the buffers are listed in the frozen exceptions and count in cells_added. The gate-feeding fallback is gone.
+     - ECO run eco-1: three leaf buffers, flop skew 0.150 ns slow (flow report) and the own clock report of release-1.1; sign-off electrical (fanout 8) and frozen
+   * - E2
+     - medium
+     - nets_rerouted at most 3P was not derived: the sign-off counts every net whose wire differs, the removed gates' nets and the nets that the router touched beside the patch among them, about 1,523 against 1,434 on the first ECO layout.
+     - The bound is 4P: each patch cell's output net and up to three nets that it takes from 1.0 or that a gate it replaces gave up.
+     - goals of the 1.1 configuration (eco-1)
+   * - E3
+     - medium
+     - Reuse of released nets by random signatures alone can take a near-constant net (a saturation compare, a tie) or a net whose function differs in few patterns. The first ECO layout did so twice, and the equivalence check failed on lost_block and resp_rdata[4].
+     - A net is reused only where its signature has at least 64 ones and 64 zeros, both cones rest on the same registers, macros and ports (at most 16), and they agree on every assignment of those; the released side is 1.0's routed netlist, a gate's output before a buffer's or delay cell's.
+     - sign-off equivalence check of the 1.1 layout (eco-1)
+   * - E4
+     - medium
+     - The rule "extends it to m + 1 if the decision before was period 4j + m - 1, erased" counts block 1 in the specification's own example, where period 4 was clean and periods 5 to 7 erased.
+     - The rule extends a run that stands at m; a run stands at m only when the last m decisions were periods 4j to 4j + m - 1, all erased.
+     - bench run noise_step of release 1.1 (rows 1 to 3 erased after a clean row 0, rows 0 to 2, all but row 2, a skipped period number) and core_reset (the specification's example)
+   * - E5
+     - medium
+     - ring_irq after a ring reset alone or a core reset was not stated, and the rise after a mask write was loosely worded.
+     - The reset table and the interface now give ring_irq after each reset, and the rise counts from the later of the bit and its mask.
+     - bench runs registers (ring_irq through IRQ_MASK bit 5, raised by the mask write, dropped by the W1C write and the mask) and core_reset (ring resets inside and after a lost block, first access after each reset) of release 1.1
+   * - E6
+     - low
+     - LOST_BLOCKS saturation needs about 134 million cycles at the ports, and the specification did not say that the bit is still set once the count has saturated.
+     - Stated. The bench has no way to preset the count and does not reach saturation.
+     - model self-test of saturation; a one-off bench of 65,537 lost blocks read 65,535 (9.5 minutes, not kept in the bench); not in the sign-off's bench
+   * - E7
+     - low
+     - "The chain flop nearest to it" could pick a ring-domain flop of chain 18, the order of flops sharing an insertion point was not given, and the integration notes kept the 1.0 chain lengths.
+     - Only chains 16 and 17 are searched, the order is stated, and the integration notes give 1,444 for chain 16.
+     - scan shift through all 19 chains on the 1.1 netlist (release-1.1)
+   * - E8
+     - low
+     - How the new flops' reset and scan enable are hooked up under the fanout limit of 8 was not stated.
+     - They join 1.0's nets of the same function and the repair stage buffers those nets to the limit.
+     - sign-off electrical and recovery/removal slack of the 1.1 layout
+   * - E9
+     - low
+     - "Written while period 6 runs" is loose when periods have gaps: a write after chip 511 applies from period 7.
+     - The example says "before chip 511 of period 6".
+     - none beyond the documents

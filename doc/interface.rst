@@ -196,8 +196,8 @@ the core registers the masked status one clk cycle after the later of the bit an
 domain takes it through a two-stage synchronizer and a register, so ring_irq rises at the third or fourth ring_clk
 edge after that, and falls as late after the W1C write, the mask write or a core reset. A ring reset alone
 holds ring_irq at 0, and after its release ring_irq follows the core's masked status again by the same path.
-After either reset the first access is served as the reset table of the specification says, and reads the
-reset values above. Release 1.0 (ID version 1) has no bit 5 in STATUS or IRQ_MASK and no LOST_BLOCKS, which it
+After a core reset the first access reads the reset values above. A ring reset alone leaves the core's
+registers, the run of erased decisions and LOST_BLOCKS as they were, and the first access after it reads them so. Release 1.0 (ID version 1) has no bit 5 in STATUS or IRQ_MASK and no LOST_BLOCKS, which it
 answers with status 0x02.
 
 Settings may be written at any time and are sampled at fixed points: the seeds at each period_start of a

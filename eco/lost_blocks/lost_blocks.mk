@@ -155,3 +155,12 @@ eco-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Picture of the changed region for the run record: the new cells boxed in red over 1.1's placement
+ECO_PICTURE := $(ECO_BUILD)/eco_region.png
+
+.PHONY: eco-region-picture
+eco-region-picture: eco-final
+	$(eco_env) ECO_PATCH=$(ECO_PATCH) ECO_PICTURE=$(ECO_PICTURE) QT_QPA_PLATFORM=offscreen $(pin) openroad -exit \
+	  -no_splash -threads $(THREADS) -log $(ECO_LOGS)/eco_picture.log $(ECO_DIR)/picture.tcl > /dev/null
+	convert $(ECO_PICTURE) -draw "$$(cat $(ECO_PICTURE).draw)" -resize 700x -colors 32 runs/markhor_idm_1.1_eco_region.png
