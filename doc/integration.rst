@@ -6,6 +6,29 @@ its layout. These notes are for the chip team that places it next to the transmi
 compressor and the Doppler block. Behaviour, ports and registers are in the specification and the interface
 document.
 
+Releases
+--------
+
+=========  ========  =============================================================================================
+release    commit    what it is
+=========  ========  =============================================================================================
+1.0        9a23935   both levels signed off (signoff-05, release-1.0); ``make handoff-1.0`` gives its views
+1.1        see the   release 1.0 with the lost-block report, made as an ECO on 1.0's routed top; the partition is
+           README    1.0's; ``make handoff`` gives its views
+=========  ========  =============================================================================================
+
+What changed for the chip in 1.1:
+
+* Registers: STATUS bit 5 (block_lost, W1C), IRQ_MASK bit 5 (its mask onto ring_irq), LOST_BLOCKS at 0x18 (RO,
+  bits 15:0, saturating) and the version in ID, now 2. In 1.0 an access to 0x18 is answered with status 0x02.
+  Software can tell the releases apart by ID bits 15:8.
+* Ports, pins, outline, abstract and supply pins are unchanged, and so are the partition's views.
+* The block's layout, netlist, wires, timing models and timing reports are new, from the ECO's layout. The
+  clock insertion delay and port skew moved by less than 5 ps (the flow's flop arrival at slow is 2.490 ns
+  against 2.485 ns); the sign-off figures of 1.1 are in the README.
+* Scan chain 16 holds the 23 new flops and is 1,444 flops long; the other chains are as in 1.0.
+* 1.0 had no spare cells, and 1.1 has none either, so a later change cannot be made in metal alone.
+
 Views
 -----
 
@@ -217,11 +240,13 @@ chains         clock      flops                                                 
 =============  =========  ====================================================  ========
 4k             clk        chain 0 of partition k (u_chan0 to u_chan3)           772
 4k + 1 to 4k + 3  clk     chains 1 to 3 of partition k                          773
-16, 17         clk        the block's own core logic                            1,421
+16             clk        the block's own core logic                            1,444 (1,421 in 1.0)
+17             clk        the block's own core logic                            1,421
 18             ring_clk   the ring domain                                       72
 =============  =========  ====================================================  ========
 
-The lengths are those of the scan shift simulation through all 19 chains of the routed netlist (signoff-05).
+The lengths are those of the scan shift simulation through all 19 chains of the routed netlist (signoff-05 for
+1.0, signoff-06 for 1.1).
 
 What the chip must check
 ------------------------
@@ -238,13 +263,23 @@ Known weaknesses
 * Mutants that no test at the ports catches: 4 of 30 at the top (9, 21, 24, 30) and 1 of 30 in the partition
   (30), with 2 of 20 control mutants in the partition (100, 102). The run record of the mutant draws argues
   each as not visible at the ports within the contract; that argument was not shown by simulation.
-* Thinnest margins (signoff-05): hold +0.061 ns in the partition (u_store.u_decoder.rd_addr[4] into the
+* Thinnest margins of release 1.1 (signoff-06): hold +0.056 ns at the block level and flat hold +0.031 ns, both
+  on the scan hop from u_detector.u_floor.mean[21] into tag_diff_a[0]'s scan input at the fast corner, a path of
+  1.0's logic that lost about 25 ps in the ECO for a reason not traced; setup +0.294 ns at the block level.
+* Thinnest margins of release 1.0 (signoff-05): hold +0.061 ns in the partition (u_store.u_decoder.rd_addr[4] into the
   SRAM's B_ADDR[4], fast), hold +0.081 ns at the block level (into u_detector.u_floor.square_work_a[16] on its
   scan input, fast), and flat hold +0.033 ns from a partition's decoder address into its SRAM. Setup is
   +0.297 ns at the block level (the channel reset stage into partition 0) and +0.337 ns in the partition (the
   recovery of rst_n).
 * The peak supply current was not measured.
-* No pending item: every check of the sign-off and every own check passed (signoff-05).
+* The sign-off's RTL check of the block leaves some compare points of the squarer to 20,000 random cycles
+  instead of a proof: 14 of 9,515 in 1.0 (signoff-05), 15 of 9,584 in 1.1, all in
+  u_detector.u_floor.u_squarer.cross_product (bits 10 and up in 1.0, 6 to 20 in 1.1). The
+  own check squarer-equiv proves the squarer synthesized alone equal to its RTL, but not the squarer's cells
+  inside the block's netlist.
+* No pending item: every check of the sign-off and every own check passed (signoff-05 for 1.0, signoff-06 and
+  release-1.1 for 1.1).
+* LOST_BLOCKS saturation is not reached by the bench; the model's self-test covers it.
 
 Contracts
 ---------

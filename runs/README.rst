@@ -23,6 +23,7 @@ route-05    idm_channel  8      final           +0.482     0         +0.077     
 route-05    markhor_idm  8      final           +0.536     0         +0.030     0         0      n/a
 route-06    idm_channel  8      final           +0.562     0         +0.094     0         0      n/a
 route-06    markhor_idm  8      final           +0.550     0         +0.095     0         0      n/a
+eco-1       markhor_idm  8      final (1.1)     +0.527     0         +0.079     0         0      n/a
 ==========  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
 
 Sign-off and check runs:
@@ -56,6 +57,13 @@ signoff-05      both         make signoff on a clean clone of 1923df6: SIGNOFF P
 checks-03       both         own checks of signoff-05: all pass, partition flop skew 0.253 ns
 release-1.0     both         release runs on the build of signoff-05: SIGNOFF PASS, 30 checks (partition) and 31
                              (top), record within 2%
+eco-try         markhor_idm  first ECO layouts of 1.1: equiv FAIL on lost_block and resp_rdata[4] (inexact reuse),
+                             then equiv, frozen, rebuilt, slack, electrical, clocks pass after exact reuse
+signoff-06      all          make signoff on a clean clone of 9c843fc: partition and 1.1 top SIGNOFF PASS (29 and
+                             32 checks), 1.0 top FAIL only on routing, drc and lvs ended by a stray SIGTERM; every own
+                             check of 1.0 and 1.1 passes
+top-1.0-rerun   markhor_idm  whole run of 1.0's top on the signoff-06 build: started after signoff-06, result in release-1.1.rst
+release-1.1     1.1 top      release run on the build of signoff-06: started after signoff-06, result in release-1.1.rst
 ==============  ===========  =======================================================================================
 
 Records:
@@ -75,7 +83,9 @@ Records:
 - route-06.rst: the partition's clock tree (flop skew), the trunk reroute, the ECO stages at the top.
 - signoff-05.rst: the clean rebuild and whole sign-off of both levels, with the figures against route-05.
 - release-1.0.rst: the release runs of both levels.
+- eco-1.rst: the ECO of release 1.1 on 1.0's routed top, its stages, figures and frozen check.
+- release-1.1.rst: the clean rebuild signoff-06 and the release run of 1.1.
 - reports/: summary lines of the sign-off runs.
 
-Pictures: idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
+Pictures: markhor_idm_1.1_eco_region.png (the ECO's new cells), idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
 all of route-06 (the build of signoff-05).

@@ -28,3 +28,18 @@ markhor_idm,setup_slack_ns,0.29669
 markhor_idm,synth_cells,12902
 markhor_idm,timed_endpoints,17187
 markhor_idm,wire_length_um,1.95224e+06
+markhor_idm_lost_blocks,bench_block_cycles,2048
+markhor_idm_lost_blocks,bench_erasure_latency_cycles,26
+markhor_idm_lost_blocks,cell_area_um2,339601
+markhor_idm_lost_blocks,core_area_um2,1.27277e+07
+markhor_idm_lost_blocks,die_area_um2,1.27902e+07
+markhor_idm_lost_blocks,excepted_endpoints,266
+markhor_idm_lost_blocks,exceptions,12
+markhor_idm_lost_blocks,hold_slack_ns,0.055599
+markhor_idm_lost_blocks,max_delays_ns,47.2727
+markhor_idm_lost_blocks,period_ns,7.2727
+markhor_idm_lost_blocks,power_mw,101.888
+markhor_idm_lost_blocks,setup_slack_ns,0.293744
+markhor_idm_lost_blocks,synth_cells,13055
+markhor_idm_lost_blocks,timed_endpoints,17325
+markhor_idm_lost_blocks,wire_length_um,2.00249e+06

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes design.json (markhor_idm) and designs/idm_channel.json from the RTL's module hierarchy."""
+"""Writes design.json (markhor_idm), designs/idm_channel.json and release 1.1's designs/markhor_idm_lost_blocks.json
+from the RTL's module hierarchy."""
 import json
 import re
 import sys
@@ -111,6 +112,16 @@ def main():
     (ROOT / "design.json").write_text(json.dumps(top, indent=2) + "\n")
     (ROOT / "designs").mkdir(exist_ok=True)
     (ROOT / "designs" / "idm_channel.json").write_text(json.dumps(channel, indent=2) + "\n")
+
+    # Release 1.1's top: the same design on the patched copy of the sources that make eco-source writes
+    patched = "build/release-1.1/markhor_idm/src/"
+    eco = dict(top)
+    eco.update({
+        "files": [patched + f for f in top_files],
+        "bench": dict(top["bench"], files=[patched + f for f in BENCH_FILES], data=[patched + "tests/cases"]),
+        "model": patched + "model/idm_model.py",
+    })
+    (ROOT / "designs" / "markhor_idm_lost_blocks.json").write_text(json.dumps(eco, indent=2) + "\n")
     return 0
 
 
