@@ -62,8 +62,9 @@ eco-try         markhor_idm  first ECO layouts of 1.1: equiv FAIL on lost_block 
 signoff-06      all          make signoff on a clean clone of 9c843fc: partition and 1.1 top SIGNOFF PASS (29 and
                              32 checks), 1.0 top FAIL only on routing, drc and lvs ended by a stray SIGTERM; every own
                              check of 1.0 and 1.1 passes
-top-1.0-rerun   markhor_idm  whole run of 1.0's top on the signoff-06 build: started after signoff-06, result in release-1.1.rst
-release-1.1     1.1 top      release run on the build of signoff-06: started after signoff-06, result in release-1.1.rst
+top-1.0-rerun   markhor_idm  whole run of 1.0's top on the signoff-06 build: not ended at landing, 20 checks passed
+                             (routing and lvs among them), no verdict
+release-1.1     1.1 top      release run on the build of signoff-06: SIGNOFF PASS, 33 checks, record within 2%
 ==============  ===========  =======================================================================================
 
 Records:

@@ -66,7 +66,23 @@ router markers, antennas               0, 0             0, 0
 scan chain 16                          1,421 flops      1,444 flops
 =====================================  ===============  ===============
 
-The sign-off figures of both tops, from the same clean rebuild, are in signoff-06 (runs/release-1.1.rst).
+The sign-off's figures of both tops (signoff-06, which reproduced signoff-05's figures for 1.0):
+
+=====================================  ===============  ===============
+figure                                 1.0              1.1
+=====================================  ===============  ===============
+setup, derated (worst, slow)           +0.297 ns        +0.294 ns
+hold, derated (worst, fast)            +0.081 ns        +0.056 ns
+flat hold between registers            +0.033 ns        +0.031 ns
+power, workload at typ                 101.7 mW         101.9 mW
+static IR drop                         0.421%           0.421%
+clk flop skew, slow (own report)       0.171 ns         0.173 ns
+placed cells at the top                19,281           19,497
+synthesized cells of the top           12,902           13,055
+=====================================  ===============  ===============
+
+The new worst hold is a scan hop of 1.0's logic (u_detector.u_floor.mean[21] into tag_diff_a[0]'s scan input),
+not an ECO path; why it lost about 25 ps was not traced.
 
 Frozen check
 ------------

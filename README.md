@@ -18,7 +18,7 @@ the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 | release | commit | status |
 |---|---|---|
-| 1.1 | build of 9c843fc; documents and records after it | release 1.0 with the lost-block report (STATUS.block_lost, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), made as an ECO on 1.0's routed top; the partition is 1.0's. 1.1's top SIGNOFF PASS (signoff-06); views by `make handoff` |
+| 1.1 | build of 9c843fc; documents and records after it | release 1.0 with the lost-block report (STATUS.block_lost, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), made as an ECO on 1.0's routed top; the partition is 1.0's. 1.1's top signed off (signoff-06, release-1.1); views by `make handoff` |
 | 1.0 | 9a23935 (layout inputs of 1923df6) | both levels signed off, signoff-05 and release-1.0; views by `make handoff-1.0` |
 
 Each release is named by its commit, and the repository where it was made also carries the tags `v1.0` and
@@ -37,9 +37,11 @@ free rows with every 1.0 cell locked ([runs/eco-1.rst](runs/eco-1.rst)). The par
 
 One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 9c843fc (signoff-06) gave SIGNOFF PASS on the
 1.1 top (32 checks, frozen table and ECO targets met) and on the partition, and every own check of 1.1 passed;
-the whole run with `--release` on that build is recorded in [runs/release-1.1.rst](runs/release-1.1.rst). In
-the same make call the run of 1.0's unchanged top lost three checks to a stray SIGTERM and was run again whole
-on the same build (recorded there too).
+a whole run with `--release` on that build also gave SIGNOFF PASS, 33 checks with the record within 2%
+([runs/release-1.1.rst](runs/release-1.1.rst)). In
+the same make call the run of 1.0's unchanged top lost three checks (routing, DRC, LVS) to a stray SIGTERM; its
+figures equal signoff-05's, whose whole run of the same layout passed, and a whole run again on the same build
+had not ended when 1.1 was landed (recorded there too).
 
 | target | specification | 1.1 measured | run |
 |---|---|---|---|
@@ -54,7 +56,7 @@ on the same build (recorded there too).
 | clock trunks | no exception | 0 failing segments | signoff-06 (own trunk report) |
 | scan chains | all 19 shift | 19 pass; chain 16 has 1,444 flops | signoff-06 (own scan shift) |
 | mutants, coverage | 85% and 70%; 90% | 26 of 30 and 20 of 20; 100% and 100% | signoff-06 |
-| SIGNOFF PASS of the 1.1 top | required | PASS (whole run) | signoff-06 |
+| SIGNOFF PASS of the 1.1 top | required | PASS (whole run, 32 checks, and `--release`, 33 checks) | signoff-06, release-1.1 |
 
 ![changed region of the ECO](runs/markhor_idm_1.1_eco_region.png)
 
