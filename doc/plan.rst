@@ -549,3 +549,157 @@ Its frozen table starts from 1.0's routed top and keeps the ports, pin shapes an
 1.0 cell's place and the clock tree. The exceptions are the new flops, which the clock tree gains as sinks, the
 new leaf buffers, and the removed gates, which placement counts. The patch stage writes that list, and the
 sign-off compares the committed copy with it.
+
+Spare cells (release 1.2)
+-------------------------
+
+Neither 1.0 nor 1.1 has a spare cell, so any later fix would need new cells and a new base layer set. Release
+1.2 adds clusters of spare cells to both levels, as an ECO on the released routed layouts (1.0's partition and
+1.1's top) with every released cell kept where it is. The function stays 1.1's. A later fix can then be made in
+metal alone, by wiring spares of a nearby cluster into the logic.
+
+Count and mix
+~~~~~~~~~~~~~
+
+Each level gets about 2% of its own logic instances as spares, in whole clusters of twelve. Logic instances are
+all instances but fill, decap, tap, tie and antenna cells and the macros, counted on the start layout:
+
+==========  ===============  ============================  ========  ==========  ==========
+level       start layout     logic instances               clusters  spares      tie cells
+==========  ===============  ============================  ========  ==========  ==========
+partition   1.0 routed       16,705                        28        336         140
+top         1.1 routed       18,311                        31        372         155
+==========  ===============  ============================  ========  ==========  ==========
+
+The number of clusters is round(0.02 N / 12) for N logic instances, so the partition gets 2.01% and the top
+2.03%. At 1.0's routed top (18,095 logic instances) the same rule would give 30 clusters; the top is counted
+on 1.1's layout, which is the one it starts from.
+
+The mix follows the functions that the design's own netlists use most, at drive 1 (the buffer at 2):
+
+==================  =====  ===================================================================================
+cell                count  reason
+==================  =====  ===================================================================================
+sg13g2_sdfrbpq_1    2      the scan flop with reset that every register uses (3,091 in the partition, 2,937
+                           at the top); two, so that a two-bit state or a retimed pair fits in one cluster
+sg13g2_inv_1        2      the most used gate after flops and buffers (1,988 and 1,513); polarity fixes
+sg13g2_nand2_1      2      a missing or extra qualifying term (1,305 and 1,125)
+sg13g2_nor2_1       1      the same with the other polarity (579 and 645)
+sg13g2_a22oi_1      1      the most used and-or-invert (1,797 and 1,636); it also serves as an a21oi or nand2
+sg13g2_o21ai_1      1      the most used or-and-invert (626 and 988)
+sg13g2_xnor2_1      1      comparisons and parity (xor2 and xnor2: 1,580 and 726)
+sg13g2_mux2_1       1      a select or a hold term (258 in the partition; 9 at the top, where synthesis makes
+                           most selects of and-or-invert gates)
+sg13g2_buf_2        1      a slow or long net; buf_2 rather than buf_1 so that it can drive a net across a
+                           cluster's neighbourhood
+==================  =====  ===================================================================================
+
+The buffers of the netlists (2,069 buf_1 in the partition, 2,502 buf_1 and 1,655 buf_2 at the top) are mostly
+repair and hold buffers and are not a reason for more than one buffer a cluster. Small drives also take less
+decap out of the rows.
+
+Ties
+~~~~
+
+Every spare input is tied, and every spare output is left open. The flops' RESET_B is tied high, so a spare
+flop is never held in reset, and every other input, the clock, scan input and scan enable included, is tied
+low. A spare flop is therefore in no scan chain and on no clock net, and the chains and clock trees stay exactly
+those of 1.0 and 1.1. A cluster has 29 inputs to tie low and 2 to tie high, so it holds four sg13g2_tielo (8, 8,
+8 and 5 loads) and one sg13g2_tiehi, within the library's fanout limit of 8. Each tie cell is placed at the
+mean place of the pins that it drives. Spares, ties and tie nets are marked do-not-touch, so that no later
+repair sizes, buffers or removes them.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed by weighted k-medians over the level's registers: each register goes to the nearest
+centre in the Manhattan metric, and each centre moves to the median of its registers, until no centre moves.
+The first centre is the register nearest the median of all, and each next one the register farthest from the
+centres so far, so the result repeats from run to run. Dense register groups therefore get more clusters.
+
+Spares stand only in the free rows. At both levels these exclude the macro and partition halos (4 um round
+every SRAM of the partition and every partition at the top, 10 um round the scheduler SRAM) and the layout's
+blockages. At the top they also exclude the channels between the partitions, the keep-out over the ring's
+channel mouth, and the strip between partition 3 and the notch (from the notch's west edge to partition 3's
+east edge, and from partition 3's north edge to the notch), which must keep its tracks for the wires to the
+east region. Each cluster's cells take, from the widest down, the nearest stretch of a free row that holds only
+decap, fill or nothing and is wide enough, and the decap under them is taken out. Detailed placement then checks
+the new cells alone with every released cell locked, and decap fills the gaps that are left.
+
+The distance rule comes from each level's own free rows. If the clusters were spread evenly over the free row
+area A, each would cover a square of side sqrt(A / clusters), and no point of that square is farther from its
+centre than that side in the Manhattan metric. Every register must lie within that distance of a cluster's
+centre (the mean place of its cells):
+
+==========  ===============  ==================  ===========================  =============================
+level       free row area    area a cluster      register distance at most    farthest register, placed
+==========  ===============  ==================  ===========================  =============================
+partition   949,857 um2      33,923 um2          184.2 um                     180.9 um
+top         5,161,806 um2    166,510 um2         408.1 um                     300.2 um
+==========  ===============  ==================  ===========================  =============================
+
+The floorplan check holds the count, the mix, the keep-outs, the distance and the ties of each level.
+
+Routing
+~~~~~~~
+
+Only the tie nets are new. The incremental global route gives them routes, and the detailed router goes on from
+the released wires. It may move a released net where a new pin needs access, and every trunk keeps the
+trunk rule and layers of the 1.0 flow, so the stage fails if a trunk is narrowed or leaves Metal4 and Metal5.
+Slew, capacitance, fanout, setup and hold are then read on the extracted wires in both modes, and the repairs
+run only where something fails, with every released cell and every spare locked. The spares do not load any
+released net, so nothing is expected to fail. 1.0's final stage adds fill and writes the layout and views.
+
+The partition is dropped into the top unchanged at its ports. Its LEF abstract, with the pins, their order and
+the outline, must equal 1.0's, and the 1.2 top reads the 1.2 partition's views and GDS.
+
+Targets
+~~~~~~~
+
+Each level's configuration holds its layout to these goals, with K clusters:
+
+==================  ============  ============================================================================
+figure              bound         reason
+==================  ============  ============================================================================
+cells_added         17 K          the twelve spares and five tie cells of each cluster, and nothing else
+cells_moved         0             no released cell moves
+cells_resized       0             no released cell changes its size
+cells_removed       0             no released cell is removed (decap and fill are not counted)
+nets_rerouted       5 K + 31 K    each tie net, and one released net for each of a cluster's 31 tied pins,
+                                  whose access the router may have to clear
+==================  ============  ============================================================================
+
+That is 476 cells and 1,008 nets at the partition and 527 cells and 1,116 nets at the top. The frozen table
+starts from the released routed layout (1.0's partition DEF, 1.1's top DEF) and keeps the ports, pin shapes
+and order, the outline, every released cell's place, the clock tree and the logic, with nothing under except,
+since decap and fill are not counted.
+
+Metal-only changes with the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix takes spares from the cluster nearest to the logic that it changes. The spare-cell list of each level
+gives every spare's cluster and place, and the floorplan check keeps every register within the distance above.
+The base layers stay as released: diffusion, poly, contacts and the cells' own Metal1. The change may move
+Via1 to Via4 and the signal wiring on Metal2 to Metal5, and it keeps the supply layers, TopMetal1 and TopMetal2,
+and their vias as they are. In the partition the SRAM strips block Metal1 to Metal4, so a wire that crosses a
+strip runs on Metal5 over it (east to west only), and a fix that needs spares on the other side of a strip
+takes them from a cluster in the columns or the channels beside it.
+
+For each spare input that the fix uses, the pin is taken off its tie net and wired to the logic, and the tie
+cell keeps its other loads. A tie cell whose last load goes is left in place. A spare flop needs four more
+connections:
+
+* its clock, from a leaf net of clk that comes from the clk port through buffers alone (a gated leaf net would
+  gate the flop with another register group's enable, unless the fix belongs to that group) and has a free
+  place under the fanout limit of 8. The spare-cell list names the nearest such net of each cluster and its
+  distance. Where that distance is long (over about 150 um), the cluster's spare buffer serves as a new leaf
+  buffer instead, fed from the net that feeds the nearest leaf buffer, as release 1.1 fed its new leaf buffers,
+  and wired on Metal4 and Metal5 at trunk width. Either way the flop's clock arrival must be timed against the
+  0.3 ns flop skew bound, and the clock-tree change is listed in that ECO's frozen table;
+* its reset, from the nearest buffer of the core reset with a free place;
+* its scan enable, from the nearest buffer of scan_en with a free place;
+* its scan input and output, either stitched into the nearest core chain as release 1.1 did (chain lengths and
+  the stitch record change) or left tied, in which case the flop is not tested by scan and the fix says so.
+
+The change is then routed, extracted and timed as any ECO, and signed off with a frozen table whose keep list
+holds base_layers.
