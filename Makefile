@@ -320,33 +320,60 @@ include scripts/checks.mk
 
 # ECOs after release 1.0
 include eco/lost_blocks/lost_blocks.mk
+include eco/spares/spares.mk
 
 # Whole sign-off
-# Both levels of release 1.0 from their sources to GDS, then release 1.1's ECO on 1.0's routed top. A whole run
-# of the sign-off command follows at each level (the partition first, because the tops' levels check reads its
-# verdict) and on 1.1's top, then the project's own checks of 1.0 and of 1.1. Every step runs even when an
-# earlier one failed, and make fails at the end if any did. SIGNOFF_FLAGS=--record writes the runs' figures into
-# runs/signoff.csv.
+# Both levels of release 1.0 from their sources to GDS, release 1.1's ECO on 1.0's routed top and release 1.2's
+# spare cells on both, then a whole run of the sign-off command on each level of the release named (the
+# partition first, because the top's levels check reads its verdict) and that release's own checks. Every step
+# runs even when an earlier one failed, and make fails at the end if any did. make signoff signs off release
+# 1.2, make signoff-1.1 and make signoff-1.0 the earlier releases on the same build. SIGNOFF_FLAGS=--record
+# writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-1.1 signoff-1.0 build-releases
 
-signoff:
+build-releases:
 	@status=0; \
 	for level in idm_channel markhor_idm; do \
 	  $(MAKE) --no-print-directory LEVEL=$$level final || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-source eco-final || status=1; \
-	for config in idm_channel markhor_idm markhor_idm_lost_blocks; do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(ROUTE_THREADS) --out $(BUILD_ROOT)/signoff/$$config $(SIGNOFF_FLAGS) \
-	    || status=1; \
-	done; \
+	$(MAKE) --no-print-directory spares-final || status=1; \
+	exit $$status
+
+# The releases built, whole runs of the configurations $(1) in order, then the make targets $(2)
+define signoff_release
+@status=0; \
+$(MAKE) --no-print-directory build-releases || status=1; \
+for config in $(1); do \
+  $(SIGNOFF) run signoff/$$config.toml -j $(ROUTE_THREADS) --out $(BUILD_ROOT)/signoff/$$config $(SIGNOFF_FLAGS) \
+    || status=1; \
+done; \
+for target in $(2); do \
+  $(MAKE) --no-print-directory $$target || status=1; \
+done; \
+exit $$status
+endef
+
+signoff:
+	$(call signoff_release,idm_channel_spares markhor_idm_spares,spares-checks)
+
+signoff-1.1:
+	$(call signoff_release,idm_channel markhor_idm_lost_blocks,eco-checks)
+
+signoff-1.0:
+	$(call signoff_release,idm_channel markhor_idm,release-1.0-checks)
+
+# Every own check of 1.0
+.PHONY: release-1.0-checks
+release-1.0-checks:
+	@status=0; \
 	for level in idm_channel markhor_idm; do \
 	  for check in trunk-report floorplan-check scan-shift xprop; do \
 	    $(MAKE) --no-print-directory LEVEL=$$level FLOORPLAN_CHECK_STAGE=final/$$level $$check || status=1; \
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Hand-off timing
@@ -410,7 +437,7 @@ exit $$status
 cd $(3) && find . -type f | sort
 endef
 
-.PHONY: handoff handoff-1.0 handoff-partition
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-partition
 handoff-partition:
 	$(MAKE) --no-print-directory LEVEL=idm_channel final handoff-sdc timing-reports
 	-$(MAKE) --no-print-directory LEVEL=idm_channel trunk-report
@@ -420,9 +447,18 @@ handoff-1.0: handoff-partition
 	-$(MAKE) --no-print-directory LEVEL=markhor_idm trunk-report
 	$(call handoff_gather,$(BUILD_ROOT),$(BUILD_ROOT),$(BUILD_ROOT)/views-1.0)
 
-handoff: handoff-partition eco-timing-reports
+handoff-1.1: handoff-partition eco-timing-reports
 	-$(MAKE) --no-print-directory eco-trunk-report
-	$(call handoff_gather,$(BUILD_ROOT),$(RELEASE_11),$(BUILD_ROOT)/views)
+	$(call handoff_gather,$(BUILD_ROOT),$(RELEASE_11),$(BUILD_ROOT)/views-1.1)
+
+# Release 1.2 also hands over each level's spare-cell list.
+handoff: spares-timing-reports spares-lists
+	-$(MAKE) --no-print-directory spares-trunk-reports
+	$(call handoff_gather,$(RELEASE_12),$(RELEASE_12),$(BUILD_ROOT)/views)
+	@status=0; \
+	$(call gather,$(RELEASE_12)/idm_channel/reports/spare_cells.txt,$(BUILD_ROOT)/views/idm_channel/reports) \
+	$(call gather,$(RELEASE_12)/$(TOP_LEVEL)/reports/spare_cells.txt,$(BUILD_ROOT)/views/reports) \
+	exit $$status
 
 # Pictures of the run records
 # Both levels' placed and routed pictures, scaled down with ImageMagick into runs/.

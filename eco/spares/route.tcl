@@ -1,0 +1,112 @@
+# Spare cells of release 1.2, second stage: detailed routing of the tie nets
+#
+# The router goes on from the released wires and routes the tie nets, moving what it must beside them. Trunks
+# keep their rule and layers as in 1.0's routing. A trunk that the router narrowed or took below the trunk
+# layers fails the stage, since the spares must leave the clock trees as released.
+
+source flow/common.tcl
+set ::clock_tree_built 1
+source eco/spares/settings.tcl
+
+read_views
+read_db $BUILD/spares_place.odb
+read_sdc $SDC_FILE
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+set trunk [route_clock_trunks]
+set port_layer [$tech findLayer [lindex [split $CLOCK_TRUNK_LAYERS -] 0]]
+set upper_layer [$tech findLayer [lindex [split $CLOCK_TRUNK_LAYERS -] 1]]
+
+# Wires before routing
+# Each net's wire is kept as text, so that the nets that the router changed can be counted.
+proc wire_text {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set text {}
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+        lappend text $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+    return $text
+}
+
+set before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set before [$net getName] [wire_text $net]
+}
+
+detailed_route -output_drc $BUILD/reports/spares_route_drc.rpt -droute_time_limit $DETAIL_ROUTE_TIME_LIMIT
+set violations [router_markers $BUILD/reports/spares_route_drc.rpt]
+
+# Changed wires
+set changed {}
+set changed_trunks {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [wire_text $net]} {
+        lappend changed $name
+        if {$net in $trunk} {
+            lappend changed_trunks $name
+        }
+    }
+}
+
+# Trunk rule
+# Wire of a trunk net below the trunk layers or narrower than the trunk, the router's patches aside
+set narrowed {}
+foreach net $trunk {
+    if {[$net getWire] eq "NULL"} {
+        lappend narrowed "[$net getName] unrouted"
+        continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia] || [$shapes isPatch]} {
+            continue
+        }
+        set layer [$shape getTechLayer]
+        set level [$layer getRoutingLevel]
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        if {$level < [$port_layer getRoutingLevel] || $level > [$upper_layer getRoutingLevel]
+                || $width < 2 * [$layer getWidth]} {
+            lappend narrowed "[$net getName] [$layer getName]"
+            break
+        }
+    }
+}
+
+set report [open $BUILD/reports/spares_route.txt w]
+foreach line [list \
+        "route: $violations router violations" \
+        "route: [llength $changed] nets with changed wires, [llength $changed_trunks] of them trunks" \
+        "route: [llength $narrowed] trunk nets off the trunk rule [lrange $narrowed 0 9]"] {
+    puts $line
+    puts $report $line
+}
+puts $report "changed nets:"
+foreach name [lsort $changed] {
+    puts $report "  $name"
+}
+close $report
+
+if {$violations} {
+    error "route: $violations violations left, see $BUILD/reports/spares_route_drc.rpt"
+}
+if {[llength $narrowed]} {
+    error "route: trunks off the trunk rule: $narrowed"
+}
+write_db $BUILD/spares_route.odb
