@@ -12,6 +12,18 @@ if {[file extension $input] eq ".def"} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Spare-cell rule of release 1.2, checked where its settings are given
+set spare_rule [info exists ::env(SPARE_SETTINGS)]
+if {$spare_rule} {
+    source $::env(SPARE_SETTINGS)
+    source [file join [file dirname $::env(SPARE_SETTINGS)] rules.tcl]
+}
+
+proc is_spare {inst} {
+    global spare_rule SPARE_PREFIX
+    expr {$spare_rule && [string match ${SPARE_PREFIX}_c* [$inst getName]]}
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set top_level [expr {[info exists BLOCKS] && [llength $BLOCKS] > 0}]
@@ -538,7 +550,7 @@ check scan-chains {
             lappend lengths "$index: $flops"
         }
     }
-    set scan_flops [llength [instances_of $SCAN_FLOP]]
+    set scan_flops [llength [lmap inst [instances_of $SCAN_FLOP] { if {[is_spare $inst]} continue; set inst }]]
     if {[dict size $on_chains] != $scan_flops} {
         lappend problems "[expr {$scan_flops - [dict size $on_chains]}] of $scan_flops scan flops on no chain"
     }
@@ -607,6 +619,150 @@ if {$top_level} {
         report strip-crossing [expr {$share <= $CHECK_STRIP_MAX_SHARE}] \
             [format "%d nets on %d tracks (%.1f%%, at most %.0f%%), strip %.2f um high" $crossing $tracks \
                 [expr {100 * $share}] [expr {100 * $CHECK_STRIP_MAX_SHARE}] [microns [expr {$notch_y - $strip_bottom}]]]
+    }
+}
+
+# Spare cells
+# Each cluster holds the settings' mix, their number follows from the level's logic instances, no spare or tie
+# stands in a keep-out, and every register lies within the rule's distance of a cluster's centre. Every input of
+# a spare is tied by a tie cell of its own cluster, within the fanout limit, the flops' reset high and every
+# other input low, and no spare output is connected.
+if {$spare_rule} {
+    proc cell_centre {inst} {
+        set box [$inst getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+
+    set clusters {}
+    foreach inst [$block getInsts] {
+        if {[is_spare $inst] && [regexp "^(${SPARE_PREFIX}_c\\d+)_(tie)?" [$inst getName] -> cluster tie]} {
+            dict lappend clusters $cluster [list $inst [expr {$tie ne ""}]]
+        }
+    }
+
+    check spare-placement {
+        lassign [spare_logic $block] logic registers
+        set expected [spare_cluster_count $logic]
+        set keepouts [spare_keepouts $block]
+        set area [lindex [spare_rows $block $keepouts] 1]
+        set reach [spare_reach $area $expected]
+        set mix {}
+        foreach {role master count} $SPARE_CLUSTER {
+            dict incr mix $master $count
+        }
+        set problems {}
+        if {[dict size $clusters] != $expected} {
+            lappend problems "[dict size $clusters] clusters"
+        }
+        set centres {}
+        set spares 0
+        dict for {cluster members} $clusters {
+            set found {}
+            set xs {}
+            set ys {}
+            foreach member $members {
+                lassign $member inst tie
+                lassign [cell_centre $inst] x y
+                lappend xs $x
+                lappend ys $y
+                if {!$tie} {
+                    dict incr found [[$inst getMaster] getName]
+                    incr spares
+                }
+                foreach keepout $keepouts {
+                    if {[overlaps [box [$inst getBBox]] $keepout]} {
+                        lappend problems "[$inst getName] in a keep-out"
+                        break
+                    }
+                }
+            }
+            if {[lsort -stride 2 $found] ne [lsort -stride 2 $mix]} {
+                lappend problems "$cluster holds {$found}"
+            }
+            lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+        set farthest 0
+        set farthest_register ""
+        foreach register $registers {
+            lassign $register rx ry
+            set nearest inf
+            foreach centre $centres {
+                lassign $centre cx cy
+                set nearest [expr {min($nearest, abs($cx - $rx) + abs($cy - $ry))}]
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set farthest_register $register
+            }
+        }
+        if {[microns $farthest] > $reach} {
+            lappend problems [format "a register at (%.1f %.1f) %.1f um from every cluster" \
+                {*}[lmap value $farthest_register { microns $value }] [microns $farthest]]
+        }
+        report spare-placement [expr {[llength $problems] == 0}] [format \
+            "%d clusters (%d expected from %d logic instances), %d spares, farthest register %.1f um from a cluster (at most %.1f) %s" \
+            [dict size $clusters] $expected $logic $spares [microns $farthest] $reach [join [lrange $problems 0 4] {, }]]
+    }
+
+    check spare-ties {
+        set tie_high [lindex $TIEHI_CELL_AND_PORT 0]
+        set tie_low [lindex $TIELO_CELL_AND_PORT 0]
+        set problems {}
+        set pins 0
+        set ties 0
+        dict for {cluster members} $clusters {
+            foreach member $members {
+                lassign $member inst tie
+                if {![$inst isDoNotTouch]} {
+                    lappend problems "[$inst getName] not do-not-touch"
+                }
+                if {$tie} {
+                    incr ties
+                    set loads 0
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isOutputSignal]} {
+                            set net [$iterm getNet]
+                            set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+                        }
+                    }
+                    if {$loads < 1 || $loads > $TIE_MAX_FANOUT} {
+                        lappend problems "[$inst getName] drives $loads pins"
+                    }
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal]} {
+                        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] open"
+                        continue
+                    }
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || ![signal_net $net]} {
+                        continue
+                    }
+                    set pin [[$iterm getMTerm] getName]
+                    if {[$iterm isOutputSignal]} {
+                        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+                            lappend problems "[$inst getName]/$pin drives [$net getName]"
+                        }
+                        continue
+                    }
+                    incr pins
+                    set driver ""
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set driver [$other getInst]
+                        }
+                    }
+                    set wanted [expr {$pin in $SPARE_TIE_HIGH_PINS ? $tie_high : $tie_low}]
+                    if {$driver eq "" || ![string match ${cluster}_tie* [$driver getName]]
+                            || [[$driver getMaster] getName] ne $wanted} {
+                        lappend problems "[$inst getName]/$pin on [$net getName]"
+                    }
+                }
+            }
+        }
+        report spare-ties [expr {[llength $problems] == 0 && $pins > 0}] \
+            "$pins spare inputs on $ties tie cells of their clusters, outputs open [join [lrange $problems 0 4] {, }]"
     }
 }
 
