@@ -40,13 +40,18 @@ mkdir -p "$BUILD_ROOT/signoff"
 # model
 step model-test python3 -m pytest -q model/
 
-# specification's checks of the function, of release 1.0 and of release 1.1's patched sources
+# specification's checks of the function, of release 1.0 and of release 1.1's patched sources, and the lock and
+# design checks of release 1.2's configurations
 step signoff-function-top signoff_step signoff/markhor_idm.toml "$BUILD_ROOT/signoff/markhor_idm.ci" \
   --only lock,design,bench,mutants,coverage -j 8
 step eco-source make BUILD_ROOT="$BUILD_ROOT" eco-source
 step model-test-1.1 python3 -m pytest -q "$BUILD_ROOT/release-1.1/markhor_idm/src/model"
 step signoff-function-1.1 signoff_step signoff/markhor_idm_lost_blocks.toml \
   "$BUILD_ROOT/signoff/markhor_idm_lost_blocks.ci" --only lock,design,bench,mutants -j 8
+step signoff-design-1.2-channel signoff_step signoff/idm_channel_spares.toml \
+  "$BUILD_ROOT/signoff/idm_channel_spares.ci" --only lock,design -j 8
+step signoff-design-1.2-top signoff_step signoff/markhor_idm_spares.toml \
+  "$BUILD_ROOT/signoff/markhor_idm_spares.ci" --only lock,design -j 8
 step signoff-function-channel signoff_step signoff/idm_channel.toml "$BUILD_ROOT/signoff/idm_channel.ci" \
   --only lock,design,bench,coverage -j 8
 
