@@ -550,7 +550,10 @@ check scan-chains {
             lappend lengths "$index: $flops"
         }
     }
-    set scan_flops [llength [lmap inst [instances_of $SCAN_FLOP] { if {[is_spare $inst]} continue; set inst }]]
+    set scan_flops [llength [lmap inst [instances_of $SCAN_FLOP] {
+        if {[is_spare $inst] && ![dict exists $on_chains [$inst getName]]} continue
+        set inst
+    }]]
     if {[dict size $on_chains] != $scan_flops} {
         lappend problems "[expr {$scan_flops - [dict size $on_chains]}] of $scan_flops scan flops on no chain"
     }
@@ -625,8 +628,9 @@ if {$top_level} {
 # Spare cells
 # Each cluster holds the settings' mix, their number follows from the level's logic instances, no spare or tie
 # stands in a keep-out, and every register lies within the rule's distance of a cluster's centre. Every input of
-# a spare is tied by a tie cell of its own cluster, within the fanout limit, the flops' reset high and every
-# other input low, and no spare output is connected.
+# an unused spare is tied by a tie cell of its own cluster, within the fanout limit, the flops' reset high and
+# every other input low. A spare whose output drives a net has been taken into the logic by a later fix and is
+# counted as used; its pins, and the ties that it left, are that fix's to check.
 if {$spare_rule} {
     proc cell_centre {inst} {
         set box [$inst getBBox]
@@ -710,9 +714,22 @@ if {$spare_rule} {
         set problems {}
         set pins 0
         set ties 0
+        set used 0
         dict for {cluster members} $clusters {
             foreach member $members {
                 lassign $member inst tie
+                set drives 0
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {!$tie && [$iterm isOutputSignal] && $net ne "NULL"
+                            && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                        set drives 1
+                    }
+                }
+                if {$drives} {
+                    incr used
+                    continue
+                }
                 if {![$inst isDoNotTouch]} {
                     lappend problems "[$inst getName] not do-not-touch"
                 }
@@ -725,7 +742,7 @@ if {$spare_rule} {
                             set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
                         }
                     }
-                    if {$loads < 1 || $loads > $TIE_MAX_FANOUT} {
+                    if {$loads > $TIE_MAX_FANOUT} {
                         lappend problems "[$inst getName] drives $loads pins"
                     }
                     continue
@@ -741,9 +758,6 @@ if {$spare_rule} {
                     }
                     set pin [[$iterm getMTerm] getName]
                     if {[$iterm isOutputSignal]} {
-                        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-                            lappend problems "[$inst getName]/$pin drives [$net getName]"
-                        }
                         continue
                     }
                     incr pins
@@ -762,7 +776,7 @@ if {$spare_rule} {
             }
         }
         report spare-ties [expr {[llength $problems] == 0 && $pins > 0}] \
-            "$pins spare inputs on $ties tie cells of their clusters, outputs open [join [lrange $problems 0 4] {, }]"
+            "$pins inputs of unused spares on $ties tie cells of their clusters, $used spares used [join [lrange $problems 0 4] {, }]"
     }
 }
 

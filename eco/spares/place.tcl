@@ -1,7 +1,7 @@
 # Spare cells of release 1.2, first stage: clusters placed and tied on a released routed level
 #
-# The clusters' centres are found by weighted k-medians over the level's registers, so that the spares stand
-# where registers are dense. Each cluster's cells then take free stretches of rows near its centre, where only
+# The clusters' centres are found by k-medians over the level's registers, so that the spares stand where
+# registers are dense. Each cluster's cells then take free stretches of rows near its centre, where only
 # decap or nothing stands, with every released cell locked. Every input is tied through tie cells of the
 # cluster, and spares, ties and their nets are marked do-not-touch. The incremental global route gives the
 # tie nets their routes, and the next stage routes them in detail.
@@ -168,9 +168,10 @@ proc place_cell {inst x y} {
 }
 
 # Cluster centres
-# Weighted k-medians in the Manhattan metric: each register goes to its nearest centre, and each centre moves
-# to the median of its registers. The first centre is the register nearest the median of all, and each next
-# one the register farthest from the centres so far, so the start covers the outliers and the result repeats.
+# K-medians in the Manhattan metric, each register counting once: each register goes to its nearest centre,
+# and each centre moves to the median of its registers. The first centre is the register nearest the median
+# of all, and each next one the register farthest from the centres so far, so the start covers the outliers
+# and the result repeats.
 proc nearest {point centres} {
     lassign $point x y
     set best 0
@@ -239,9 +240,10 @@ for {set round 0} {$round < $SPARE_KMEANS_ROUNDS} {incr round} {
 note "centres: $round rounds of k-medians"
 
 # Clusters
-# A centre in a keep-out or a full region moves to the place that its widest cell finds, searched in
-# doubling distances, and the other cells gather round that. Centres are numbered in bands of 200 um from south to north, and from west to east in a band. Each cluster's logic cells are placed from the
-# widest down, then its tie cells beside the pins they drive, at most TIE_MAX_FANOUT pins a tie.
+# Centres are numbered in bands of 200 um from south to north, and from west to east in a band. Each
+# cluster's logic cells are placed from the widest down, then its tie cells beside the pins they drive, at
+# most TIE_MAX_FANOUT pins a tie. A centre in a keep-out or a full region moves to the place that its widest
+# cell finds, searched in doubling distances, and the other cells gather round that.
 proc by_band {a b} {
     global dbu
     set band_a [expr {[lindex $a 1] / (200 * $dbu)}]
@@ -361,7 +363,7 @@ check_placement
 # Centre of each cluster as the mean of its cells' centres, and the farthest register from its nearest centre
 set placed_centres {}
 set by_cluster {}
-foreach inst [concat $spare_cells $tie_cells] {
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [concat $spare_cells $tie_cells]] {
     regexp "^(${SPARE_PREFIX}_c\\d+)_" [$inst getName] -> cluster
     set box [$inst getBBox]
     dict lappend by_cluster $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -370,13 +372,20 @@ dict for {cluster points} $by_cluster {
     set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
     lappend placed_centres [list $x $y]
-    lassign [dict get $wanted $cluster] wx wy
-    note [format "cluster %s: %d cells, centre (%.1f %.1f), %.1f um from its k-medians centre" $cluster \
-        [llength $points] [microns $x] [microns $y] [microns [expr {abs($x - $wx) + abs($y - $wy)}]]]
 }
 set farthest 0
+set served [lrepeat [llength $placed_centres] 0]
 foreach point $registers {
-    set farthest [expr {max($farthest, [lindex [nearest $point $placed_centres] 1])}]
+    lassign [nearest $point $placed_centres] index distance
+    lset served $index [expr {[lindex $served $index] + 1}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+foreach cluster [dict keys $by_cluster] centre $placed_centres count $served {
+    lassign $centre x y
+    lassign [dict get $wanted $cluster] wx wy
+    note [format "cluster %s: %d cells, centre (%.1f %.1f), %.1f um from its k-medians centre, nearest to %d registers" \
+        $cluster [llength [dict get $by_cluster $cluster]] [microns $x] [microns $y] \
+        [microns [expr {abs($x - $wx) + abs($y - $wy)}]] $count]
 }
 note [format "placement: %d spares and %d ties in %d clusters, %d decap and fill cells taken out, %d cells shifted by\
     legalization, farthest register %.1f um from a cluster (at most %.1f)" [llength $spare_cells] [llength $tie_cells] \

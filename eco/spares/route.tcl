@@ -1,8 +1,8 @@
 # Spare cells of release 1.2, second stage: detailed routing of the tie nets
 #
-# The router goes on from the released wires and routes the tie nets, moving what it must beside them. Trunks
-# keep their rule and layers as in 1.0's routing. A trunk that the router narrowed or took below the trunk
-# layers fails the stage, since the spares must leave the clock trees as released.
+# The router goes on from the released wires and routes the tie nets, moving what it must beside them, leaf
+# nets of the clocks included. Trunks keep their rule and layers as in 1.0's routing. A trunk that the router
+# narrowed or took below the trunk layers fails the stage, since the spares must leave the trunks as released.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -48,8 +48,11 @@ detailed_route -output_drc $BUILD/reports/spares_route_drc.rpt -droute_time_limi
 set violations [router_markers $BUILD/reports/spares_route_drc.rpt]
 
 # Changed wires
+lassign [clock_nets] trunk_nets leaf_nets
+set leaf_names [lmap net $leaf_nets { $net getName }]
 set changed {}
 set changed_trunks {}
+set changed_leaves {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
@@ -59,6 +62,9 @@ foreach net [$block getNets] {
         lappend changed $name
         if {$net in $trunk} {
             lappend changed_trunks $name
+        }
+        if {$name in $leaf_names} {
+            lappend changed_leaves $name
         }
     }
 }
@@ -93,6 +99,7 @@ set report [open $BUILD/reports/spares_route.txt w]
 foreach line [list \
         "route: $violations router violations" \
         "route: [llength $changed] nets with changed wires, [llength $changed_trunks] of them trunks" \
+        "route: [llength $changed_leaves] clock leaf nets with changed wires [lsort $changed_leaves]" \
         "route: [llength $narrowed] trunk nets off the trunk rule [lrange $narrowed 0 9]"] {
     puts $line
     puts $report $line
@@ -103,6 +110,10 @@ foreach name [lsort $changed] {
 }
 close $report
 
+# A failed route keeps its database for a look, under a name that no later stage opens.
+if {$violations || [llength $narrowed]} {
+    write_db $BUILD/spares_route.failed.odb
+}
 if {$violations} {
     error "route: $violations violations left, see $BUILD/reports/spares_route_drc.rpt"
 }

@@ -24,7 +24,7 @@ set SPARE_PREFIX spare
 set SPARE_TIE_HIGH_PINS {RESET_B}
 
 # Placement
-# Cluster centres come from rounds of weighted k-means over the registers of the level, and each cell takes
+# Cluster centres come from rounds of k-medians over the registers of the level, and each cell takes
 # the nearest free stretch of a row within the search distance of its centre.
 set SPARE_KMEANS_ROUNDS 60
 set SPARE_PLACE_SEARCH 120

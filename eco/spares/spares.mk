@@ -156,3 +156,14 @@ spares-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Pictures of the run record: each level with its clusters boxed in red
+.PHONY: spares-pictures
+spares-pictures: spares-final
+	@for level in $(SPARE_LEVELS); do \
+	  picture=$(RELEASE_12)/$$level/spares.png; \
+	  LEVEL=$$level BUILD=$(RELEASE_12)/$$level SPARE_PICTURE=$$picture QT_QPA_PLATFORM=offscreen $(pin) openroad -exit \
+	    -no_splash -threads $(THREADS) -log $(RELEASE_12)/$$level/logs/spares_picture.log $(SPARES_DIR)/picture.tcl \
+	    > /dev/null || exit 1; \
+	  convert $$picture -draw "$$(cat $$picture.draw)" -resize 800x -colors 64 runs/$${level}_1.2_spares.png || exit 1; \
+	done
