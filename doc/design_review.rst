@@ -175,3 +175,59 @@ then.
      - "Written while period 6 runs" is loose when periods have gaps: a write after chip 511 applies from period 7.
      - The example says "before chip 511 of period 6".
      - none beyond the documents
+
+Review of release 1.2
+---------------------
+
+The spare-cell plan was reviewed by a reader who had no part in it and had the requirements, the spare-cell
+section of the specification and the ECO's scripts. The reader worked concrete cases through it on the first
+1.2 layouts (a gate and a flop added from cluster c09 of the partition and from c21 at the top, tie loads, decap
+against the grid, the count and distance rule against the free rows) and measured the layouts where the plan
+depended on them. Count, mix, ties, keep-outs, the distance rule, the decap taken out (1.25% of the partition's
+decap, 0.17% of the top's; static drop unchanged at 0.132%) and the goals were recomputed and held. Each
+finding holds for the plan as it was then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The spare-cell list named, for a spare flop's clock, any leaf net of clk with a free place. In the partition clusters c00 and c01 got the SRAM clock net of SRAM 0 and 1 (97 um from c01), which arrives at 0.80 ns at the slow corner against the flops' 1.15 to 1.38 ns (spread 0.58 ns against the 0.3 ns bound); at the top nine clusters got the feed of partitions 0 and 1, which arrives 1.33 ns (slow) and 0.63 ns (fast) before the flops.
+     - The list offers only leaf nets that drive flops alone and come from the clk port through buffers alone, and the specification says why the others do not serve.
+     - spare-cell lists of signoff-07 (no SRAM or partition net named)
+   * - S2
+     - medium
+     - The list ignored how many places a net had: nets with one free place were named for up to nine clusters, and joining both flops of c14 to its named net gave a fanout of 9. Only 13 (partition) and 15 (top) ungated flop leaf nets have a free place, and most clusters lay over 150 um from theirs.
+     - The default is now the cluster's spare buffer as a new leaf buffer on the net that feeds the nearest leaf buffer (median 30 um and 21 um away); a leaf net is offered only with two free places and used only within 60 um. The list gives both, with the free places.
+     - spare-cell lists of signoff-07; a trial hook-up of c09 on a copy of the partition, where the floorplan check passes (eco-2)
+   * - S3
+     - medium
+     - The frozen check of both configurations fails on clock_tree and logic, each with the spare flops as added cells (56 and 62), while the specification keeps nothing under except. The reader showed that the sign-off's help gives an except list of spares as its example and says that an added flop goes under except, and proposed to list the spare flops there.
+     - None in the configurations: the specification keeps nothing under except, and the same help says that spares need no entry. The two items stand as 'tool:' rows of the pending list, and the floorplan check's spare-ties item (every spare clock pin on a tie net of its cluster, every spare output open) stands in for the spares.
+     - frozen items of signoff-07, open with their rows; spare-ties of the floorplan check
+   * - S4
+     - medium
+     - The floorplan check would fail on the first metal-only fix: a used spare's pins are on logic nets and its output drives one, a tie may lose its last load, a stitched spare flop upset the chain count, and the do-not-touch mark stopped the first disconnect.
+     - The check counts a spare whose output drives a net as used and leaves its pins to the fix, allows a tie without loads, counts a stitched spare as a chain member, and the specification's procedure clears do-not-touch on what it edits.
+     - trial hook-up of c09 (nand2, flop, buffer as leaf buffer) on a copy of the 1.2 partition: floorplan check passes (eco-2)
+   * - S5
+     - low
+     - "Weighted k-medians" had no weights: each register counts once, and a cluster serves 27 to 172 registers in the partition and 8 to 165 at the top, fewest spares a register in the densest groups.
+     - The specification says what the placement does and gives the spread; the placement report prints each cluster's register count.
+     - placement reports of eco-2
+   * - S6
+     - low
+     - "The clock trees stay exactly as released" did not hold for wires: the router rewired 10 leaf nets in the partition and 9 at the top (about 1 ps of arrival).
+     - Reworded: cells, places and sinks stay; the route stage lists the clock leaf nets that it changed.
+     - route reports of eco-2
+   * - S7
+     - low, from 1.0
+     - The nets from the top's last clock buffers into the partitions' clk pins (clknet_leaf_0_clk, clknet_leaf_1_clk) load no register, latch or SRAM and so are trunks, but the flow and the trunk report took a partition's clock pin for a leaf sink: both run about 1,050 um on Metal4 and Metal5 at 0.2 um, not 0.4 um, in 1.0, 1.1 and 1.2.
+     - The trunk report now counts them as trunks and fails on them (32 segments at each release). Routing them with the trunk rule in the 1.2 ECO was tried once: the feed of partitions 2 and 3 came out clean, but the router entered the clk pins of partitions 0 and 1 at 0.2 um for 1.24 um in four rounds. That change moves the clock arrival at every partition and was left out of 1.2, which keeps the trees as released; it stays pending for a release that may change the clock tree.
+     - own trunk report (fails, pending); eco-2 for the attempt

@@ -13,8 +13,10 @@ Releases
 release    commit    what it is
 =========  ========  =============================================================================================
 1.0        9a23935   both levels signed off (signoff-05, release-1.0); ``make handoff-1.0`` gives its views
-1.1        see the   release 1.0 with the lost-block report, made as an ECO on 1.0's routed top; the partition is
-           README    1.0's; ``make handoff`` gives its views
+1.1        9c843fc   release 1.0 with the lost-block report, made as an ECO on 1.0's routed top; the partition is
+                     1.0's; ``make handoff-1.1`` gives its views
+1.2        see the   release 1.1 with spare cells at both levels, made as ECOs on 1.0's routed partition and 1.1's
+           README    routed top; ``make handoff`` gives its views
 =========  ========  =============================================================================================
 
 What changed for the chip in 1.1:
@@ -28,6 +30,26 @@ What changed for the chip in 1.1:
   against 2.485 ns); the sign-off figures of 1.1 are in the README.
 * Scan chain 16 holds the 23 new flops and is 1,444 flops long; the other chains are as in 1.0.
 * 1.0 had no spare cells, and 1.1 has none either, so a later change cannot be made in metal alone.
+* The ECO moved 1.0's clock arrivals at the top a little: every flop of clk arrives as late or later, by 1.9 ps
+  on average and 21 ps at most at the fast corner, and 5.5 ps on average and 64 ps at most at the slow corner.
+  The most moved flops hang on the three feeding nets that took a new leaf buffer, and the mean arrival that
+  the port budgets count from moved by 2 ps (fast) and 6 ps (slow). The run record of the ECO has the figures.
+
+What changed for the chip in 1.2:
+
+* Function, registers, ports, pins, outline, abstract and supply pins are those of 1.1. The partition's
+  abstract is equal to 1.0's, and it is placed four times into the block as before.
+* Spare cells: 28 clusters in each partition (336 spares and 140 tie cells) and 31 at the block level (372
+  spares and 155 tie cells), each of two scan flops with reset, two inverters, two nand2, a nor2, an a22oi, an
+  o21ai, an xnor2, a mux2 and a buf_2, all at drive 1 but the buffer. Every input is tied (the flops' reset
+  high, all else low, the clock too), every output is open, and none is on a scan chain or a clock net, so
+  chains, clock trees and timing are those of 1.0 and 1.1. Each level's spare-cell list
+  (reports/spare_cells.txt in the views, written from the final database by eco/spares/spare_list.tcl) gives
+  every spare's cluster, cell and place, and for each cluster the nearest leaf net of clk with a free place for
+  a spare flop's clock. The specification's section on spare cells says how a metal-only fix uses them.
+* Placed cells: see the README, where the spares are counted apart from the logic.
+* The block's and the partition's layouts, netlists, wires, timing models and reports are new. The spares
+  took out decap: 787 decap and fill cells in each partition and 842 at the block level.
 
 Views
 -----
@@ -265,7 +287,9 @@ Known weaknesses
   each as not visible at the ports within the contract; that argument was not shown by simulation.
 * Thinnest margins of release 1.1 (signoff-06): hold +0.056 ns at the block level and flat hold +0.031 ns, both
   on the scan hop from u_detector.u_floor.mean[21] into tag_diff_a[0]'s scan input at the fast corner, a path of
-  1.0's logic that lost about 25 ps in the ECO for a reason not traced; setup +0.294 ns at the block level.
+  1.0's logic; setup +0.294 ns at the block level. The ECO shortened that hop's launching net (a gate it
+  replaced stood farther away) and loaded the capture clock's feeding net with a new leaf buffer, which together
+  took about 40 ps from it (the ECO's run record).
 * Thinnest margins of release 1.0 (signoff-05): hold +0.061 ns in the partition (u_store.u_decoder.rd_addr[4] into the
   SRAM's B_ADDR[4], fast), hold +0.081 ns at the block level (into u_detector.u_floor.square_work_a[16] on its
   scan input, fast), and flat hold +0.033 ns from a partition's decoder address into its SRAM. Setup is

@@ -603,8 +603,8 @@ Ties
 
 Every spare input is tied, and every spare output is left open. The flops' RESET_B is tied high, so a spare
 flop is never held in reset, and every other input, the clock, scan input and scan enable included, is tied
-low. A spare flop is therefore in no scan chain and on no clock net, and the chains and clock trees stay exactly
-those of 1.0 and 1.1. A cluster has 29 inputs to tie low and 2 to tie high, so it holds four sg13g2_tielo (8, 8,
+low. A spare flop is therefore in no scan chain and on no clock net, and the chains and the clock trees' cells
+and sinks stay those of 1.0 and 1.1. A cluster has 29 inputs to tie low and 2 to tie high, so it holds four sg13g2_tielo (8, 8,
 8 and 5 loads) and one sg13g2_tiehi, within the library's fanout limit of 8. Each tie cell is placed at the
 mean place of the pins that it drives. Spares, ties and tie nets are marked do-not-touch, so that no later
 repair sizes, buffers or removes them.
@@ -612,10 +612,13 @@ repair sizes, buffers or removes them.
 Placement
 ~~~~~~~~~
 
-The clusters are placed by weighted k-medians over the level's registers: each register goes to the nearest
-centre in the Manhattan metric, and each centre moves to the median of its registers, until no centre moves.
-The first centre is the register nearest the median of all, and each next one the register farthest from the
-centres so far, so the result repeats from run to run. Dense register groups therefore get more clusters.
+The clusters are placed by k-medians over the level's registers, each register counting once: each register
+goes to the nearest centre in the Manhattan metric, and each centre moves to the median of its registers, until
+no centre moves. The first centre is the register nearest the median of all, and each next one the register
+farthest from the centres so far, so the result repeats from run to run. The clusters therefore follow the
+registers' density by area, not by count: a cluster is the nearest to between 27 and 172 registers in the
+partition and between 8 and 165 at the top, and the densest groups (the register file at the top) have the
+fewest spares a register.
 
 Spares stand only in the free rows. At both levels these exclude the macro and partition halos (4 um round
 every SRAM of the partition and every partition at the top, 10 um round the scheduler SRAM) and the layout's
@@ -644,8 +647,10 @@ Routing
 ~~~~~~~
 
 Only the tie nets are new. The incremental global route gives them routes, and the detailed router goes on from
-the released wires. It may move a released net where a new pin needs access, and every trunk keeps the
-trunk rule and layers of the 1.0 flow, so the stage fails if a trunk is narrowed or leaves Metal4 and Metal5.
+the released wires. It may move a released net where a new pin needs access, leaf nets of the clocks included
+(10 in the partition and 9 at the top, which moved the flops' arrival by about 1 ps), so the clock trees keep
+their cells, places and sinks but not every wire. Every trunk keeps the trunk rule and layers of the 1.0 flow,
+and the stage fails if a trunk is narrowed or leaves Metal4 and Metal5.
 Slew, capacitance, fanout, setup and hold are then read on the extracted wires in both modes, and the repairs
 run only where something fails, with every released cell and every spare locked. The spares do not load any
 released net, so nothing is expected to fail. 1.0's final stage adds fill and writes the layout and views.
@@ -669,10 +674,14 @@ nets_rerouted       5 K + 31 K    each tie net, and one released net for each of
                                   whose access the router may have to clear
 ==================  ============  ============================================================================
 
-That is 476 cells and 1,008 nets at the partition and 527 cells and 1,116 nets at the top. The frozen table
-starts from the released routed layout (1.0's partition DEF, 1.1's top DEF) and keeps the ports, pin shapes
-and order, the outline, every released cell's place, the clock tree and the logic, with nothing under except,
-since decap and fill are not counted.
+That is 476 cells and 1,008 nets at the partition and 527 cells and 1,116 nets at the top. Because cells_added
+is exactly the planned spares and ties, a repair buffer would fail the goal, which is what we want: the spares
+must not need one. The frozen table starts from the released routed layout (1.0's partition DEF, 1.1's top
+DEF) and keeps the ports, pin shapes and order, the outline, every released cell's place, the clock tree and
+the logic, with nothing under except, since decap and fill are not counted. The sign-off's frozen check counts
+each spare flop as an added register and clock-tree sink although its clock is tied and its output open, and it
+takes the spare gates as no change; those two items stand open as a fault of the check, with the floorplan
+check's spare-ties item in their place.
 
 Metal-only changes with the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -686,20 +695,29 @@ strip runs on Metal5 over it (east to west only), and a fix that needs spares on
 takes them from a cluster in the columns or the channels beside it.
 
 For each spare input that the fix uses, the pin is taken off its tie net and wired to the logic, and the tie
-cell keeps its other loads. A tie cell whose last load goes is left in place. A spare flop needs four more
+cell keeps its other loads. A tie cell whose last load goes is left in place. The spares, ties and tie nets are
+do-not-touch, so the fix clears that mark on the cells and nets that it edits. A spare flop needs four more
 connections:
 
-* its clock, from a leaf net of clk that comes from the clk port through buffers alone (a gated leaf net would
-  gate the flop with another register group's enable, unless the fix belongs to that group) and has a free
-  place under the fanout limit of 8. The spare-cell list names the nearest such net of each cluster and its
-  distance. Where that distance is long (over about 150 um), the cluster's spare buffer serves as a new leaf
-  buffer instead, fed from the net that feeds the nearest leaf buffer, as release 1.1 fed its new leaf buffers,
-  and wired on Metal4 and Metal5 at trunk width. Either way the flop's clock arrival must be timed against the
-  0.3 ns flop skew bound, and the clock-tree change is listed in that ECO's frozen table;
+* its clock. By default the cluster's spare buffer becomes a new leaf buffer, fed from the net that feeds the
+  nearest leaf buffer of a flop leaf net of clk, as release 1.1 fed its new leaf buffers, and that feeding net
+  must have a free place under the fanout limit of 8. The spare-cell list names that net for each cluster with
+  its free places and the distance to the leaf buffer beside which the spare buffer joins it (11 to 325 um in
+  the partition, median 30 um, and 1 to 295 um at the top, median 21 um); once a fix takes a net's last place,
+  the next nearest serves. The feeding net is a trunk, so its new branch is wired on Metal4 and Metal5 at trunk
+  width with a via stack at the spare buffer. A flop may instead join a leaf net directly where the list names
+  one within 60 um with two free places. Only leaf nets that drive flops alone and come from the clk port
+  through buffers alone count: a leaf behind a clock gate would gate the flop with another group's enable,
+  and the nets into an SRAM's or a partition's clock pins arrive 0.5 to 1.3 ns before the flops. Either way the
+  fix must time the flop's clock against the 0.3 ns flop skew bound and the hold of its paths, and list the
+  clock-tree change in its own frozen table;
 * its reset, from the nearest buffer of the core reset with a free place;
 * its scan enable, from the nearest buffer of scan_en with a free place;
 * its scan input and output, either stitched into the nearest core chain as release 1.1 did (chain lengths and
   the stitch record change) or left tied, in which case the flop is not tested by scan and the fix says so.
+
+The floorplan check counts a spare whose output drives a net as used and leaves its pins to the fix, and counts
+a stitched spare flop as a chain member, so the spare rule still holds for the spares that are left.
 
 The change is then routed, extracted and timed as any ECO, and signed off with a frozen table whose keep list
 holds base_layers.

@@ -1,7 +1,7 @@
 ECOs after release 1.0
 ======================
 
-Release 1.0 (tag v1.0) stays buildable as it is: its RTL, testbench, constraints and layout scripts are not
+Release 1.0 (commit 9a23935) stays buildable as it is: its RTL, testbench, constraints and layout scripts are not
 edited afterwards, so ``make`` rebuilds its routed databases exactly. A later change goes in either as a new
 release, with a new freeze and a whole sign-off, or as an ECO in this folder.
 
@@ -17,8 +17,9 @@ Its sign-off configuration lives beside the others, as ``signoff/LEVEL_NAME.toml
 limits, reads the patched RTL and its synthesis, holds the released layout in a ``[frozen]`` table and states
 the ECO's own targets as goals.
 
-Release 1.0 has no spare cells, so no change to it can be metal-only: every ECO places new cells, takes out
-decap cells to make room for them, and changes the base layers in that region.
+Releases 1.0 and 1.1 have no spare cells, so no change to them can be metal-only: their ECOs place new cells,
+take out decap cells to make room for them, and change the base layers in that region. Release 1.2 adds spare
+clusters to both levels, so that the next fix can be made in metal alone.
 
 lost_blocks (release 1.1)
 -------------------------
@@ -44,3 +45,28 @@ frozen_except.toml          the committed copy of those exceptions, checked agai
 
 Release 1.1 has its own build root, ``build/release-1.1``, with the ECO's top as ``markhor_idm`` and a link to
 1.0's partition, so that 1.0's rules for the final layout, GDS, views and reports serve it unchanged.
+
+spares (release 1.2)
+--------------------
+
+Clusters of spare cells on 1.0's routed partition and 1.1's routed top, with every released cell in place. The
+specification's section on spare cells gives the count, mix, ties, placement rule and targets, and the run
+record ``runs/eco-2.rst`` the result. No RTL changes: the partition's RTL is 1.0's and the top's is 1.1's.
+
+==========================  ==============================================================================
+file                        role
+==========================  ==============================================================================
+settings.tcl                the cluster's mix, the share of spares, the pins tied high, placement settings
+rules.tcl                   count, keep-outs, free rows and register distance, shared with the floorplan check
+place.tcl                   cluster centres, placement in free rows, tie cells, incremental global route
+route.tcl                   detailed routing of the tie nets, with the trunk rule held
+repair.tcl                  limits and slack on extracted wires in each mode, repairs only where needed
+spare_list.tcl              the spare-cell list of a final layout, for the hand-off
+picture.tcl                 the picture of a level with its clusters, for the run record
+spares.mk                   the stages of both levels, 1.2's final layouts, views, lists and own checks
+==========================  ==============================================================================
+
+Release 1.2 has its own build root, ``build/release-1.2``, with both levels. The partition's stages start from
+``build/idm_channel/eco.odb`` and the top's from ``build/release-1.1/markhor_idm/eco.odb``, both routed and
+before fill, and 1.0's rules then make the final layouts, GDS, views and reports there. The top reads the 1.2
+partition's views and GDS.

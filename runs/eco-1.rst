@@ -108,3 +108,52 @@ nets_rerouted       4P = 2,124   1,661
 
 Decap and fill cells are not counted by the frozen check: 821 decap cells were taken out and new decap and fill
 placed in the gaps, so the ECO is not metal-only, and 1.0 has no spare cells that would have made it so.
+
+What moved the hold of the scan hop
+-----------------------------------
+
+The review of 1.1 asked what took the margin of the hop from u_detector.u_floor.mean[21] into the scan input
+of tag_diff_a[0]. We timed that hop on the final layouts of 1.0 and 1.1 (the build of commit 7fec953, which
+rebuilds both exactly), one session a corner, with the flow's extracted wires scaled to the corner as the views
+are, the derates and uncertainties of the SDC and propagated clocks. Note first that 1.0's worst hold in
+signoff-05, +0.081 ns, is another hop (into square_work_a[16]'s scan input): the sign-off has no figure for
+this hop in 1.0, so the fall from +0.081 to +0.056 ns is not this hop's own change. On the flow's wires the hop
+itself went from +0.132 to +0.0905 ns at the fast corner, the same in both modes:
+
+=========================================  ===========  ===========  ===========
+figure at the fast corner (ns)             1.0          1.1          change
+=========================================  ===========  ===========  ===========
+launch clock at mean[21]/CLK               0.8986       0.9002       +0.0016
+capture clock at tag_diff_a[0]/CLK         1.1105       1.1206       +0.0101
+data path, CLK to Q to SCD                 0.1853       0.1588       -0.0265
+library hold time                          -0.0998      -0.0933      +0.0065
+data required time                         0.9520       0.9685       +0.0165
+slack                                      +0.1320      +0.0905      -0.0415
+=========================================  ===========  ===========  ===========
+
+Four fifths of the loss is in the data path. The patch stage removed the 1.0 gate _13635_, which stood about
+157 um east of the flop, from the net mean[21] and put the patch's eco_cell13444 input in its place 36 um away.
+The net was routed again at half its length (225 to 112 um, 0.0395 to 0.0213 pF), so the flop's clock-to-output
+fell by 26.5 ps, and the sharper edge at the scan input raised the library hold time by 6.5 ps. The rest is the
+capture clock: the new leaf buffer eco_clkbuf_leaf_1 hangs on clknet_8_18__f_clk, which also feeds the capture
+flop's leaf buffer clkbuf_leaf_138_clk, and took that net from 7 to 8 loads (0.0765 to 0.0936 pF), which
+slowed its driver by 5 ps and the leaf buffer by 3 ps. About 2.5 ps more came from trunk nets above it whose
+capacitance rose by 2 to 5 fF with the same loads and length, which we read as coupling to wires that the ECO
+routed nearby; that was not traced net by net. OpenROAD with its own extraction of both DEFs gave the same
+picture (+0.071 to +0.031 ns, which is the flat hold of signoff-06).
+
+The ECO did move 1.0's clock arrivals. Over the 2,842 flops of clk at the top, taking the mean of early and late
+arrival as the port budgets do, every flop arrives as late or later in 1.1:
+
+======  ==========  ===============  ================  ============================
+corner  max change  mean abs change  flops over 5 ps   mean arrival 1.0 to 1.1
+======  ==========  ===============  ================  ============================
+fast    +21.2 ps    1.9 ps           168               1.0261 to 1.0279 ns
+slow    +64.0 ps    5.5 ps           1,077             2.6086 to 2.6141 ns
+======  ==========  ===============  ================  ============================
+
+The flops under the three feeding nets that gained a leaf buffer moved most: clknet_8_24__f_clk (40 flops,
++20.0 ps fast and +61.7 ps slow on average), clknet_8_18__f_clk (56, +9.5 and +30.4 ps) and clknet_8_17__f_clk
+(56, +8.4 and +22.7 ps); all others moved +1.3 ps fast and +3.8 ps slow on average. The largest change is on
+clknet_leaf_177_clk (warmup_count, warmup_reload and rp_length of the decision unit and register file), +21.1 ps
+fast and +64.0 ps slow. The flop skew stayed within the bound (0.173 ns slow, own clock report of signoff-06).
