@@ -307,7 +307,7 @@ gate-netlist:
 	test -s $(GATE_RUN)/$(GATE_STAGE).v
 
 scan-shift: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
-	$(call gate_check,scan_shift) $(SCAN_RECORDS)
+	$(call gate_check,scan_shift) $(SCAN_RECORDS) $(SCAN_SHIFT_SPARES)
 
 xprop: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
 	$(call gate_check,xprop) $(if $(XPROP_REPLACE),--replace $(XPROP_REPLACE))

@@ -13,6 +13,20 @@ idm_channel,setup_slack_ns,0.336673
 idm_channel,synth_cells,13133
 idm_channel,timed_endpoints,14020
 idm_channel,wire_length_um,874845
+idm_channel_spares,bench_block_cycles,2048
+idm_channel_spares,bench_erasure_latency_cycles,26
+idm_channel_spares,cell_area_um2,344478
+idm_channel_spares,core_area_um2,1.37481e+06
+idm_channel_spares,die_area_um2,1.39175e+06
+idm_channel_spares,excepted_endpoints,0
+idm_channel_spares,exceptions,2
+idm_channel_spares,hold_slack_ns,0.060924
+idm_channel_spares,period_ns,7.2727
+idm_channel_spares,power_mw,19.5671
+idm_channel_spares,setup_slack_ns,0.336705
+idm_channel_spares,synth_cells,13133
+idm_channel_spares,timed_endpoints,14020
+idm_channel_spares,wire_length_um,879144
 markhor_idm,bench_block_cycles,2048
 markhor_idm,bench_erasure_latency_cycles,26
 markhor_idm,cell_area_um2,336254
@@ -43,3 +57,18 @@ markhor_idm_lost_blocks,setup_slack_ns,0.293744
 markhor_idm_lost_blocks,synth_cells,13055
 markhor_idm_lost_blocks,timed_endpoints,17325
 markhor_idm_lost_blocks,wire_length_um,2.00249e+06
+markhor_idm_spares,bench_block_cycles,2048
+markhor_idm_spares,bench_erasure_latency_cycles,26
+markhor_idm_spares,cell_area_um2,347588
+markhor_idm_spares,core_area_um2,1.27277e+07
+markhor_idm_spares,die_area_um2,1.27902e+07
+markhor_idm_spares,excepted_endpoints,266
+markhor_idm_spares,exceptions,12
+markhor_idm_spares,hold_slack_ns,0.055597
+markhor_idm_spares,max_delays_ns,47.2727
+markhor_idm_spares,period_ns,7.2727
+markhor_idm_spares,power_mw,101.899
+markhor_idm_spares,setup_slack_ns,0.293605
+markhor_idm_spares,synth_cells,13055
+markhor_idm_spares,timed_endpoints,17325
+markhor_idm_spares,wire_length_um,2.00655e+06

@@ -34,12 +34,18 @@ def read_record(path):
     return chains
 
 
-def unchained_flops(netlist, record, chains):
-    """Every scan flop of the netlist must be on one of the record's chains."""
-    flops = len(re.findall(r"\.SCD\s*\(", gate_sim.need(netlist).read_text()))
+def unchained_flops(netlist, record, chains, spare_prefix=None):
+    """Every scan flop of the netlist must be on one of the record's chains, but the spare flops, which are
+    tied off and on no chain."""
+    text = gate_sim.need(netlist).read_text()
+    flops = len(re.findall(r"\.SCD\s*\(", text))
+    spares = 0
+    if spare_prefix:
+        spares = len(re.findall(rf"^\s*\S+\s+{re.escape(spare_prefix)}\S*\s*\([^;]*?\.SCD\s*\(", text, re.M))
+        flops -= spares
     chained = sum(chain["length"] for chain in chains.values())
     if flops != chained:
-        return [f"{netlist} holds {flops} scan flops, and the chains of {record} {chained}"]
+        return [f"{netlist} holds {flops} scan flops besides {spares} spares, and the chains of {record} {chained}"]
     return []
 
 
@@ -47,7 +53,7 @@ def expected_chains(args):
     """Each chain's clock, length and origin, and any flop left off the chains. At the top, chain 4k + j is
     chain j of the partition's copy k."""
     own = read_record(args.record)
-    problems = unchained_flops(args.netlist, args.record, own)
+    problems = unchained_flops(args.netlist, args.record, own, args.spare_prefix)
     chains = {index: dict(chain, source=args.level) for index, chain in own.items()}
 
     if args.level != gate_sim.PARTITION:
@@ -56,7 +62,7 @@ def expected_chains(args):
         inner = read_record(args.partition_record)
         if sorted(inner) != list(range(len(inner))):
             raise gate_sim.CannotRun(f"{args.partition_record}: chains are not numbered from 0")
-        problems += unchained_flops(args.partition_netlist, args.partition_record, inner)
+        problems += unchained_flops(args.partition_netlist, args.partition_record, inner, args.spare_prefix)
         copies = re.findall(rf"^\s*{gate_sim.PARTITION}\s+\S+\s*\(", gate_sim.need(args.netlist).read_text(), re.M)
         for copy in range(len(copies)):
             for index, chain in inner.items():
@@ -120,6 +126,7 @@ def main():
     parser.add_argument("--run", required=True, type=Path)
     parser.add_argument("--simulate", required=True, help="command of one run, with {top} and {files}")
     parser.add_argument("--timeout", type=float, default=600)
+    parser.add_argument("--spare-prefix", help="instance names of spare flops, which stand on no chain")
     args = parser.parse_args()
 
     try:

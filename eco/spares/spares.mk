@@ -120,7 +120,7 @@ $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_list,$(level))))
 SPARES_SIGNOFF_ROOT := $(RELEASE_12)/signoff
 SPARE_CHECK_SETTINGS := SPARE_SETTINGS=$(SPARES_DIR)/settings.tcl
 
-.PHONY: spares-signoff-root spares-floorplan-check spares-scan-shift spares-xprop spares-own-checks spares-checks
+.PHONY: spares-signoff-root spares-synth-links spares-floorplan-check spares-scan-shift spares-xprop spares-own-checks spares-checks
 
 spares-signoff-root:
 	@mkdir -p $(SPARES_SIGNOFF_ROOT)
@@ -137,7 +137,8 @@ spares-floorplan-check: spares-final
 spares-scan-shift: spares-final
 	@status=0; \
 	for level in $(SPARE_LEVELS); do \
-	  $(call release_12,$$level) GATE_RUN=$(RELEASE_12)/gatesim/$$level scan-shift || status=1; \
+	  $(call release_12,$$level) GATE_RUN=$(RELEASE_12)/gatesim/$$level SCAN_SHIFT_SPARES="--spare-prefix spare_c" \
+	    scan-shift || status=1; \
 	done; \
 	exit $$status
 
@@ -145,7 +146,14 @@ spares-xprop: spares-final
 	$(call release_12,idm_channel) GATE_RUN=$(RELEASE_12)/gatesim/idm_channel xprop
 	$(call release_12,$(TOP_LEVEL)) GATE_RUN=$(RELEASE_12)/gatesim/$(TOP_LEVEL) XPROP_REPLACE="$(ECO_REPLACED)" xprop
 
-spares-own-checks: spares-final spares-signoff-root
+# The constraint check reads each level's synthesized netlist, which 1.2 takes from 1.0's partition and 1.1's
+# top.
+spares-synth-links:
+	@mkdir -p $(RELEASE_12)/idm_channel $(RELEASE_12)/$(TOP_LEVEL)
+	@ln -sfn ../../idm_channel/synth $(RELEASE_12)/idm_channel/synth
+	@ln -sfn ../../release-1.1/$(TOP_LEVEL)/synth $(RELEASE_12)/$(TOP_LEVEL)/synth
+
+spares-own-checks: spares-final spares-signoff-root spares-synth-links
 	$(MAKE) --no-print-directory BUILD_ROOT=$(RELEASE_12) SIGNOFF_ROOT=$(SPARES_SIGNOFF_ROOT) own-checks
 
 # Every own check of 1.2, each run even when one before failed
