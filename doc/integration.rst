@@ -42,12 +42,14 @@ What changed for the chip in 1.2:
 * Spare cells: 28 clusters in each partition (336 spares and 140 tie cells) and 31 at the block level (372
   spares and 155 tie cells), each of two scan flops with reset, two inverters, two nand2, a nor2, an a22oi, an
   o21ai, an xnor2, a mux2 and a buf_2, all at drive 1 but the buffer. Every input is tied (the flops' reset
-  high, all else low, the clock too), every output is open, and none is on a scan chain or a clock net, so
-  chains, clock trees and timing are those of 1.0 and 1.1. Each level's spare-cell list
-  (reports/spare_cells.txt in the views, written from the final database by eco/spares/spare_list.tcl) gives
-  every spare's cluster, cell and place, and for each cluster the nearest leaf net of clk with a free place for
-  a spare flop's clock. The specification's section on spare cells says how a metal-only fix uses them.
-* Placed cells: see the README, where the spares are counted apart from the logic.
+  high, all else low, the clock too), every output is open, and none is on a scan chain or a clock net, so the
+  chains and the clock trees' cells and sinks are those of 1.0 and 1.1. The router moved some neighbouring
+  wires, clock leaf nets among them, by about 1 ps of arrival; the timing figures of 1.2 are in the README.
+  Each level's spare-cell list (reports/spare_cells.txt in the views, written from the final database by
+  eco/spares/spare_list.tcl) gives every spare's cluster, cell and place, and for each cluster the clock points
+  for its spare flops. The specification's section on spare cells says how a metal-only fix uses them.
+* Placed cells: 18,720 in each partition (18,244 of logic, 336 spares, 140 ties) and 20,024 at the block level
+  (19,497 of logic, 372 spares, 155 ties), 94,904 in all (signoff-07).
 * The block's and the partition's layouts, netlists, wires, timing models and reports are new. The spares
   took out decap: 787 decap and fill cells in each partition and 842 at the block level.
 
@@ -119,6 +121,11 @@ left nominal. The modes are func (clk at 137.5 MHz) and shift (scan shift at 25 
      - block
      -
      - clock-trunk report of the routed block
+   * - reports/spare_cells.txt
+     - block
+     -
+     - the block's own spare cells (release 1.2): each spare and tie cell with its cluster and place, and for
+       each cluster the clock points for its spare flops
    * - idm_channel/idm_channel.gds
      - partition
      -
@@ -163,6 +170,10 @@ left nominal. The modes are func (clk at 137.5 MHz) and shift (scan shift at 25 
      - partition
      -
      - clock-trunk report of the routed partition
+   * - idm_channel/reports/spare_cells.txt
+     - partition
+     -
+     - the partition's spare cells (release 1.2), in the partition's own coordinates
 
 Each timing report comes from a session of its own with one corner's views and wires, the final layout and the
 mode's constraints, with the clocks propagated on the built tree.
@@ -301,8 +312,19 @@ Known weaknesses
   u_detector.u_floor.u_squarer.cross_product (bits 10 and up in 1.0, 6 to 20 in 1.1). The
   own check squarer-equiv proves the squarer synthesized alone equal to its RTL, but not the squarer's cells
   inside the block's netlist.
-* No pending item: every check of the sign-off and every own check passed (signoff-05 for 1.0, signoff-06 and
-  release-1.1 for 1.1).
+* The top's two clock feeds of the partitions (clknet_leaf_0_clk into partitions 0 and 1, clknet_leaf_1_clk
+  into 2 and 3) are clock trunks, since they load no register, latch or SRAM, but run on Metal4 and Metal5 at
+  the default 0.2 um, in 1.0, 1.1 and 1.2. The flow and its trunk report took a partition's clock pin for a
+  leaf sink; the report now counts them and fails on 32 segments at each release (pending). Their layers are
+  the trunk layers, and their delay is in every timing run.
+* Release 1.2's sign-off stands open on the frozen check's clock-tree and logic items, which count the spare
+  flops as added sinks and registers ('tool:' rows of the pending list). 1.0 and 1.1 passed every check of the
+  sign-off (signoff-05, signoff-06, release runs), and their own checks passed before the trunk report was
+  corrected.
+* Spare flops take their clock from a feed net of the clk tree through the cluster's spare buffer, 1 to 325 um
+  from the cluster; the fix that uses one must time its clock arrival and hold against the 0.3 ns flop skew
+  bound. The decap taken out for the spares is 1.25% of the partition's decap (35 to 47% within 50 um of a
+  cluster); no dynamic drop analysis was made.
 * LOST_BLOCKS saturation is not reached by the bench; the model's self-test covers it.
 
 Contracts

@@ -24,6 +24,8 @@ route-05    markhor_idm  8      final           +0.536     0         +0.030     
 route-06    idm_channel  8      final           +0.562     0         +0.094     0         0      n/a
 route-06    markhor_idm  8      final           +0.550     0         +0.095     0         0      n/a
 eco-1       markhor_idm  8      final (1.1)     +0.527     0         +0.079     0         0      n/a
+eco-2       idm_channel  8      final (1.2)     +0.315     0         +0.069     0         0      n/a
+eco-2       markhor_idm  8      final (1.2)     +0.526     0         +0.079     0         0      n/a
 ==========  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
 
 Sign-off and check runs:
@@ -65,6 +67,18 @@ signoff-06      all          make signoff on a clean clone of 9c843fc: partition
 top-1.0-rerun   markhor_idm  whole run of 1.0's top on the signoff-06 build: not ended at landing, 20 checks passed
                              (routing and lvs among them), no verdict
 release-1.1     1.1 top      release run on the build of signoff-06: SIGNOFF PASS, 33 checks, record within 2%
+spares-try      1.2 both     frozen and other groups on the first 1.2 layouts: frozen fails on the spare flops
+                             alone (clock_tree, logic), goals and faults (5 of 5) pass
+spares-whole    idm_channel  whole run of the 1.2 partition on the working build: 29 checks pass, frozen open
+                             (tool rows), record not yet written
+signoff-07      all          make signoff on a clean clone of c833282: SIGNOFF OPEN at both 1.2 levels (28 and
+                             29 checks pass), frozen open on the spare flops alone (tool rows), top setup +0.294 ns,
+                             hold +0.056 ns; own checks of 1.2: trunk report, scan shift and SDC check fail, then
+                             all but the trunk report pass after 6f76eff on the same build
+release-1.2     1.2 both     release runs on the build of signoff-07: SIGNOFF FAIL at both on the frozen items
+                             (no open item allowed), top levels too; 29 and 30 checks pass, record within 2%
+top-1.0-07      1.0 both     make signoff-1.0 on the build of signoff-07: SIGNOFF PASS at both levels (29 and
+                             30 checks), own checks pass but the corrected trunk report
 ==============  ===========  =======================================================================================
 
 Records:
@@ -86,7 +100,11 @@ Records:
 - release-1.0.rst: the release runs of both levels.
 - eco-1.rst: the ECO of release 1.1 on 1.0's routed top, its stages, figures and frozen check.
 - release-1.1.rst: the clean rebuild signoff-06 and the release run of 1.1.
+- eco-2.rst: the spare cells of release 1.2 at both levels, their stages, figures, frozen check and the checks
+  on bad inputs.
+- release-1.2.rst: the clean rebuild signoff-07, the release runs of 1.2 and the whole run of 1.0 on that build.
 - reports/: summary lines of the sign-off runs.
 
-Pictures: markhor_idm_1.1_eco_region.png (the ECO's new cells), idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
+Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from
+signoff-07's build), markhor_idm_1.1_eco_region.png (the ECO's new cells), idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
 all of route-06 (the build of signoff-05).

@@ -28,3 +28,14 @@ antennas and grid) are outside the block's runs.
 The hand-off views were built by ``make handoff`` on a fresh clone of commit dc4a037 with an empty build folder:
 48 files in 104 s, with both levels' final DEFs identical (md5) to those of signoff-05. CI (``make ci``) passed on
 a clean clone of the same commit, 8 passed and 0 failed in 8 minutes.
+
+Whole run on the build of release 1.2
+-------------------------------------
+
+signoff-06's run of 1.0's top lost three checks to a process ended by a name pattern, and a second whole run
+on that build had not ended when 1.1 landed. ``make signoff-1.0`` on the build of signoff-07 (commit c833282,
+which rebuilds 1.0's layouts byte for byte) gave SIGNOFF PASS at both levels, 29 checks for the partition and
+30 for the top, with setup +0.297 ns, hold +0.081 ns and 101.7 mW at the top and every figure within 2% of the
+record (runs/release-1.2.rst, reports/markhor_idm_top-1.0-07.txt). 1.0's own checks passed there too, but the
+trunk report, which has since been corrected to count the top's clock feeds of the partitions as trunks and
+fails on them (pending).

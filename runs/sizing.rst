@@ -30,3 +30,20 @@ That reaches 76,500 at L = 6.8, below the allowed range, so LAGS is set to 8, it
 estimate of 81,000 placed cells (6% over the plan's figure). A sweep then takes 64 periods and the erasure
 latency budget is 26 cycles. The outlines of both levels are derived by the flow from the synthesized netlist,
 so they follow the new size without further settings. The counts at LAGS = 8 are in the table of runs.
+
+Placed cells by release
+-----------------------
+
+Placed cells are every instance but fill and decap, the macros aside; the spares and their tie cells of release
+1.2 are counted apart from the logic.
+
+=========  ==================  =====================  ==================  ==================  ===========
+release    partition (each)    top                    logic, whole        spares and ties     whole
+=========  ==================  =====================  ==================  ==================  ===========
+1.0        18,244              19,281                 92,257              none                92,257
+1.1        18,244              19,497                 92,473              none                92,473
+1.2        18,720 (476 spare)  20,024 (527 spare)     92,473              2,431               94,904
+=========  ==================  =====================  ==================  ==================  ===========
+
+The figures are the sign-off's placed cells of signoff-05 (1.0), signoff-06 (1.1) and signoff-07 (1.2). The
+spares of 1.2 are 1,716 cells (4 x 336 + 372) and their ties 715 (4 x 140 + 155).

@@ -1,0 +1,128 @@
+release-1.2: clean rebuild signoff-07, the release runs of 1.2 and 1.0's top on the same build
+================================================================================================
+
+Release 1.2 is release 1.1 with spare cells at both levels (runs/eco-2.rst). Its record rests on runs on the
+build of commit c833282: signoff-07, one ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone with an empty
+build folder, then whole runs of both 1.2 configurations with ``--release``, then ``make signoff-1.0`` for a
+whole-run verdict of 1.0's unchanged top on the same build. The commits after c833282 change documents, the
+tool notes and records only. The clone had no lock folder beside it, so the lock check of each run there reads
+N/A; in the project's own checkout, and in CI, the lock check of both 1.2 configurations passes.
+
+signoff-07
+----------
+
+``make signoff`` rebuilt both levels of 1.0 from synthesis to GDS, 1.1's ECO on 1.0's routed top and 1.2's
+spare cells on both, then ran the sign-off command on both 1.2 configurations and every own check of 1.2. It
+ended with exit 2 after 4,139 s: both configurations gave SIGNOFF OPEN, and three own checks failed.
+
+===================================  ===================  ======  ==========================================
+configuration                        verdict              time    main figures
+===================================  ===================  ======  ==========================================
+idm_channel_spares (1.2 partition)   SIGNOFF OPEN, 28     ~900 s  setup +0.337 ns, hold +0.061 ns, 19.57 mW,
+                                     passed, frozen open          IR 0.132%, 476 cells added, 255 nets
+markhor_idm_spares (1.2 top)         SIGNOFF OPEN, 29     2,882 s setup +0.294 ns, hold +0.056 ns, 101.9 mW,
+                                     passed, frozen and           IR 0.421%, 527 cells added, 266 nets,
+                                     levels open                  faults 5 of 5
+===================================  ===================  ======  ==========================================
+
+At both levels every check passes but frozen, whose clock_tree and logic items count the spare flops, and
+nothing else, as added. They stand open as 'tool:' rows. The top's levels check stands open too, because the
+partition's run is OPEN. The top's faults check planted the five faults of the lost-block logic and the bench
+caught each. The lines of both runs are in reports/idm_channel_spares_signoff-07.txt and
+reports/markhor_idm_spares_signoff-07.txt::
+
+    OPEN  frozen       5 of 7 items passed, 147 s
+            fail clock_tree: 62 changes: spare_c00_flop0 (added), spare_c00_flop1 (added), ... and 57 more
+            fail logic: 62 changes: spare_c00_flop0 (added), spare_c00_flop1 (added), ... and 57 more
+    PASS  lvs          11 of 11 items passed, 1564 s
+    PASS  drc          3 of 3 items passed, 2882 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail idm_channel: build/signoff/idm_channel_spares/report.json says OPEN
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 116 s
+    SIGNOFF OPEN markhor_idm_spares (not signed off): 29 passed; open: frozen, levels; not applicable: lock,
+    rebuilt, record
+
+The --record run wrote both configurations' figures into runs/signoff.csv (14 and 15 figures), committed in
+6f76eff.
+
+Three own checks failed in signoff-07. The trunk report of the top failed on the two clock feeds of the
+partitions, as the review had found (pending). The scan shift counted the 56 and 62 spare flops as scan flops
+on no chain, and the constraint check found no synthesized netlist in 1.2's build root. Commit 6f76eff leaves
+spare flops out of the scan shift's count and links the synthesis that each 1.2 level keeps (1.0's partition,
+1.1's top); ``make spares-checks`` on the same build then gave (reports/own_checks-1.2_signoff-07.txt):
+
+=======================  ===================================================================================
+check                    result on 1.2
+=======================  ===================================================================================
+trunk report             partition 135 trunk nets, 0 failed; top 134 trunk nets, 1,630 segments, 32 failed
+                         (the two clock feeds of the partitions, pending)
+floorplan check          all passed at both levels, spare rule included: farthest register 180.9 of 184.2 um
+                         and 300.2 of 408.1 um; 868 and 961 spare inputs tied in their clusters
+scan shift               partition 4 chains, top 19 chains passed, lengths as 1.0 and 1.1 (1,444, 1,421, 72)
+four-state simulation    RTL and netlist: partition 6 outputs known, top 15, 0 unknown
+SDC check                both levels and modes, 0 failed
+clock report             clk flop skew: partition 0.253 ns slow, 0.151 ns fast; top 0.173 and 0.113 ns
+electromigration         no layer over its limit; worst 0.232 of the DC limit (VSS Metal1 at the top)
+IR share                 0.132% + 0.421% = 0.553% of 3%
+flat timing              func slow setup +0.316 ns, fast hold +0.031 ns between registers; ports +0.505 and
+                         +0.097 ns (the scan hop of eco-1 is still the worst hold)
+squarer equivalence      proved in 1 s
+=======================  ===================================================================================
+
+release-1.2
+-----------
+
+Whole runs of both 1.2 configurations with ``--release`` on the signoff-07 build, after the --record run had
+written their rows of runs/signoff.csv (reports/idm_channel_spares_release-1.2.txt and
+reports/markhor_idm_spares_release-1.2.txt). A release run allows nothing open, so the frozen items that the
+pending list holds as 'tool:' rows fail there, and with them the top's levels check::
+
+    idm_channel_spares
+    FAIL  frozen       5 of 7 items passed, 82 s
+    PASS  drc          3 of 3 items passed, 325 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL idm_channel_spares (not signed off): 29 passed; failed: frozen; not applicable: lock, rebuilt,
+    levels, faults
+
+    markhor_idm_spares
+    FAIL  frozen       5 of 7 items passed, 154 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail idm_channel: build/signoff/idm_channel_spares/report.json says OPEN
+    PASS  faults       5 of 5 items passed, 142 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL markhor_idm_spares (not signed off): 30 passed; failed: frozen, levels; not applicable: lock,
+    rebuilt
+
+Every other check passed, and every figure lay within 2% of the record. The runs took about 450 s and
+2,050 s. Release 1.2 is therefore not signed off: it stands on the frozen check's count of the spare flops,
+which the pending list holds as a fault of the check, and on the trunk report's miss on the two clock feeds.
+
+1.0's top on the signoff-07 build
+---------------------------------
+
+``make signoff-1.0`` on the signoff-07 build ran whole runs of 1.0's two configurations, on the same 1.0 layouts
+that signoff-05 signed off (the DEFs are rebuilt byte for byte), and 1.0's own checks. It ended with exit 2
+after 3,828 s, only because of the corrected trunk report (reports/markhor_idm_top-1.0-07.txt)::
+
+    SIGNOFF PASS idm_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 3012 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS markhor_idm: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+This is the whole-run verdict of 1.0's top that signoff-06 lost to a process ended by a name pattern: SIGNOFF
+PASS, setup +0.297 ns, hold +0.081 ns, 101.7 mW, every figure within 2% of the record. Processes of this
+session were ended only by their id. 1.0's own checks all passed but the trunk report, which now counts the
+top's two clock feeds of the partitions as trunks and fails on their 32 segments at 0.2 um (pending): floorplan
+checks, scan shift (4 and 19 chains), four-state simulation, SDC check, clock report (top flop skew 0.171 ns
+slow), IR share 0.553%, flat timing (setup +0.319 ns, hold +0.033 ns) and the squarer's proof.
+
+What was not run
+----------------
+
+* ``make signoff-1.1`` was not run on this build; 1.1's whole-run verdict stands on signoff-06 and release-1.1.
+  Its layout is rebuilt exactly (the same DEF as before), and it is the start of 1.2's top.
+* No metal-only change was made with the spares beyond the trial hook-up of eco-2, which checked connections
+  only.
+* Dynamic IR drop and the peak supply current were not analysed, as in 1.0 and 1.1.
