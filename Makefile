@@ -139,7 +139,7 @@ $(FINAL).gds: $(call stamped,$(FINAL).def flow/merge_gds.py)
 # The report is kept when it fails; the stamp marks a pass.
 trunk-report: $(STAMPS)/trunk-report.pass
 
-$(STAMPS)/trunk-report.pass: $(call stamped,$(FINAL).odb scripts/trunk_report.tcl $(LAYOUT_INPUTS))
+$(STAMPS)/trunk-report.pass: $(call stamped,$(FINAL).odb scripts/trunk_report.tcl scripts/clock_feeds.tcl $(LAYOUT_INPUTS))
 	@mkdir -p $(REPORTS)
 	TRUNK_INPUT=$(FINAL).odb TRUNK_REPORT=$(REPORTS)/trunk_report.txt \
 	  $(call layout,scripts/trunk_report.tcl,$(LOGS)/trunk_report.log) > /dev/null; \

@@ -52,6 +52,11 @@ What changed for the chip in 1.2:
   (19,497 of logic, 372 spares, 155 ties), 94,904 in all (signoff-07).
 * The block's and the partition's layouts, netlists, wires, timing models and reports are new. The spares
   took out decap: 787 decap and fill cells in each partition and 842 at the block level.
+* The block's two clock feeds of the partitions are routed again under the clock-trunk rule (0.4 um on Metal4
+  and Metal5 at double spacing), which 1.0 and 1.1 missed on them. Their buffers and sinks are unchanged; the
+  partitions' clock now arrives 7 to 15 ps later at the slow corner and up to 6 ps later at the fast corner
+  than in 1.1 (late arrival at the clk pins, from the final databases of both releases), which the block's
+  timing and its timing models include.
 
 Views
 -----
@@ -312,11 +317,11 @@ Known weaknesses
   u_detector.u_floor.u_squarer.cross_product (bits 10 and up in 1.0, 6 to 20 in 1.1). The
   own check squarer-equiv proves the squarer synthesized alone equal to its RTL, but not the squarer's cells
   inside the block's netlist.
-* The top's two clock feeds of the partitions (clknet_leaf_0_clk into partitions 0 and 1, clknet_leaf_1_clk
-  into 2 and 3) are clock trunks, since they load no register, latch or SRAM, but run on Metal4 and Metal5 at
-  the default 0.2 um, in 1.0, 1.1 and 1.2. The flow and its trunk report took a partition's clock pin for a
-  leaf sink; the report now counts them and fails on 32 segments at each release (pending). Their layers are
-  the trunk layers, and their delay is in every timing run.
+* In 1.0 and 1.1 the top's two clock feeds of the partitions (clknet_leaf_0_clk into partitions 0 and 1,
+  clknet_leaf_1_clk into 2 and 3) run on Metal4 and Metal5 at the default 0.2 um, though they are clock trunks,
+  since they load no register, latch or SRAM. The flow and its trunk report took a partition's clock pin for a
+  leaf sink; the report now counts them, and fails on 32 segments in 1.0 and 1.1. Release 1.2 routes them
+  under the rule, and its trunk report passes at both levels.
 * Release 1.2's sign-off stands open on the frozen check's clock-tree and logic items, which count the spare
   flops as added sinks and registers ('tool:' rows of the pending list). 1.0 and 1.1 passed every check of the
   sign-off (signoff-05, signoff-06, release runs), and their own checks passed before the trunk report was

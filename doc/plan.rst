@@ -651,6 +651,17 @@ the released wires. It may move a released net where a new pin needs access, lea
 (10 in the partition and 9 at the top, which moved the flops' arrival by about 1 ps), so the clock trees keep
 their cells, places and sinks but not every wire. Every trunk keeps the trunk rule and layers of the 1.0 flow,
 and the stage fails if a trunk is narrowed or leaves Metal4 and Metal5.
+
+At the top, the two clock feeds of the partitions (clknet_leaf_0_clk into the clk pins of partitions 0 and 1,
+clknet_leaf_1_clk into 2 and 3) load no register, latch or SRAM, so the trunk rule holds for them, but 1.0's
+flow routed them as leaf nets at 0.2 um (review of release 1.2, S7). The route stage takes their wires away and
+routes them again under the trunk rule, on Metal4 and Metal5 alone. The router narrows a rule-bound wire to the
+layer's minimum where it enters a pin, and each clk pin is a Metal4 rectangle 0.4 um wide at the partition's
+edge, so the entry comes out at 0.2 um; the stage then writes every such piece of the two feeds on the trunk
+layers again at the rule's width, which at a clk pin is exactly the pin's width, and lists them in its report.
+The layout's routing and DRC checks judge the widened wires, and the stage fails if either feed still has a
+wire off the rule. The feeds' buffers and sinks stay; their wires are longer by the detours that double spacing
+needs, and the partitions' clock arrives up to 15 ps later at the slow corner (eco-2).
 Slew, capacitance, fanout, setup and hold are then read on the extracted wires in both modes, and the repairs
 run only where something fails, with every released cell and every spare locked. The spares do not load any
 released net, so nothing is expected to fail. 1.0's final stage adds fill and writes the layout and views.
@@ -671,10 +682,11 @@ cells_moved         0             no released cell moves
 cells_resized       0             no released cell changes its size
 cells_removed       0             no released cell is removed (decap and fill are not counted)
 nets_rerouted       5 K + 31 K    each tie net, and one released net for each of a cluster's 31 tied pins,
-                                  whose access the router may have to clear
+                    (+ 2 at top)  whose access the router may have to clear; at the top also the two clock
+                                  feeds of the partitions
 ==================  ============  ============================================================================
 
-That is 476 cells and 1,008 nets at the partition and 527 cells and 1,116 nets at the top. Because cells_added
+That is 476 cells and 1,008 nets at the partition and 527 cells and 1,118 nets at the top. Because cells_added
 is exactly the planned spares and ties, a repair buffer would fail the goal, which is what we want: the spares
 must not need one. The frozen table starts from the released routed layout (1.0's partition DEF, 1.1's top
 DEF) and keeps the ports, pin shapes and order, the outline, every released cell's place, the clock tree and

@@ -1,6 +1,7 @@
 # Clock trunk report of a routed layout, from its database or its DEF
 
 source flow/common.tcl
+source scripts/clock_feeds.tcl
 set input $::env(TRUNK_INPUT)
 set report_file $::env(TRUNK_REPORT)
 
@@ -55,16 +56,7 @@ set report [open $report_file w]
 puts $report [format "Clock trunks on %s, at least %.2f um wide" $CLOCK_TRUNK_LAYERS [expr {$least_width / double($dbu)}]]
 lassign [clock_nets] trunk leaf
 
-# A net into a hardened block's clock pin feeds that block's own tree and loads no register, latch or SRAM, so
-# it is a trunk here, although the flow's own sort takes a block's pin for a sink.
-foreach net $leaf {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] in $BLOCKS} {
-            lappend trunk $net
-            break
-        }
-    }
-}
+lappend trunk {*}[block_clock_feeds $leaf]
 set failures 0
 set segments 0
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunk] {

@@ -138,7 +138,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 reason = "release 1.2 adds spare cells to release 1.1's routed top as a base-layer ECO"
 
 # Targets of the spare cells: 31 clusters of 12 spares and 5 tie cells, with 155 tie nets and 31 tied pins
-# a cluster (specification, Spare cells)
+# a cluster, and the two clock feeds of the partitions routed again under the trunk rule (specification,
+# Spare cells)
 [[goal]]
 figure = "cells_added"
 max = 527
@@ -157,7 +158,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1116
+max = 1118
 
 # Faults of release 1.1's lost-block logic, each planted in the patched RTL of the build
 [[fault]]

@@ -30,13 +30,8 @@ proc microns {value} {
 }
 
 # Routing settings of 1.0's global route
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
-if {[info exists LAYER_ADJUSTMENTS]} {
-    dict for {layer adjustment} $LAYER_ADJUSTMENTS {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-}
+source eco/spares/feeds.tcl
+spare_global_route_settings
 global_route -start_incremental
 
 # Released cells and their places

@@ -1,8 +1,9 @@
 # Spare cells of release 1.2, second stage: detailed routing of the tie nets
 #
 # The router goes on from the released wires and routes the tie nets, moving what it must beside them, leaf
-# nets of the clocks included. Trunks keep their rule and layers as in 1.0's routing. A trunk that the router
-# narrowed or took below the trunk layers fails the stage, since the spares must leave the trunks as released.
+# nets of the clocks included. Trunks keep their rule and layers as in 1.0's routing. At the top, the clock
+# feeds of the partitions are routed again under the trunk rule first (review of release 1.2, S7). A trunk or
+# feed that the router narrowed or took below the trunk layers fails the stage.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -44,8 +45,16 @@ foreach net [$block getNets] {
     dict set before [$net getName] [wire_text $net]
 }
 
+# Clock feeds of the partitions (top only): under the trunk rule, with new global routes
+source eco/spares/feeds.tcl
+set feeds [reroute_clock_feeds [lindex [clock_nets] 1]]
+lappend trunk {*}$feeds
+
 detailed_route -output_drc $BUILD/reports/spares_route_drc.rpt -droute_time_limit $DETAIL_ROUTE_TIME_LIMIT
 set violations [router_markers $BUILD/reports/spares_route_drc.rpt]
+
+# The feeds' wires at minimum width (tapers into the partitions' clk pins, jogs), widened to the rule
+set widened [widen_feed_wires $feeds]
 
 # Changed wires
 lassign [clock_nets] trunk_nets leaf_nets
@@ -100,6 +109,8 @@ foreach line [list \
         "route: $violations router violations" \
         "route: [llength $changed] nets with changed wires, [llength $changed_trunks] of them trunks" \
         "route: [llength $changed_leaves] clock leaf nets with changed wires [lsort $changed_leaves]" \
+        "route: [llength $feeds] clock feeds of blocks under the trunk rule, [llength $widened] wires widened\
+            [lmap item $widened { lrange $item 0 2 }]" \
         "route: [llength $narrowed] trunk nets off the trunk rule [lrange $narrowed 0 9]"] {
     puts $line
     puts $report $line

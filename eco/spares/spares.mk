@@ -27,7 +27,7 @@ $(SPARE_STAMPS)/%.md5: %
 # Layout stages of one level
 # place takes the released level's routed checkpoint before fill and its scan record, which stays as it is.
 define spare_stages
-SPARE_INPUTS_$(1) := $(SPARES_DIR)/settings.tcl flow/common.tcl flow/platform.tcl flow/$(1).tcl \
+SPARE_INPUTS_$(1) := $(SPARES_DIR)/settings.tcl $(SPARES_DIR)/feeds.tcl scripts/clock_feeds.tcl flow/common.tcl flow/platform.tcl flow/$(1).tcl \
   constraints/common.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc tools/tools.mk tools/layout_hooks.tcl
 spare_layout_$(1) = LEVEL=$(1) BUILD=$(RELEASE_12)/$(1) $$(2) $$(call layout,$(SPARES_DIR)/$$(1).tcl,$(RELEASE_12)/$(1)/logs/$$(1)$$(4).log,$$(3))
 
@@ -41,7 +41,7 @@ $(RELEASE_12)/$(1)/spares_place.odb: $$(call spare_stamped,$(SPARE_START_$(1))/e
 $(RELEASE_12)/$(1)/spares_route.odb: $$(call spare_stamped,$(RELEASE_12)/$(1)/spares_place.odb $(SPARES_DIR)/route.tcl \
     $$(SPARE_INPUTS_$(1)) $(SPARE_VIEWS_$(1)))
 	$$(call spare_layout_$(1),route,,$(ROUTE_THREADS)) > /dev/null
-	head -n 3 $(RELEASE_12)/$(1)/reports/spares_route.txt
+	head -n 4 $(RELEASE_12)/$(1)/reports/spares_route.txt
 
 $(RELEASE_12)/$(1)/spares_repair.odb: $$(call spare_stamped,$(RELEASE_12)/$(1)/spares_route.odb $(SPARES_DIR)/repair.tcl \
     $$(SPARE_INPUTS_$(1)) $(SPARE_VIEWS_$(1)))
