@@ -79,6 +79,8 @@ proc widen_feed_wires {feeds} {
         }
 
         # the wire as a list of operations
+        # The router writes each path from its own start, so junctions and extended points are not expected, and
+        # a wire that holds one stops the stage rather than being written back wrongly.
         set ops {}
         set decoder [odb::dbWireDecoder]
         $decoder begin [$net getWire]
@@ -87,13 +89,8 @@ proc widen_feed_wires {feeds} {
             switch -- $op \
                 $::odb::dbWireDecoder_PATH {
                     lappend ops [list path [$decoder getLayer] [$decoder getWireType] [$decoder getRule]]
-                } $::odb::dbWireDecoder_JUNCTION {
-                    lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType] \
-                        [$decoder getRule]]
                 } $::odb::dbWireDecoder_POINT {
                     lappend ops [list point {*}[$decoder getPoint]]
-                } $::odb::dbWireDecoder_POINT_EXT {
-                    lappend ops [list point_ext {*}[$decoder getPoint_ext]]
                 } $::odb::dbWireDecoder_TECH_VIA {
                     lappend ops [list tech_via [$decoder getTechVia]]
                 } $::odb::dbWireDecoder_VIA {
@@ -102,8 +99,7 @@ proc widen_feed_wires {feeds} {
                     lappend ops [list rect {*}[$decoder getRect]]
                 } $::odb::dbWireDecoder_RULE {
                     # the rule of the path just begun
-                    set last [lindex $ops end]
-                    if {[lindex $last 0] ni {path junction}} {
+                    if {[lindex $ops end 0] ne "path"} {
                         error "feeds: [$net getName]: a rule outside a path's start"
                     }
                     lset ops end end [$decoder getRule]
@@ -114,11 +110,11 @@ proc widen_feed_wires {feeds} {
                 }
         }
 
-        # tapered paths: a path's points on a trunk layer, without rule, overlapping a block pin on that layer
+        # narrow paths: a path's points on a trunk layer, without rule
         set count [llength $ops]
         for {set i 0} {$i < $count} {incr i} {
             set item [lindex $ops $i]
-            if {[lindex $item 0] ni {path junction}} {
+            if {[lindex $item 0] ne "path"} {
                 continue
             }
             lassign [lrange $item end-2 end] layer type rule
@@ -129,7 +125,7 @@ proc widen_feed_wires {feeds} {
             set points {}
             for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
                 set next [lindex $ops $j]
-                if {[lindex $next 0] in {point point_ext}} {
+                if {[lindex $next 0] eq "point"} {
                     lappend points [lrange $next 1 2]
                 } elseif {[lindex $next 0] ne "rect"} {
                     break
@@ -160,6 +156,7 @@ proc widen_feed_wires {feeds} {
         }
 
         # the wire written again
+        set shapes_before [wire_shapes $net]
         set encoder [odb::dbWireEncoder]
         $encoder begin [$net getWire]
         foreach item $ops {
@@ -173,22 +170,35 @@ proc widen_feed_wires {feeds} {
                         $encoder newPath $layer $type $rule
                     }
                 }
-                junction {
-                    lassign $args junction layer type rule
-                    if {$rule eq "NULL"} {
-                        $encoder newPath $junction $layer $type
-                    } else {
-                        $encoder newPath $junction $layer $type $rule
-                    }
-                }
                 point { $encoder addPoint {*}$args }
-                point_ext { $encoder addPoint {*}$args }
                 tech_via { $encoder addTechVia {*}$args }
                 via { $encoder addVia {*}$args }
                 rect { $encoder addRect {*}$args }
             }
         }
         $encoder end
+
+        # Every shape but the widened segments must come back as it was.
+        set shapes_after [wire_shapes $net]
+        set changed [llength [lmap shape $shapes_after { expr {$shape in $shapes_before ? [continue] : $shape} }]]
+        set expected [llength [lsearch -all -index 0 $widened [$net getName]]]
+        if {[llength $shapes_after] != [llength $shapes_before] || $changed != $expected} {
+            error "feeds: [$net getName]: the rewritten wire has [llength $shapes_after] shapes for\
+                [llength $shapes_before], $changed changed for $expected widened"
+        }
     }
     return $widened
+}
+
+# Shapes of a net's wire as {layer or via, box}
+proc wire_shapes {net} {
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        set name [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+        lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $shapes
 }
