@@ -81,6 +81,10 @@ ECO_INPUTS := $(ECO_DIR)/settings.tcl flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC_
               tools/layout_hooks.tcl
 eco_layout = $(eco_env) ECO_PATCH=$(ECO_PATCH) $(2) $(call layout,$(ECO_DIR)/$(1).tcl,$(ECO_LOGS)/$(3).log,$(ROUTE_THREADS))
 
+# 1.0's scan record of the top, written by its stitch stage; a rule of its own lets make see it in a clean run
+$(TOP_BUILD)/reports/scan_chains.txt: $(TOP_BUILD)/scan_stitch.odb
+	@test -s $@
+
 $(ECO_BUILD)/patch.odb: $(call eco_stamped,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/reports/scan_chains.txt $(ECO_PATCH) \
                           $(ECO_DIR)/patch.tcl $(ECO_INPUTS))
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)

@@ -24,6 +24,15 @@ $(SPARE_STAMPS)/%.md5: %
 .PHONY: spares-partition spares-top spares-final spares-views spares-timing-reports spares-trunk-reports \
         spares-lists spares-picture
 
+# Scan records of the start levels
+# Each is written by its level's stitch or patch stage. make takes a file that no rule names, and that was
+# missing when it read the folder, as missing for the whole run, so each record gets a rule of its own.
+$(SPARE_START_idm_channel)/reports/scan_chains.txt: $(SPARE_START_idm_channel)/scan_stitch.odb
+	@test -s $@
+
+$(SPARE_START_markhor_idm)/reports/scan_chains.txt: $(SPARE_START_markhor_idm)/patch.odb
+	@test -s $@
+
 # Layout stages of one level
 # place takes the released level's routed checkpoint before fill and its scan record, which stays as it is.
 define spare_stages
