@@ -72,12 +72,12 @@ if {$flop_clock ne ""} {
         note [format "%s %s: %s/%s setup %.3f ns, hold %.3f ns" $mode $corner $trial_flop $pin \
             [get_property $pin_object slack_max] [get_property $pin_object slack_min]]
     }
-    set next [get_pins [string map {[ \\[ ] \\]} $trial_next]/SCD]
-    note [format "%s %s: %s/SCD setup %.3f ns, hold %.3f ns" $mode $corner $trial_next \
-        [get_property $next slack_max] [get_property $next slack_min]]
     report_checks -path_delay max -to $trial_flop/D -format full_clock_expanded -digits 3 >> $output.paths
     report_checks -path_delay min -to $trial_flop/D -format full_clock_expanded -digits 3 >> $output.paths
 }
+set next [get_pins [string map {[ \\[ ] \\]} $trial_next]/SCD]
+note [format "%s %s: %s/SCD setup %.3f ns, hold %.3f ns" $mode $corner $trial_next [get_property $next slack_max] \
+    [get_property $next slack_min]]
 report_checks -path_delay max -group_path_count 3 -digits 3 >> $output.paths
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $output.paths
 close $report
