@@ -224,8 +224,8 @@ note "trial: tie nets left [join [lmap net $tie_nets { format "%s (%d loads)" [$
 
 # Wires taken away
 # The feed keeps its wire, because the router then joins the new pin to it with a via stack and a trunk-wide
-# branch. With its wire taken away, the whole trunk came back in the router's own way and narrowed to the
-# default width at all seven pins.
+# branch. With its wire taken away, the router laid the whole feed again with its own entries into the pins in
+# place of the flow's via stacks, and left a piece on Metal3 at the default width.
 set touched [concat $tie_nets $source_nets $reset_net $enable_net $chain_net]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
