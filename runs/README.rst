@@ -5,28 +5,29 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
 corner for hold, with the aging derate and uncertainty in. Before the clock tree the clocks are ideal. Area is
 standard-cell area without the SRAMs.
 
-==========  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
-run         level        LAGS   stage reached   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)
-==========  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
-place-01    idm_channel  16     detail place    +0.828     0         n/a        n/a       n/a    475,162
-place-01    markhor_idm  16     detail place    +0.442     0         +0.055     n/a       n/a    332,832
-route-01    idm_channel  16     final           +0.650     0         +0.067     0         0      n/a
-place-02    idm_channel  8      detail place    +0.849     0         n/a        n/a       n/a    316,865
-place-02    markhor_idm  8      detail place    +0.508     0         n/a        n/a       n/a    313,842
-route-02    idm_channel  8      final           +0.401     0         +0.054     0         0      n/a
-place-03    markhor_idm  8      detail place    +0.478     0         n/a        n/a       n/a    310,979
-route-03    idm_channel  8      final           +0.308     0         +0.067     0         0      n/a
-route-03    markhor_idm  8      final           +0.278     0         +0.075     0         0      n/a
-route-04    idm_channel  8      final           +0.484     0         +0.077     0         0      n/a
-route-04    markhor_idm  8      final           +0.324     0         +0.048     0         0      n/a
-route-05    idm_channel  8      final           +0.482     0         +0.077     0         0      n/a
-route-05    markhor_idm  8      final           +0.536     0         +0.030     0         0      n/a
-route-06    idm_channel  8      final           +0.562     0         +0.094     0         0      n/a
-route-06    markhor_idm  8      final           +0.550     0         +0.095     0         0      n/a
-eco-1       markhor_idm  8      final (1.1)     +0.527     0         +0.079     0         0      n/a
-eco-2       idm_channel  8      final (1.2)     +0.315     0         +0.069     0         0      n/a
-eco-2       markhor_idm  8      final (1.2)     +0.526     0         +0.079     0         0      n/a
-==========  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
+==============  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
+run             level        LAGS   stage reached   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)
+==============  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
+place-01        idm_channel  16     detail place    +0.828     0         n/a        n/a       n/a    475,162
+place-01        markhor_idm  16     detail place    +0.442     0         +0.055     n/a       n/a    332,832
+route-01        idm_channel  16     final           +0.650     0         +0.067     0         0      n/a
+place-02        idm_channel  8      detail place    +0.849     0         n/a        n/a       n/a    316,865
+place-02        markhor_idm  8      detail place    +0.508     0         n/a        n/a       n/a    313,842
+route-02        idm_channel  8      final           +0.401     0         +0.054     0         0      n/a
+place-03        markhor_idm  8      detail place    +0.478     0         n/a        n/a       n/a    310,979
+route-03        idm_channel  8      final           +0.308     0         +0.067     0         0      n/a
+route-03        markhor_idm  8      final           +0.278     0         +0.075     0         0      n/a
+route-04        idm_channel  8      final           +0.484     0         +0.077     0         0      n/a
+route-04        markhor_idm  8      final           +0.324     0         +0.048     0         0      n/a
+route-05        idm_channel  8      final           +0.482     0         +0.077     0         0      n/a
+route-05        markhor_idm  8      final           +0.536     0         +0.030     0         0      n/a
+route-06        idm_channel  8      final           +0.562     0         +0.094     0         0      n/a
+route-06        markhor_idm  8      final           +0.550     0         +0.095     0         0      n/a
+eco-1           markhor_idm  8      final (1.1)     +0.527     0         +0.079     0         0      n/a
+eco-2           idm_channel  8      final (1.2)     +0.315     0         +0.069     0         0      n/a
+eco-2           markhor_idm  8      final (1.2)     +0.526     0         +0.079     0         0      n/a
+metal-trial-03  idm_channel  8      trial (1.2)     +0.315     0         +0.069     n/a       0      n/a
+==============  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
 
 Sign-off and check runs:
 
