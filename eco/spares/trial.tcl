@@ -243,8 +243,77 @@ set antenna_faults [check_antennas -report_file $BUILD/reports/spares_trial_ante
 drt::check_drc -output_file $BUILD/reports/spares_trial_check_drc.rpt
 set drc_markers [router_markers $BUILD/reports/spares_trial_check_drc.rpt]
 
+# Metal1 of a net's cell pins, one list of rectangles a pin
+proc pin_metal1 {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set transform [[$iterm getInst] getTransform]
+        set rects {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] eq "Metal1"} {
+                    set rect [$box getBox]
+                    $transform apply $rect
+                    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+        lappend pins $rects
+    }
+    return $pins
+}
+
+# Whether the rectangles together cover a box
+# The box is cut at the rectangles' edges, and the centre of every piece must lie in one of them.
+proc covered {box rects} {
+    lassign $box x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach rect $rects {
+        lassign $rect left bottom right top
+        foreach x [list $left $right] {
+            if {$x > $x0 && $x < $x1} {
+                lappend xs $x
+            }
+        }
+        foreach y [list $bottom $top] {
+            if {$y > $y0 && $y < $y1} {
+                lappend ys $y
+            }
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+            set x [expr {($xa + $xb) / 2.0}]
+            set y [expr {($ya + $yb) / 2.0}]
+            set inside 0
+            foreach rect $rects {
+                lassign $rect left bottom right top
+                if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Changed wires, and the Via1 landings on them
+# The sign-off's frozen check counts a via under both of its layers, so it cannot hold Metal1 and still let
+# Via1 change. Every Via1 of a changed net must therefore land inside the Metal1 of one of the net's cell pins,
+# which keeps the Metal1 mask as released.
+set tech [ord::get_db_tech]
 set changed {}
 set base_shapes {}
+set via1_cuts 0
+set stray_landings {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
@@ -255,9 +324,30 @@ foreach net [$block getNets] {
         continue
     }
     lappend changed $name
+    set pins [pin_metal1 $net]
     foreach {layer x0 y0 x1 y1} $text {
         if {$layer in {Metal1 Cont TopMetal1 TopMetal2}} {
             lappend base_shapes "$name $layer"
+        }
+        set via [$tech findVia $layer]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} {
+            continue
+        }
+        incr via1_cuts
+        set boxes [$via getBoxes]
+        set x [expr {$x0 - [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]}]
+        set y [expr {$y0 - [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]}]
+        foreach box $boxes {
+            if {[$box getTechLayer] ne [$via getBottomLayer]} {
+                continue
+            }
+            set landing [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+                [expr {$y + [$box yMax]}]]
+            if {1 ni [lmap rects $pins { covered $landing $rects }]} {
+                lappend stray_landings [format "%s (%s at %g %g)" $name [$via getName] [expr {$x / double($dbu)}] \
+                    [expr {$y / double($dbu)}]]
+                break
+            }
         }
     }
 }
@@ -304,6 +394,8 @@ note "route: $markers router markers, $drc_markers markers of the checker, $wiri
 note "route: [llength $changed] nets with changed wires, [llength $narrowed] pieces of $feed_name off the trunk rule\
     $narrowed"
 note "route: [llength $base_shapes] wire shapes on Metal1, contacts or the top metals [lrange $base_shapes 0 9]"
+note "route: $via1_cuts Via1 cuts on the changed nets, [llength $stray_landings] with the Metal1 landing outside a pin\
+    [join [lrange $stray_landings 0 9] {, }]"
 note "cells: $added added, $removed removed, $moved moved, $resized resized"
 puts $report "changed nets:"
 foreach name [lsort $changed] {
@@ -326,7 +418,7 @@ set faults [expr {$markers + $drc_markers + $wiring_faults}]
 set base_changes [expr {$added + $removed + $moved + $resized + [llength $base_shapes]}]
 write_def $trial/trial.def
 write_verilog -remove_cells [concat $DECAP_CELLS $FILL_CELLS] $trial/trial.v
-if {$faults || $base_changes} {
+if {$faults || $base_changes || [llength $stray_landings]} {
     write_db $trial/trial.failed.odb
 }
 if {$faults} {
@@ -334,5 +426,8 @@ if {$faults} {
 }
 if {$base_changes} {
     error "trial: base layers changed"
+}
+if {[llength $stray_landings]} {
+    error "trial: [llength $stray_landings] of $via1_cuts Via1 cuts land outside a pin, first [lindex $stray_landings 0]"
 }
 write_db $trial/trial.odb
