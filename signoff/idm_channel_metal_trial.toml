@@ -36,11 +36,14 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
 
 # Release 1.2's routed partition is the start. Only wires and vias from Via1 to Via4 and from Metal2 to Metal5
-# may change: Metal1, the cells and the supply layers stay.
+# may change, and the cells and the supply layers stay.
+# Metal1 is not held here because the check counts a via under both of its layers, so every new Via1 would fail
+# it. The cells' Metal1 is held by base_layers, and the trial stage fails on any Metal1 wire or Via1 landing
+# outside a pin.
 [frozen]
 start = "build/release-1.2/idm_channel/final/idm_channel.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only change wires spares of release 1.2 into the logic with the base layers as released"
 
 [[goal]]
