@@ -315,6 +315,12 @@ xprop: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
 # The top's own stages
 -include flow/markhor_idm.mk
 
+# The partition's views, which the top's stages read, come from a make of the partition's own when one is
+# missing, so that the top's targets also run on a build that holds no more than the partition's layout.
+$(PARTITION_BUILD)/views/idm_channel%:
+	$(MAKE) --no-print-directory LEVEL=idm_channel views
+	@test -f $@
+
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
