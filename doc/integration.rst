@@ -330,6 +330,10 @@ Known weaknesses
   from the cluster; the fix that uses one must time its clock arrival and hold against the 0.3 ns flop skew
   bound. The decap taken out for the spares is 1.25% of the partition's decap (35 to 47% within 50 um of a
   cluster); no dynamic drop analysis was made.
+* A metal-only trial on the 1.2 partition wired one cluster's nand2, flop and buffer into the logic and routed
+  clean with every cell in place and setup and hold kept (run metal-trial-04), but it was neither proved
+  equivalent nor shifted in simulation, and the top was not timed with it. The spare-cell list names clock
+  points alone, and the floorplan check takes a spare whose output is left open as unused.
 * LOST_BLOCKS saturation is not reached by the bench; the model's self-test covers it.
 
 Contracts

@@ -700,9 +700,13 @@ Metal-only changes with the spares
 
 A later fix takes spares from the cluster nearest to the logic that it changes. The spare-cell list of each level
 gives every spare's cluster and place, and the floorplan check keeps every register within the distance above.
-The base layers stay as released: diffusion, poly, contacts and the cells' own Metal1. The change may move
-Via1 to Via4 and the signal wiring on Metal2 to Metal5, and it keeps the supply layers, TopMetal1 and TopMetal2,
-and their vias as they are. In the partition the SRAM strips block Metal1 to Metal4, so a wire that crosses a
+The base layers stay as released: diffusion, poly, contacts and Metal1. The change draws no Metal1 wire, and
+each new Via1 stands on a cell's pin with its Metal1 landing inside the pin's own Metal1, so the Metal1 mask
+stays as released. The change may move Via1 to Via4 and the signal wiring on Metal2 to Metal5, and it keeps the
+supply layers, TopMetal1 and TopMetal2, and their vias as they are. The sign-off's frozen check counts a via
+under both of its layers, so a fix's frozen table keeps base_layers and holds the supply layers (TopVia1 to
+TopMetal2) but not Metal1, and the fix's own stage counts Metal1 wire shapes and Via1 landings outside a pin,
+both of which must be 0. In the partition the SRAM strips block Metal1 to Metal4, so a wire that crosses a
 strip runs on Metal5 over it (east to west only), and a fix that needs spares on the other side of a strip
 takes them from a cluster in the columns or the channels beside it.
 
@@ -717,7 +721,11 @@ connections:
   its free places and the distance to the leaf buffer beside which the spare buffer joins it (11 to 325 um in
   the partition, median 30 um, and 1 to 295 um at the top, median 21 um); once a fix takes a net's last place,
   the next nearest serves. The feeding net is a trunk, so its new branch is wired on Metal4 and Metal5 at trunk
-  width with a via stack at the spare buffer. A flop may instead join a leaf net directly where the list names
+  width with a via stack at the spare buffer. The feeding net keeps its wire, and the router joins the buffer to
+  it with that branch; with the wire taken away, the router lays the whole trunk again with its own pin
+  entries, off the trunk rule. The new leaf buffer loads the feeding net, so the flops under the net's other
+  leaf buffers arrive later, and the new flop, which its buffer drives alone, arrives earlier than they do
+  (24 ps later and 69 ps earlier at the slow corner in the metal-only trial). A flop may instead join a leaf net directly where the list names
   one within 60 um with two free places. Only leaf nets that drive flops alone and come from the clk port
   through buffers alone count: a leaf behind a clock gate would gate the flop with another group's enable,
   and the nets into an SRAM's or a partition's clock pins arrive 0.5 to 1.3 ns before the flops. Either way the
@@ -729,7 +737,13 @@ connections:
   the stitch record change) or left tied, in which case the flop is not tested by scan and the fix says so.
 
 The floorplan check counts a spare whose output drives a net as used and leaves its pins to the fix, and counts
-a stitched spare flop as a chain member, so the spare rule still holds for the spares that are left.
+a stitched spare flop as a chain member, so the spare rule still holds for the spares that are left. A used
+spare must drive a net: one whose output is left open is taken as unused and fails the tie rule. The spare-cell
+list gives the clock points alone, so a fix finds the reset and scan-enable buffers itself (the nearest reset
+buffer with a free place stood 51 um from cluster c09 of the partition), and must take the net of the port's
+own polarity, since both trees hold inverter pairs.
 
 The change is then routed, extracted and timed as any ECO, and signed off with a frozen table whose keep list
-holds base_layers.
+holds base_layers. A metal-only trial on the 1.2 partition (cluster c09: nand2, flop with clock, reset, scan
+enable and chain, and the spare buffer as a new leaf buffer) routed clean with no cell added, moved or resized,
+and kept setup and hold (run metal-trial-04).
