@@ -58,8 +58,15 @@ TOP_LEVEL := markhor_idm
 TOP_STAGES := synth floorplan scan_swap macros pins power global_place scan_stitch detail_place cts global_route \
               detail_route eco_shift eco final gds trunk-report picture routed-picture
 
+# The partition's layout and views, which the top's final layout merges and times, in a make of the
+# partition's own
+.PHONY: partition-final
+partition-final:
+	$(MAKE) --no-print-directory LEVEL=idm_channel final
+
 ifeq ($(LEVEL),$(TOP_LEVEL))
 $(foreach stage,$(TOP_STAGES),$(eval $(stage): top-$(stage)))
+final: partition-final
 else
 
 synth: $(NETLIST)

@@ -109,7 +109,7 @@ eco-route: $(ECO_BUILD)/eco.odb
 # From eco.odb on, the top's rules of 1.0 make the final layout, GDS, views and reports of 1.1.
 release_11 = $(MAKE) --no-print-directory BUILD_ROOT=$(RELEASE_11) LEVEL=$(TOP_LEVEL) -o $(ECO_BUILD)/eco.odb
 
-eco-final: $(ECO_BUILD)/eco.odb
+eco-final: partition-final $(ECO_BUILD)/eco.odb
 	$(release_11) top-final
 
 eco-views: eco-final
