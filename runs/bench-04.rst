@@ -11,7 +11,7 @@ survivor    mutant                                                              
 21          u_chan2.u_store.period_start_q is never reset                            survives
 24          scheduler SRAM read enable also on during writes (idm_sram_1p)           survives
 30          u_ring_core.u_req_sync.stage is never reset                              survives
-99          profile table: a write two blocks ahead waits for the head block        caught by burst
+99          profile table: a write two blocks ahead waits for the head block         caught by burst
 ==========  =======================================================================  ==================
 
 Survivor 99 made the profile table hold every write two or more blocks ahead of the decoder until the head

@@ -16,7 +16,7 @@ equivalence                 stitched partition netlist with one nand2 in the wor
                             buffer changed to a nor2                                    at dec_data[10]; make stops
 model self-tests            each check also run against a broken copy of the            each fails there, as asserted by the test
                             function it checks
-SPEF corner scaling         a SPEF whose *CAP section holds the line "1 a"              exit 1: unexpected capacitance line
+SPEF corner scaling         a SPEF whose \*CAP section holds the line "1 a"             exit 1: unexpected capacitance line
 bench RP_DRAINED check      mutant 99 of the top's draw (profile table holds writes     burst fails: 242 bins of channel 1 pending
                             two blocks ahead)                                           32 cycles after the block left
 flat timing                 the top's SDC with every port budget's early input delay    exit 1: FAIL func fast, hold on port paths

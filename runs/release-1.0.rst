@@ -6,14 +6,14 @@ signoff-05: a fresh clone of commit 1923df6, rebuilt by ``make signoff`` with it
 runs/signoff.csv. A release run has every check of a whole run and nothing may be open; its record check
 compares the run's figures with runs/signoff.csv within 2%.
 
-==============  =========  ===========================================================  =========================
-level           time       verdict                                                      record
-==============  =========  ===========================================================  =========================
+==============  =========  ============================================================  =========================
+level           time       verdict                                                       record
+==============  =========  ============================================================  =========================
 idm_channel     337 s      SIGNOFF PASS idm_channel: 30 passed; not applicable: frozen,  16 of 16 figures within
-                           rebuilt, levels, faults                                      2%
+                           rebuilt, levels, faults                                       2%
 markhor_idm     1,776 s    SIGNOFF PASS markhor_idm: 31 passed; not applicable: frozen,  17 of 17 figures within
-                           rebuilt, faults                                              2%
-==============  =========  ===========================================================  =========================
+                           rebuilt, faults                                               2%
+==============  =========  ============================================================  =========================
 
 The figures are those of signoff-05: partition setup +0.337 ns and hold +0.061 ns, 19.56 mW; top setup
 +0.297 ns and hold +0.081 ns, 101.7 mW, IR drop 0.421%; mutants 29 of 30 and 18 of 20 (partition), 26 of 30 and

@@ -17,14 +17,14 @@ folder's name, and SIGTERM ended the router's tile checks, Magic's extraction an
 1.0 top's run (``exited with -15``). Those three checks therefore count as failed in signoff-06. The same 1.0
 layout was then signed off again in a whole run of its own (below).
 
-===================================  ===================  ======  ==========================================
-configuration                        verdict              time    main figures
-===================================  ===================  ======  ==========================================
-idm_channel (1.0, unchanged)         SIGNOFF PASS, 29     752 s   setup +0.337 ns, hold +0.061 ns, 19.57 mW
-markhor_idm (1.0)                    SIGNOFF FAIL, 27     2,652 s routing, drc, lvs ended by SIGTERM; setup
-                                     passed                       +0.297 ns, hold +0.081 ns, 101.7 mW, as 1.0
-markhor_idm_lost_blocks (1.1)        SIGNOFF PASS, 32     2,992 s setup +0.294 ns, hold +0.056 ns, 101.9 mW
-===================================  ===================  ======  ==========================================
+===================================  ===================  =======  ===========================================
+configuration                        verdict              time     main figures
+===================================  ===================  =======  ===========================================
+idm_channel (1.0, unchanged)         SIGNOFF PASS, 29     752 s    setup +0.337 ns, hold +0.061 ns, 19.57 mW
+markhor_idm (1.0)                    SIGNOFF FAIL, 27     2,652 s  routing, drc, lvs ended by SIGTERM; setup
+                                     passed                        +0.297 ns, hold +0.081 ns, 101.7 mW, as 1.0
+markhor_idm_lost_blocks (1.1)        SIGNOFF PASS, 32     2,992 s  setup +0.294 ns, hold +0.056 ns, 101.9 mW
+===================================  ===================  =======  ===========================================
 
 The figures of 1.0's two levels equal those of signoff-05 in runs/signoff.csv, and the run wrote the first row
 set of the 1.1 configuration there. The 1.1 run's lines are in reports/markhor_idm_lost_blocks_signoff-06.txt::

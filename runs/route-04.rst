@@ -1,5 +1,5 @@
 route-04: partition outline, top IR drop, noise-floor timing and the SRAM corridor
-=================================================================================
+==================================================================================
 
 Both levels were rebuilt from synthesis after three findings of route-03 and its sign-off runs.
 

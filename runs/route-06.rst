@@ -16,12 +16,12 @@ channel and was hung directly on the tree net that reaches it about 0.5 ns ahead
 was clknet_leaf_1_clk, 490 and 834 um from the two buffers, and it also drives the clock gates of the
 Hadamard stage and the slice. The extra 1.3 mm of wire on it made every register behind those gates late:
 
-============================================  ==============  ======================
+==============================================  ==============  ======================
 flop skew at the slow corner, cts stage         after the tree  after the SRAM hook-up
-============================================  ==============  ======================
+==============================================  ==============  ======================
 route-05: SRAM buffers on the tap               0.171 ns        0.270 ns
 route-06: through a buffer beside the tap       0.171 ns        0.171 ns
-============================================  ==============  ======================
+==============================================  ==============  ======================
 
 The tree itself is the same in both: 557 buffers, eight levels, paths 6 to 8 deep. On the routed partition,
 with the flow's wires scaled for the slow corner, the gated groups came in:

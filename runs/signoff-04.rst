@@ -1,5 +1,5 @@
 signoff-04: whole sign-off of idm_channel on route-05, final bench
-=================================================================
+==================================================================
 
 A whole run of the sign-off command on the partition of route-05, with the final bench of bench-04, took 13
 minutes with eight jobs and ended SIGNOFF PASS: 28 checks passed, and frozen, rebuilt, levels, goals, faults
