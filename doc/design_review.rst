@@ -229,5 +229,5 @@ finding holds for the plan as it was then.
    * - S7
      - low, from 1.0
      - The nets from the top's last clock buffers into the partitions' clk pins (clknet_leaf_0_clk, clknet_leaf_1_clk) load no register, latch or SRAM and so are trunks, but the flow and the trunk report took a partition's clock pin for a leaf sink: both run about 1,050 um on Metal4 and Metal5 at 0.2 um, not 0.4 um, in 1.0, 1.1 and 1.2.
-     - The trunk report now counts them as trunks (32 failed segments at 1.0 and 1.1, which stay as released). A first attempt in the 1.2 ECO, trunk-wide stubs drawn from the clk pins before routing, failed: the router replaced the stubs at partitions 0 and 1 by its own 0.2 um entry, 1.24 um long. The 1.2 route stage now takes both feeds' wires away, routes them again under the trunk rule on Metal4 and Metal5, and writes the pieces that the router left at 0.2 um (its entry into each clk pin, which equals the pin's 0.4 um width once widened, and two short jogs inside the rule-wide wire at top) at the rule's width. The feeds' cells and sinks stay; the partitions' clock arrives 0 to 15 ps later at the slow corner.
+     - The trunk report now counts them as trunks (32 failed segments at 1.0 and 1.1, which stay as released). A first attempt in the 1.2 ECO, trunk-wide stubs drawn from the clk pins before routing, failed: the router replaced the stubs at partitions 0 and 1 by its own 0.2 um entry, 1.24 um long. The 1.2 route stage now takes both feeds' wires away, routes them again under the trunk rule on Metal4 and Metal5, and writes the pieces that the router left at 0.2 um (its entry into each clk pin, which equals the pin's 0.4 um width once widened, and two short jogs inside the rule-wide wire at top) at the rule's width. The feeds' cells and sinks stay; the partitions' clock arrives 8 to 37 ps later at the slow corner.
      - own trunk report of 1.2 (0 failed at both levels, signoff-08); sign-off routing, DRC and LVS of the 1.2 top; eco-2

@@ -54,9 +54,9 @@ What changed for the chip in 1.2:
   took out decap: 787 decap and fill cells in each partition and 842 at the block level.
 * The block's two clock feeds of the partitions are routed again under the clock-trunk rule (0.4 um on Metal4
   and Metal5 at double spacing), which 1.0 and 1.1 missed on them. Their buffers and sinks are unchanged; the
-  partitions' clock now arrives 7 to 15 ps later at the slow corner and up to 6 ps later at the fast corner
-  than in 1.1 (late arrival at the clk pins, from the final databases of both releases), which the block's
-  timing and its timing models include.
+  partitions' clock now arrives 8 to 37 ps later at the slow corner and 7 to 33 ps later at the fast corner
+  than in 1.1 (own clock report, signoff-07 against signoff-08), which the block's timing and its timing
+  models include.
 
 Views
 -----
@@ -273,15 +273,15 @@ held at 1; every clock gate opens while scan_en is 1. Each chain shifts from its
 in the order of the stitch record (build/LEVEL/reports/scan_chains.txt, flops listed from scan_in to
 scan_out), which follows the placement row by row.
 
-=============  =========  ====================================================  ========
-chains         clock      flops                                                 length
-=============  =========  ====================================================  ========
-4k             clk        chain 0 of partition k (u_chan0 to u_chan3)           772
-4k + 1 to 4k + 3  clk     chains 1 to 3 of partition k                          773
-16             clk        the block's own core logic                            1,444 (1,421 in 1.0)
-17             clk        the block's own core logic                            1,421
-18             ring_clk   the ring domain                                       72
-=============  =========  ====================================================  ========
+==================  =========  ====================================================  ========
+chains              clock      flops                                                 length
+==================  =========  ====================================================  ========
+4k                  clk        chain 0 of partition k (u_chan0 to u_chan3)           772
+4k + 1 to 4k + 3    clk        chains 1 to 3 of partition k                          773
+16                  clk        the block's own core logic                            1,444 (1,421 in 1.0)
+17                  clk        the block's own core logic                            1,421
+18                  ring_clk   the ring domain                                       72
+==================  =========  ====================================================  ========
 
 The lengths are those of the scan shift simulation through all 19 chains of the routed netlist (signoff-05 for
 1.0, signoff-06 for 1.1).

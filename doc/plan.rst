@@ -661,7 +661,7 @@ edge, so the entry comes out at 0.2 um; the stage then writes every such piece o
 layers again at the rule's width, which at a clk pin is exactly the pin's width, and lists them in its report.
 The layout's routing and DRC checks judge the widened wires, and the stage fails if either feed still has a
 wire off the rule. The feeds' buffers and sinks stay; their wires are longer by the detours that double spacing
-needs, and the partitions' clock arrives up to 15 ps later at the slow corner (eco-2).
+needs, and the partitions' clock arrives 8 to 37 ps later at the slow corner (signoff-08).
 Slew, capacitance, fanout, setup and hold are then read on the extracted wires in both modes, and the repairs
 run only where something fails, with every released cell and every spare locked. The spares do not load any
 released net, so nothing is expected to fail. 1.0's final stage adds fill and writes the layout and views.

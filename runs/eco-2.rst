@@ -2,10 +2,11 @@ eco-2: spare cells on release 1.0's partition and release 1.1's top (release 1.2
 =================================================================================
 
 Release 1.2 adds clusters of spare cells to both levels, as the specification's section on spare cells
-describes, with every released cell in place and the function of 1.1. This record is of the stages as ``make
-spares-final`` runs them from the released routed checkpoints (the build of commit c833282 in signoff-07,
-which gave the same DEFs, byte for byte, as the working build before it). Each level's stages took under a
-minute on 8 threads.
+describes, with every released cell in place and the function of 1.1, and routes the top's two clock feeds of
+the partitions again under the trunk rule. This record is of the stages as ``make spares-final`` runs them from
+the released routed checkpoints (the build of commit fc22732 in signoff-08, which gave the same DEFs, byte for
+byte, as the working build of 0e054e8). The first 1.2 build (c833282, signoff-07) differed only in the feeds.
+Each level's stages took under a minute on 8 threads.
 
 Placement
 ---------
@@ -41,9 +42,9 @@ Routing and repair
 route and repair               partition        top
 =============================  ===============  ===============
 tie nets                       140              155
-nets with changed wires        255              266
-clock leaf nets among them     10               9
-trunks changed                 0                0
+nets with changed wires        255              284
+clock leaf nets among them     10               9 (and 2 feeds)
+trunks changed                 0                2 (the feeds)
 router markers                 0                0
 repair, func and shift         nothing to do    nothing to do
 =============================  ===============  ===============
@@ -53,30 +54,78 @@ The repair stages read on the extracted wires, before any repair::
     idm_channel  func mode, 0 slew, 0 capacitance and 0 fanout violations, setup 0.315 ns, hold 0.069 ns
                  shift mode, 0 slew, 0 capacitance and 0 fanout violations, setup 16.683 ns, hold 0.069 ns
     markhor_idm  func mode, 0 slew, 0 capacitance and 0 fanout violations, setup 0.526 ns, hold 0.079 ns
-                 shift mode, 0 slew, 0 capacitance and 0 fanout violations, setup 12.459 ns, hold 0.079 ns
+                 shift mode, 0 slew, 0 capacitance and 0 fanout violations, setup 12.456 ns, hold 0.079 ns
+
+Clock feeds of the partitions
+-----------------------------
+
+The top's route stage also routes the two clock feeds of the partitions again under the trunk rule (review of
+release 1.2, S7). Its report::
+
+    route: 0 router violations
+    route: 284 nets with changed wires, 2 of them trunks
+    route: 2 clock feeds of blocks under the trunk rule, 6 wires widened {clknet_leaf_0_clk Metal5 wire}
+           {clknet_leaf_0_clk Metal5 wire} {clknet_leaf_0_clk Metal4 pin} {clknet_leaf_0_clk Metal4 pin}
+           {clknet_leaf_1_clk Metal4 pin} {clknet_leaf_1_clk Metal4 pin}
+    route: 0 trunk nets off the trunk rule
+
+The router entered each clk pin at 0.2 um, and left two short Metal5 jogs of clknet_leaf_0_clk at 0.2 um inside
+its rule-wide wire near x = 969 um. The first run of the stage widened only the pin entries and failed on those
+jogs (``route: trunks off the trunk rule: {clknet_leaf_0_clk Metal5}``), so the stage now widens both. The
+double spacing costs detours where the feeds pass the top's logic above the partitions:
+
+==================  =======  ======  =======  =======  =======
+feed                release  width   Metal3   Metal4   Metal5
+==================  =======  ======  =======  =======  =======
+clknet_leaf_0_clk   1.1      0.2 um  0        65 um    982 um
+clknet_leaf_0_clk   1.2      0.4 um  0        95 um    987 um
+clknet_leaf_1_clk   1.1      0.2 um  0.7 um   117 um   985 um
+clknet_leaf_1_clk   1.2      0.4 um  0        280 um   990 um
+==================  =======  ======  =======  =======  =======
+
+Lengths are the trunk report's sums of wire segments.
+
+The own clock report gives the clock's arrival at the four partitions' clk pins (midway between early and
+late, on the sign-off run's wires), before the change in signoff-07 and after it in signoff-08:
+
+=============  ==========================  ==========================
+corner         signoff-07 (0.2 um feeds)   signoff-08 (trunk rule)
+=============  ==========================  ==========================
+slow           1.100 / 1.122 / 1.146 ns    1.108 / 1.138 / 1.183 ns
+fast           0.486 / 0.501 / 0.518 ns    0.493 / 0.516 / 0.551 ns
+=============  ==========================  ==========================
+
+Each cell gives the earliest, mean and latest pin. The flops of the top itself arrive as before (2.534 to
+2.707 ns at slow, 1.096 to 1.209 ns at fast, in both runs).
+
+The wider wire has half the resistance but more capacitance, and the detours add length, so the partitions'
+clock comes 8 to 37 ps later at the slow corner and 7 to 33 ps later at the fast one. The repair stages found nothing to repair in either mode (setup +0.526 ns, hold
++0.079 ns on the layout's own timing, as before), and the sign-off's routing, DRC and LVS checks read the
+widened wires clean (signoff-08).
 
 The partition's LEF abstract, which the top reads, is the same file as 1.0's: ``cmp
 build/idm_channel/views/idm_channel.lef build/release-1.2/idm_channel/views/idm_channel.lef`` reports no
-difference in the clean build of signoff-07, so the pins, their order and the outline are 1.0's.
+difference in the clean builds of signoff-07 and signoff-08, so the pins, their order and the outline are 1.0's.
 
 Before and after
 ----------------
 
 Sign-off figures of the released layouts (signoff-05 for 1.0's partition, signoff-06 for 1.1's top) and of the
-1.2 layouts (signoff-07):
+1.2 layouts (signoff-08):
 
 =============================  ===============  ===============  ===============  ===============
 figure                         partition 1.0    partition 1.2    top 1.1          top 1.2
 =============================  ===============  ===============  ===============  ===============
-setup, derated (worst, slow)   +0.3367 ns       +0.3367 ns       +0.2937 ns       +0.2936 ns
+setup, derated (worst, slow)   +0.3367 ns       +0.3367 ns       +0.2937 ns       +0.3091 ns
 hold, derated (worst, fast)    +0.0610 ns       +0.0609 ns       +0.0556 ns       +0.0556 ns
-power, workload at typ         19.565 mW        19.567 mW        101.888 mW       101.899 mW
+power, workload at typ         19.565 mW        19.567 mW        101.888 mW       101.904 mW
 static IR drop (VDD)           0.132%           0.132%           0.421%           0.421%
-wire length                    874,845 um       879,140 um       2,002,490 um     2,006,500 um
+wire length                    874,845 um       879,144 um       2,002,490 um     2,006,738 um
 placed cells                   18,244           18,720           19,497           20,024
 =============================  ===============  ===============  ===============  ===============
 
-The spares draw only leakage and load no released net, so power and static drop hardly move. The decap taken
+The spares draw only leakage and load no released net, so power and static drop hardly move. The top's setup
+gained 15 ps because the partitions' clock now arrives a little later on the rerouted feeds. The decap taken
 out is 1.25% of the partition's decap area and 0.17% of the top's. The static drop does not see it, and no
 dynamic analysis was made; in a 50 um window round a partition cluster 35 to 47% of the decap is gone.
 
@@ -94,7 +143,7 @@ outline, placement, clock tree and logic, with nothing under except::
     markhor_idm_spares  OPEN frozen 5 of 7 items passed
         fail clock_tree: 62 changes: spare_c00_flop0 (added), spare_c00_flop1 (added), ... and 57 more
         fail logic: 62 changes: spare_c00_flop0 (added), spare_c00_flop1 (added), ... and 57 more
-    figures: cells_added=527 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=266
+    figures: cells_added=527 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=284
 
 Ports, pins, pin order, outline and placement pass at both levels. Clock tree and logic fail on the spare flops
 and on nothing else: the check counts a flop with a tied clock and an open output as an added clock-tree sink
@@ -109,7 +158,7 @@ cells_added        476               476         527               527
 cells_moved        0                 0           0                 0
 cells_resized      0                 0           0                 0
 cells_removed      0                 0           0                 0
-nets_rerouted      1,008             255         1,116             266
+nets_rerouted      1,008             255         1,118             284
 =================  ================  ==========  ================  ==========
 
 Checks on bad inputs
@@ -148,7 +197,8 @@ What did not work first
   same name). The nets are now spare_cNN_loK and spare_cNN_hiK.
 * Told that eco.odb is old, make did not look at its content stamp, and a new eco.odb did not make the final
   layout again. The rules of release 1.2 renew that stamp themselves.
-* Routing the top's two clock feeds of the partitions with the trunk rule (review finding S7) was tried once in
-  the placement and route stages: the feed of partitions 2 and 3 came out at trunk width on Metal4 and Metal5,
-  but the router entered the clk pins of partitions 0 and 1 at 0.2 um for 1.24 um through four rounds with
-  blockages. The change was taken out again, since it moves the clock arrival at every partition.
+* Routing the top's two clock feeds of the partitions with the trunk rule (review finding S7) was first tried
+  with trunk-wide Metal4 stubs drawn from the clk pins before routing: the feed of partitions 2 and 3 came out
+  at trunk width, but the router replaced the stubs at partitions 0 and 1 by its own 0.2 um entry, 1.24 um
+  long, through four rounds with blockages. The route stage now widens what the router leaves narrow after
+  routing, as above.

@@ -64,11 +64,11 @@ markhor_idm_spares,core_area_um2,1.27277e+07
 markhor_idm_spares,die_area_um2,1.27902e+07
 markhor_idm_spares,excepted_endpoints,266
 markhor_idm_spares,exceptions,12
-markhor_idm_spares,hold_slack_ns,0.055597
+markhor_idm_spares,hold_slack_ns,0.055598
 markhor_idm_spares,max_delays_ns,47.2727
 markhor_idm_spares,period_ns,7.2727
-markhor_idm_spares,power_mw,101.899
-markhor_idm_spares,setup_slack_ns,0.293605
+markhor_idm_spares,power_mw,101.904
+markhor_idm_spares,setup_slack_ns,0.30908
 markhor_idm_spares,synth_cells,13055
 markhor_idm_spares,timed_endpoints,17325
-markhor_idm_spares,wire_length_um,2.00655e+06
+markhor_idm_spares,wire_length_um,2.00674e+06
