@@ -190,15 +190,23 @@ proc widen_feed_wires {feeds} {
     return $widened
 }
 
-# Shapes of a net's wire as {layer or via, box}
-proc wire_shapes {net} {
-    set shapes {}
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin [$net getWire]
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
-        set name [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
-        lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+# A net's wire as text: layer or via and box of each shape
+proc wire_text {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
     }
-    return $shapes
+    set text {}
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+        lappend text $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+    return $text
+}
+
+proc wire_shapes {net} {
+    lmap {layer x0 y0 x1 y1} [wire_text $net] { list $layer $x0 $y0 $x1 $y1 }
 }

@@ -21,22 +21,7 @@ set upper_layer [$tech findLayer [lindex [split $CLOCK_TRUNK_LAYERS -] 1]]
 
 # Wires before routing
 # Each net's wire is kept as text, so that the nets that the router changed can be counted.
-proc wire_text {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    set text {}
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
-        lappend text $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-    }
-    return $text
-}
-
+source eco/spares/feeds.tcl
 set before {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -46,7 +31,6 @@ foreach net [$block getNets] {
 }
 
 # Clock feeds of the partitions (top only): under the trunk rule, with new global routes
-source eco/spares/feeds.tcl
 set feeds [reroute_clock_feeds [lindex [clock_nets] 1]]
 lappend trunk {*}$feeds
 

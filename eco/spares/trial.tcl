@@ -39,22 +39,7 @@ if {![regexp -line "^# $cluster .* feed (\\S+) \\((\\d+) free\\) beside (\\S+) "
 }
 
 # Wires before the change, as text
-proc wire_text {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    set text {}
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
-        lappend text $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-    }
-    return $text
-}
-
+source eco/spares/feeds.tcl
 set wires_before {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -166,7 +151,6 @@ foreach net [concat $feed $source_nets] {
 }
 
 # Global route of 1.0's flow, trunks under their rule
-source eco/spares/feeds.tcl
 set trunk [route_clock_trunks]
 spare_global_route_settings
 global_route -start_incremental
