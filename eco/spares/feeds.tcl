@@ -210,3 +210,32 @@ proc wire_text {net} {
 proc wire_shapes {net} {
     lmap {layer x0 y0 x1 y1} [wire_text $net] { list $layer $x0 $y0 $x1 $y1 }
 }
+
+# Layers of a trunk net's wire pieces off the trunk rule: outside the trunk layers, or narrower than twice the
+# layer's minimum width. Vias and the router's patches are left out.
+proc trunk_rule_misses {net} {
+    global CLOCK_TRUNK_LAYERS
+    if {[$net getWire] eq "NULL"} {
+        return unrouted
+    }
+    set tech [ord::get_db_tech]
+    lassign [split $CLOCK_TRUNK_LAYERS -] lowest highest
+    set lowest_level [[$tech findLayer $lowest] getRoutingLevel]
+    set highest_level [[$tech findLayer $highest] getRoutingLevel]
+    set misses {}
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia] || [$shapes isPatch]} {
+            continue
+        }
+        set layer [$shape getTechLayer]
+        set level [$layer getRoutingLevel]
+        if {$level < $lowest_level || $level > $highest_level
+                || min([$shape getDX], [$shape getDY]) < 2 * [$layer getWidth]} {
+            lappend misses [$layer getName]
+        }
+    }
+    return $misses
+}

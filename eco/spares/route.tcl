@@ -13,11 +13,8 @@ read_views
 read_db $BUILD/spares_place.odb
 read_sdc $SDC_FILE
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 set trunk [route_clock_trunks]
-set port_layer [$tech findLayer [lindex [split $CLOCK_TRUNK_LAYERS -] 0]]
-set upper_layer [$tech findLayer [lindex [split $CLOCK_TRUNK_LAYERS -] 1]]
 
 # Wires before routing
 # Each net's wire is kept as text, so that the nets that the router changed can be counted.
@@ -66,25 +63,9 @@ foreach net [$block getNets] {
 # Wire of a trunk net below the trunk layers or narrower than the trunk, the router's patches aside
 set narrowed {}
 foreach net $trunk {
-    if {[$net getWire] eq "NULL"} {
-        lappend narrowed "[$net getName] unrouted"
-        continue
-    }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia] || [$shapes isPatch]} {
-            continue
-        }
-        set layer [$shape getTechLayer]
-        set level [$layer getRoutingLevel]
-        set width [expr {min([$shape getDX], [$shape getDY])}]
-        if {$level < [$port_layer getRoutingLevel] || $level > [$upper_layer getRoutingLevel]
-                || $width < 2 * [$layer getWidth]} {
-            lappend narrowed "[$net getName] [$layer getName]"
-            break
-        }
+    set misses [trunk_rule_misses $net]
+    if {[llength $misses]} {
+        lappend narrowed "[$net getName] [lindex $misses 0]"
     }
 }
 

@@ -356,22 +356,7 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
 
 # Trunk rule on the feed, the router's patches aside
-set narrowed {}
-set upper_level [[[ord::get_db_tech] findLayer [lindex [split $CLOCK_TRUNK_LAYERS -] 1]] getRoutingLevel]
-set lower_level [[[ord::get_db_tech] findLayer [lindex [split $CLOCK_TRUNK_LAYERS -] 0]] getRoutingLevel]
-set shapes [odb::dbWireShapeItr]
-$shapes begin [$feed getWire]
-set shape [odb::dbShape]
-while {[$shapes next $shape]} {
-    if {[$shape isVia] || [$shapes isPatch]} {
-        continue
-    }
-    set layer [$shape getTechLayer]
-    set level [$layer getRoutingLevel]
-    if {$level < $lower_level || $level > $upper_level || min([$shape getDX], [$shape getDY]) < 2 * [$layer getWidth]} {
-        lappend narrowed [$layer getName]
-    }
-}
+set narrowed [trunk_rule_misses $feed]
 
 note "route: $markers router markers, $drc_markers markers of the checker, $wiring_faults wiring faults,\
     $antenna_faults antenna violations"
