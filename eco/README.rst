@@ -28,43 +28,48 @@ STATUS.block_lost, IRQ_MASK bit 5, LOST_BLOCKS and ID version 2 in the top's dec
 The specification's section on the release 1.1 ECO gives the method and the targets, and the run record
 ``runs/eco-1.rst`` the result.
 
-==========================  ==============================================================================
-file                        role
-==========================  ==============================================================================
-rtl.patch                   the top's decision unit, register file and their wiring in markhor_idm.sv
-tb.patch, model.patch, tb/  the bench and reference model of 1.1, and its new bench files
-lost_blocks.mk              patched sources, synthesis, patch, layout stages, 1.1's views and own checks
-cones.py                    the changed fan-in cones against 1.0's routed netlist, with exact net reuse
-patch.tcl                   cells in, dead gates out, clock and scan hook-up, placement with 1.0 locked
-route.tcl                   changed trunks from 1.0's via stacks, routing of the touched nets
-repair.tcl                  slew, capacitance, setup and hold on extracted wires, functional and shift modes
-settings.tcl                the ECO's settings, by stage
-frozen_except.py            writes the frozen table's exceptions from the patch stage's reports
-frozen_except.toml          the committed copy of those exceptions, checked against the built one
-==========================  ==============================================================================
+============================  ==============================================================================
+file                          role
+============================  ==============================================================================
+rtl.patch                     the top's decision unit, register file and their wiring in markhor_idm.sv
+tb.patch, model.patch, tb/    the bench and reference model of 1.1, and its new bench files
+lost_blocks.mk                patched sources, synthesis, patch, layout stages, 1.1's views and own checks
+cones.py                      the changed fan-in cones against 1.0's routed netlist, with exact net reuse
+patch.tcl                     cells in, dead gates out, clock and scan hook-up, placement with 1.0 locked
+route.tcl                     changed trunks from 1.0's via stacks, routing of the touched nets
+repair.tcl                    slew, capacitance, setup and hold on extracted wires, functional and shift modes
+settings.tcl                  the ECO's settings, by stage
+frozen_except.py              writes the frozen table's exceptions from the patch stage's reports
+frozen_except.toml            the committed copy of those exceptions, checked against the built one
+============================  ==============================================================================
 
-Release 1.1 has its own build root, ``build/release-1.1``, with the ECO's top as ``markhor_idm`` and a link to
-1.0's partition, so that 1.0's rules for the final layout, GDS, views and reports serve it unchanged.
+Release 1.1 has its own buil  d root, ``build/release-1.1``, with the ECO's top as ``markhor_idm`` and a link to
+1.0's partition, so that 1.0  's rules for the final layout, GDS, views and reports serve it unchanged.
 
-spares (release 1.2)
---------------------
+spares (release 1.2)          
+--------------------          
 
-Clusters of spare cells on 1.0's routed partition and 1.1's routed top, with every released cell in place. The
-specification's section on spare cells gives the count, mix, ties, placement rule and targets, and the run
-record ``runs/eco-2.rst`` the result. No RTL changes: the partition's RTL is 1.0's and the top's is 1.1's.
+Clusters of spare cells on 1  .0's routed partition and 1.1's routed top, with every released cell in place. The
+specification's section on s  pare cells gives the count, mix, ties, placement rule and targets, and the run
+record eco-2 the result; the   run record metal-trial-04 shows a metal-only change made with them. No RTL changes: the partition's RTL is 1.0's and the top's is 1.1's.
 
-==========================  ==============================================================================
-file                        role
-==========================  ==============================================================================
-settings.tcl                the cluster's mix, the share of spares, the pins tied high, placement settings
-rules.tcl                   count, keep-outs, free rows and register distance, shared with the floorplan check
-place.tcl                   cluster centres, placement in free rows, tie cells, incremental global route
-route.tcl                   detailed routing of the tie nets, with the trunk rule held
-repair.tcl                  limits and slack on extracted wires in each mode, repairs only where needed
-spare_list.tcl              the spare-cell list of a final layout, for the hand-off
-picture.tcl                 the picture of a level with its clusters, for the run record
-spares.mk                   the stages of both levels, 1.2's final layouts, views, lists and own checks
-==========================  ==============================================================================
+============================  ==============================================================================
+file                          role
+============================  ==============================================================================
+settings.tcl                  the cluster's mix, the share of spares, the pins tied high, placement settings
+rules.tcl                     count, keep-outs, free rows and register distance, shared with the floorplan check
+place.tcl                     cluster centres, placement in free rows, tie cells, incremental global route
+route.tcl                     detailed routing of the tie nets, and at the top of the partitions' clock feeds
+                              under the trunk rule, with the trunk rule held
+feeds.tcl                     the feeds' new routes, the widening of what the router leaves narrow, the trunk
+                              rule's check and the global-route settings
+trial.tcl, trial_timing.tcl   the metal-only trial on the 1.2 partition and its timing, one mode and corner a run
+trial.mk                      the trial's stage, timing, floorplan check and sign-off groups
+repair.tcl                    limits and slack on extracted wires in each mode, repairs only where needed
+spare_list.tcl                the spare-cell list of a final layout, for the hand-off
+picture.tcl                   the picture of a level with its clusters, for the run record
+spares.mk                     the stages of both levels, 1.2's final layouts, views, lists and own checks
+============================  ==============================================================================
 
 Release 1.2 has its own build root, ``build/release-1.2``, with both levels. The partition's stages start from
 ``build/idm_channel/eco.odb`` and the top's from ``build/release-1.1/markhor_idm/eco.odb``, both routed and
