@@ -26,7 +26,7 @@ route-06        markhor_idm  8      final           +0.550     0         +0.095 
 eco-1           markhor_idm  8      final (1.1)     +0.527     0         +0.079     0         0      n/a
 eco-2           idm_channel  8      final (1.2)     +0.315     0         +0.069     0         0      n/a
 eco-2           markhor_idm  8      final (1.2)     +0.526     0         +0.079     0         0      n/a
-metal-trial-03  idm_channel  8      trial (1.2)     +0.315     0         +0.069     n/a       0      n/a
+metal-trial-04  idm_channel  8      trial (1.2)     +0.315     0         +0.069     n/a       0      n/a
 ==============  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
 
 Sign-off and check runs:
@@ -80,6 +80,15 @@ release-1.2     1.2 both     release runs on the build of signoff-07: SIGNOFF FA
                              (no open item allowed), top levels too; 29 and 30 checks pass, record within 2%
 top-1.0-07      1.0 both     make signoff-1.0 on the build of signoff-07: SIGNOFF PASS at both levels (29 and
                              30 checks), own checks pass but the corrected trunk report
+metal-trial-03  idm_channel  metal-only trial on the 1.2 partition (cluster c09): routed clean, timing kept, frozen
+                             FAIL on layer/Metal1 alone (new Via1 cuts counted under Metal1)
+metal-trial-04  idm_channel  the same trial with Via1 landings checked by its stage and the supply layers held:
+                             frozen (10 of 10), routing and antenna pass
+signoff-08      all          make signoff on a clean clone of fc22732 (feeds under the trunk rule): SIGNOFF OPEN at
+                             both 1.2 levels (28 and 29 checks pass), frozen open on the spare flops alone (tool
+                             rows), top setup +0.309 ns, hold +0.056 ns; every own check of 1.2 passes
+release-1.2-08  1.2 both     release runs on the build of signoff-08: SIGNOFF FAIL at both on the frozen items
+                             alone (no open item allowed), top levels too; 29 and 30 checks pass, record within 2%
 ==============  ===========  =======================================================================================
 
 Records:
@@ -101,11 +110,13 @@ Records:
 - release-1.0.rst: the release runs of both levels.
 - eco-1.rst: the ECO of release 1.1 on 1.0's routed top, its stages, figures and frozen check.
 - release-1.1.rst: the clean rebuild signoff-06 and the release run of 1.1.
-- eco-2.rst: the spare cells of release 1.2 at both levels, their stages, figures, frozen check and the checks
-  on bad inputs.
-- release-1.2.rst: the clean rebuild signoff-07, the release runs of 1.2 and the whole run of 1.0 on that build.
+- eco-2.rst: the spare cells of release 1.2 at both levels and the top's clock feeds under the trunk rule,
+  their stages, figures, frozen check and the checks on bad inputs.
+- release-1.2.rst: the clean rebuilds signoff-08 and signoff-07, the release runs of 1.2 and the whole runs of
+  1.1 and 1.0 on those builds.
+- metal-trial.rst: a metal-only change with the spares of the 1.2 partition, routed, timed and checked.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from
-signoff-07's build), markhor_idm_1.1_eco_region.png (the ECO's new cells), idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
+signoff-08's layouts), markhor_idm_1.1_eco_region.png (the ECO's new cells), idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
 all of route-06 (the build of signoff-05).

@@ -1,29 +1,124 @@
-release-1.2: clean rebuild signoff-07, the release runs of 1.2 and 1.0's top on the same build
-================================================================================================
+release-1.2: clean rebuild signoff-08 and the release runs of 1.2
+==================================================================
 
-Release 1.2 is release 1.1 with spare cells at both levels (runs/eco-2.rst). Its record rests on runs on the
-build of commit c833282: signoff-07, one ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone with an empty
-build folder, then whole runs of both 1.2 configurations with ``--release``, then ``make signoff-1.0`` for a
-whole-run verdict of 1.0's unchanged top on the same build. The commits after c833282 change documents, the
-tool notes and records only. The clone had no lock folder beside it, so the lock check of each run there reads
-N/A; in the project's own checkout, and in CI, the lock check of both 1.2 configurations passes.
+Release 1.2 is release 1.1 with spare cells at both levels and with the top's two clock feeds of the partitions
+routed under the trunk rule (run record eco-2). Its record rests on runs on the build of commit fc22732:
+signoff-08, one ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone with an empty build folder, then
+release-1.2-08, whole runs of both 1.2 configurations with ``--release`` on the same build. The commits after
+fc22732 add the route stage's check of the rewritten feed wires, make rules for partial builds, the metal-only
+trial and documents; at each of them that touched the layout scripts (0e054e8, 66ded58, 7deec4b) the working
+build gave both levels' DEFs and GDS byte for byte as signoff-08 did (cmp). The clone had no lock folder beside it, so the lock
+check of each run there reads N/A; in the project's own checkout, and in CI, the lock check of both 1.2
+configurations passes.
+
+The first 1.2 build, of commit c833282 (signoff-07), left the feeds at 0.2 um; its record follows below.
+
+signoff-08
+----------
+
+``make signoff`` rebuilt both levels of 1.0 from synthesis to GDS, 1.1's ECO on 1.0's routed top and 1.2's
+spare cells and clock feeds on both, then ran the sign-off command on both 1.2 configurations and every own
+check of 1.2. It ended with exit 0 after 4,575 s.
+
+===================================  ===================  =======  =========================================
+configuration                        verdict              time     main figures
+===================================  ===================  =======  =========================================
+idm_channel_spares (1.2 partition)   SIGNOFF OPEN, 28     768 s    setup +0.337 ns, hold +0.061 ns,
+                                     passed, frozen open           19.57 mW, IR 0.132%, 476 cells added,
+                                                                   255 nets rerouted
+markhor_idm_spares (1.2 top)         SIGNOFF OPEN, 29     3,365 s  setup +0.309 ns, hold +0.056 ns,
+                                     passed, frozen and            101.9 mW, IR 0.421%, 527 cells added,
+                                     levels open                   284 nets rerouted, faults 5 of 5
+===================================  ===================  =======  =========================================
+
+As in signoff-07, every check passes at both levels but frozen, whose clock_tree and logic items count the spare
+flops, and nothing else, as added ('tool:' rows), and the top's levels check, which reads the partition's OPEN
+run. The routed feeds changed no frozen item: the clock tree keeps its cells, places and sinks. The lines of
+both runs are in reports/idm_channel_spares_signoff-08.txt and reports/markhor_idm_spares_signoff-08.txt::
+
+    OPEN  frozen       5 of 7 items passed, 173 s
+            fail clock_tree: 62 changes: spare_c00_flop0 (added), spare_c00_flop1 (added), ... and 57 more
+            fail logic: 62 changes: spare_c00_flop0 (added), spare_c00_flop1 (added), ... and 57 more
+    PASS  lvs          11 of 11 items passed, 1060 s
+    PASS  routing      6 of 6 items passed, 2233 s
+    PASS  drc          3 of 3 items passed, 3365 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 101 s
+    SIGNOFF OPEN markhor_idm_spares (not signed off): 29 passed; open: frozen, levels; not applicable: lock,
+    rebuilt, record
+
+The --record run wrote both configurations' figures into runs/signoff.csv. Against signoff-07, the top's setup
+rose from +0.294 to +0.309 ns, since the partitions' clock now arrives a little later, and its hold stayed at
++0.056 ns. Every own check of 1.2 passed (reports/own_checks-1.2_signoff-08.txt):
+
+=======================  ===================================================================================
+check                    result on 1.2
+=======================  ===================================================================================
+trunk report             partition 135 trunk nets, 2,038 segments, 0 failed; top 134 trunk nets, 1,697
+                         segments, 0 failed
+floorplan check          all passed at both levels, spare rule included: farthest register 180.9 of 184.2 um
+                         and 300.2 of 408.1 um; 868 and 961 spare inputs tied in their clusters
+scan shift               partition 4 chains, top 19 chains passed, lengths as 1.0 and 1.1 (1,444, 1,421, 72)
+four-state simulation    RTL and netlist: partition 6 outputs known, top 15, 0 unknown
+SDC check                both levels and modes, 0 failed
+clock report             clk flop skew: partition 0.253 ns slow, 0.151 ns fast; top 0.173 and 0.113 ns;
+                         partitions' clk pins at 1.108 to 1.183 ns (slow) and 0.493 to 0.551 ns (fast)
+electromigration         no layer over its limit; worst 0.232 of the DC limit (VSS Metal1 at the top)
+IR share                 0.132% + 0.421% = 0.553% of 3%
+flat timing              func slow setup +0.332 ns, fast hold +0.031 ns between registers; ports +0.505 and
+                         +0.097 ns (the scan hop of eco-1 is still the worst hold)
+squarer equivalence      proved in 1 s
+=======================  ===================================================================================
+
+release-1.2-08
+--------------
+
+Whole runs of both 1.2 configurations with ``--release`` on the signoff-08 build, after the --record run had
+written their rows of runs/signoff.csv (reports/idm_channel_spares_release-1.2-08.txt and
+reports/markhor_idm_spares_release-1.2-08.txt). A release run allows nothing open, so the frozen items that the
+pending list holds as 'tool:' rows fail there, and with them the top's levels check::
+
+    idm_channel_spares
+    FAIL  frozen       5 of 7 items passed, 62 s
+    PASS  drc          3 of 3 items passed, 416 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL idm_channel_spares (not signed off): 29 passed; failed: frozen; not applicable: lock, rebuilt,
+    levels, faults
+
+    markhor_idm_spares
+    FAIL  frozen       5 of 7 items passed, 156 s
+    PASS  drc          3 of 3 items passed, 1375 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 105 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL markhor_idm_spares (not signed off): 30 passed; failed: frozen, levels; not applicable: lock,
+    rebuilt
+
+Every other check passed, and every figure lay within 2% of the record. Both runs took 2,703 s together. Release
+1.2 is therefore not signed off: it stands on the frozen check's count of the spare flops alone, which the
+pending list holds as a fault of the check. The trunk rule, which the first 1.2 build missed on the two clock
+feeds, now holds at both levels.
+
+The first 1.2 build
+-------------------
 
 signoff-07
-----------
+~~~~~~~~~~
 
 ``make signoff`` rebuilt both levels of 1.0 from synthesis to GDS, 1.1's ECO on 1.0's routed top and 1.2's
 spare cells on both, then ran the sign-off command on both 1.2 configurations and every own check of 1.2. It
 ended with exit 2 after 4,139 s: both configurations gave SIGNOFF OPEN, and three own checks failed.
 
-===================================  ===================  ======  ==========================================
-configuration                        verdict              time    main figures
-===================================  ===================  ======  ==========================================
-idm_channel_spares (1.2 partition)   SIGNOFF OPEN, 28     ~900 s  setup +0.337 ns, hold +0.061 ns, 19.57 mW,
-                                     passed, frozen open          IR 0.132%, 476 cells added, 255 nets
-markhor_idm_spares (1.2 top)         SIGNOFF OPEN, 29     2,882 s setup +0.294 ns, hold +0.056 ns, 101.9 mW,
-                                     passed, frozen and           IR 0.421%, 527 cells added, 266 nets,
-                                     levels open                  faults 5 of 5
-===================================  ===================  ======  ==========================================
+===================================  ===================  =======  ==========================================
+configuration                        verdict              time     main figures
+===================================  ===================  =======  ==========================================
+idm_channel_spares (1.2 partition)   SIGNOFF OPEN, 28     ~900 s   setup +0.337 ns, hold +0.061 ns, 19.57 mW,
+                                     passed, frozen open           IR 0.132%, 476 cells added, 255 nets
+markhor_idm_spares (1.2 top)         SIGNOFF OPEN, 29     2,882 s  setup +0.294 ns, hold +0.056 ns, 101.9 mW,
+                                     passed, frozen and            IR 0.421%, 527 cells added, 266 nets,
+                                     levels open                   faults 5 of 5
+===================================  ===================  =======  ==========================================
 
 At both levels every check passes but frozen, whose clock_tree and logic items count the spare flops, and
 nothing else, as added. They stand open as 'tool:' rows. The top's levels check stands open too, because the
@@ -71,7 +166,7 @@ squarer equivalence      proved in 1 s
 =======================  ===================================================================================
 
 release-1.2
------------
+~~~~~~~~~~~
 
 Whole runs of both 1.2 configurations with ``--release`` on the signoff-07 build, after the --record run had
 written their rows of runs/signoff.csv (reports/idm_channel_spares_release-1.2.txt and
@@ -100,7 +195,7 @@ Every other check passed, and every figure lay within 2% of the record. The runs
 which the pending list holds as a fault of the check, and on the trunk report's miss on the two clock feeds.
 
 1.0's top on the signoff-07 build
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff-1.0`` on the signoff-07 build ran whole runs of 1.0's two configurations, on the same 1.0 layouts
 that signoff-05 signed off (the DEFs are rebuilt byte for byte), and 1.0's own checks. It ended with exit 2
@@ -121,8 +216,6 @@ slow), IR share 0.553%, flat timing (setup +0.319 ns, hold +0.033 ns) and the sq
 What was not run
 ----------------
 
-* ``make signoff-1.1`` was not run on this build; 1.1's whole-run verdict stands on signoff-06 and release-1.1.
-  Its layout is rebuilt exactly (the same DEF as before), and it is the start of 1.2's top.
-* No metal-only change was made with the spares beyond the trial hook-up of eco-2, which checked connections
-  only.
 * Dynamic IR drop and the peak supply current were not analysed, as in 1.0 and 1.1.
+* The metal-only trial (run metal-trial-04) was routed and timed on the partition alone; it was neither proved
+  equivalent nor shifted in simulation, and the top was not timed with it.

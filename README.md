@@ -18,7 +18,7 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the ru
 
 | release | commit | what it is | status |
 |---|---|---|---|
-| 1.2 | build of c833282 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top | not signed off: the frozen check stands open on the spare flops (a fault of the check) and the trunk rule is missed on the top's two clock feeds of the partitions; signoff-07 and release-1.2 |
+| 1.2 | build of fc22732 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top, and the top's clock feeds of the partitions under the trunk rule | not signed off: the frozen check stands open on the spare flops (a fault of the check); every other check and every own check passes; signoff-08 and release-1.2-08 |
 | 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1; the corrected trunk report fails on the same two clock feeds |
 | 1.0 | 9a23935 | both levels from RTL | SIGNOFF PASS in signoff-05 and release-1.0, and again at both levels on the 1.2 build (top-1.0-07); the corrected trunk report fails on the same two clock feeds |
 
@@ -36,34 +36,35 @@ and a buffer) to both levels, about 2% of each level's logic instances, placed b
 outside every halo, channel and the strip above partition 3, with every input tied and every output open. The
 function, ports, pins, chains and the clock trees' cells are those of 1.1, and the partition's abstract is 1.0's
 to the byte. The method is in [eco/README.rst](eco/README.rst) and the specification's section on spare cells,
-and each level's spare-cell list comes with the views.
+and each level's spare-cell list comes with the views. A metal-only trial on the partition wired one cluster's
+nand2, flop and buffer into the logic and routed clean with every cell in place ([runs/metal-trial.rst](runs/metal-trial.rst)).
+Release 1.2 also routes the top's two clock feeds of the partitions again under the trunk rule, which 1.0 and
+1.1 missed on them; the partitions' clock now arrives 8 to 37 ps later at the slow corner.
 
 Release 1.2 is not signed off. Every check of the sign-off command passes at both levels but one: its frozen
 check counts each spare flop (clock tied low, output open) as an added clock-tree sink and register, against
-its own help, while the specification keeps nothing under except. Those items stand as 'tool:' rows of
-[signoff/pending](signoff/pending), and the floorplan check's spare-ties item stands in for them. The review
-also found that the top's two clock feeds of the partitions run at the default width although the trunk rule
-holds for them; the corrected trunk report fails on them in all three releases, and the fix, which moves the
-clock arrival at every partition, is left to a release that may change the clock tree (pending row
-trunk_report).
+its own help, while the specification keeps nothing under except. Signoff 1.6d counts them still, also with
+the flops' inputs left open. Those items stand as 'tool:' rows of [signoff/pending](signoff/pending), and the
+floorplan check's spare-ties item stands in for them. Every own check of 1.2 passes.
 
 | target | specification | 1.2 measured | run |
 |---|---|---|---|
-| spares | about 2% of logic instances, whole clusters | partition 28 clusters (336 spares, 2.01%), top 31 (372, 2.03%) | signoff-07 |
-| every register near a cluster | partition 184.2 um, top 408.1 um | farthest 180.9 um and 300.2 um | signoff-07 (own floorplan check) |
-| cells added / moved / resized / removed | at most 476 and 527 / 0 / 0 / 0 | 476 and 527 / 0 / 0 / 0 | signoff-07 |
-| nets rerouted | at most 1,008 and 1,116 | 255 and 266 | signoff-07 |
-| frozen ports, pins, pin order, outline, placement | unchanged | pass at both levels | signoff-07 |
-| frozen clock tree and logic | unchanged, nothing under except | open: the spare flops alone are counted (tool row) | signoff-07 |
-| partition setup / hold, derated | at least 0 | +0.337 / +0.061 ns (1.0: +0.337 / +0.061) | signoff-07 |
-| top setup / hold, derated | at least 0 | +0.294 / +0.056 ns (1.1: +0.294 / +0.056) | signoff-07 |
-| flat setup / hold | at least 0 | +0.316 / +0.031 ns | signoff-07 (own flat timing) |
-| static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.132%, 0.421%, 0.553% in all | signoff-07 |
-| clock trunks | no exception | 2 nets, 32 segments at 0.2 um (top); partition 0 | signoff-07 (own trunk report) |
-| scan chains | all 19 shift, lengths of 1.1 | 19 pass; chains 16, 17, 18 of 1,444, 1,421 and 72 flops | signoff-07 (own scan shift) |
-| power, workload at typ | none given | 101.9 mW (partition 19.57 mW) | signoff-07 |
-| placed cells, whole design | about 76,500 | 94,904: 92,473 of logic and 2,431 spares and ties | signoff-07 |
-| SIGNOFF PASS of both levels | required | OPEN at both (frozen, tool rows); `--release`: FAIL on the same items, all else passes, record within 2% | signoff-07, release-1.2 |
+| spares | about 2% of logic instances, whole clusters | partition 28 clusters (336 spares, 2.01%), top 31 (372, 2.03%) | signoff-08 |
+| every register near a cluster | partition 184.2 um, top 408.1 um | farthest 180.9 um and 300.2 um | signoff-08 (own floorplan check) |
+| cells added / moved / resized / removed | at most 476 and 527 / 0 / 0 / 0 | 476 and 527 / 0 / 0 / 0 | signoff-08 |
+| nets rerouted | at most 1,008 and 1,118 | 255 and 284 | signoff-08 |
+| frozen ports, pins, pin order, outline, placement | unchanged | pass at both levels | signoff-08 |
+| frozen clock tree and logic | unchanged, nothing under except | open: the spare flops alone are counted (tool row) | signoff-08 |
+| partition setup / hold, derated | at least 0 | +0.337 / +0.061 ns (1.0: +0.337 / +0.061) | signoff-08 |
+| top setup / hold, derated | at least 0 | +0.309 / +0.056 ns (1.1: +0.294 / +0.056) | signoff-08 |
+| flat setup / hold | at least 0 | +0.332 / +0.031 ns | signoff-08 (own flat timing) |
+| static IR drop | 2.0% partition, 1.0% top, 3% in all | 0.132%, 0.421%, 0.553% in all | signoff-08 |
+| clock trunks | no exception | 0 failed segments at both levels (top 134 trunk nets, partition 135) | signoff-08 (own trunk report) |
+| scan chains | all 19 shift, lengths of 1.1 | 19 pass; chains 16, 17, 18 of 1,444, 1,421 and 72 flops | signoff-08 (own scan shift) |
+| metal-only change with the spares | base layers frozen | one cluster's nand2, flop and buffer wired, routed clean, setup and hold kept, frozen base layers pass | metal-trial-04 |
+| power, workload at typ | none given | 101.9 mW (partition 19.57 mW) | signoff-08 |
+| placed cells, whole design | about 76,500 | 94,904: 92,473 of logic and 2,431 spares and ties | signoff-08 |
+| SIGNOFF PASS of both levels | required | OPEN at both (frozen, tool rows); `--release`: FAIL on the same items, all else passes, record within 2% | signoff-08, release-1.2-08 |
 
 ## Using the repository
 
@@ -89,6 +90,7 @@ line `ci: N passed, M failed`.
 | `make signoff-1.1`, `make signoff-1.0` | the same build, then the whole runs and own checks of the earlier release |
 | `make handoff`, `handoff-1.1`, `handoff-1.0` | each release's views of both levels (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, timing and trunk reports; 1.2 with its spare-cell lists) |
 | `make spares-final`, `spares-checks`, `spares-pictures` | 1.2's layouts, its own checks, the pictures of its clusters |
+| `make spares-metal-trial` | the metal-only trial on the 1.2 partition, its timing before and after, the floorplan check and the sign-off's frozen, routing and antenna checks |
 | `make eco-source`, `eco-final`, `eco-checks` | 1.1's patched sources, its top, its own checks |
 | `make LEVEL=<level> final` | a level of 1.0 from synthesis to GDS |
 | `make LEVEL=<level> floorplan-check`, `trunk-report`, `scan-shift`, `xprop` | the own checks of a level of 1.0 |
