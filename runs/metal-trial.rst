@@ -3,11 +3,13 @@ metal-trial-04: a metal-only change with the spares of the 1.2 partition
 
 Release 1.2 gives the partition 28 clusters of spare cells, so that a later fix can be made in metal alone.
 This run tries such a fix on the 1.2 partition's final layout, following the specification's section on
-metal-only changes, and routes, extracts and times it. It ran as ``make spares-metal-trial`` on commit e8368cd
-from the clean build of ``make spares-partition`` that metal-trial-03 (commit 1431567) used. Runs
-metal-trial-01 (commit 7eb4334), metal-trial-02 (b40f556) and metal-trial-03 gave the same figures where they
-overlap, and metal-trial-04 wrote the same ``trial.def`` as metal-trial-03, byte for byte. The 1.2 layouts
-themselves are not changed, because the trial writes its own in ``build/release-1.2/idm_channel/trial``.
+metal-only changes, and routes, extracts and times it. It ran as ``make spares-metal-trial`` on commit aaaf812
+from the clean build of ``make spares-partition`` that metal-trial-03 (commit 18088a1) used. Runs
+metal-trial-01 (commit 6ed4d0a), metal-trial-02 (bce3a77) and metal-trial-03 gave the same figures where they
+overlap, and metal-trial-04 wrote the same ``trial.def`` as metal-trial-03, byte for byte. The same target on
+the working build at 7deec4b, after the stage took its wire and trunk-rule procs from the feed stage, wrote that
+DEF again (sha256 0eea86c3) and passed the same checks. The 1.2 layouts themselves are not changed, because the
+trial writes its own in ``build/release-1.2/idm_channel/trial``.
 
 The change
 ----------
@@ -161,7 +163,8 @@ Nothing failed in metal-trial-04. Earlier in the trial:
   eco.odb with "No rule to make target
   'build/release-1.2/stamps/build/idm_channel/reports/scan_chains.txt.md5'". The scan record is a by-product
   of the scan stitching stage with no rule of its own, and make, which had read the folder before that stage
-  ran, took it as missing. A second call went through.
+  ran, took it as missing. A second call went through. Commit ee5f256 gives the record a rule of its own, and
+  a clean clone's first ``make spares-partition`` then went through.
 * The first routing attempt, with the feed's wire destroyed, left the feed off the trunk rule, as said above.
 
 Not checked
