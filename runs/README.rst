@@ -89,6 +89,8 @@ signoff-08      all          make signoff on a clean clone of fc22732 (feeds und
                              rows), top setup +0.309 ns, hold +0.056 ns; every own check of 1.2 passes
 release-1.2-08  1.2 both     release runs on the build of signoff-08: SIGNOFF FAIL at both on the frozen items
                              alone (no open item allowed), top levels too; 29 and 30 checks pass, record within 2%
+top-1.1-08      1.1 both     make signoff-1.1 on the build of signoff-08: SIGNOFF PASS at both levels (29 and 32
+                             checks), own checks pass but the trunk report (the two feeds as released, pending)
 ==============  ===========  =======================================================================================
 
 Records:

@@ -4,7 +4,8 @@ release-1.2: clean rebuild signoff-08 and the release runs of 1.2
 Release 1.2 is release 1.1 with spare cells at both levels and with the top's two clock feeds of the partitions
 routed under the trunk rule (run record eco-2). Its record rests on runs on the build of commit fc22732:
 signoff-08, one ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone with an empty build folder, then
-release-1.2-08, whole runs of both 1.2 configurations with ``--release`` on the same build. The commits after
+release-1.2-08, whole runs of both 1.2 configurations with ``--release`` on the same build, and top-1.1-08,
+``make signoff-1.1`` there. The commits after
 fc22732 add the route stage's check of the rewritten feed wires, make rules for partial builds, the metal-only
 trial and documents; at each of them that touched the layout scripts (0e054e8, 66ded58, 7deec4b) the working
 build gave both levels' DEFs and GDS byte for byte as signoff-08 did (cmp). The clone had no lock folder beside it, so the lock
@@ -99,6 +100,27 @@ Every other check passed, and every figure lay within 2% of the record. Both run
 1.2 is therefore not signed off: it stands on the frozen check's count of the spare flops alone, which the
 pending list holds as a fault of the check. The trunk rule, which the first 1.2 build missed on the two clock
 feeds, now holds at both levels.
+
+1.1's top on the signoff-08 build
+---------------------------------
+
+``make signoff-1.1`` on the signoff-08 build ran whole runs of 1.1's two configurations, on the same 1.1
+layouts that signoff-06 signed off (rebuilt byte for byte), and 1.1's own checks (top-1.1-08, 3,815 s). It
+ended with exit 2, only because of the trunk report of 1.1's top, which fails on the two clock feeds as
+released (32 segments, pending for 1.0 and 1.1). Both levels signed off (reports/idm_channel_top-1.1-08.txt,
+reports/markhor_idm_lost_blocks_top-1.1-08.txt)::
+
+    SIGNOFF PASS idm_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 125 s
+    PASS  drc          3 of 3 items passed, 2948 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS markhor_idm_lost_blocks: 32 passed; not applicable: lock, faults
+
+The 1.1 top gave setup +0.294 ns, hold +0.056 ns and 101.9 mW, every figure within 2% of the record. Every other
+own check of 1.1 passed (reports/own_checks-1.1_top-1.1-08.txt): floorplan check, scan shift through 19 chains,
+four-state simulation, SDC check, clock report (top flop skew 0.173 ns slow), IR share 0.553%, flat timing
+(setup +0.317 ns, hold +0.031 ns) and the squarer's proof. 1.0 keeps its whole-run verdict of top-1.0-07 on
+the first 1.2 build, whose 1.0 layouts are the same.
 
 The first 1.2 build
 -------------------

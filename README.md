@@ -19,8 +19,8 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the ru
 | release | commit | what it is | status |
 |---|---|---|---|
 | 1.2 | build of fc22732 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top, and the top's clock feeds of the partitions under the trunk rule | not signed off: the frozen check stands open on the spare flops (a fault of the check); every other check and every own check passes; signoff-08 and release-1.2-08 |
-| 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1; the corrected trunk report fails on the same two clock feeds |
-| 1.0 | 9a23935 | both levels from RTL | SIGNOFF PASS in signoff-05 and release-1.0, and again at both levels on the 1.2 build (top-1.0-07); the corrected trunk report fails on the same two clock feeds |
+| 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1, and again at both levels on the 1.2 build (top-1.1-08); the corrected trunk report fails on the two clock feeds as released |
+| 1.0 | 9a23935 | both levels from RTL | SIGNOFF PASS in signoff-05 and release-1.0, and again at both levels on the first 1.2 build (top-1.0-07); the corrected trunk report fails on the two clock feeds as released |
 
 Each release is named by its commit. `make handoff` gives release 1.2's views in build/views/, `make
 handoff-1.1` and `make handoff-1.0` the earlier ones. The records of each release hold its figures:
