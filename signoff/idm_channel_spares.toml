@@ -73,7 +73,8 @@ reason = "the top bypasses the reset synchronizers in test mode; the partition's
 [frozen]
 start = "build/idm_channel/final/idm_channel.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-reason = "release 1.2 adds spare cells to release 1.0's routed partition as a base-layer ECO"
+except = ["spare_c*_flop*"]
+reason = "release 1.2 adds spare cells to release 1.0's routed partition as a base-layer ECO; the spare flops of every cluster (spare_cCC_flop0 and flop1) are new registers and clock-tree sinks by the check's rule, listed under except: each has its clock, data, reset and scan inputs on tie nets of its cluster and its output open, so no clock net gains a pin and no register of the function changes"
 
 # Targets of the spare cells: 28 clusters of 12 spares and 5 tie cells, with 140 tie nets and 31 tied pins
 # a cluster (specification, Spare cells)

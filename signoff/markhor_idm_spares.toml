@@ -135,7 +135,8 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 [frozen]
 start = "$build/release-1.1/markhor_idm/final/markhor_idm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-reason = "release 1.2 adds spare cells to release 1.1's routed top as a base-layer ECO"
+except = ["spare_c*_flop*"]
+reason = "release 1.2 adds spare cells to release 1.1's routed top as a base-layer ECO; the spare flops of every cluster (spare_cCC_flop0 and flop1) are new registers and clock-tree sinks by the check's rule, listed under except: each has its clock, data, reset and scan inputs on tie nets of its cluster and its output open, so no clock net gains a pin and no register of the function changes"
 
 # Targets of the spare cells: 31 clusters of 12 spares and 5 tie cells, with 155 tie nets and 31 tied pins
 # a cluster, and the two clock feeds of the partitions routed again under the trunk rule (specification,
