@@ -13,7 +13,7 @@ TRIAL_SIGNOFF_OUT ?= $(TRIAL)/signoff
 
 .PHONY: spares-metal-trial spares-metal-trial-timing
 
-$(TRIAL)/trial.odb: $(call spare_stamped,$(TRIAL_INPUT_before) $(TRIAL_SPARE_LIST) $(SPARES_DIR)/trial.tcl \
+$(TRIAL)/trial.odb: $(call spare_stamped,$(TRIAL_INPUT_before) $(TRIAL_SPARE_LIST) $(SPARES_DIR)/trial.tcl $(SPARES_DIR)/metal_checks.tcl \
     $(SPARE_INPUTS_idm_channel))
 	$(call spare_layout_idm_channel,trial,SPARE_LIST=$(TRIAL_SPARE_LIST),$(ROUTE_THREADS)) > /dev/null
 	grep '^trial\|^route\|^cells' $(TRIAL_REPORTS)/spares_trial.txt

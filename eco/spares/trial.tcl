@@ -40,6 +40,7 @@ if {![regexp -line "^# $cluster .* feed (\\S+) \\((\\d+) free\\) beside (\\S+) "
 
 # Wires before the change, as text
 source eco/spares/feeds.tcl
+source eco/spares/metal_checks.tcl
 set wires_before {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -49,17 +50,6 @@ foreach net [$block getNets] {
 set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Nets that can take a load
-proc loads {net} {
-    set count [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            incr count
-        }
-    }
-    return $count
 }
 
 proc driver_of {net} {
@@ -227,73 +217,10 @@ set antenna_faults [check_antennas -report_file $BUILD/reports/spares_trial_ante
 drt::check_drc -output_file $BUILD/reports/spares_trial_check_drc.rpt
 set drc_markers [router_markers $BUILD/reports/spares_trial_check_drc.rpt]
 
-# Metal1 of a net's cell pins, one list of rectangles a pin
-proc pin_metal1 {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set transform [[$iterm getInst] getTransform]
-        set rects {}
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach box [$mpin getGeometry] {
-                set layer [$box getTechLayer]
-                if {$layer ne "NULL" && [$layer getName] eq "Metal1"} {
-                    set rect [$box getBox]
-                    $transform apply $rect
-                    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-                }
-            }
-        }
-        lappend pins $rects
-    }
-    return $pins
-}
-
-# Whether the rectangles together cover a box
-# The box is cut at the rectangles' edges, and the centre of every piece must lie in one of them.
-proc covered {box rects} {
-    lassign $box x0 y0 x1 y1
-    set xs [list $x0 $x1]
-    set ys [list $y0 $y1]
-    foreach rect $rects {
-        lassign $rect left bottom right top
-        foreach x [list $left $right] {
-            if {$x > $x0 && $x < $x1} {
-                lappend xs $x
-            }
-        }
-        foreach y [list $bottom $top] {
-            if {$y > $y0 && $y < $y1} {
-                lappend ys $y
-            }
-        }
-    }
-    set xs [lsort -integer -unique $xs]
-    set ys [lsort -integer -unique $ys]
-    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
-        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
-            set x [expr {($xa + $xb) / 2.0}]
-            set y [expr {($ya + $yb) / 2.0}]
-            set inside 0
-            foreach rect $rects {
-                lassign $rect left bottom right top
-                if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-                    set inside 1
-                    break
-                }
-            }
-            if {!$inside} {
-                return 0
-            }
-        }
-    }
-    return 1
-}
-
 # Changed wires, and the Via1 landings on them
 # The sign-off's frozen check counts a via under both of its layers, so it cannot hold Metal1 and still let
 # Via1 change. Every Via1 of a changed net must therefore land inside the Metal1 of one of the net's cell pins,
 # which keeps the Metal1 mask as released.
-set tech [ord::get_db_tech]
 set changed {}
 set base_shapes {}
 set via1_cuts 0
@@ -308,52 +235,17 @@ foreach net [$block getNets] {
         continue
     }
     lappend changed $name
-    set pins [pin_metal1 $net]
     foreach {layer x0 y0 x1 y1} $text {
         if {$layer in {Metal1 Cont TopMetal1 TopMetal2}} {
             lappend base_shapes "$name $layer"
         }
-        set via [$tech findVia $layer]
-        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} {
-            continue
-        }
-        incr via1_cuts
-        set boxes [$via getBoxes]
-        set x [expr {$x0 - [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]}]
-        set y [expr {$y0 - [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]}]
-        foreach box $boxes {
-            if {[$box getTechLayer] ne [$via getBottomLayer]} {
-                continue
-            }
-            set landing [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
-                [expr {$y + [$box yMax]}]]
-            if {1 ni [lmap rects $pins { covered $landing $rects }]} {
-                lappend stray_landings [format "%s (%s at %g %g)" $name [$via getName] [expr {$x / double($dbu)}] \
-                    [expr {$y / double($dbu)}]]
-                break
-            }
-        }
     }
+    lassign [via1_landings $net $text] cuts strays
+    incr via1_cuts $cuts
+    lappend stray_landings {*}$strays
 }
 
-set added 0
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        incr added
-        continue
-    }
-    lassign [dict get $cells_before $name] master location orient
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-        incr moved
-    }
-}
-set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+lassign [cell_changes $block $cells_before] added removed moved resized
 
 # Trunk rule on the feed, the router's patches aside
 set narrowed [trunk_rule_misses $feed]
