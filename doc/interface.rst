@@ -157,7 +157,7 @@ RO registers ignore writes, W1C bits clear where 1 is written.
 =======  ================  =====  ===========  ====================================================================
 address  name              type   reset        fields
 =======  ================  =====  ===========  ====================================================================
-0x00     ID                RO     0x4D4902LL   31:16 0x4D49, 15:8 version 2, 7:0 LAGS
+0x00     ID                RO     0x4D4903LL   31:16 0x4D49, 15:8 version 3, 7:0 LAGS
 0x01     CTRL              RW     0x00000005   0 erase_enable, 1 erase_force, 2 sched_enable, 3 floor_clear
                                                (write 1 to clear the floor, reads 0)
 0x02     SEED_A            RW     0x01000001   8:0 seed 1 of code A, 24:16 seed 2 of code A
@@ -168,8 +168,8 @@ address  name              type   reset        fields
 0x07     SCHED_MARGIN      RW     0x00000400   31:0 margin
 0x08     STATUS            mixed  0x00000000   0 forced (W1C), 1 hop (W1C), 2 rp_error (W1C),
                                                3 sched_ready (RO), 4 last period erased (RO),
-                                               5 block_lost (W1C)
-0x09     IRQ_MASK          RW     0x00000000   2:0 mask of STATUS bits 2:0, 5 mask of STATUS bit 5
+                                               5 block_lost (W1C), 6 period_erased (W1C)
+0x09     IRQ_MASK          RW     0x00000000   2:0 mask of STATUS bits 2:0, 5 and 6 masks of STATUS bits 5 and 6
 0x0A     CUR_SLOT          RO     0x00000000   7:0 current slot
 0x0B     HOP_COUNT         RO     0x00000000   15:0 hops since reset, saturating
 0x0C     FORCED_COUNT      RO     0x00000000   15:0 forced commits since reset, saturating
@@ -191,14 +191,17 @@ LL in ID is LAGS in hexadecimal (0x10 at 16). STATUS.rp_error is set by any drop
 any channel. STATUS.block_lost is set and LOST_BLOCKS counts when the decision of period 4j + 3 completes a
 block whose four periods were decided one after another since the last core reset and were all erased (the
 specification's section on lost blocks gives the exact rule). Neither a floor clear nor a ring reset alone touches
-them, and a core reset clears both. ring_irq is high when any status bit is set together with its IRQ_MASK bit;
+them, and a core reset clears both. STATUS.period_erased is set in the cycle in which a decided period is erased,
+the event that ERASED_COUNT counts, and it is set by that event also once the count has saturated. Firmware can
+therefore take an interrupt on erased periods in place of polling ERASED_COUNT. ring_irq is high when any status bit is set together with its IRQ_MASK bit;
 the core registers the masked status one clk cycle after the later of the bit and its mask bit, and the ring
 domain takes it through a two-stage synchronizer and a register, so ring_irq rises at the third or fourth ring_clk
 edge after that, and falls as late after the W1C write, the mask write or a core reset. A ring reset alone
 holds ring_irq at 0, and after its release ring_irq follows the core's masked status again by the same path.
 After a core reset the first access reads the reset values above. A ring reset alone leaves the core's
-registers, the run of erased decisions and LOST_BLOCKS as they were, and the first access after it reads them so. Release 1.0 (ID version 1) has no bit 5 in STATUS or IRQ_MASK and no LOST_BLOCKS, which it
-answers with status 0x02.
+registers, the run of erased decisions and LOST_BLOCKS as they were, and the first access after it reads them so.
+Release 1.0 (ID version 1) has no bit 5 in STATUS or IRQ_MASK and no LOST_BLOCKS, which it answers with status
+0x02. Releases 1.1 and 1.2 (ID version 2) have no bit 6 in STATUS or IRQ_MASK.
 
 Settings may be written at any time and are sampled at fixed points: the seeds at each period_start of a
 window 0 (so they must be static while a sweep runs), FLOOR_CFG, THRESHOLD and the erase bits of CTRL when
@@ -220,6 +223,7 @@ ring access during the SRAM clear after reset              waits for the clear
 ring write and a status event on one STATUS bit            the event wins: the bit stays set
 ring write to RP_ERRORSN and an error on that channel      the write wins for that cycle; later errors count from zero
 W1C write of STATUS bit 5 and a lost block in one cycle    the event wins: the bit stays set, LOST_BLOCKS counts the block
+W1C write of STATUS bit 6 and an erased period together    the event wins: the bit stays set, ERASED_COUNT counts it
 ring read of STATUS or LOST_BLOCKS and a lost block        the read returns the value before the event
 floor clear during a lag stream                            takes effect at the start of the next lag stream
 =========================================================  ===============================================================

@@ -690,10 +690,11 @@ That is 476 cells and 1,008 nets at the partition and 527 cells and 1,118 nets a
 is exactly the planned spares and ties, a repair buffer would fail the goal, which is what we want: the spares
 must not need one. The frozen table starts from the released routed layout (1.0's partition DEF, 1.1's top
 DEF) and keeps the ports, pin shapes and order, the outline, every released cell's place, the clock tree and
-the logic, with nothing under except, since decap and fill are not counted. The sign-off's frozen check counts
-each spare flop as an added register and clock-tree sink although its clock is tied and its output open, and it
-takes the spare gates as no change; those two items stand open as a fault of the check, with the floorplan
-check's spare-ties item in their place.
+the logic. The frozen check counts an added flop as a new register and clock-tree sink, whatever its
+connections, so the spare flops are listed under except by the pattern spare_c*_flop*, which matches the 56
+spare flops of the partition and the 62 of the top and no other cell. The reason given there is that each has
+its clock, data, reset and scan inputs on tie nets of its cluster and its output open. Decap and fill are not
+counted, and the spare gates are no change to the logic.
 
 Metal-only changes with the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -736,9 +737,10 @@ connections:
 * its scan input and output, either stitched into the nearest core chain as release 1.1 did (chain lengths and
   the stitch record change) or left tied, in which case the flop is not tested by scan and the fix says so.
 
-The floorplan check counts a spare whose output drives a net as used and leaves its pins to the fix, and counts
-a stitched spare flop as a chain member, so the spare rule still holds for the spares that are left. A used
-spare must drive a net: one whose output is left open is taken as unused and fails the tie rule. The spare-cell
+The floorplan check counts a spare as used once one of its inputs has left the tie nets of its cluster, and
+leaves its other pins to the fix. A used spare must have every input connected and must drive a net, and an
+unused one must drive none, so a fix that left an output open fails the check rather than passing as unused.
+A stitched spare flop counts as a chain member. The spare rule then holds for the spares that are left. The spare-cell
 list gives the clock points alone, so a fix finds the reset and scan-enable buffers itself (the nearest reset
 buffer with a free place stood 51 um from cluster c09 of the partition), and must take the net of the port's
 own polarity, since both trees hold inverter pairs.
@@ -747,3 +749,98 @@ The change is then routed, extracted and timed as any ECO, and signed off with a
 holds base_layers. A metal-only trial on the 1.2 partition (cluster c09: nand2, flop with clock, reset, scan
 enable and chain, and the spare buffer as a new leaf buffer) routed clean with no cell added, moved or resized,
 and kept setup and hold (run metal-trial-04).
+
+Release 1.3: erased-period interrupt
+------------------------------------
+
+Firmware asked to be interrupted when a period is erased, rather than poll ERASED_COUNT. Release 1.3 adds
+STATUS bit 6 (period_erased, W1C), IRQ_MASK bit 6 and ID version 3, as the register interface describes. The bit
+is set by every decided period that is erased, the event that ERASED_COUNT counts, also once that count has
+saturated, and a set wins over a clear in the same cycle as on the other STATUS bits. It feeds irq_status by the
+same gate as the other masked bits, so ring_irq follows it with the same latency. Only idm_regfile changes, by a
+patch beside 1.1's, and the partition stays 1.2's.
+
+The change is made in metal alone on 1.2's routed top, from its spares. No cell is added, removed, moved or
+resized, fill and decap included.
+
+Spares and connections
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two clusters lie next to the logic that changes: c11 (centre 2734, 1556 um) beside the register file's status,
+mask and interrupt logic, and c25 (2709, 1817 um) beside its address decode and read data. The nets of 1.2 that
+the change taps were found in 1.2's routed netlist and are named in the stage settings with what they carry.
+
+==================  =================================================================================
+spare               becomes
+==================  =================================================================================
+c11 flop0           STATUS bit 6, D = status_next, Q = u_regfile.status_period_erased
+c11 inv0            wdata6_n = not reg_wdata[6]
+c11 oai0            kept_n = not (Q and (write_status_n or wdata6_n)), the bit kept unless cleared
+c11 nand0           status_next = not (kept_n and event_n), where event_n is 1.2's nand of decided and
+                    decided_erased
+c11 flop1           IRQ_MASK bit 6, Q = u_regfile.irq_mask_erased
+c11 mux0            mask_next = reg_wdata[6] when write_irq_mask, else Q
+c11 nand1, xnor0    pair = STATUS bit 6 and IRQ_MASK bit 6 (the xnor with its cluster's tie-low is an
+                    inverter)
+c11 inv1, nor0      the a22oi of the lost-block and RP-error terms is inverted and joined with pair, and
+                    the nor takes that a22oi's place at the nand into irq_status
+c25 aoi0, mux0      read data bit 6 is forced to 1 when STATUS is read with bit 6 set or IRQ_MASK with bit
+                    6 set, and is 1.2's bit 6 otherwise (the mux's other input is the cluster's tie-high)
+c25 nor0, nand0     read data bit 8 is 1.2's bit 8 or the ID select, which makes the version 3
+==================  =================================================================================
+
+That is 10 spares of c11 and 4 of c25. The edit also moves the scan input of u_ring_core.resp_rdata[21] (see
+below) and the B pin of the nand into irq_status and the inputs of two read-data cells onto the new nets, 18
+cells in all. The equivalence check proves the edited netlist equal to the synthesized 1.3 RTL.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new flop joins an existing leaf net of clk with one free place: flop0 clknet_leaf_202_clk and flop1
+clknet_leaf_206_clk, both of which drive flops alone from the clk port through buffers, and both of which then
+have 8 loads, the library's fanout limit. Their leaf buffers stand 86 and 143 um from the flops (Manhattan),
+and the transition at the flops' clock pins is 0.165 and 0.190 ns at the slow corner, within 0.45 ns. The
+rule of release 1.2 asks for a spare buffer as a new leaf buffer, or a leaf net within 60 um with two free
+places. The first needs a branch of trunk width on Metal4 and Metal5 with a Via4 stack, and Via4 and Metal5 are
+held in this change. The nearest net with two free places (clknet_leaf_208_clk) is 218 um away. Two nets with
+one place each serve instead, and the setup and hold of the new flops' paths are read on the routed layout.
+
+Both flops take their reset from net8457, a buffer of the core reset with 6 loads before and 8 after, and
+their scan enable from net7080, a buffer of scan_en with 5 before and 7 after. They enter chain 17 after u_regfile.cfg_seed_a1[7]: flop0's
+scan input takes that register's output, flop1's takes flop0's, and u_ring_core.resp_rdata[21], which followed
+cfg_seed_a1[7], now follows flop1. Chain 17 grows from 1421 to 1423 flops, and the scan record of 1.3 says so.
+The other 18 chains are unchanged.
+
+Mask plan
+~~~~~~~~~
+
+The change is confined to Via1, Metal2, Via2, Metal3, Via3 and Metal4. Metal1 keeps every shape: no Metal1
+wire is drawn and every new Via1 lands inside a cell pin's own Metal1, as the assembly stage checks. Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 keep theirs, held by the frozen table's layers, and the base
+layers by base_layers. Every other net is held as it stands: in a scratch session the held nets become special
+wiring, the touched nets are routed on Metal2 to Metal4, and their wires are spliced into the edited layout.
+
+Two connections met a wire in the way. The output of c25's a22oi is reachable only through the Metal2 wire of
+u_detector.erased_limit[5], which has no shape from Via4 up, so that net is released and routed again with the
+touched nets. c11's a22oi was the first choice for the read term, but its output is covered by
+u_ring_core.reg_addr[2], whose route uses Metal5, so releasing it could change a held layer; c11's a22oi stays
+unused and c25's serves. No connection needed a held layer, so the mask plan is unchanged.
+
+Targets
+~~~~~~~
+
+==================  ========  ===========================================================================
+figure              bound     reason
+==================  ========  ===========================================================================
+cells_added         0         the change uses spares only
+cells_removed       0
+cells_moved         0
+cells_resized       0
+nets_rerouted       39        the 38 nets that the edit touches (14 new, 15 of 1.2's nets that gain or lose
+                              a pin, among them both clock leaf nets, the reset and the scan enable, and 9
+                              tie nets whose loads left) and the one released net
+==================  ========  ===========================================================================
+
+The frozen table starts from 1.2's routed top and keeps the ports, pins, pin order, outline, placement, base
+layers and clock tree, with the two flops under except, since they are new clock-tree sinks. The logic changes
+by design, and the equivalence check judges it against the 1.3 synthesis.
