@@ -629,8 +629,9 @@ if {$top_level} {
 # Each cluster holds the settings' mix, their number follows from the level's logic instances, no spare or tie
 # stands in a keep-out, and every register lies within the rule's distance of a cluster's centre. Every input of
 # an unused spare is tied by a tie cell of its own cluster, within the fanout limit, the flops' reset high and
-# every other input low. A spare whose output drives a net has been taken into the logic by a later fix and is
-# counted as used; its pins, and the ties that it left, are that fix's to check.
+# every other input low. A spare with an input off its cluster's tie nets has been taken into the logic by a
+# later fix and is counted as used. A used spare must have every input connected and drive a net, and an unused
+# one must drive none; the rest of a used spare's pins, and the ties that it left, are that fix's to check.
 if {$spare_rule} {
     proc cell_centre {inst} {
         set box [$inst getBBox]
@@ -718,17 +719,47 @@ if {$spare_rule} {
         dict for {cluster members} $clusters {
             foreach member $members {
                 lassign $member inst tie
-                set drives 0
+                set drives ""
+                set untied {}
+                set open {}
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
-                    if {!$tie && [$iterm isOutputSignal] && $net ne "NULL"
-                            && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-                        set drives 1
+                    set pin [[$iterm getMTerm] getName]
+                    if {$tie || ($net ne "NULL" && ![signal_net $net])} {
+                        continue
+                    }
+                    if {[$iterm isOutputSignal]} {
+                        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                            set drives [$net getName]
+                        }
+                    } elseif {[$iterm isInputSignal]} {
+                        if {$net eq "NULL"} {
+                            lappend open $pin
+                            continue
+                        }
+                        set on_tie 0
+                        foreach other [$net getITerms] {
+                            if {[$other isOutputSignal] && [string match ${cluster}_tie* [[$other getInst] getName]]} {
+                                set on_tie 1
+                            }
+                        }
+                        if {!$on_tie} {
+                            lappend untied $pin
+                        }
                     }
                 }
-                if {$drives} {
+                if {[llength $untied]} {
                     incr used
+                    if {$drives eq ""} {
+                        lappend problems "[$inst getName] used (inputs [join $untied {, }]) with its output open"
+                    }
+                    if {[llength $open]} {
+                        lappend problems "[$inst getName] used with inputs [join $open {, }] open"
+                    }
                     continue
+                }
+                if {$drives ne ""} {
+                    lappend problems "[$inst getName] drives $drives with every input tied"
                 }
                 if {![$inst isDoNotTouch]} {
                     lappend problems "[$inst getName] not do-not-touch"

@@ -21,9 +21,10 @@ def read_record(path):
             current = int(header.group(1))
             if current in chains:
                 raise gate_sim.CannotRun(f"{path}:{number}: chain {current} listed twice")
-            chains[current] = {"clock": header.group(2), "length": int(header.group(3)), "flops": 0}
+            chains[current] = {"clock": header.group(2), "length": int(header.group(3)), "flops": 0, "names": []}
         elif line.startswith("  ") and line.strip() and current is not None:
             chains[current]["flops"] += 1
+            chains[current]["names"].append(line.strip())
         else:
             raise gate_sim.CannotRun(f"{path}:{number}: unparsed line: {line!r}")
     if not chains:
@@ -35,17 +36,20 @@ def read_record(path):
 
 
 def unchained_flops(netlist, record, chains, spare_prefix=None):
-    """Every scan flop of the netlist must be on one of the record's chains, but the spare flops, which are
-    tied off and on no chain."""
+    """Every scan flop of the netlist must be on one of the record's chains, but the spare flops that no fix
+    has stitched, which are tied off."""
     text = gate_sim.need(netlist).read_text()
     flops = len(re.findall(r"\.SCD\s*\(", text))
     spares = 0
     if spare_prefix:
-        spares = len(re.findall(rf"^\s*\S+\s+{re.escape(spare_prefix)}\S*\s*\([^;]*?\.SCD\s*\(", text, re.M))
+        stitched = {name for chain in chains.values() for name in chain["names"]}
+        names = re.findall(rf"^\s*\S+\s+({re.escape(spare_prefix)}\S*)\s*\([^;]*?\.SCD\s*\(", text, re.M)
+        spares = len([name for name in names if name not in stitched])
         flops -= spares
     chained = sum(chain["length"] for chain in chains.values())
     if flops != chained:
-        return [f"{netlist} holds {flops} scan flops besides {spares} spares, and the chains of {record} {chained}"]
+        return [f"{netlist} holds {flops} scan flops besides {spares} unstitched spares, and the chains of {record} "
+                f"{chained}"]
     return []
 
 
