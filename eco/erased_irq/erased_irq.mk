@@ -182,7 +182,31 @@ erased-own-checks: erased-final erased-signoff-root
 erased-checks:
 	@status=0; \
 	for check in erased-trunk-report erased-floorplan-check erased-floorplan-fault erased-scan-shift erased-xprop \
-	             erased-own-checks erased-lists; do \
+	             erased-own-checks erased-lists erased-mask-list erased-mask-fault; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Mask-change list
+# The masks of 1.3's GDS that differ from 1.2's, for the mask order. The list fails if a mask outside the plan
+# changes, and erased-mask-fault shows it doing so on a copy with one Metal5 box more.
+ERASED_MASKS := Via1 Metal2 Via2 Metal3 Via3 Metal4
+ERASED_MASK_LIST := $(ERASED_REPORTS)/mask_changes.txt
+mask_changes = $(pin) $(PYTHON) scripts/mask_changes.py --before $(RELEASE_12)/$(TOP_LEVEL)/final/$(TOP_LEVEL).gds \
+  --layers $(KIT)/libs.tech/klayout/tech/sg13g2.lyp --allowed $(ERASED_MASKS)
+
+.PHONY: erased-mask-list erased-mask-fault
+erased-mask-list: $(ERASED_MASK_LIST)
+
+$(ERASED_MASK_LIST): erased-final
+	$(mask_changes) --after $(ERASED_BUILD)/final/$(TOP_LEVEL).gds --out $@
+
+erased-mask-fault: erased-final
+	@mkdir -p $(ERASED_FAULT)
+	$(pin) $(PYTHON) $(ERASED_DIR)/mask_fault.py $(ERASED_BUILD)/final/$(TOP_LEVEL).gds $(ERASED_FAULT)/metal5.gds
+	@if $(mask_changes) --after $(ERASED_FAULT)/metal5.gds --out $(ERASED_FAULT)/mask_changes.txt; then \
+	  echo "FAIL mask fault: the list passed a Metal5 change"; exit 1; \
+	fi
+	@grep -q "^masks that change: .*Metal5" $(ERASED_FAULT)/mask_changes.txt || \
+	  { echo "FAIL mask fault: the list failed, but does not name Metal5"; exit 1; }
+	@echo "mask fault: the list fails on the Metal5 change, as it must"
