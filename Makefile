@@ -339,14 +339,15 @@ include scripts/decap.mk
 include eco/erased_irq/erased_irq.mk
 
 # Whole sign-off
-# Both levels of release 1.0 from their sources to GDS, release 1.1's ECO on 1.0's routed top and release 1.2's
-# spare cells on both, then a whole run of the sign-off command on each level of the release named (the
-# partition first, because the top's levels check reads its verdict) and that release's own checks. Every step
-# runs even when an earlier one failed, and make fails at the end if any did. make signoff signs off release
-# 1.2, make signoff-1.1 and make signoff-1.0 the earlier releases on the same build. SIGNOFF_FLAGS=--record
-# writes the runs' figures into runs/signoff.csv.
+# Both levels of release 1.0 from their sources to GDS, release 1.1's ECO on 1.0's routed top, release 1.2's
+# spare cells on both and release 1.3's metal-only change on 1.2's top, then a whole run of the sign-off command
+# on each level of the release named (the partition first, because the top's levels check reads its verdict)
+# and that release's own checks. Every step runs even when an earlier one failed, and make fails at the end if
+# any did. make signoff signs off release 1.3, whose partition is 1.2's, and make signoff-1.2, signoff-1.1 and
+# signoff-1.0 the earlier releases on the same build. SIGNOFF_FLAGS=--record writes the runs' figures into
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.1 signoff-1.0 build-releases
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 build-releases
 
 build-releases:
 	@status=0; \
@@ -355,6 +356,7 @@ build-releases:
 	done; \
 	$(MAKE) --no-print-directory eco-source eco-final || status=1; \
 	$(MAKE) --no-print-directory spares-final || status=1; \
+	$(MAKE) --no-print-directory erased-final || status=1; \
 	exit $$status
 
 # The releases built, whole runs of the configurations $(1) in order, then the make targets $(2)
@@ -372,6 +374,9 @@ exit $$status
 endef
 
 signoff:
+	$(call signoff_release,idm_channel_spares markhor_idm_erased_irq,erased-checks)
+
+signoff-1.2:
 	$(call signoff_release,idm_channel_spares markhor_idm_spares,spares-checks)
 
 signoff-1.1:
@@ -421,8 +426,8 @@ timing-reports: final \
 # build/views/idm_channel. Each level gives its GDS, abstract and final netlist, a timing model and wires for
 # every corner, the constraints of each mode, and in reports/ its hand-off timing and trunk report. The trunk
 # reports go with the views whether or not the rule holds, since make signoff is where the rule is judged. Any
-# file that is missing or empty is named, and fails the target. make handoff gives release 1.1, whose partition
-# is 1.0's; make handoff-1.0 gives release 1.0 in build/views-1.0.
+# file that is missing or empty is named, and fails the target. make handoff gives release 1.3, whose partition
+# is 1.2's, and make handoff-1.2, -1.1 and -1.0 the earlier releases in build/views-1.2, -1.1 and -1.0.
 HANDOFF_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold summary, \
                     handoff_$(mode)_$(corner)_$(check).txt))) trunk_report.txt
 
@@ -453,7 +458,7 @@ exit $$status
 cd $(3) && find . -type f | sort
 endef
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-partition
+.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-partition
 handoff-partition:
 	$(MAKE) --no-print-directory LEVEL=idm_channel final handoff-sdc timing-reports
 	-$(MAKE) --no-print-directory LEVEL=idm_channel trunk-report
@@ -467,13 +472,23 @@ handoff-1.1: handoff-partition eco-timing-reports
 	-$(MAKE) --no-print-directory eco-trunk-report
 	$(call handoff_gather,$(BUILD_ROOT),$(RELEASE_11),$(BUILD_ROOT)/views-1.1)
 
-# Release 1.2 also hands over each level's spare-cell list.
-handoff: spares-timing-reports spares-lists
+# Release 1.2 also hands over each level's spare-cell list, in build/views-1.2.
+handoff-1.2: spares-timing-reports spares-lists
 	-$(MAKE) --no-print-directory spares-trunk-reports
-	$(call handoff_gather,$(RELEASE_12),$(RELEASE_12),$(BUILD_ROOT)/views)
+	$(call handoff_gather,$(RELEASE_12),$(RELEASE_12),$(BUILD_ROOT)/views-1.2)
+	@status=0; \
+	$(call gather,$(RELEASE_12)/idm_channel/reports/spare_cells.txt,$(BUILD_ROOT)/views-1.2/idm_channel/reports) \
+	$(call gather,$(RELEASE_12)/$(TOP_LEVEL)/reports/spare_cells.txt,$(BUILD_ROOT)/views-1.2/reports) \
+	exit $$status
+
+# Release 1.3 takes 1.2's partition with its spare-cell list, and its top brings its own list, which marks the
+# spares it used, and the mask-change list against 1.2 for the mask order.
+handoff: spares-timing-reports spares-lists erased-timing-reports erased-lists erased-mask-list
+	-$(MAKE) --no-print-directory spares-trunk-reports erased-trunk-report
+	$(call handoff_gather,$(RELEASE_12),$(RELEASE_13),$(BUILD_ROOT)/views)
 	@status=0; \
 	$(call gather,$(RELEASE_12)/idm_channel/reports/spare_cells.txt,$(BUILD_ROOT)/views/idm_channel/reports) \
-	$(call gather,$(RELEASE_12)/$(TOP_LEVEL)/reports/spare_cells.txt,$(BUILD_ROOT)/views/reports) \
+	$(call gather,$(RELEASE_13)/$(TOP_LEVEL)/reports/spare_cells.txt $(ERASED_MASK_LIST),$(BUILD_ROOT)/views/reports) \
 	exit $$status
 
 # Pictures of the run records

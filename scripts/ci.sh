@@ -40,8 +40,8 @@ mkdir -p "$BUILD_ROOT/signoff"
 # model
 step model-test python3 -m pytest -q model/
 
-# specification's checks of the function, of release 1.0 and of release 1.1's patched sources, and the lock and
-# design checks of release 1.2's configurations
+# specification's checks of the function, of release 1.0 and of the patched sources of releases 1.1 and 1.3,
+# and the lock and design checks of release 1.2's configurations
 step signoff-function-top signoff_step signoff/markhor_idm.toml "$BUILD_ROOT/signoff/markhor_idm.ci" \
   --only lock,design,bench,mutants,coverage -j 8
 step eco-source make BUILD_ROOT="$BUILD_ROOT" eco-source
@@ -52,6 +52,10 @@ step signoff-design-1.2-channel signoff_step signoff/idm_channel_spares.toml \
   "$BUILD_ROOT/signoff/idm_channel_spares.ci" --only lock,design -j 8
 step signoff-design-1.2-top signoff_step signoff/markhor_idm_spares.toml \
   "$BUILD_ROOT/signoff/markhor_idm_spares.ci" --only lock,design -j 8
+step erased-source make BUILD_ROOT="$BUILD_ROOT" erased-source
+step model-test-1.3 python3 -m pytest -q "$BUILD_ROOT/release-1.3/markhor_idm/src/model"
+step signoff-function-1.3 signoff_step signoff/markhor_idm_erased_irq.toml \
+  "$BUILD_ROOT/signoff/markhor_idm_erased_irq.ci" --only lock,design,bench -j 8
 step signoff-function-channel signoff_step signoff/idm_channel.toml "$BUILD_ROOT/signoff/idm_channel.ci" \
   --only lock,design,bench,coverage -j 8
 

@@ -210,3 +210,10 @@ erased-mask-fault: erased-final
 	@grep -q "^masks that change: .*Metal5" $(ERASED_FAULT)/mask_changes.txt || \
 	  { echo "FAIL mask fault: the list failed, but does not name Metal5"; exit 1; }
 	@echo "mask fault: the list fails on the Metal5 change, as it must"
+
+# Picture of the run record: the change's wiring against 1.2's, round clusters c11 and c25
+.PHONY: erased-picture
+erased-picture: erased-final
+	$(pin) $(PYTHON) $(ERASED_DIR)/picture.py --before $(RELEASE_12)/$(TOP_LEVEL)/final/$(TOP_LEVEL).gds \
+	  --after $(ERASED_BUILD)/final/$(TOP_LEVEL).gds --window 2400 1350 3100 2000 --out $(ERASED_BUILD)/change.png
+	convert $(ERASED_BUILD)/change.png -resize 700x -colors 64 runs/markhor_idm_1.3_change.png
