@@ -209,8 +209,8 @@ finding holds for the plan as it was then.
    * - S3
      - medium
      - The frozen check of both configurations fails on clock_tree and logic, each with the spare flops as added cells (56 and 62), while the specification keeps nothing under except. The reader showed that the sign-off's help gives an except list of spares as its example and says that an added flop goes under except, and proposed to list the spare flops there.
-     - None in the configurations: the specification keeps nothing under except, and the same help says that spares need no entry. The two items stand as 'tool:' rows of the pending list, and the floorplan check's spare-ties item (every spare clock pin on a tie net of its cluster, every spare output open) stands in for the spares.
-     - frozen items of signoff-07, open with their rows; spare-ties of the floorplan check
+     - The reader was right. The help's "signoff needs no entry" for spares is about the other checks, and its notes on frozen ECOs put an added flop under except with a reason. Both 1.2 configurations list the spare flops under except by the pattern spare_c*_flop* (56 and 62 flops, no other cell), the specification says why, and the 'tool:' rows are gone. Kept open as 'tool:' rows until then.
+     - frozen check of signoff-09: 8 of 8 items at both levels; release-1.2-09
    * - S4
      - medium
      - The floorplan check would fail on the first metal-only fix: a used spare's pins are on logic nets and its output drives one, a tie may lose its last load, a stitched spare flop upset the chain count, and the do-not-touch mark stopped the first disconnect.

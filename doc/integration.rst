@@ -16,7 +16,9 @@ release    commit    what it is
 1.1        9c843fc   release 1.0 with the lost-block report, made as an ECO on 1.0's routed top; the partition is
                      1.0's; ``make handoff-1.1`` gives its views
 1.2        see the   release 1.1 with spare cells at both levels, made as ECOs on 1.0's routed partition and 1.1's
-           README    routed top; ``make handoff`` gives its views
+           README    routed top; ``make handoff-1.2`` gives its views
+1.3        see the   release 1.2 with the erased-period interrupt, a metal-only change on 1.2's routed top; the
+           README    partition is 1.2's; ``make handoff`` gives its views
 =========  ========  =============================================================================================
 
 What changed for the chip in 1.1:
@@ -48,6 +50,17 @@ What changed for the chip in 1.2:
   Each level's spare-cell list (reports/spare_cells.txt in the views, written from the final database by
   eco/spares/spare_list.tcl) gives every spare's cluster, cell and place, and for each cluster the clock points
   for its spare flops. The specification's section on spare cells says how a metal-only fix uses them.
+
+What changed for the chip in 1.3:
+
+* Registers: STATUS bit 6 (period_erased, W1C), set by every erased decision, also once ERASED_COUNT has
+  saturated; IRQ_MASK bit 6 (its mask onto ring_irq); the version in ID, now 3. Software can tell the releases
+  apart by ID bits 15:8.
+* Ports, pins, outline, abstract, supply pins and every cell's place and size are those of 1.2, and the
+  partition is 1.2's. Only Via1, Metal2, Via2, Metal3, Via3 and Metal4 change (reports/mask_changes.txt), so a
+  mask order needs those six masks alone.
+* The block's netlist, wires, timing models and timing reports are new. Chain 17 is two flops longer (1,423);
+  the other 18 chains are unchanged.
 * Placed cells: 18,720 in each partition (18,244 of logic, 336 spares, 140 ties) and 20,024 at the block level
   (19,497 of logic, 372 spares, 155 ties), 94,904 in all (signoff-07).
 * The block's and the partition's layouts, netlists, wires, timing models and reports are new. The spares
@@ -130,7 +143,13 @@ left nominal. The modes are func (clk at 137.5 MHz) and shift (scan shift at 25 
      - block
      -
      - the block's own spare cells (release 1.2): each spare and tie cell with its cluster and place, and for
-       each cluster the clock points for its spare flops
+       each cluster the clock points for its spare flops; from 1.3 each used spare is marked with the net it
+       drives
+   * - reports/mask_changes.txt
+     - block
+     -
+     - release 1.3 only: the masks whose drawn geometry differs from 1.2's GDS and those that do not, with the
+       area added and removed on each layer, for the mask order
    * - idm_channel/idm_channel.gds
      - partition
      -
@@ -322,18 +341,23 @@ Known weaknesses
   since they load no register, latch or SRAM. The flow and its trunk report took a partition's clock pin for a
   leaf sink; the report now counts them, and fails on 32 segments in 1.0 and 1.1. Release 1.2 routes them
   under the rule, and its trunk report passes at both levels.
-* Release 1.2's sign-off stands open on the frozen check's clock-tree and logic items, which count the spare
-  flops as added sinks and registers ('tool:' rows of the pending list). 1.0 and 1.1 passed every check of the
-  sign-off (signoff-05, signoff-06, release runs), and their own checks passed before the trunk report was
-  corrected.
-* Spare flops take their clock from a feed net of the clk tree through the cluster's spare buffer, 1 to 325 um
-  from the cluster; the fix that uses one must time its clock arrival and hold against the 0.3 ns flop skew
-  bound. The decap taken out for the spares is 1.25% of the partition's decap (35 to 47% within 50 um of a
-  cluster); no dynamic drop analysis was made.
-* A metal-only trial on the 1.2 partition wired one cluster's nand2, flop and buffer into the logic and routed
-  clean with every cell in place and setup and hold kept (run metal-trial-04), but it was neither proved
-  equivalent nor shifted in simulation, and the top was not timed with it. The spare-cell list names clock
-  points alone, and the floorplan check takes a spare whose output is left open as unused.
+* Release 1.2 lists its spare flops under the frozen check's except (pattern spare_c*_flop*), since the check
+  counts every added flop as a clock-tree sink and register, and is signed off at both levels in signoff-09 and
+  release-1.2-09. 1.0 and 1.1 passed every check of the sign-off (signoff-05, signoff-06, release runs), and
+  their own checks passed before the trunk report was corrected.
+* The decap taken out for the spares is 1.25% of the partition's decap. Round a partition cluster, grown by
+  50 um, a window lost 3.2 to 15.1% of its decap and the estimated local droop rose by 2.9% at the median and
+  9.5% at worst (cluster c05, beside an SRAM), and at the top by 2.3% and 3.3% (decap-windows-01). The figure
+  of 35 to 47% given for release 1.2 holds only for a window about 50 um across. The estimate is a charge
+  balance, not a dynamic drop analysis, and it leaves SRAMs and partitions out.
+* Release 1.3 is a metal-only change on 1.2's top: it changes Via1, Metal2, Via2, Metal3, Via3 and Metal4 and
+  keeps every other mask, Metal1 included, as the mask-change list in the hand-off shows. It uses 10 spares of
+  cluster c11 and 4 of c25, which the 1.3 spare-cell list marks. Its two new flops join clknet_leaf_202_clk
+  and clknet_leaf_206_clk, which have no free place left under the fanout limit of 8; the spare flops of
+  clusters near them must take their clock elsewhere.
+* Release 1.3's bench cannot reach a saturated ERASED_COUNT, so the rule that period_erased is set then too is
+  checked by the model's own test alone, and a delay of a core cycle or two on bit 6's way to ring_irq would
+  pass the bench, because ring_irq may move at the third or fourth ring edge.
 * LOST_BLOCKS saturation is not reached by the bench; the model's self-test covers it.
 
 Contracts

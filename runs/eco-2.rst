@@ -127,7 +127,9 @@ placed cells                   18,244           18,720           19,497         
 The spares draw only leakage and load no released net, so power and static drop hardly move. The top's setup
 gained 15 ps because the partitions' clock now arrives a little later on the rerouted feeds. The decap taken
 out is 1.25% of the partition's decap area and 0.17% of the top's. The static drop does not see it, and no
-dynamic analysis was made; in a 50 um window round a partition cluster 35 to 47% of the decap is gone.
+dynamic analysis was made. In a window about 50 um across round a partition cluster 35 to 47% of the decap is
+gone; grown by 50 um on every side, a cluster's window lost 3.2 to 15.1% (decap-windows-01, which also gives
+the estimated rise of the local droop).
 
 Frozen check
 ------------
@@ -147,9 +149,15 @@ outline, placement, clock tree and logic, with nothing under except::
 
 Ports, pins, pin order, outline and placement pass at both levels. Clock tree and logic fail on the spare flops
 and on nothing else: the check counts a flop with a tied clock and an open output as an added clock-tree sink
-and an added register, while it takes the spare gates as no change. Both items stand open as 'tool:' rows of the
-pending list, and the floorplan check's spare-ties item shows that every spare input is on a tie cell of its
-cluster and every spare output open.
+and an added register, while it takes the spare gates as no change. These items were first kept open as
+'tool:' rows, which was a misreading: the check's notes on frozen ECOs say that clock_tree counts an added flop
+and that such cells go under except with a reason. Both configurations now list the spare flops there by the
+pattern spare_c*_flop*, which matches the 56 and 62 spare flops and no other cell, and the frozen check passes
+with every item at both levels (signoff-09, record release-1.2)::
+
+    PASS  frozen       8 of 8 items passed
+        note: clock_tree: frozen.except allows 62 changes
+        note: logic: frozen.except allows 62 changes
 
 =================  ================  ==========  ================  ==========
 goal               partition bound   measured    top bound         measured
