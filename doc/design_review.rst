@@ -231,3 +231,72 @@ finding holds for the plan as it was then.
      - The nets from the top's last clock buffers into the partitions' clk pins (clknet_leaf_0_clk, clknet_leaf_1_clk) load no register, latch or SRAM and so are trunks, but the flow and the trunk report took a partition's clock pin for a leaf sink: both run about 1,050 um on Metal4 and Metal5 at 0.2 um, not 0.4 um, in 1.0, 1.1 and 1.2.
      - The trunk report now counts them as trunks (32 failed segments at 1.0 and 1.1, which stay as released). A first attempt in the 1.2 ECO, trunk-wide stubs drawn from the clk pins before routing, failed: the router replaced the stubs at partitions 0 and 1 by its own 0.2 um entry, 1.24 um long. The 1.2 route stage now takes both feeds' wires away, routes them again under the trunk rule on Metal4 and Metal5, and writes the pieces that the router left at 0.2 um (its entry into each clk pin, which equals the pin's 0.4 um width once widened, and two short jogs inside the rule-wide wire at top) at the rule's width. The feeds' cells and sinks stay; the partitions' clock arrives 8 to 37 ps later at the slow corner.
      - own trunk report of 1.2 (0 failed at both levels, signoff-08); sign-off routing, DRC and LVS of the 1.2 top; eco-2
+
+Review of release 1.3
+---------------------
+
+The erased-period interrupt and its metal-only change on 1.2's routed top were reviewed by a reader who had no
+part in them and had the requirements, the release 1.3 section of the specification, the interface, the stage
+settings and scripts in eco/erased_irq, and the built 1.3 layout with its reports. The reader worked the cases
+below through the routed netlists of 1.2 and 1.3, and timed the 1.3 layout and 1.2's layout in timing sessions
+with the hand-off's constraints and each corner's scaled wires. Each finding holds for the change as it was
+then.
+
+These cases hold. A W1C write of STATUS bit 6 in the cycle of an erased decision leaves the bit set: the
+gates of c11 (inv0, oai0, nand0) give erased_status_next = (decided and decided_erased) or (bit 6 and not
+(write of STATUS with reg_wdata[6])), which an evaluation of the whole cone of the 1.3 netlist over all 13 of
+its inputs confirms with the kit's cell functions. The tapped nets carry what the stage settings say. In 1.2's
+netlist eco_net01387 is the nand of reg_write, reg_strobe and address 0x08, and _04326_ is the nand of
+u_detector.decided and u_detector.decided_erased, straight from the two flops. The mask's next state, the D
+input of irq_status (all five masked terms) and read data bits 6 and 8 at all 128 addresses match the RTL in
+the same way, and 1.2's bits 6 and 8 read 0 at ID, STATUS and IRQ_MASK, so the ID reads version 3. Both new
+flops take their reset from net8457, which buffers the mux of u_reset_ctrl.core_stage_n and rst_n under
+test_mode, that is core_reset_n. It shares the buffer net4055 with the reset of irq_status, and no ring reset
+reaches it. The new flops' own paths meet with room at every corner and mode: setup at the slow corner leaves
+2.449 ns at least (into spare_c11_flop0/D), hold at the fast corner 0.192 ns at least (cfg_seed_a1[7] into
+spare_c11_flop0/SCD, the same in func and shift), 0.242 and 0.253 ns on the other two new scan hops where 1.2's
+single hop had 0.194 ns, and removal 0.636 ns at least. The hand-off reports list none of these paths, but
+their summaries count every endpoint and show none failing. Chain 17 runs cfg_seed_a1[7], spare_c11_flop0,
+spare_c11_flop1, u_ring_core.resp_rdata[21] in the netlist as in the record, and both new SCE pins sit on
+net7080, eight inverters from scan_en. u_detector.erased_limit[5] has no shape from Via4 up in 1.2's DEF and is
+routed again on Metal2 to Metal4 alone (196 um against 194 um), while u_ring_core.reg_addr[2] has two Metal5
+wires and four Via4 cuts. Both a22oi outputs lie under a Metal2 wire of those nets. The 39 rerouted nets are
+exactly the 14 new nets, 15 nets of 1.2, 9 tie nets and the released net. eco_net01385, net8457 and both clock
+leaf nets now have 8 loads, the library's limit, and the final electrical report lists no violator. The
+sign-off's bench, gate-level simulation, slack, DRC and LVS checks of 1.3 were not among the runs read for
+this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - medium
+     - Read data bits 6 and 8 now leave the read mux (eco_cell13738 and eco_cell13775, at y = 1,686 and 1,720 um) for c25 (about y = 1,810 um) and come back to the hold gates near y = 1,600 um. eco_net03681 grew from 2 um to 165 um, and erased_read6 and erased_read8 are 241 um and 155 um long. At the slow corner in func mode the setup slack into u_ring_core.resp_rdata[8] fell from 0.990 to 0.222 ns and into resp_rdata[6] from 1.001 to 0.329 ns. The 0.222 ns path is now the block's worst clk setup path, where 1.2 had 0.247 ns on another one. The specification places c25 beside the read data and gives no timing for these paths.
+     - The specification's timing paragraph of release 1.3 now gives both slacks, names the read of bit 8 as the block's worst clk setup path at the slow corner, and tells a later change to the read data to take its spares between the read mux and the response register.
+     - build/release-1.3/markhor_idm/reports/handoff_func_slow_summary.txt (setup clk 0.222 ns, 0 failing); a timing session on the 1.2 and 1.3 layouts (the slacks above)
+   * - R2
+     - medium
+     - The specification holds Via4 to TopMetal2 in 1.3 and explains how c11's a22oi was avoided, but it does not say what a later metal-only fix does when a connection needs a held layer. The default clock hook-up of a spare flop, the spare buffer as a new leaf buffer on a trunk-wide branch, always needs Via4 and Metal5. Near the register file clknet_leaf_202_clk and clknet_leaf_206_clk are now full, and the nearest leaf net with two free places (clknet_leaf_208_clk) is 218 um from c11, so the next flop there cannot be clocked within 1.3's six masks.
+     - The specification's mask plan of release 1.3 now states the choice: the fix takes other spares, or it opens the fewest layers (Via4 and Metal5 first), takes them off the held layers of its frozen table and onto the allowed masks of its mask-change list, and lists the change of mask plan in its record. It names the next flop near c11 as such a case.
+     - The route stage fails on a released net with a shape on a held layer, and the assembly found the held layers unchanged (26,034 shapes, build/release-1.3/markhor_idm/reports/erased_route.txt). The mask-change list passes with six masks and fails on a copy with one Metal5 box more (build/release-1.3/fault/markhor_idm/mask_changes.txt names Metal5).
+   * - R3
+     - low
+     - The new flops join leaf nets with one free place, 86 um and 143 um from their leaf buffers. The 1.2 rule in the specification allows a leaf net only within 60 um with two free places, and otherwise asks for the spare buffer. The timing holds: the flops arrive at 2.657 and 2.665 ns at the slow corner (mean of early and late), inside the 2.539 to 2.702 ns of the block's 2,867 flops, with the spread at 0.163 ns as in 1.2. Flops that share the two leaves arrive up to 47 ps later (u_ring_core.reg_strobe from 2.618 to 2.665 ns), and the clock transition at the new flops is 0.158 and 0.180 ns. The general rule still forbids what 1.3 did.
+     - The rule in the specification's section on metal-only changes now allows a leaf net with one free place at any distance when the spare buffer's branch would need a held layer, provided the fix measures arrival, flop skew and hold on its routed layout, and the release 1.3 section gives those figures.
+     - build/release-1.3/markhor_idm/reports/final_summary.txt (clk skew 0.150 ns slow, 0.060 ns fast); a timing session on the 1.3 layout (all hold at or above 0.192 ns); build/release-1.3/markhor_idm/reports/spare_cells.txt (no place left on either leaf)
+   * - R4
+     - low
+     - The scan-shift check measures each chain's length, and the equivalence check compares only with scan_en at 0. A stitch record with spare_c11_flop0 and spare_c11_flop1 swapped, or placed after another member of chain 17, would pass both at 1,423 flops, and the test patterns would load the wrong flops.
+     - Open. The scan-shift check should compare every hop of the record with the netlist, or shift a pattern that tells the flops apart; it does neither yet.
+     - build/release-1.3/gatesim/markhor_idm/scan_shift/report.txt (19 chains passed, lengths only); a trace of the 1.3 routed netlist against the scan record (all 2,936 hops of chains 16 to 18 match); no standing check yet
+   * - R5
+     - low
+     - In the mask-change list the per-layer column reads "no" for Via1, Via2 and Via3, whose masks change (0.935, 4.431 and 2.635 um2 added), because the router's vias are instances and the column counts only the top's own shapes. Read alone, the table would order three masks too few.
+     - The column is now "changed", taken from the drawn area added and removed on each layer, so the via layers read "yes" as the summary line does.
+     - build/release-1.3/markhor_idm/reports/mask_changes.txt (Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed in the summary and the table)

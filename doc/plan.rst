@@ -727,7 +727,9 @@ connections:
   entries, off the trunk rule. The new leaf buffer loads the feeding net, so the flops under the net's other
   leaf buffers arrive later, and the new flop, which its buffer drives alone, arrives earlier than they do
   (24 ps later and 69 ps earlier at the slow corner in the metal-only trial). A flop may instead join a leaf net directly where the list names
-  one within 60 um with two free places. Only leaf nets that drive flops alone and come from the clk port
+  one within 60 um with two free places. Where the spare buffer's branch would need a layer that the fix holds,
+  a leaf net with one free place may serve at any distance, provided the fix measures the flop's arrival, the
+  flop skew and the hold of its paths on its routed layout. Only leaf nets that drive flops alone and come from the clk port
   through buffers alone count: a leaf behind a clock gate would gate the flop with another group's enable,
   and the nets into an SRAM's or a partition's clock pins arrive 0.5 to 1.3 ns before the flops. Either way the
   fix must time the flop's clock against the 0.3 ns flop skew bound and the hold of its paths, and list the
@@ -803,7 +805,10 @@ and the transition at the flops' clock pins is 0.165 and 0.190 ns at the slow co
 rule of release 1.2 asks for a spare buffer as a new leaf buffer, or a leaf net within 60 um with two free
 places. The first needs a branch of trunk width on Metal4 and Metal5 with a Via4 stack, and Via4 and Metal5 are
 held in this change. The nearest net with two free places (clknet_leaf_208_clk) is 218 um away. Two nets with
-one place each serve instead, and the setup and hold of the new flops' paths are read on the routed layout.
+one place each serve instead, as the rule allows when the branch would need a held layer. On the routed layout
+the new flops arrive at 2.657 and 2.665 ns at the slow corner, inside the 2.539 to 2.702 ns of the other flops,
+and the flops that share their leaves arrive up to 47 ps later than in 1.2. After the change neither leaf net
+has a free place, so a later flop near the register file must be clocked from elsewhere.
 
 Both flops take their reset from net8457, a buffer of the core reset with 6 loads before and 8 after, and
 their scan enable from net7080, a buffer of scan_en with 5 before and 7 after. They enter chain 17 after u_regfile.cfg_seed_a1[7]: flop0's
@@ -825,6 +830,22 @@ u_detector.erased_limit[5], which has no shape from Via4 up, so that net is rele
 touched nets. c11's a22oi was the first choice for the read term, but its output is covered by
 u_ring_core.reg_addr[2], whose route uses Metal5, so releasing it could change a held layer; c11's a22oi stays
 unused and c25's serves. No connection needed a held layer, so the mask plan is unchanged.
+
+A later fix that cannot be made without a held layer has two choices. It takes other spares, or it opens the
+fewest layers (Via4 and Metal5 first), takes them off the held layers of its frozen table and onto the allowed
+masks of its mask-change list, and lists the change of mask plan in its record. The next flop near c11 is such
+a case, since the spare buffer's branch needs Metal5 and no leaf net nearby has a free place.
+
+Timing
+~~~~~~
+
+The detour to c25 lengthens the read path of bits 6 and 8: read data leaves the read mux near y = 1,686 and
+1,720 um, passes c25 near y = 1,810 um and returns to the response register near y = 1,600 um. At the slow
+corner in func mode the setup slack into u_ring_core.resp_rdata[8] falls from 0.990 to 0.222 ns and into
+resp_rdata[6] from 1.001 to 0.329 ns, which makes the read of bit 8 the block's worst setup path of clk (1.2's
+worst was 0.247 ns on another path). A later change to the read data should take its spares between the read
+mux and the response register. The new flops' own paths keep 2.449 ns of setup at the slow corner and 0.192 ns
+of hold at the fast corner at least (cfg_seed_a1[7] into flop0's scan input).
 
 Targets
 ~~~~~~~

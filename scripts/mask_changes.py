@@ -132,9 +132,9 @@ def main():
         kept = sorted((number, mask) for mask, (number, change) in masks.items() if not change)
         stream.write("masks that change: " + (", ".join(mask for _, mask in changed) or "none") + "\n")
         stream.write("masks that do not change: " + (", ".join(mask for _, mask in kept) or "none") + "\n\n")
-        stream.write(f"{'layer':<10} {'name':<22} {'top shapes differ':>18} {'added um2':>12} {'removed um2':>12}\n")
-        for key, name, differs, added, removed in rows:
-            stream.write(f"{key[0]:>4}/{key[1]:<5} {name:<22} {('yes' if differs else 'no'):>18} "
+        stream.write(f"{'layer':<10} {'name':<22} {'changed':>8} {'added um2':>12} {'removed um2':>12}\n")
+        for key, name, _, added, removed in rows:
+            stream.write(f"{key[0]:>4}/{key[1]:<5} {name:<22} {('yes' if added or removed else 'no'):>8} "
                          f"{added:>12.3f} {removed:>12.3f}\n")
     outside = [mask for _, mask in changed if args.allowed is not None and mask not in args.allowed]
     print(f"mask changes: {len(changed)} masks change ({', '.join(mask for _, mask in changed)}), "
