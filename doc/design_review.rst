@@ -293,8 +293,8 @@ this review.
    * - R4
      - low
      - The scan-shift check measures each chain's length, and the equivalence check compares only with scan_en at 0. A stitch record with spare_c11_flop0 and spare_c11_flop1 swapped, or placed after another member of chain 17, would pass both at 1,423 flops, and the test patterns would load the wrong flops.
-     - Open. The scan-shift check should compare every hop of the record with the netlist, or shift a pattern that tells the flops apart; it does neither yet.
-     - build/release-1.3/gatesim/markhor_idm/scan_shift/report.txt (19 chains passed, lengths only); a trace of the 1.3 routed netlist against the scan record (all 2,936 hops of chains 16 to 18 match); no standing check yet
+     - The scan-shift check now also follows every hop of each recorded chain in the netlist, from a member's scan input back through buffers, delay cells and inverters to the member before it, and fails a record in the wrong order.
+     - make erased-scan-shift (19 chains pass, hops included, on 1.3; also on 1.0, 1.1 and 1.2); make erased-scan-fault (a record with the two new flops swapped fails on chain 17's hop)
    * - R5
      - low
      - In the mask-change list the per-layer column reads "no" for Via1, Via2 and Via3, whose masks change (0.935, 4.431 and 2.635 um2 added), because the router's vias are instances and the column counts only the top's own shapes. Read alone, the table would order three masks too few.

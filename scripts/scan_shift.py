@@ -53,11 +53,56 @@ def unchained_flops(netlist, record, chains, spare_prefix=None):
     return []
 
 
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+OUTPUTS = {"Q", "X", "Y"}
+
+
+def plain(name):
+    """A netlist or record name without the escapes of either."""
+    return name.strip().lstrip("\\").replace("\\[", "[").replace("\\]", "]")
+
+
+def hop_problems(netlist, record, chains):
+    """Every member of a recorded chain must take its scan input from the member before it, through buffers,
+    delay cells and inverters alone, so that a chain in the wrong order fails even at the right length."""
+    cells = {}
+    drivers = {}
+    for cell, name, body in INSTANCE.findall(gate_sim.need(netlist).read_text()):
+        pins = {pin: plain(net) for pin, net in PIN.findall(body)}
+        cells[plain(name)] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                drivers[net] = plain(name)
+    problems = []
+    for index, chain in sorted(chains.items()):
+        members = [plain(name) for name in chain["names"]]
+        for before, member in zip(members, members[1:]):
+            if member not in cells or "SCD" not in cells[member][1]:
+                problems.append(f"{record}: chain {index} names {member}, which is no scan flop of {netlist}")
+                break
+            net = cells[member][1]["SCD"]
+            source = None
+            for _ in range(64):
+                source = drivers.get(net)
+                cell = cells[source][0] if source else ""
+                if source and re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+                    net = cells[source][1]["A"]
+                    continue
+                break
+            if source != before:
+                problems.append(f"{record}: chain {index} has {before} before {member}, whose scan input comes "
+                                f"from {source or 'no cell'}")
+                break
+    return problems
+
+
 def expected_chains(args):
     """Each chain's clock, length and origin, and any flop left off the chains. At the top, chain 4k + j is
     chain j of the partition's copy k."""
     own = read_record(args.record)
     problems = unchained_flops(args.netlist, args.record, own, args.spare_prefix)
+    problems += hop_problems(args.netlist, args.record, own)
     chains = {index: dict(chain, source=args.level) for index, chain in own.items()}
 
     if args.level != gate_sim.PARTITION:
@@ -67,6 +112,7 @@ def expected_chains(args):
         if sorted(inner) != list(range(len(inner))):
             raise gate_sim.CannotRun(f"{args.partition_record}: chains are not numbered from 0")
         problems += unchained_flops(args.partition_netlist, args.partition_record, inner, args.spare_prefix)
+        problems += hop_problems(args.partition_netlist, args.partition_record, inner)
         copies = re.findall(rf"^\s*{gate_sim.PARTITION}\s+\S+\s*\(", gate_sim.need(args.netlist).read_text(), re.M)
         for copy in range(len(copies)):
             for index, chain in inner.items():

@@ -182,7 +182,7 @@ erased-own-checks: erased-final erased-signoff-root
 erased-checks:
 	@status=0; \
 	for check in erased-trunk-report erased-floorplan-check erased-floorplan-fault erased-scan-shift erased-xprop \
-	             erased-own-checks erased-lists erased-mask-list erased-mask-fault; do \
+	             erased-own-checks erased-lists erased-mask-list erased-mask-fault erased-scan-fault; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -217,3 +217,19 @@ erased-picture: erased-final
 	$(pin) $(PYTHON) $(ERASED_DIR)/picture.py --before $(RELEASE_12)/$(TOP_LEVEL)/final/$(TOP_LEVEL).gds \
 	  --after $(ERASED_BUILD)/final/$(TOP_LEVEL).gds --window 2400 1350 3100 2000 --out $(ERASED_BUILD)/change.png
 	convert $(ERASED_BUILD)/change.png -resize 700x -colors 64 runs/markhor_idm_1.3_change.png
+
+# The scan-shift check on a copy of the scan record with the two new flops swapped: the chain keeps its length,
+# so only the check's hop-by-hop comparison with the netlist can fail it.
+.PHONY: erased-scan-fault
+erased-scan-fault: erased-final
+	@mkdir -p $(ERASED_FAULT)
+	awk '/spare_c11_flop0/ { held = $$0; next } { print } /spare_c11_flop1/ { print held }' \
+	  $(ERASED_REPORTS)/scan_chains.txt > $(ERASED_FAULT)/scan_chains_swapped.txt
+	@if $(release_13) GATE_RUN=$(ERASED_FAULT)/gatesim SCAN_SHIFT_SPARES="--spare-prefix spare_c" \
+	    SCAN_RECORDS="--record $(ERASED_FAULT)/scan_chains_swapped.txt --partition-record \
+	    $(RELEASE_13)/idm_channel/reports/scan_chains.txt" scan-shift > $(ERASED_FAULT)/scan_fault.log 2>&1; then \
+	  echo "FAIL scan fault: the check passed a record with the new flops swapped"; exit 1; \
+	fi
+	@grep -q "chain 17 has u_regfile.cfg_seed_a1\[7\]\$$_DFF_PP0_ before spare_c11_flop1" $(ERASED_FAULT)/scan_fault.log || \
+	  { echo "FAIL scan fault: the check failed, but not on the swapped hop"; tail -5 $(ERASED_FAULT)/scan_fault.log; exit 1; }
+	@echo "scan fault: the check fails on the swapped flops of chain 17, as it must"
