@@ -42,6 +42,21 @@ markhor_idm,setup_slack_ns,0.29669
 markhor_idm,synth_cells,12902
 markhor_idm,timed_endpoints,17187
 markhor_idm,wire_length_um,1.95224e+06
+markhor_idm_erased_irq,bench_block_cycles,2048
+markhor_idm_erased_irq,bench_erasure_latency_cycles,26
+markhor_idm_erased_irq,cell_area_um2,347588
+markhor_idm_erased_irq,core_area_um2,1.27277e+07
+markhor_idm_erased_irq,die_area_um2,1.27902e+07
+markhor_idm_erased_irq,excepted_endpoints,266
+markhor_idm_erased_irq,exceptions,12
+markhor_idm_erased_irq,hold_slack_ns,0.055559
+markhor_idm_erased_irq,max_delays_ns,47.2727
+markhor_idm_erased_irq,period_ns,7.2727
+markhor_idm_erased_irq,power_mw,101.921
+markhor_idm_erased_irq,setup_slack_ns,0.309008
+markhor_idm_erased_irq,synth_cells,13093
+markhor_idm_erased_irq,timed_endpoints,17337
+markhor_idm_erased_irq,wire_length_um,2.00936e+06
 markhor_idm_lost_blocks,bench_block_cycles,2048
 markhor_idm_lost_blocks,bench_erasure_latency_cycles,26
 markhor_idm_lost_blocks,cell_area_um2,339601

@@ -89,7 +89,9 @@ spares-top: spares-partition
 
 spares-final: spares-partition spares-top
 
-spares-views: spares-final
+# The partition's hand-off SDC stamps its synthesized netlist, which 1.2's root reaches through the link that
+# spares-synth-links makes; without it make falls back on the rule that builds the partition's views anew.
+spares-views: spares-final spares-synth-links
 	$(call release_12,idm_channel) handoff-sdc
 	$(call release_12,$(TOP_LEVEL)) top-views
 
