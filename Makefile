@@ -324,9 +324,13 @@ xprop: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
 
 # The partition's views, which the top's stages read, come from a make of the partition's own when one is
 # missing, so that the top's targets also run on a build that holds no more than the partition's layout.
+# Only the top's makes have it: in the partition's own make it also matched a missing hand-off SDC whose stamps
+# were not yet made, and won over that file's own rule, so a hand-off rebuilt the partition from synthesis.
+ifeq ($(LEVEL),$(TOP_LEVEL))
 $(PARTITION_BUILD)/views/idm_channel%:
 	$(MAKE) --no-print-directory LEVEL=idm_channel views
 	@test -f $@
+endif
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk

@@ -95,9 +95,14 @@ spares-views: spares-final spares-synth-links
 	$(call release_12,idm_channel) handoff-sdc
 	$(call release_12,$(TOP_LEVEL)) top-views
 
+# The top's report files are named here, since its timing-reports target makes the partition's final layout in
+# a make without the partition's -o, which built the 1.2 partition anew from synthesis with 1.0's flow.
+SPARES_TOP_TIMING_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(RELEASE_12)/$(TOP_LEVEL)/reports/handoff_$(mode)_$(corner)_summary.txt))
+
 spares-timing-reports: spares-views
 	$(call release_12,idm_channel) timing-reports
-	$(call release_12,$(TOP_LEVEL)) timing-reports
+	$(call release_12,$(TOP_LEVEL)) $(SPARES_TOP_TIMING_REPORTS)
 
 spares-trunk-reports: spares-final
 	@status=0; \
