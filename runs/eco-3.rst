@@ -16,12 +16,12 @@ the stage settings list::
     edit: chain 17 grows from 1421 to 1423 flops, spare_c11_flop0 and spare_c11_flop1 after u_regfile.cfg_seed_a1[7]$_DFF_PP0_
     edit: 0 faults
 
-==========  ==============================================================  ==========================
-cluster     spares used                                                     unused
-==========  ==============================================================  ==========================
-c11         flop0, flop1, inv0, inv1, nand0, nand1, nor0, oai0, mux0, xnor0  aoi0, buf0
-c25         aoi0, mux0, nor0, nand0                                         the other eight
-==========  ==============================================================  ==========================
+==========  =================================================================  ===============
+cluster     spares used                                                        unused
+==========  =================================================================  ===============
+c11         flop0, flop1, inv0, inv1, nand0, nand1, nor0, oai0, mux0, xnor0     aoi0, buf0
+c25         aoi0, mux0, nor0, nand0                                            the other eight
+==========  =================================================================  ===============
 
 The four other edited cells are 1.2 cells whose inputs move to the new nets: the nand into irq_status
 (eco_cell20518, pin B), the read-data cells of bits 6 and 8 (eco_cell13740 and load_slew10014), and the scan
@@ -107,3 +107,14 @@ of 0.165 and 0.190 ns at the slow corner, and they arrive inside the spread of t
 One name is misleading: the net erased_irq_other_n carries the active-high or of the lost-block and RP-error
 terms, the inverse of the a22oi before it. The function is right, as the equivalence check shows; the name
 stays, because it is in the layout that was signed off.
+
+Sign-off
+--------
+
+The whole run top-1.3-09 passed every check of the 1.3 configuration (release-1.3): the frozen table with the
+layers held and the two new flops under except, the goals (0 cells added, removed, moved or resized, 39 nets
+rerouted against 39), the equivalence of the routed netlist with the 1.3 synthesis, the bench and the five
+faults of the new logic. Against 1.2 the sign-off's setup and hold stay at +0.309 and +0.056 ns, since neither
+worst path passes through the change, and power rises from 101.90 to 101.92 mW. Every own check of 1.3 passes,
+the checks on bad copies among them (the floorplan check on an open output, the scan-shift check on a swapped
+record and the mask-change list on a Metal5 box).

@@ -1,0 +1,107 @@
+release-1.3: sign-off of the erased-period interrupt
+====================================================
+
+Release 1.3 is release 1.2 with STATUS bit 6 (period_erased), IRQ_MASK bit 6 and ID version 3, made in metal
+alone on 1.2's routed top (run record eco-3). Its partition is 1.2's. The record rests on runs on one build of
+the project's checkout, whose 1.0, 1.1 and 1.2 layouts were made with ``make build-releases`` and whose 1.2
+DEFs and GDS equal those of signoff-08 byte for byte (sha256 5ebe5113 and 5a6bd535 for the DEFs, 7f5c3015 and
+e9244474 for the GDS). The 1.3 top was made there by ``make erased-final`` from the committed stages.
+
+top-1.3-09
+----------
+
+A whole run of signoff/markhor_idm_erased_irq.toml with ``--record``, at commit bb4dde6, on the 1.3 top with the
+1.2 partition's views and the partition's run of signoff-09. It passed every check in about 3,900 s on 8 threads
+(reports/markhor_idm_erased_irq_top-1.3-09.txt)::
+
+    PASS  equiv        6 of 6 items passed, 581 s
+    PASS  frozen       14 of 14 items passed, 687 s
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  drc          3 of 3 items passed, 3868 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 121 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS markhor_idm_erased_irq: 32 passed; not applicable: rebuilt, record
+
+======================  ================  ===============
+figure                  1.2 (signoff-09)  1.3
+======================  ================  ===============
+setup slack             +0.309 ns         +0.309 ns
+hold slack              +0.056 ns         +0.056 ns
+power, workload at typ  101.90 mW         101.92 mW
+wire length             2,006,740 um      2,009,360 um
+timed endpoints         17,325            17,337
+cells added             527 (spares)      0
+nets rerouted           284               39 (bound 39)
+======================  ================  ===============
+
+The frozen check held the ports, pins, pin order, outline, placement, base layers and clock tree, with the two
+new flops as its only clock-tree change, and the layers Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 unchanged. The equivalence check proved the routed netlist equal to the synthesis of the 1.3 RTL,
+and the five faults of the new logic each failed the registers run of the bench.
+
+During this run, at 16:39 by the build's clock, a ``make handoff`` on the same build rebuilt the 1.2
+partition's DEF, database, wires and timing views in place from synthesis with 1.0's flow, because of two
+make rules (fixed in 57ce06a). By then the run's timing, power and equivalence checks had finished. The
+partition's LEF and GDS kept their content (the LEF equals 1.0's byte for byte, as the 1.2 abstract does, and
+the GDS was not rewritten), and the checks that ran later (LVS, routing, mutants, IR, DRC, levels, faults,
+goals) read the partition as a black box or through its own run. The partition was then built again from its
+stages (both 1.2 DEFs and GDS back to signoff-08's sha256) before any later run, and the release run below
+repeats every check on that build.
+
+release-1.3-09
+--------------
+
+A whole run of the same configuration with ``--release``, at commit 46c0e9f, on the build after the partition
+was made again, on 14 threads. Every check passed, and the record check found the run's 17 figures within 2%
+of those that top-1.3-09 wrote (reports/markhor_idm_erased_irq_release-1.3-09.txt)::
+
+    PASS  frozen       14 of 14 items passed, 159 s
+    PASS  drc          3 of 3 items passed, 1146 s
+    PASS  routing      6 of 6 items passed, 2203 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 80 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS markhor_idm_erased_irq: 33 passed; not applicable: rebuilt
+
+A first release run, started just after the partition was made again, was stopped after 3 minutes: its gatesim
+check failed the registers and scheduler runs because ``make erased-checks`` had written the 1.3 sources anew
+while the runs read them (a test case of the released sources, ID version 1, was read in that moment). Nothing
+else ran in the build during the second run.
+
+Own checks
+----------
+
+``make erased-checks`` on the same build, after the partition was built again (reports/own_checks-1.3_top-1.3-09.txt),
+ran every own check of 1.3 and passed:
+
+=========================  ==========================================================================================
+check                      result on 1.3
+=========================  ==========================================================================================
+trunk report               134 trunk nets, 1,697 segments, 0 failed
+floorplan check            all items pass; spare-ties: 924 inputs of unused spares on their ties, 14 spares used
+floorplan check, bad copy  fails, as it must, on a copy with spare_c11_nor0's output open (used by its inputs)
+scan shift                 19 chains pass, every hop as the record has it; chain 17 is 1,423 flops
+scan shift, bad record     fails, as it must, on a record with the two new flops swapped
+four-state simulation      RTL and routed netlist: 15 outputs known after reset from X, 0 unknown
+SDC check                  both levels and modes pass
+clock report               top clk flop skew 0.173 ns (func) and 0.113 ns (shift), partition 0.253 ns, bound 0.3 ns
+EM                         every layer of VDD and VSS within its DC limit
+IR share                   partition 0.132% (2.0%), top 0.421% (1.0%), 0.553% in all (3%)
+flat timing                func slow setup +0.240 ns, func fast hold +0.031 ns, shift passes at both corners
+squarer proof              proved
+spare-cell list            31 clusters, 372 spares, 14 used, each marked with the net it drives
+mask-change list           Metal2, Via1, Via2, Metal3, Via3 and Metal4 change; fails, as it must, on a copy with one
+                           Metal5 box more
+=========================  ==========================================================================================
+
+On a copy of this build ``make handoff`` gave 1.3's views with 1.2's partition, both spare-cell lists and the
+mask-change list, and ``make handoff-1.2`` 1.2's, with both 1.2 DEFs and GDS unchanged (sha256).
+
+Not done
+--------
+
+No ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout for 1.3: it builds all four releases and runs
+two whole sign-offs, and there was not the time for it after the release runs, one whole sign-off at a time.
+The whole run top-1.3-09 wrote the figures of the 1.3 configuration into runs/signoff.csv with ``--record``
+instead, on the project's own build. CI (``.ci/run`` on a clean clone) passed with the 1.3 steps in it.
