@@ -27,6 +27,7 @@ eco-1           markhor_idm  8      final (1.1)     +0.527     0         +0.079 
 eco-2           idm_channel  8      final (1.2)     +0.315     0         +0.069     0         0      n/a
 eco-2           markhor_idm  8      final (1.2)     +0.526     0         +0.079     0         0      n/a
 metal-trial-04  idm_channel  8      trial (1.2)     +0.315     0         +0.069     n/a       0      n/a
+eco-3           markhor_idm  8      final (1.3)     +0.222     0         +0.085     n/a       0      n/a
 ==============  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
 
 Sign-off and check runs:
@@ -91,6 +92,16 @@ release-1.2-08  1.2 both     release runs on the build of signoff-08: SIGNOFF FA
                              alone (no open item allowed), top levels too; 29 and 30 checks pass, record within 2%
 top-1.1-08      1.1 both     make signoff-1.1 on the build of signoff-08: SIGNOFF PASS at both levels (29 and 32
                              checks), own checks pass but the trunk report (the two feeds as released, pending)
+decap-windows-  1.2 both     local droop round the spare clusters before and after 1.2: decap lost 3.2 to 15.1% a
+01                           window (partition), droop up 2.9% at the median and 9.5% at worst (c05)
+signoff-09      1.2 both     whole runs of both 1.2 configurations with the spare flops under except, on a new build
+                             whose 1.2 layouts equal signoff-08's: SIGNOFF PASS at both levels (31 and 33 checks)
+top-1.3-09      1.3 top      whole run of the 1.3 top with --record: SIGNOFF PASS, 32 checks, 0 cells changed, 39
+                             nets rerouted; every own check of 1.3 passes on the same build
+release-1.3-09  1.3 top      release run of the 1.3 top on the build of top-1.3-09: SIGNOFF PASS, 33 checks, record
+                             within 2% (a first try stopped, its sources rewritten under it)
+release-1.2-09  1.2 both     release runs of both 1.2 configurations on the same build: SIGNOFF PASS at both levels
+                             (31 and 33 checks), record within 2%
 ==============  ===========  =======================================================================================
 
 Records:
@@ -114,9 +125,12 @@ Records:
 - release-1.1.rst: the clean rebuild signoff-06 and the release run of 1.1.
 - eco-2.rst: the spare cells of release 1.2 at both levels and the top's clock feeds under the trunk rule,
   their stages, figures, frozen check and the checks on bad inputs.
-- release-1.2.rst: the clean rebuilds signoff-08 and signoff-07, the release runs of 1.2 and the whole runs of
-  1.1 and 1.0 on those builds.
+- release-1.2.rst: the sign-off runs signoff-09 and release-1.2-09, the clean rebuilds signoff-08 and
+  signoff-07, the release runs of 1.2 and the whole runs of 1.1 and 1.0 on those builds.
 - metal-trial.rst: a metal-only change with the spares of the 1.2 partition, routed, timed and checked.
+- decap-windows.rst: the estimate of the local droop round the 1.2 spare clusters.
+- eco-3.rst: release 1.3's metal-only change on 1.2's top, its stages, layers, masks and timing.
+- release-1.3.rst: the whole, release and own-check runs of 1.3.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from

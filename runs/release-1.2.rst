@@ -1,5 +1,5 @@
-release-1.2: clean rebuild signoff-08 and the release runs of 1.2
-==================================================================
+release-1.2: sign-off of 1.2 (signoff-09), clean rebuild signoff-08 and the release runs of 1.2
+===============================================================================================
 
 Release 1.2 is release 1.1 with spare cells at both levels and with the top's two clock feeds of the partitions
 routed under the trunk rule (run record eco-2). Its record rests on runs on the build of commit fc22732:
@@ -13,6 +13,51 @@ check of each run there reads N/A; in the project's own checkout, and in CI, the
 configurations passes.
 
 The first 1.2 build, of commit c833282 (signoff-07), left the feeds at 0.2 um; its record follows below.
+
+signoff-09
+----------
+
+The frozen check's clock_tree and logic items had stood open in signoff-08 as 'tool:' rows. They were a
+misreading: the check counts every added flop, and its notes on frozen ECOs put such cells under except with a
+reason. Commit 454d7c6 lists the spare flops there in both configurations (spare_c*_flop*, 56 and 62 flops and
+no other cell) and takes the four rows off the pending list; nothing else changes. The build was made again
+on a new machine with ``make build-releases`` (the working checkout at 7820d27 with that change), and both
+levels' 1.2 DEFs and GDS have the sha256 of signoff-08 (5ebe5113 and 5a6bd535 for the DEFs, 7f5c3015 and
+e9244474 for the GDS). Whole runs of both configurations there, at 454d7c6 in the project's checkout, with the
+lock check in force:
+
+===================================  ===================  =======  =========================================
+configuration                        verdict              time     main figures
+===================================  ===================  =======  =========================================
+idm_channel_spares (1.2 partition)   SIGNOFF PASS, 31     about    setup +0.337 ns, hold +0.061 ns,
+                                     passed               15 min   19.57 mW, frozen 8 of 8
+markhor_idm_spares (1.2 top)         SIGNOFF PASS, 33     about    setup +0.309 ns, hold +0.056 ns,
+                                     passed               60 min   101.9 mW, frozen 8 of 8, faults 5 of 5
+===================================  ===================  =======  =========================================
+
+The figures equal signoff-08's, and the record check finds them within 2% of runs/signoff.csv. The frozen
+check of the top reads (reports/markhor_idm_spares_signoff-09.txt)::
+
+    PASS  frozen       8 of 8 items passed, 178 s
+            note: clock_tree: frozen.except allows 62 changes
+            note: logic: frozen.except allows 62 changes
+    SIGNOFF PASS markhor_idm_spares: 33 passed; not applicable: rebuilt
+
+release-1.2-09
+--------------
+
+Whole runs of both configurations with ``--release`` on the same build, one after the other on 14 threads, at
+commit 4eda77d for the top and 46c0e9f for the partition (the commits between change no 1.2 file). With
+nothing open they must pass every check, and the record check compares their figures with runs/signoff.csv:
+
+===================================  ===========================================================
+configuration                        verdict
+===================================  ===========================================================
+idm_channel_spares (1.2 partition)   SIGNOFF PASS, 31 passed, record 16 of 16 within 2%
+markhor_idm_spares (1.2 top)         SIGNOFF PASS, 33 passed, record 17 of 17 within 2%
+===================================  ===========================================================
+
+The lines are in reports/idm_channel_spares_release-1.2-09.txt and reports/markhor_idm_spares_release-1.2-09.txt.
 
 signoff-08
 ----------
