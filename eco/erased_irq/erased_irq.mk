@@ -129,6 +129,7 @@ ERASED_LIST := $(ERASED_REPORTS)/spare_cells.txt
 erased-lists: $(ERASED_LIST)
 
 $(ERASED_LIST): $(call erased_stamped,$(ERASED_BUILD)/final/$(TOP_LEVEL).odb $(SPARES_DIR)/spare_list.tcl \
+                  $(SPARES_DIR)/metal_checks.tcl \
                   $(SPARES_DIR)/settings.tcl)
 	LEVEL=$(TOP_LEVEL) BUILD=$(ERASED_BUILD) SPARE_LIST=$@ \
 	  $(call layout,$(SPARES_DIR)/spare_list.tcl,$(ERASED_LOGS)/spare_list.log) > /dev/null

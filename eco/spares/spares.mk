@@ -122,7 +122,7 @@ spares-lists: spares-final
 
 define spare_list
 $(RELEASE_12)/$(1)/reports/spare_cells.txt: $(call spare_stamped,$(RELEASE_12)/$(1)/final/$(1).odb \
-    $(SPARES_DIR)/spare_list.tcl $(SPARES_DIR)/settings.tcl)
+    $(SPARES_DIR)/spare_list.tcl $(SPARES_DIR)/metal_checks.tcl $(SPARES_DIR)/settings.tcl)
 	LEVEL=$(1) BUILD=$(RELEASE_12)/$(1) SPARE_LIST=$$@ \
 	  $$(call layout,$(SPARES_DIR)/spare_list.tcl,$(RELEASE_12)/$(1)/logs/spare_list.log) > /dev/null
 	head -n 2 $$@
