@@ -344,7 +344,8 @@ include eco/erased_irq/erased_irq.mk
 
 # Whole sign-off
 # Both levels of release 1.0 from their sources to GDS, release 1.1's ECO on 1.0's routed top, release 1.2's
-# spare cells on both and release 1.3's metal-only change on 1.2's top, then a whole run of the sign-off command
+# spare cells on both and release 1.3's patched sources, their synthesis (the reference of the equivalence
+# check) and the metal-only change on 1.2's top, then a whole run of the sign-off command
 # on each level of the release named (the partition first, because the top's levels check reads its verdict)
 # and that release's own checks. Every step runs even when an earlier one failed, and make fails at the end if
 # any did. make signoff signs off release 1.3, whose partition is 1.2's, and make signoff-1.2, signoff-1.1 and
@@ -360,7 +361,7 @@ build-releases:
 	done; \
 	$(MAKE) --no-print-directory eco-source eco-final || status=1; \
 	$(MAKE) --no-print-directory spares-final || status=1; \
-	$(MAKE) --no-print-directory erased-final || status=1; \
+	$(MAKE) --no-print-directory erased-source erased-synth erased-final || status=1; \
 	exit $$status
 
 # The releases built, whole runs of the configurations $(1) in order, then the make targets $(2)
