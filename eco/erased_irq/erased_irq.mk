@@ -176,7 +176,9 @@ erased-scan-shift: erased-final
 erased-xprop: erased-final erased-source
 	$(release_13) GATE_RUN=$(RELEASE_13)/gatesim/$(TOP_LEVEL) XPROP_REPLACE="$(ERASED_REPLACED)" xprop
 
-erased-own-checks: erased-final erased-signoff-root
+# The partition of 1.3 is 1.2's, whose synthesized netlist (read by the SDC check) is 1.0's, reached through
+# the link that spares-synth-links makes.
+erased-own-checks: erased-final erased-synth erased-signoff-root spares-synth-links
 	$(MAKE) --no-print-directory BUILD_ROOT=$(RELEASE_13) SIGNOFF_ROOT=$(ERASED_SIGNOFF_ROOT) own-checks
 
 # Every own check of 1.3, each run even when one before failed
