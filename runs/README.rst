@@ -102,6 +102,14 @@ release-1.3-09  1.3 top      release run of the 1.3 top on the build of top-1.3-
                              within 2% (a first try stopped, its sources rewritten under it)
 release-1.2-09  1.2 both     release runs of both 1.2 configurations on the same build: SIGNOFF PASS at both levels
                              (31 and 33 checks), record within 2%
+clean-1.3-a     1.3 both     make signoff on a clean clone of 7435b78: every layout built as before, 1.2 partition
+                             PASS; 1.3 top stopped, its patched sources and synthesis not made (fixed in 2c169b1)
+clean-1.3-b     1.3 both     make signoff on a clean clone of 2c169b1: SIGNOFF PASS at both (30 and 32 checks); own
+                             checks stopped at the SDC check (partition netlist link, fixed in 063c339), then pass
+handoff-10      all          make handoff, handoff-1.2, -1.1 and -1.0 on the clean-1.3-b build at 063c339: 51, 50,
+                             48 and 48 files, exit 0, every release's DEF and GDS unchanged
+signoff-10      1.3 both     make signoff on a clean clone of 063c339, lock in force: exit 0 in 5,159 s, SIGNOFF
+                             PASS at both (30 and 32 checks), every own check of 1.3 passes, layouts byte for byte
 ==============  ===========  =======================================================================================
 
 Records:
@@ -130,7 +138,8 @@ Records:
 - metal-trial.rst: a metal-only change with the spares of the 1.2 partition, routed, timed and checked.
 - decap-windows.rst: the estimate of the local droop round the 1.2 spare clusters.
 - eco-3.rst: release 1.3's metal-only change on 1.2's top, its stages, layers, masks and timing.
-- release-1.3.rst: the whole, release and own-check runs of 1.3.
+- release-1.3.rst: the whole, release and own-check runs of 1.3, the clean-checkout run signoff-10 and the
+  hand-off from a clean checkout.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from

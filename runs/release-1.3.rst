@@ -98,10 +98,60 @@ mask-change list           Metal2, Via1, Via2, Metal3, Via3 and Metal4 change; f
 On a copy of this build ``make handoff`` gave 1.3's views with 1.2's partition, both spare-cell lists and the
 mask-change list, and ``make handoff-1.2`` 1.2's, with both 1.2 DEFs and GDS unchanged (sha256).
 
-Not done
---------
+signoff-10: make signoff on a clean checkout
+---------------------------------------------
 
-No ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout for 1.3: it builds all four releases and runs
-two whole sign-offs, and there was not the time for it after the release runs, one whole sign-off at a time.
-The whole run top-1.3-09 wrote the figures of the 1.3 configuration into runs/signoff.csv with ``--record``
-instead, on the project's own build. CI (``.ci/run`` on a clean clone) passed with the 1.3 steps in it.
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of main beside the lock folder (so the lock check is in
+force), with build/ a link to an empty folder, pinned to 10 cores (CPUS=0-9), 8 threads for each sign-off run.
+Two earlier clean clones showed two faults of the make rules, fixed before this run:
+
+- clean-1.3-a, clone of 7435b78: every layout of 1.0 to 1.3 was built (the 1.2 DEFs and GDS with the sha256
+  above, the 1.3 DEF and GDS 0473d854 and 9faba03c, as in the project's build), and the 1.2 partition gave
+  SIGNOFF PASS, but build-releases made neither 1.3's patched sources nor their synthesis, which the 1.3 layout
+  does not need. The 1.3 top's run failed on the missing design files, bench and files.synth and was stopped.
+  Commit 2c169b1 has build-releases make them.
+- clean-1.3-b, clone of 2c169b1: SIGNOFF PASS for the 1.2 partition (30 checks) and the 1.3 top (32 checks),
+  with the figures of top-1.3-09; then the own checks stopped at the partition's SDC check (ORD-2008), which
+  reads the 1.2 partition's synthesized netlist through a link that only the 1.2 checks made. Commit 063c339
+  has the 1.3 checks make it; ``make erased-checks`` on that build then passed every check.
+
+signoff-10, on a clone of 063c339, ended with exit 0 after 5,159 s
+(reports/idm_channel_spares_signoff-10.txt, reports/markhor_idm_erased_irq_signoff-10.txt)::
+
+    PASS  lock         1 of 1 items passed, 1 s
+    PASS  frozen       14 of 14 items passed
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       5 of 5 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS markhor_idm_erased_irq: 32 passed; not applicable: rebuilt, record
+
+===================================  ===================  ==========================================
+configuration                        verdict              main figures
+===================================  ===================  ==========================================
+idm_channel_spares (1.2 partition)   SIGNOFF PASS, 30     setup +0.337 ns, hold +0.061 ns,
+                                     passed, lock in      19.57 mW, frozen 8 of 8
+                                     force
+markhor_idm_erased_irq (1.3 top)     SIGNOFF PASS, 32     setup +0.309 ns, hold +0.056 ns, 101.92 mW,
+                                     passed, lock in      frozen 14 of 14, goals 8 of 8 (39 nets
+                                     force                rerouted), faults 5 of 5
+===================================  ===================  ==========================================
+
+The record check reads N/A in both, since ``--record`` writes the figures instead of comparing them; the rows
+that it wrote into the clone's runs/signoff.csv equal the committed ones, so the file did not change. Every
+layout equals that of the project's build byte for byte (sha256 of the 1.0, 1.1, 1.2 and 1.3 DEFs and GDS).
+Every own check of 1.3 passed as in the table above, the three bad copies failing as they must
+(reports/own_checks-1.3_signoff-10.txt).
+
+Hand-off from a clean checkout
+------------------------------
+
+On the build of clean-1.3-b, at 063c339: ``make handoff`` wrote 51 files into build/views (both levels' GDS,
+LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, timing and trunk reports, both spare-cell
+lists and the mask-change list), ``make handoff-1.2`` 50 into build/views-1.2 (no mask-change list),
+``make handoff-1.1`` and ``handoff-1.0`` 48 each; every target ended with exit 0 (the trunk reports of the
+1.0 and 1.1 tops fail on the two clock feeds as released, 32 segments, and go with the views, as the pending
+list says). The 1.0,
+1.1, 1.2 and 1.3 DEFs and GDS were unchanged after them (sha256). The worst clk setup path of 1.3's hand-off
+reports is +0.222 ns at the slow corner, as in eco-3.

@@ -18,7 +18,7 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the ru
 
 | release | commit | what it is | status |
 |---|---|---|---|
-| 1.3 | build of 46c0e9f | 1.2 with the erased-period interrupt (STATUS bit 6, IRQ_MASK bit 6, ID version 3), a metal-only change on 1.2's routed top from its spares; the partition is 1.2's | SIGNOFF PASS in a whole run (top-1.3-09) and with --release (release-1.3-09), with the 1.2 partition; every own check of 1.3 passes |
+| 1.3 | build of 46c0e9f | 1.2 with the erased-period interrupt (STATUS bit 6, IRQ_MASK bit 6, ID version 3), a metal-only change on 1.2's routed top from its spares; the partition is 1.2's | SIGNOFF PASS in a whole run (top-1.3-09), with --release (release-1.3-09) and in `make signoff` on a clean checkout (signoff-10), with the 1.2 partition; every own check of 1.3 passes |
 | 1.2 | build of fc22732 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top, and the top's clock feeds of the partitions under the trunk rule | SIGNOFF PASS at both levels with the spare flops under the frozen check's except (signoff-09) and with --release (release-1.2-09); every own check of 1.2 passed in signoff-08 on the same layouts |
 | 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1, and again at both levels on the 1.2 build (top-1.1-08); the corrected trunk report fails on the two clock feeds as released |
 | 1.0 | 9a23935 | both levels from RTL | SIGNOFF PASS in signoff-05 and release-1.0, and again at both levels on the first 1.2 build (top-1.0-07); the corrected trunk report fails on the two clock feeds as released |
@@ -54,11 +54,13 @@ specification's section on release 1.3, and the mask-change list in the hand-off
 | clock trunks, flop skew | no exception, 0.3 ns | 0 failed segments; top skew 0.173 ns | own checks on the top-1.3-09 build |
 | scan chains | all 19 shift, every hop as recorded | 19 pass, chain 17 now 1,423 flops | own scan shift on the top-1.3-09 build |
 | power, workload at typ | none given | 101.92 mW | top-1.3-09 |
-| SIGNOFF PASS of the 1.3 top | required, whole and --release | whole PASS (32 checks); --release PASS (33 checks, record within 2%) | top-1.3-09, release-1.3-09 |
+| SIGNOFF PASS of the 1.3 top | required, whole and --release | whole PASS (32 checks); --release PASS (33 checks, record within 2%); clean checkout PASS (32 checks) | top-1.3-09, release-1.3-09, signoff-10 |
 
-The 1.3 runs are on the project's own build; `make signoff` has not yet run for 1.3 on a clean checkout, and
-`make handoff` was tried on a copy of that build ([runs/release-1.3.rst](runs/release-1.3.rst)). The bench cannot
-reach a saturated ERASED_COUNT, whose rule for bit 6 only the model's test checks.
+`make signoff` on a clean checkout (signoff-10) rebuilt every release byte for byte, gave SIGNOFF PASS for the 1.2
+partition and the 1.3 top with the lock check in force, and passed every own check of 1.3; `make handoff` and
+the earlier releases' hand-off targets ran from a clean checkout too ([runs/release-1.3.rst](runs/release-1.3.rst)).
+The bench cannot reach a saturated ERASED_COUNT, whose rule for bit 6 only the model's test checks, and a one- or
+two-cycle delay on bit 6's way to ring_irq passes it.
 
 ## Release 1.2
 
