@@ -110,6 +110,8 @@ handoff-10      all          make handoff, handoff-1.2, -1.1 and -1.0 on the cle
                              48 and 48 files, exit 0, every release's DEF and GDS unchanged
 signoff-10      1.3 both     make signoff on a clean clone of 063c339, lock in force: exit 0 in 5,159 s, SIGNOFF
                              PASS at both (30 and 32 checks), every own check of 1.3 passes, layouts byte for byte
+top-1.2-10      1.2 both     make signoff-1.2 on the build of signoff-10: exit 0 in 4,462 s, SIGNOFF PASS at both
+                             levels (31 and 33 checks), record within 2%, every own check of 1.2 passes
 ==============  ===========  =======================================================================================
 
 Records:
@@ -133,8 +135,8 @@ Records:
 - release-1.1.rst: the clean rebuild signoff-06 and the release run of 1.1.
 - eco-2.rst: the spare cells of release 1.2 at both levels and the top's clock feeds under the trunk rule,
   their stages, figures, frozen check and the checks on bad inputs.
-- release-1.2.rst: the sign-off runs signoff-09 and release-1.2-09, the clean rebuilds signoff-08 and
-  signoff-07, the release runs of 1.2 and the whole runs of 1.1 and 1.0 on those builds.
+- release-1.2.rst: the sign-off runs signoff-09, release-1.2-09 and top-1.2-10 (a clean build), the clean
+  rebuilds signoff-08 and signoff-07, the release runs of 1.2 and the whole runs of 1.1 and 1.0 on those builds.
 - metal-trial.rst: a metal-only change with the spares of the 1.2 partition, routed, timed and checked.
 - decap-windows.rst: the estimate of the local droop round the 1.2 spare clusters.
 - eco-3.rst: release 1.3's metal-only change on 1.2's top, its stages, layers, masks and timing.

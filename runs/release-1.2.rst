@@ -59,6 +59,29 @@ markhor_idm_spares (1.2 top)         SIGNOFF PASS, 33 passed, record 17 of 17 wi
 
 The lines are in reports/idm_channel_spares_release-1.2-09.txt and reports/markhor_idm_spares_release-1.2-09.txt.
 
+top-1.2-10
+----------
+
+``make signoff-1.2`` on the build of signoff-10 (a clean clone, at 7a5037c, whose commits after 46c0e9f change
+no 1.2 file), beside the lock folder, pinned to 14 cores with 8 threads for each sign-off run. It found every
+layout built, since they equal signoff-08's byte for byte, ran whole runs of both 1.2 configurations and every own
+check of 1.2, and ended with exit 0 after 4,462 s:
+
+===================================  ============================================================================
+configuration                        verdict
+===================================  ============================================================================
+idm_channel_spares (1.2 partition)   SIGNOFF PASS, 31 passed, lock in force, frozen 8 of 8, record 16 of 16
+                                     within 2%; setup +0.337 ns, hold +0.061 ns, 19.57 mW
+markhor_idm_spares (1.2 top)         SIGNOFF PASS, 33 passed, lock in force, frozen 8 of 8, record 17 of 17
+                                     within 2%; setup +0.309 ns, hold +0.056 ns, 101.9 mW
+===================================  ============================================================================
+
+Every own check of 1.2 passed: trunk reports 0 failed at both levels, floorplan checks, scan shift (4 and 19
+chains), four-state simulation, SDC and clock checks (top clk flop skew 0.173 ns), EM, IR share 0.553% of 3%,
+flat timing func slow setup +0.332 ns and func fast hold +0.031 ns, the squarer proof and both spare-cell lists.
+The lines are in reports/idm_channel_spares_top-1.2-10.txt, reports/markhor_idm_spares_top-1.2-10.txt and
+reports/own_checks-1.2_top-1.2-10.txt.
+
 signoff-08
 ----------
 

@@ -155,3 +155,9 @@ lists and the mask-change list), ``make handoff-1.2`` 50 into build/views-1.2 (n
 list says). The 1.0,
 1.1, 1.2 and 1.3 DEFs and GDS were unchanged after them (sha256). The worst clk setup path of 1.3's hand-off
 reports is +0.222 ns at the slow corner, as in eco-3.
+
+The partition's timing views that the 1.3 top reads are written one corner to a session (the views target of the
+Makefile), so the fast view carries the fast corner's delays: in the 1.2 partition's views (equal byte for byte
+in the project's build and in signoff-10's), the clock-to-output arcs of the outputs run from 0.750 to 1.603 ns
+in the fast view, 1.176 to 2.532 ns in the typical one and 1.922 to 4.114 ns in the slow one (cell_rise tables
+of the rising_edge arcs, read from the Liberty files).

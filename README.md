@@ -19,7 +19,7 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the ru
 | release | commit | what it is | status |
 |---|---|---|---|
 | 1.3 | build of 46c0e9f | 1.2 with the erased-period interrupt (STATUS bit 6, IRQ_MASK bit 6, ID version 3), a metal-only change on 1.2's routed top from its spares; the partition is 1.2's | SIGNOFF PASS in a whole run (top-1.3-09), with --release (release-1.3-09) and in `make signoff` on a clean checkout (signoff-10), with the 1.2 partition; every own check of 1.3 passes |
-| 1.2 | build of fc22732 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top, and the top's clock feeds of the partitions under the trunk rule | SIGNOFF PASS at both levels with the spare flops under the frozen check's except (signoff-09) and with --release (release-1.2-09); every own check of 1.2 passed in signoff-08 on the same layouts |
+| 1.2 | build of fc22732 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top, and the top's clock feeds of the partitions under the trunk rule | SIGNOFF PASS at both levels with the spare flops under the frozen check's except (signoff-09), with --release (release-1.2-09) and by `make signoff-1.2` on the clean build of signoff-10 (top-1.2-10), with every own check of 1.2 |
 | 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1, and again at both levels on the 1.2 build (top-1.1-08); the corrected trunk report fails on the two clock feeds as released |
 | 1.0 | 9a23935 | both levels from RTL | SIGNOFF PASS in signoff-05 and release-1.0, and again at both levels on the first 1.2 build (top-1.0-07); the corrected trunk report fails on the two clock feeds as released |
 
