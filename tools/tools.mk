@@ -11,10 +11,17 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 synthesize = $(pin) $(SYNTH) $(SYNTH_SCRIPT)
 
+# A speed grade's synthesis and layout stages read the grade's settings over the level's own, from the folder
+# that GRADE_DIR names in their environment
+GRADE_SYNTH_SCRIPT := tools/synth_grade.tcl
+synthesize_grade = $(pin) $(SYNTH) $(GRADE_SYNTH_SCRIPT)
+GRADE_HOOKS := tools/layout_hooks_grade.tcl
+
 # Layout: each stage script runs in a session of its own and exits at its end, with THREADS threads or the
-# count given as a third argument
+# count given as a third argument, and with the hooks that LAYOUT_HOOKS names or a fourth argument gives
 PNR := laypnr
-layout = LAYOUT_HOOKS=tools/layout_hooks.tcl THREADS=$(or $(3),$(THREADS)) $(pin) $(PNR) -exit -no_splash -threads $(or $(3),$(THREADS)) -log $(2) $(1)
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+layout = LAYOUT_HOOKS=$(or $(4),$(LAYOUT_HOOKS)) THREADS=$(or $(3),$(THREADS)) $(pin) $(PNR) -exit -no_splash -threads $(or $(3),$(THREADS)) -log $(2) $(1)
 
 # Simulator
 SIM := poppy
@@ -26,3 +33,4 @@ prove = $(EQUIV) --config $(1)
 include tools/equiv.mk
 
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
+GRADE_TOOL_FILES := tools/tools.mk $(GRADE_SYNTH_SCRIPT) $(GRADE_HOOKS) tools/layout_hooks.tcl
