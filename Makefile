@@ -341,6 +341,7 @@ include eco/spares/spares.mk
 include eco/spares/trial.mk
 include scripts/decap.mk
 include eco/erased_irq/erased_irq.mk
+include flow/grade_150mhz/grade.mk
 
 # Whole sign-off
 # Both levels of release 1.0 from their sources to GDS, release 1.1's ECO on 1.0's routed top, release 1.2's

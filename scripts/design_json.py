@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes design.json (markhor_idm), designs/idm_channel.json and release 1.1's designs/markhor_idm_lost_blocks.json
-from the RTL's module hierarchy."""
+"""Writes design.json (markhor_idm), designs/idm_channel.json, release 1.1's designs/markhor_idm_lost_blocks.json
+and release 2.0's designs/idm_channel_150mhz.json and designs/markhor_idm_150mhz.json from the RTL's module
+hierarchy."""
 import json
 import re
 import sys
@@ -122,6 +123,33 @@ def main():
         "model": patched + "model/idm_model.py",
     })
     (ROOT / "designs" / "markhor_idm_lost_blocks.json").write_text(json.dumps(eco, indent=2) + "\n")
+
+    # Release 2.0, the 150 MHz speed grade: both levels on the patched copy of 1.3's sources that make
+    # erased-source writes, with the whole bench of 1.3 at both levels
+    patched = "build/release-1.3/markhor_idm/src/"
+    grade = {"port": "clk", "period_ns": 6.6666, "target_ns": 6.6666}
+    bench = dict(top["bench"], files=[patched + f for f in BENCH_FILES], data=[patched + "tests/cases"])
+    top_20 = dict(top)
+    top_20.update({
+        "files": [patched + f for f in top_files],
+        "clocks": [grade, ring],
+        "bench": bench,
+        "model": patched + "model/idm_model.py",
+        "flow": {"config": "flow/grade_150mhz/markhor_idm.tcl",
+                 "sdc": ["constraints/markhor_idm_150mhz.func.sdc", "constraints/markhor_idm.shift.sdc"]},
+    })
+    channel_20 = dict(channel)
+    channel_20.update({
+        "files": [patched + f for f in channel_files],
+        "clocks": [grade],
+        "bench": dict(bench, files=[patched + f for f in rest if f != "rtl/idm_pkg.sv"] + bench["files"],
+                      instance="dut.u_chan0"),
+        "model": patched + "model/idm_model.py",
+        "flow": {"config": "flow/grade_150mhz/idm_channel.tcl",
+                 "sdc": ["constraints/idm_channel_150mhz.func.sdc", "constraints/idm_channel.shift.sdc"]},
+    })
+    (ROOT / "designs" / "markhor_idm_150mhz.json").write_text(json.dumps(top_20, indent=2) + "\n")
+    (ROOT / "designs" / "idm_channel_150mhz.json").write_text(json.dumps(channel_20, indent=2) + "\n")
     return 0
 
 

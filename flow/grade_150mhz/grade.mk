@@ -1,0 +1,137 @@
+# Release 2.0: the 150 MHz speed grade of release 1.3, both levels from the RTL
+#
+# Both levels are built from 1.3's patched sources in their own build root, $(R20), with the grade's
+# constraints and settings over each level's own (flow/grade_150mhz). The outline and pins are those of the
+# released layouts, from the frames in that folder; the spare clusters are put in at detailed placement. Every
+# other stage is the level's own script.
+
+R20 := $(BUILD_ROOT)/release-2.0
+GRADE_150 := flow/grade_150mhz
+R20_LEVELS := idm_channel markhor_idm
+R20_RTL_FILES = $(ERASED_RTL_FILES)
+
+r20_stamped = $(patsubst %,$(R20)/stamps/%.md5,$(1))
+
+$(R20)/stamps/%.md5: %
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+r20_env = LEVEL=$(1) BUILD=$(R20)/$(1) NETLIST=$(R20)/$(1)/synth/$(1).v GRADE_DIR=$(GRADE_150)
+
+# Inputs of every stage of a level: settings, frame, constraints and the tools' files
+R20_SDC_idm_channel := constraints/common.tcl constraints/idm_channel_150mhz.func.sdc constraints/idm_channel.shift.sdc
+R20_SDC_markhor_idm := constraints/common.tcl constraints/markhor_idm_150mhz.func.sdc constraints/markhor_idm.shift.sdc
+R20_PARTITION_VIEWS := $(addprefix $(R20)/idm_channel/views/,idm_channel.lef idm_channel_slow.lib idm_channel_typ.lib \
+                         idm_channel_fast.lib)
+R20_VIEWS_idm_channel :=
+R20_VIEWS_markhor_idm := $(R20_PARTITION_VIEWS) flow/outline_top.tcl
+R20_INPUTS = flow/common.tcl flow/platform.tcl flow/$(1).tcl $(GRADE_150)/$(1).tcl $(GRADE_150)/$(1)_frame.tcl \
+             $(R20_SDC_$(1)) $(GRADE_TOOL_FILES) $(R20_VIEWS_$(1))
+
+# Stage scripts that differ between the levels
+R20_MACROS_idm_channel := flow/macros.tcl
+R20_MACROS_markhor_idm := flow/macros_top.tcl
+R20_POWER_idm_channel := flow/power.tcl
+R20_POWER_markhor_idm := flow/pdn_top.tcl
+R20_SPARE_FILES := eco/spares/settings.tcl eco/spares/rules.tcl
+
+.PHONY: r20-synth r20-place r20-final r20-views
+
+# Synthesis
+# The partition's views come from its own routed layout, so the top is synthesized after it.
+define r20_level
+$(R20)/$(1)/synth/$(1).v: $(ERASED_SRC)/applied $$(call r20_stamped,$$(call R20_INPUTS,$(1)))
+	@mkdir -p $$(@D) $(R20)/$(1)/logs $(R20)/$(1)/reports
+	$$(call r20_env,$(1)) DESIGN=$(1) RTL_FILES="$$(R20_RTL_FILES)" REPORTS=$(R20)/$(1)/reports \
+	  STAGES=$(R20)/$(1)/synth/stages $$(synthesize_grade) > $(R20)/$(1)/logs/synth.log 2>&1
+
+# Layout stages: name, input, script, threads
+$$(eval $$(call r20_stage,$(1),floorplan,$(R20)/$(1)/synth/$(1).v,$(GRADE_150)/floorplan.tcl))
+$$(eval $$(call r20_stage,$(1),scan_swap,$(R20)/$(1)/floorplan.odb,flow/scan_swap.tcl))
+$$(eval $$(call r20_stage,$(1),macros,$(R20)/$(1)/scan_swap.odb,$(R20_MACROS_$(1))))
+$$(eval $$(call r20_stage,$(1),pins,$(R20)/$(1)/macros.odb,$(GRADE_150)/pins.tcl))
+$$(eval $$(call r20_stage,$(1),power,$(R20)/$(1)/pins.odb,$(R20_POWER_$(1))))
+$$(eval $$(call r20_stage,$(1),global_place,$(R20)/$(1)/power.odb,flow/global_place.tcl))
+$$(eval $$(call r20_stage,$(1),scan_stitch,$(R20)/$(1)/global_place.odb,flow/scan_stitch.tcl))
+$$(eval $$(call r20_stage,$(1),detail_place,$(R20)/$(1)/scan_stitch.odb $(R20_SPARE_FILES) flow/detail_place.tcl,$(GRADE_150)/detail_place.tcl))
+$$(eval $$(call r20_stage,$(1),cts,$(R20)/$(1)/detail_place.odb flow/cts.tcl flow/cts_top.tcl $(R20_SPARE_FILES),$(GRADE_150)/cts.tcl))
+$$(eval $$(call r20_stage,$(1),global_route,$(R20)/$(1)/cts.odb,flow/global_route.tcl,$(ROUTE_THREADS)))
+$$(eval $$(call r20_stage,$(1),detail_route,$(R20)/$(1)/global_route.odb,flow/detail_route.tcl,$(ROUTE_THREADS)))
+$$(eval $$(call r20_stage,$(1),eco_shift,$(R20)/$(1)/detail_route.odb,flow/eco_shift.tcl,$(ROUTE_THREADS)))
+$$(eval $$(call r20_stage,$(1),eco,$(R20)/$(1)/eco_shift.odb,flow/eco.tcl,$(ROUTE_THREADS)))
+
+$(R20)/$(1)/scan_stitch.def $(R20)/$(1)/detail_place.def: $(R20)/$(1)/%.def: $(R20)/$(1)/%.odb
+	@test -f $$@
+
+# Final layout: fill, the database, DEF, netlist and extracted wires
+$(R20)/$(1)/final/$(1).odb: $$(call r20_stamped,$(R20)/$(1)/eco.odb flow/final.tcl $$(call R20_INPUTS,$(1)))
+	$$(call r20_env,$(1)) $$(call layout,flow/final.tcl,$(R20)/$(1)/logs/final.log,,$(GRADE_HOOKS)) > /dev/null
+
+$(R20)/$(1)/final/$(1).def $(R20)/$(1)/final/$(1).v $(R20)/$(1)/final/$(1).spef: $(R20)/$(1)/final/$(1).odb
+	@test -f $$@
+
+# Views: the LEF abstract and a timing model for each corner, one session a corner
+$(R20)/$(1)/stamps/views.done: $$(call r20_stamped,$(R20)/$(1)/final/$(1).odb $(R20)/$(1)/final/$(1).spef \
+                                 flow/views.tcl flow/scale_spef.py $$(call R20_INPUTS,$(1)))
+	@mkdir -p $$(@D)
+	for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) flow/scale_spef.py $(R20)/$(1)/final/$(1).spef $(R20)/$(1)/final/$(1)_$$$$corner.spef \
+	    --corner $$$$corner || exit 1; \
+	  $$(call r20_env,$(1)) VIEW_STAGE=final/$(1) VIEW_CORNER=$$$$corner \
+	    $$(call layout,flow/views.tcl,$(R20)/$(1)/logs/views_$$$$corner.log,,$(GRADE_HOOKS)) > /dev/null || exit 1; \
+	done
+	touch $$@
+endef
+
+define r20_stage
+$(R20)/$(1)/$(2).odb: $$(call r20_stamped,$(3) $(4) $$(call R20_INPUTS,$(1)))
+	@mkdir -p $(R20)/$(1)/logs $(R20)/$(1)/reports
+	$$(call r20_env,$(1)) $$(call layout,$(4),$(R20)/$(1)/logs/$(2).log,$(5),$(GRADE_HOOKS)) > /dev/null
+endef
+
+$(foreach level,$(R20_LEVELS),$(eval $(call r20_level,$(level))))
+
+# The partition's views for the top
+$(R20_PARTITION_VIEWS): $(R20)/idm_channel/stamps/views.done
+	@test -f $@
+
+# GDS: KLayout streams each level's DEF with the kit's layer map; the top takes the partition from its GDS.
+R20_GDS_ARGS = --map $(KIT)/libs.tech/klayout/tech/sg13g2.map --lef $(KIT_CELLS)/lef/sg13g2_tech.lef \
+  --lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef --cells $(KIT_CELLS)/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(1),--lef $(KIT_SRAMS)/lef/$(macro).lef --cells $(KIT_SRAMS)/gds/$(macro).gds)
+
+$(R20)/idm_channel/final/idm_channel.gds: $(call r20_stamped,$(R20)/idm_channel/final/idm_channel.def flow/merge_gds.py)
+	$(PYTHON) flow/merge_gds.py --def $(R20)/idm_channel/final/idm_channel.def \
+	  $(call R20_GDS_ARGS,RM_IHPSG13_2P_256x32_c2_bm_bist) --out $@ \
+	  > $(R20)/idm_channel/logs/gds.log 2>&1
+
+$(R20)/markhor_idm/final/markhor_idm.gds: $(call r20_stamped,$(R20)/markhor_idm/final/markhor_idm.def flow/merge_gds.py \
+                                            $(R20)/idm_channel/final/idm_channel.gds $(R20)/idm_channel/views/idm_channel.lef)
+	$(PYTHON) flow/merge_gds.py --def $(R20)/markhor_idm/final/markhor_idm.def \
+	  $(call R20_GDS_ARGS,RM_IHPSG13_1P_256x32_c2_bm_bist) --lef $(R20)/idm_channel/views/idm_channel.lef \
+	  --block $(R20)/idm_channel/final/idm_channel.gds --out $@ > $(R20)/markhor_idm/logs/gds.log 2>&1
+
+# Targets
+r20-synth: $(foreach level,$(R20_LEVELS),$(R20)/$(level)/synth/$(level).v)
+r20-place: $(foreach level,$(R20_LEVELS),$(R20)/$(level)/detail_place.odb)
+r20-final: $(foreach level,$(R20_LEVELS),$(R20)/$(level)/final/$(level).gds)
+r20-views: $(foreach level,$(R20_LEVELS),$(R20)/$(level)/stamps/views.done)
+
+# A level's stage by name: make r20-idm_channel-global_place
+r20-%:
+	$(MAKE) --no-print-directory $(R20)/$(word 1,$(subst -, ,$*))/$(word 2,$(subst -, ,$*)).odb
+
+# Own checks of 2.0
+# The checks of the earlier releases on the 2.0 build root, each in a make of its own with the grade's hooks and
+# settings and the final layouts taken as they stand.
+release_20 = $(MAKE) --no-print-directory BUILD_ROOT=$(R20) LEVEL=$(1) LAYOUT_HOOKS=$(GRADE_HOOKS) GRADE_DIR=$(GRADE_150) \
+  -o $(R20)/$(1)/final/$(1).odb -o $(R20)/$(1)/eco.odb
+R20_SPARE_CHECK := SPARE_SETTINGS=eco/spares/settings.tcl
+
+.PHONY: r20-floorplan-check
+r20-floorplan-check: r20-final
+	@status=0; \
+	for level in $(R20_LEVELS); do \
+	  $(call release_20,$$level) $(R20_SPARE_CHECK) FLOORPLAN_CHECK_STAGE=final/$$level floorplan-check || status=1; \
+	done; \
+	exit $$status
