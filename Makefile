@@ -341,7 +341,6 @@ include eco/spares/spares.mk
 include eco/spares/trial.mk
 include scripts/decap.mk
 include eco/erased_irq/erased_irq.mk
-include flow/grade_150mhz/grade.mk
 
 # Whole sign-off
 # Both levels of release 1.0 from their sources to GDS, release 1.1's ECO on 1.0's routed top, release 1.2's
@@ -349,11 +348,11 @@ include flow/grade_150mhz/grade.mk
 # check) and the metal-only change on 1.2's top, then a whole run of the sign-off command
 # on each level of the release named (the partition first, because the top's levels check reads its verdict)
 # and that release's own checks. Every step runs even when an earlier one failed, and make fails at the end if
-# any did. make signoff signs off release 1.3, whose partition is 1.2's, and make signoff-1.2, signoff-1.1 and
-# signoff-1.0 the earlier releases on the same build. SIGNOFF_FLAGS=--record writes the runs' figures into
-# runs/signoff.csv.
+# any did. make signoff builds release 2.0 as well, both levels at 150 MHz from 1.3's sources, and signs it off;
+# make signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases on the same build.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 build-releases
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 build-releases
 
 build-releases:
 	@status=0; \
@@ -365,10 +364,14 @@ build-releases:
 	$(MAKE) --no-print-directory erased-source erased-synth erased-final || status=1; \
 	exit $$status
 
-# The releases built, whole runs of the configurations $(1) in order, then the make targets $(2)
+# The releases built and the make targets $(3), whole runs of the configurations $(1) in order, then the make
+# targets $(2)
 define signoff_release
 @status=0; \
 $(MAKE) --no-print-directory build-releases || status=1; \
+for target in $(3); do \
+  $(MAKE) --no-print-directory $$target || status=1; \
+done; \
 for config in $(1); do \
   $(SIGNOFF) run signoff/$$config.toml -j $(ROUTE_THREADS) --out $(BUILD_ROOT)/signoff/$$config $(SIGNOFF_FLAGS) \
     || status=1; \
@@ -380,6 +383,9 @@ exit $$status
 endef
 
 signoff:
+	$(call signoff_release,idm_channel_150mhz markhor_idm_150mhz,r20-checks,r20-final r20-views)
+
+signoff-1.3:
 	$(call signoff_release,idm_channel_spares markhor_idm_erased_irq,erased-checks)
 
 signoff-1.2:
@@ -432,8 +438,8 @@ timing-reports: final \
 # build/views/idm_channel. Each level gives its GDS, abstract and final netlist, a timing model and wires for
 # every corner, the constraints of each mode, and in reports/ its hand-off timing and trunk report. The trunk
 # reports go with the views whether or not the rule holds, since make signoff is where the rule is judged. Any
-# file that is missing or empty is named, and fails the target. make handoff gives release 1.3, whose partition
-# is 1.2's, and make handoff-1.2, -1.1 and -1.0 the earlier releases in build/views-1.2, -1.1 and -1.0.
+# file that is missing or empty is named, and fails the target. make handoff gives release 2.0, and make
+# handoff-1.3, -1.2, -1.1 and -1.0 the earlier releases in build/views-1.3, -1.2, -1.1 and -1.0.
 HANDOFF_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold summary, \
                     handoff_$(mode)_$(corner)_$(check).txt))) trunk_report.txt
 
@@ -489,12 +495,22 @@ handoff-1.2: spares-timing-reports spares-lists
 
 # Release 1.3 takes 1.2's partition with its spare-cell list, and its top brings its own list, which marks the
 # spares it used, and the mask-change list against 1.2 for the mask order.
-handoff: spares-timing-reports spares-lists erased-timing-reports erased-lists erased-mask-list
+.PHONY: handoff-1.3
+handoff-1.3: spares-timing-reports spares-lists erased-timing-reports erased-lists erased-mask-list
 	-$(MAKE) --no-print-directory spares-trunk-reports erased-trunk-report
-	$(call handoff_gather,$(RELEASE_12),$(RELEASE_13),$(BUILD_ROOT)/views)
+	$(call handoff_gather,$(RELEASE_12),$(RELEASE_13),$(BUILD_ROOT)/views-1.3)
 	@status=0; \
-	$(call gather,$(RELEASE_12)/idm_channel/reports/spare_cells.txt,$(BUILD_ROOT)/views/idm_channel/reports) \
-	$(call gather,$(RELEASE_13)/$(TOP_LEVEL)/reports/spare_cells.txt $(ERASED_MASK_LIST),$(BUILD_ROOT)/views/reports) \
+	$(call gather,$(RELEASE_12)/idm_channel/reports/spare_cells.txt,$(BUILD_ROOT)/views-1.3/idm_channel/reports) \
+	$(call gather,$(RELEASE_13)/$(TOP_LEVEL)/reports/spare_cells.txt $(ERASED_MASK_LIST),$(BUILD_ROOT)/views-1.3/reports) \
+	exit $$status
+
+# Release 2.0 hands over both levels of its own build root with their spare-cell lists.
+handoff: r20-views r20-timing-reports r20-lists
+	-$(MAKE) --no-print-directory r20-trunk-reports
+	$(call handoff_gather,$(R20),$(R20),$(BUILD_ROOT)/views)
+	@status=0; \
+	$(call gather,$(R20)/idm_channel/reports/spare_cells.txt,$(BUILD_ROOT)/views/idm_channel/reports) \
+	$(call gather,$(R20)/$(TOP_LEVEL)/reports/spare_cells.txt,$(BUILD_ROOT)/views/reports) \
 	exit $$status
 
 # Pictures of the run records
@@ -507,3 +523,6 @@ run-pictures:
 	convert $(BUILD_ROOT)/idm_channel/routed.png -resize 450x runs/idm_channel_routed.png
 	convert $(BUILD_ROOT)/markhor_idm/placed.png -resize 900x runs/markhor_idm_placed.png
 	convert $(BUILD_ROOT)/markhor_idm/routed.png -resize 900x runs/markhor_idm_routed.png
+
+# Release 2.0, the 150 MHz speed grade
+include flow/grade_150mhz/grade.mk

@@ -68,14 +68,8 @@
       "+test=workload",
       "+test=lag_sweep",
       "+test=core_reset",
-      "+test=ring_reset",
-      "+test=resets_together",
-      "+test=noise_step",
-      "+test=scheduler",
       "+test=stalls",
-      "+test=registers",
       "+test=decoder",
-      "+test=threshold",
       "+test=burst"
     ],
     "instance": "dut.u_chan0"

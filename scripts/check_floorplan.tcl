@@ -655,8 +655,11 @@ if {$spare_rule} {
         foreach {role master count} $SPARE_CLUSTER {
             dict incr mix $master $count
         }
+        # A level whose flow puts the clusters in at placement sizes them from the logic that it predicts for
+        # the routed level, and may stand SPARE_COUNT_TOLERANCE clusters off the count of the routed logic.
+        set tolerance [expr {[info exists SPARE_COUNT_TOLERANCE] ? $SPARE_COUNT_TOLERANCE : 0}]
         set problems {}
-        if {[dict size $clusters] != $expected} {
+        if {abs([dict size $clusters] - $expected) > $tolerance} {
             lappend problems "[dict size $clusters] clusters"
         }
         set centres {}
@@ -705,8 +708,9 @@ if {$spare_rule} {
                 {*}[lmap value $farthest_register { microns $value }] [microns $farthest]]
         }
         report spare-placement [expr {[llength $problems] == 0}] [format \
-            "%d clusters (%d expected from %d logic instances), %d spares, farthest register %.1f um from a cluster (at most %.1f) %s" \
-            [dict size $clusters] $expected $logic $spares [microns $farthest] $reach [join [lrange $problems 0 4] {, }]]
+            "%d clusters (%d expected from %d logic instances%s), %d spares, farthest register %.1f um from a cluster (at most %.1f) %s" \
+            [dict size $clusters] $expected $logic [expr {$tolerance ? ", within $tolerance" : ""}] $spares \
+            [microns $farthest] $reach [join [lrange $problems 0 4] {, }]]
     }
 
     check spare-ties {

@@ -125,7 +125,7 @@ def main():
     (ROOT / "designs" / "markhor_idm_lost_blocks.json").write_text(json.dumps(eco, indent=2) + "\n")
 
     # Release 2.0, the 150 MHz speed grade: both levels on the patched copy of 1.3's sources that make
-    # erased-source writes, with the whole bench of 1.3 at both levels
+    # erased-source writes, with 1.3's bench, all of its runs at the top and the partition's runs as before
     patched = "build/release-1.3/markhor_idm/src/"
     grade = {"port": "clk", "period_ns": 6.6666, "target_ns": 6.6666}
     bench = dict(top["bench"], files=[patched + f for f in BENCH_FILES], data=[patched + "tests/cases"])
@@ -143,7 +143,7 @@ def main():
         "files": [patched + f for f in channel_files],
         "clocks": [grade],
         "bench": dict(bench, files=[patched + f for f in rest if f != "rtl/idm_pkg.sv"] + bench["files"],
-                      instance="dut.u_chan0"),
+                      instance="dut.u_chan0", plusargs=CHANNEL_RUNS),
         "model": patched + "model/idm_model.py",
         "flow": {"config": "flow/grade_150mhz/idm_channel.tcl",
                  "sdc": ["constraints/idm_channel_150mhz.func.sdc", "constraints/idm_channel.shift.sdc"]},

@@ -4,6 +4,10 @@ source flow/platform.tcl
 source flow/idm_channel.tcl
 set partition_macros $MACROS
 source flow/markhor_idm.tcl
+# A speed grade's settings stand over the top's own.
+if {[info exists ::env(GRADE_DIR)]} {
+    source [file join $::env(GRADE_DIR) markhor_idm.tcl]
+}
 source scripts/final_layout.tcl
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -51,7 +55,7 @@ if {$top_spef ne ""} {
 # partitions' flops out of that mean.
 set ::clock_tree_built 1
 set ::flat_partition_instances $PARTITION_INSTANCES
-set sdc_source constraints/$DESIGN_NAME.$mode.sdc
+set sdc_source [expr {$mode eq "func" ? $SDC_FILE : "constraints/$DESIGN_NAME.$mode.sdc"}]
 set stream [open $sdc_source]
 set sdc_lines [split [read $stream] \n]
 close $stream

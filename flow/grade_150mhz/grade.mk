@@ -34,6 +34,9 @@ R20_MACROS_markhor_idm := flow/macros_top.tcl
 R20_POWER_idm_channel := flow/power.tcl
 R20_POWER_markhor_idm := flow/pdn_top.tcl
 R20_SPARE_FILES := eco/spares/settings.tcl eco/spares/rules.tcl
+R20_TRUNK_FILES := $(GRADE_150)/trunk_widen.tcl eco/spares/feeds.tcl scripts/clock_feeds.tcl
+R20_TIMING_REPORTS = $(foreach level,$(R20_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(R20)/$(level)/reports/handoff_$(mode)_$(corner)_summary.txt)))
 
 .PHONY: r20-synth r20-place r20-final r20-views
 
@@ -56,9 +59,9 @@ $$(eval $$(call r20_stage,$(1),scan_stitch,$(R20)/$(1)/global_place.odb,flow/sca
 $$(eval $$(call r20_stage,$(1),detail_place,$(R20)/$(1)/scan_stitch.odb $(R20_SPARE_FILES) flow/detail_place.tcl,$(GRADE_150)/detail_place.tcl))
 $$(eval $$(call r20_stage,$(1),cts,$(R20)/$(1)/detail_place.odb flow/cts.tcl flow/cts_top.tcl $(R20_SPARE_FILES),$(GRADE_150)/cts.tcl))
 $$(eval $$(call r20_stage,$(1),global_route,$(R20)/$(1)/cts.odb,flow/global_route.tcl,$(ROUTE_THREADS)))
-$$(eval $$(call r20_stage,$(1),detail_route,$(R20)/$(1)/global_route.odb,flow/detail_route.tcl,$(ROUTE_THREADS)))
+$$(eval $$(call r20_stage,$(1),detail_route,$(R20)/$(1)/global_route.odb flow/detail_route.tcl $(R20_TRUNK_FILES),$(GRADE_150)/detail_route.tcl,$(ROUTE_THREADS)))
 $$(eval $$(call r20_stage,$(1),eco_shift,$(R20)/$(1)/detail_route.odb,flow/eco_shift.tcl,$(ROUTE_THREADS)))
-$$(eval $$(call r20_stage,$(1),eco,$(R20)/$(1)/eco_shift.odb,flow/eco.tcl,$(ROUTE_THREADS)))
+$$(eval $$(call r20_stage,$(1),eco,$(R20)/$(1)/eco_shift.odb flow/eco.tcl $(R20_TRUNK_FILES),$(GRADE_150)/eco.tcl,$(ROUTE_THREADS)))
 
 $(R20)/$(1)/scan_stitch.def $(R20)/$(1)/detail_place.def: $(R20)/$(1)/%.def: $(R20)/$(1)/%.odb
 	@test -f $$@
@@ -80,7 +83,34 @@ $(R20)/$(1)/stamps/views.done: $$(call r20_stamped,$(R20)/$(1)/final/$(1).odb $(
 	  $$(call r20_env,$(1)) VIEW_STAGE=final/$(1) VIEW_CORNER=$$$$corner \
 	    $$(call layout,flow/views.tcl,$(R20)/$(1)/logs/views_$$$$corner.log,,$(GRADE_HOOKS)) > /dev/null || exit 1; \
 	done
+	for mode in $(MODES); do \
+	  $$(call r20_env,$(1)) HANDOFF_MODE=$$$$mode \
+	    $$(call layout,$(GRADE_150)/handoff_sdc.tcl,$(R20)/$(1)/logs/handoff_sdc_$$$$mode.log,,$(GRADE_HOOKS)) > /dev/null \
+	    || exit 1; \
+	done
 	touch $$@
+
+# Hand-off timing of each mode at the slow and fast corners, each in a session of its own
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(R20)/$(1)/reports/handoff_$(mode)_$(corner)_summary.txt)): \
+    $(R20)/$(1)/stamps/views.done $$(call r20_stamped,$(GRADE_150)/timing_reports.tcl)
+	$$(call r20_env,$(1)) TIMING_MODE=$$(word 2,$$(subst _, ,$$(notdir $$@))) TIMING_CORNER=$$(word 3,$$(subst _, ,$$(notdir $$@))) \
+	  $$(call layout,$(GRADE_150)/timing_reports.tcl,$(R20)/$(1)/logs/$$(basename $$(notdir $$@)).log,,$(GRADE_HOOKS)) \
+	  > /dev/null
+
+# Clock trunk report, kept when it fails; the stamp marks a pass
+$(R20)/$(1)/stamps/trunk-report.pass: $$(call r20_stamped,$(R20)/$(1)/final/$(1).odb scripts/trunk_report.tcl \
+                                        scripts/clock_feeds.tcl $$(call R20_INPUTS,$(1)))
+	$$(call r20_env,$(1)) TRUNK_INPUT=$(R20)/$(1)/final/$(1).odb TRUNK_REPORT=$(R20)/$(1)/reports/trunk_report.txt \
+	  $$(call layout,scripts/trunk_report.tcl,$(R20)/$(1)/logs/trunk_report.log,,$(GRADE_HOOKS)) > /dev/null; \
+	  status=$$$$?; tail -n 1 $(R20)/$(1)/reports/trunk_report.txt; exit $$$$status
+	touch $$@
+
+# Spare-cell list of the routed level
+$(R20)/$(1)/reports/spare_cells.txt: $$(call r20_stamped,$(R20)/$(1)/final/$(1).odb eco/spares/spare_list.tcl \
+                                       eco/spares/metal_checks.tcl eco/spares/settings.tcl)
+	$$(call r20_env,$(1)) SPARE_LIST=$$@ \
+	  $$(call layout,eco/spares/spare_list.tcl,$(R20)/$(1)/logs/spare_list.log,,$(GRADE_HOOKS)) > /dev/null
+	head -n 2 $$@
 endef
 
 define r20_stage
@@ -125,7 +155,8 @@ r20-%:
 # The checks of the earlier releases on the 2.0 build root, each in a make of its own with the grade's hooks and
 # settings and the final layouts taken as they stand.
 release_20 = $(MAKE) --no-print-directory BUILD_ROOT=$(R20) LEVEL=$(1) LAYOUT_HOOKS=$(GRADE_HOOKS) GRADE_DIR=$(GRADE_150) \
-  -o $(R20)/$(1)/final/$(1).odb -o $(R20)/$(1)/eco.odb
+  $(foreach level,$(R20_LEVELS),-o $(R20)/$(level)/final/$(level).odb -o $(R20)/$(level)/eco.odb \
+    $(foreach corner,$(VIEW_CORNERS),-o $(R20)/$(level)/final/$(level)_$(corner).spef))
 R20_SPARE_CHECK := SPARE_SETTINGS=eco/spares/settings.tcl
 
 .PHONY: r20-floorplan-check
@@ -135,3 +166,111 @@ r20-floorplan-check: r20-final
 	  $(call release_20,$$level) $(R20_SPARE_CHECK) FLOORPLAN_CHECK_STAGE=final/$$level floorplan-check || status=1; \
 	done; \
 	exit $$status
+
+.PHONY: r20-trunk-reports r20-scan-shift r20-xprop r20-lists r20-timing-reports r20-signoff-root r20-own-checks \
+        r20-frame-check r20-frame-fault r20-faults-check r20-checks
+
+r20-trunk-reports: $(foreach level,$(R20_LEVELS),$(R20)/$(level)/stamps/trunk-report.pass)
+r20-lists: $(foreach level,$(R20_LEVELS),$(R20)/$(level)/reports/spare_cells.txt)
+r20-timing-reports: $(R20_TIMING_REPORTS)
+
+r20-scan-shift: r20-final
+	@status=0; \
+	for level in $(R20_LEVELS); do \
+	  $(call release_20,$$level) GATE_RUN=$(R20)/gatesim/$$level SCAN_SHIFT_SPARES="--spare-prefix spare_c" \
+	    scan-shift || status=1; \
+	done; \
+	exit $$status
+
+# The RTL of both levels is 1.3's, which stands in for the project's own files that its patches change.
+r20-xprop: r20-final erased-source
+	@status=0; \
+	for level in $(R20_LEVELS); do \
+	  $(call release_20,$$level) GATE_RUN=$(R20)/gatesim/$$level XPROP_REPLACE="$(ERASED_REPLACED)" xprop || status=1; \
+	done; \
+	exit $$status
+
+# The constraint, clock, electromigration, IR-share and flat-timing checks and the squarer's proof on the 2.0
+# root. They read the whole runs of both 2.0 configurations, found through links, and the grade's functional
+# constraints under each level's own name.
+R20_SIGNOFF_ROOT := $(R20)/signoff
+R20_SDC_DIR := $(R20)/constraints
+
+r20-signoff-root:
+	@mkdir -p $(R20_SIGNOFF_ROOT) $(R20_SDC_DIR)
+	@ln -sfn ../../signoff/idm_channel_150mhz $(R20_SIGNOFF_ROOT)/idm_channel
+	@ln -sfn ../../signoff/markhor_idm_150mhz $(R20_SIGNOFF_ROOT)/$(TOP_LEVEL)
+	@for level in $(R20_LEVELS); do \
+	  ln -sfn $(CURDIR)/constraints/$${level}_150mhz.func.sdc $(R20_SDC_DIR)/$$level.func.sdc; \
+	  ln -sfn $(CURDIR)/constraints/$$level.shift.sdc $(R20_SDC_DIR)/$$level.shift.sdc; \
+	done
+
+r20-own-checks: r20-final r20-signoff-root
+	$(MAKE) --no-print-directory BUILD_ROOT=$(R20) SIGNOFF_ROOT=$(R20_SIGNOFF_ROOT) SDC_DIR=$(R20_SDC_DIR) \
+	  LAYOUT_HOOKS=$(GRADE_HOOKS) GRADE_DIR=$(GRADE_150) own-checks
+
+# The frames against the released layouts, and the carried faults against 1.3's sources
+r20-frame-check: build-releases
+	$(PYTHON) scripts/frame_tcl.py --check --def $(RELEASE_12)/idm_channel/final/idm_channel.def \
+	  --out $(GRADE_150)/idm_channel_frame.tcl --source-name "release 1.2's routed partition"
+	$(PYTHON) scripts/frame_tcl.py --check --def $(RELEASE_13)/$(TOP_LEVEL)/final/$(TOP_LEVEL).def \
+	  --out $(GRADE_150)/markhor_idm_frame.tcl --source-name "release 1.3's routed top"
+
+# The frame check on a copy of the top's frame with one pin a track to the east: it must fail.
+R20_FAULT := $(R20)/fault
+r20-frame-fault: build-releases
+	@mkdir -p $(R20_FAULT)
+	awk '/^    \{clk INPUT/ { $$5 += 480; $$7 += 480; $$0 = "    " $$0 } { print }' $(GRADE_150)/markhor_idm_frame.tcl \
+	  > $(R20_FAULT)/markhor_idm_frame.tcl
+	@if $(PYTHON) scripts/frame_tcl.py --check --def $(RELEASE_13)/$(TOP_LEVEL)/final/$(TOP_LEVEL).def \
+	    --out $(R20_FAULT)/markhor_idm_frame.tcl --source-name "release 1.3's routed top"; then \
+	  echo "FAIL frame fault: the check passed a frame with clk moved"; exit 1; \
+	fi
+	@echo "frame fault: the check fails on the moved clk pin, as it must"
+
+r20-faults-check: erased-source
+	$(PYTHON) scripts/carry_faults.py --check --source $(ERASED_SRC) --out tests/faults/release-2.0
+
+# Every own check of 2.0, each run even when one before failed
+r20-checks:
+	@status=0; \
+	for check in r20-frame-check r20-frame-fault r20-faults-check r20-trunk-reports r20-floorplan-check r20-floorplan-fault \
+	             r20-sweep-check r20-sweep-fault r20-scan-shift r20-xprop r20-own-checks r20-lists; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Bit 6's sweep of the registers case at 6.6666 ns
+# The locked case's spacing of 516 cycles cannot sweep the write across the decision at this period, and
+# fails as the sign-off's bench does; a spacing of 517 sweeps it, and the same RTL must then pass.
+R20_SWEEP := $(R20)/sweep
+sweep_check = $(PYTHON) scripts/sweep_check.py --source $(ERASED_SRC) --run $(R20_SWEEP)/$(1) --spacing $(1) \
+  --period 6.6666 --simulate '$(simulate_bench)' --timeout $(SIM_TIMEOUT_S)
+
+.PHONY: r20-sweep-check r20-sweep-fault
+r20-sweep-check: erased-source
+	$(call sweep_check,517)
+
+r20-sweep-fault: erased-source
+	@if $(call sweep_check,516); then \
+	  echo "FAIL sweep fault: the locked spacing swept bit 6 at 6.6666 ns"; exit 1; \
+	fi
+	@echo "sweep fault: the locked spacing of 516 cycles fails at 6.6666 ns, as the sign-off's bench does"
+
+# The floorplan check on a copy of the routed top without two of its spare clusters: two clusters short is
+# beyond the one that the grade allows, and the spare rule must fail it.
+.PHONY: r20-floorplan-fault
+r20-floorplan-fault: r20-final
+	@mkdir -p $(R20_FAULT)/markhor_idm/logs
+	$(call r20_env,markhor_idm) FAULT_INPUT=$(R20)/markhor_idm/final/markhor_idm.odb \
+	  FAULT_OUTPUT=$(R20_FAULT)/markhor_idm/two_clusters_short.odb \
+	  $(call layout,scripts/spare_fault.tcl,$(R20_FAULT)/markhor_idm/logs/spare_fault.log,,$(GRADE_HOOKS)) > /dev/null
+	@if $(call r20_env,markhor_idm) BUILD=$(R20_FAULT)/markhor_idm CHECK_INPUT=$(R20_FAULT)/markhor_idm/two_clusters_short.odb \
+	    $(R20_SPARE_CHECK) $(call layout,scripts/check_floorplan.tcl,$(R20_FAULT)/markhor_idm/logs/floorplan_check.log,,$(GRADE_HOOKS)) \
+	    > /dev/null; then \
+	  echo "FAIL floorplan fault: the check passed a top two spare clusters short"; exit 1; \
+	fi
+	@grep "spare-placement" $(R20_FAULT)/markhor_idm/reports/floorplan_check.txt
+	@grep -q "^FAIL spare-placement .* clusters (.*within 1)" $(R20_FAULT)/markhor_idm/reports/floorplan_check.txt || \
+	  { echo "FAIL floorplan fault: the check failed, but not on the cluster count"; exit 1; }
+	@echo "floorplan fault: the check fails on a top two spare clusters short, as it must"

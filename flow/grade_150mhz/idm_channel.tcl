@@ -12,5 +12,15 @@ set FRAME_FILE flow/grade_150mhz/idm_channel_frame.tcl
 # Spare clusters
 # The flow puts them in after detailed placement by the rule of release 1.2, which counts the logic instances
 # of the routed level. The clock tree and the repairs after placement add to them, so the count at placement
-# is scaled by SPARE_LOGIC_GROWTH, the ratio of the routed level's logic instances to the placed level's.
-set SPARE_LOGIC_GROWTH 1.158
+# is scaled by SPARE_LOGIC_GROWTH, the ratio of the routed level's logic instances to the placed level's
+# (16,356 to 14,203 in the 2.0 build).
+set SPARE_LOGIC_GROWTH 1.152
+# The routed logic moves by a few hundred instances from build to build, about one cluster's share, so the
+# floorplan check allows one cluster more or less than the routed count gives.
+set SPARE_COUNT_TOLERANCE 1
+
+
+# Clock tree
+# The profile store's twelve clock gates bunch the roots of their branches, so every trunk cell keeps three
+# sites of room on each side (see the stage's note on trunk cells).
+set TRUNK_CELL_PADDING 3
