@@ -8,6 +8,16 @@
 source flow/eco.tcl
 source flow/grade_150mhz/trunk_widen.tcl
 
+# Setup on extracted wires
+# The top's long wires across the L (sweep_start into u_chan0, the decoded outputs of u_chan0 to the east edge)
+# lose up to 0.15 ns more between the flow's extraction and the sign-off's slow corner, which scales their
+# capacitance by 1.12: -0.053 ns in the hand-off timing of the first 2.0 build with trunks under the rule, for
+# +0.097 ns in the flow's own. Where the level's settings give ECO_SETUP_MARGIN, setup is repaired on the
+# routed layout to that margin, and hold kept to ECO_HOLD_MARGIN.
+if {[info exists ECO_SETUP_MARGIN]} {
+    repair_routed_setup $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN $RCX_RULES
+}
+
 lassign [clock_nets] trunk leaf
 set feeds [route_feeds_under_rule $leaf $BUILD/reports/eco_feeds_drc.rpt]
 widen_trunks $trunk $feeds

@@ -182,12 +182,13 @@ r20-scan-shift: r20-final
 	done; \
 	exit $$status
 
-# The RTL of both levels is 1.3's, which stands in for the project's own files that its patches change.
+# The top's RTL is 1.3's, which stands in for the project's own files that its patches change; the partition's
+# files are the project's own.
 r20-xprop: r20-final erased-source
 	@status=0; \
-	for level in $(R20_LEVELS); do \
-	  $(call release_20,$$level) GATE_RUN=$(R20)/gatesim/$$level XPROP_REPLACE="$(ERASED_REPLACED)" xprop || status=1; \
-	done; \
+	$(call release_20,idm_channel) GATE_RUN=$(R20)/gatesim/idm_channel xprop || status=1; \
+	$(call release_20,$(TOP_LEVEL)) GATE_RUN=$(R20)/gatesim/$(TOP_LEVEL) XPROP_REPLACE="$(ERASED_REPLACED)" xprop \
+	  || status=1; \
 	exit $$status
 
 # The constraint, clock, electromigration, IR-share and flat-timing checks and the squarer's proof on the 2.0

@@ -24,3 +24,8 @@ set SPARE_COUNT_TOLERANCE 1
 # The profile store's twelve clock gates bunch the roots of their branches, so every trunk cell keeps three
 # sites of room on each side (see the stage's note on trunk cells).
 set TRUNK_CELL_PADDING 3
+
+# Routed repair
+# Hold at the fast corner came out 0.010 ns at sign-off on scan_in[2] into a scan input of the profile buffer,
+# for 0.04 ns kept on the flow's extraction, so the routed hold repair keeps twice that.
+set ECO_HOLD_MARGIN 0.08
