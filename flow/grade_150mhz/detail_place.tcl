@@ -111,12 +111,44 @@ for {set round 1} {$round <= $SPARE_KMEANS_ROUNDS} {incr round} {
 }
 note "centres: $round rounds of k-medians"
 
-# A centre in a keep-out moves to the nearest register clear of every keep-out.
+# A centre in a keep-out moves out of it across the nearest edge, clear of every keep-out and inside the core,
+# so that registers in or beside a keep-out (the top's strip) keep a cluster near them. Failing that, it moves
+# to the nearest register clear of every keep-out.
+set core [$block getCoreArea]
+proc moved_out {x y} {
+    global keepouts CENTRE_CLEARANCE core
+    lassign $CENTRE_CLEARANCE mx my
+    set best {}
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x < $x0 - $mx || $x > $x1 + $mx || $y < $y0 - $my || $y > $y1 + $my} {
+            continue
+        }
+        foreach point [list [list [expr {$x0 - $mx - 1}] $y] [list [expr {$x1 + $mx + 1}] $y] \
+                           [list $x [expr {$y0 - $my - 1}]] [list $x [expr {$y1 + $my + 1}]]] {
+            lassign $point px py
+            if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]
+                    || [in_keepout $px $py]} {
+                continue
+            }
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $px $py]
+            }
+        }
+    }
+    lrange $best 1 2
+}
 set free_registers [lmap point $registers { expr {[in_keepout {*}$point] ? [continue] : $point} }]
 set centres [lmap centre $centres {
     if {[in_keepout {*}$centre]} {
-        lassign [nearest_centre {*}$centre $free_registers] index
-        lindex $free_registers $index
+        set out [moved_out {*}$centre]
+        if {[llength $out]} {
+            set out
+        } else {
+            lassign [nearest_centre {*}$centre $free_registers] index
+            lindex $free_registers $index
+        }
     } else {
         set centre
     }

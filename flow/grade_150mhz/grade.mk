@@ -25,7 +25,7 @@ R20_PARTITION_VIEWS := $(addprefix $(R20)/idm_channel/views/,idm_channel.lef idm
                          idm_channel_fast.lib)
 R20_VIEWS_idm_channel :=
 R20_VIEWS_markhor_idm := $(R20_PARTITION_VIEWS) flow/outline_top.tcl
-R20_INPUTS = flow/common.tcl flow/platform.tcl flow/$(1).tcl $(GRADE_150)/$(1).tcl $(GRADE_150)/$(1)_frame.tcl \
+R20_INPUTS = flow/common.tcl flow/platform.tcl flow/$(1).tcl $(GRADE_150)/$(1).tcl $(GRADE_150)/$(1)_frame.tcl $(GRADE_150)/rc.tcl \
              $(R20_SDC_$(1)) $(GRADE_TOOL_FILES) $(R20_VIEWS_$(1))
 
 # Stage scripts that differ between the levels
@@ -275,3 +275,12 @@ r20-floorplan-fault: r20-final
 	@grep -q "^FAIL spare-placement .* clusters (.*within 1)" $(R20_FAULT)/markhor_idm/reports/floorplan_check.txt || \
 	  { echo "FAIL floorplan fault: the check failed, but not on the cluster count"; exit 1; }
 	@echo "floorplan fault: the check fails on a top two spare clusters short, as it must"
+
+# Landing checks of 2.0: the partition's flow through global placement and scan stitching, and the early
+# sign-off of its constraints and taps on that placement
+.PHONY: r20-flow-ci r20-early
+r20-flow-ci: $(R20)/idm_channel/scan_stitch.def
+
+r20-early: r20-flow-ci
+	@mkdir -p $(BUILD_ROOT)/signoff
+	$(call early_signoff,idm_channel_150mhz,$(R20)/idm_channel/scan_stitch.def)

@@ -29,3 +29,6 @@ set TRUNK_CELL_PADDING 3
 # Hold at the fast corner came out 0.010 ns at sign-off on scan_in[2] into a scan input of the profile buffer,
 # for 0.04 ns kept on the flow's extraction, so the routed hold repair keeps twice that.
 set ECO_HOLD_MARGIN 0.08
+
+# Wire values with the technology LEF's cut resistances (see the file)
+set SET_RC_TCL flow/grade_150mhz/rc.tcl

@@ -23,3 +23,6 @@ set TRUNK_CELL_PADDING 0
 # chains of buf_2, and their paths lost 0.42 ns from the nominal extraction (+0.204 ns) to its capacitance
 # scaled by 1.12 (-0.213 ns) in the 2.0 build with a margin of 0.2 ns.
 set ECO_SETUP_MARGIN 0.5
+
+# Wire values with the technology LEF's cut resistances (see the file)
+set SET_RC_TCL flow/grade_150mhz/rc.tcl
