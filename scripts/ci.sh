@@ -59,6 +59,15 @@ step signoff-function-1.3 signoff_step signoff/markhor_idm_erased_irq.toml \
 step signoff-function-channel signoff_step signoff/idm_channel.toml "$BUILD_ROOT/signoff/idm_channel.ci" \
   --only lock,design,bench,coverage -j 8
 
+# release 2.0: lock, design and bench of both configurations at 6.6666 ns, the lost-block faults as carried
+# onto 1.3's sources, and bit 6's sweep of the registers case at that period
+step signoff-function-2.0-channel signoff_step signoff/idm_channel_150mhz.toml \
+  "$BUILD_ROOT/signoff/idm_channel_150mhz.ci" --only lock,design,bench -j 8
+step signoff-function-2.0-top signoff_step signoff/markhor_idm_150mhz.toml \
+  "$BUILD_ROOT/signoff/markhor_idm_150mhz.ci" --only lock,design,bench -j 8
+step faults-2.0 make BUILD_ROOT="$BUILD_ROOT" r20-faults-check
+step sweep-2.0 make BUILD_ROOT="$BUILD_ROOT" r20-sweep-check r20-sweep-fault
+
 # partition flow through global placement and scan stitching, with its checks
 step flow-partition make BUILD_ROOT="$BUILD_ROOT" flow-ci
 step floorplan-partition make BUILD_ROOT="$BUILD_ROOT" LEVEL=idm_channel floorplan-check
@@ -68,6 +77,9 @@ step equivalence make BUILD_ROOT="$BUILD_ROOT" equiv-ci
 
 # constraints and taps of every level
 step early make BUILD_ROOT="$BUILD_ROOT" early
+
+# release 2.0's partition through global placement and scan stitching, and its early sign-off
+step early-2.0 make BUILD_ROOT="$BUILD_ROOT" r20-early
 
 # top placed on the partition's views
 step floorplan-top make BUILD_ROOT="$BUILD_ROOT" LEVEL=markhor_idm floorplan-check
