@@ -284,3 +284,32 @@ r20-flow-ci: $(R20)/idm_channel/scan_stitch.def
 r20-early: r20-flow-ci
 	@mkdir -p $(BUILD_ROOT)/signoff
 	$(call early_signoff,idm_channel_150mhz,$(R20)/idm_channel/scan_stitch.def)
+
+# Baseline of the grade: failing setup endpoints by class at the slow corner on the placed stages of each 2.0
+# level (ideal clocks before the tree, propagated after it) and on the routed layouts of 1.2's partition and
+# 1.3's top timed at 6.6666 ns with their extracted wires, capacitance scaled as the sign-off scales it
+R20_BASELINE := $(R20)/baseline
+baseline = $(2) BASELINE_REPORT=$(R20_BASELINE)/$(1).txt \
+  $(call layout,scripts/grade_baseline.tcl,$(R20_BASELINE)/$(1).log,,$(GRADE_HOOKS)) > /dev/null || status=1;
+
+.PHONY: r20-baseline
+r20-baseline: r20-final erased-final
+	@mkdir -p $(R20_BASELINE)
+	$(PYTHON) flow/scale_spef.py $(RELEASE_13)/$(TOP_LEVEL)/final/$(TOP_LEVEL).spef $(R20_BASELINE)/markhor_idm_1.3_slow.spef \
+	  --corner slow
+	$(PYTHON) flow/scale_spef.py $(RELEASE_12)/idm_channel/final/idm_channel.spef $(R20_BASELINE)/idm_channel_1.2_slow.spef \
+	  --corner slow
+	@status=0; \
+	for level in $(R20_LEVELS); do \
+	  for stage in global_place scan_stitch detail_place cts; do \
+	    $(call baseline,$${level}_$${stage},$(call r20_env,$$level) BASELINE_STAGE=$$stage) \
+	  done; \
+	done; \
+	$(call baseline,idm_channel_1.2_routed,LEVEL=idm_channel BUILD=$(RELEASE_12)/idm_channel GRADE_DIR=$(GRADE_150) \
+	  BASELINE_STAGE=routed BASELINE_DATABASE=$(RELEASE_12)/idm_channel/final/idm_channel.odb \
+	  BASELINE_SPEF=$(R20_BASELINE)/idm_channel_1.2_slow.spef) \
+	$(call baseline,markhor_idm_1.3_routed,LEVEL=$(TOP_LEVEL) BUILD=$(RELEASE_13)/$(TOP_LEVEL) GRADE_DIR=$(GRADE_150) \
+	  BASELINE_STAGE=routed BASELINE_DATABASE=$(RELEASE_13)/$(TOP_LEVEL)/final/$(TOP_LEVEL).odb \
+	  BASELINE_SPEF=$(R20_BASELINE)/markhor_idm_1.3_slow.spef) \
+	for report in $(R20_BASELINE)/*.txt; do cat $$report; echo; done; \
+	exit $$status
