@@ -13,6 +13,20 @@ idm_channel,setup_slack_ns,0.336673
 idm_channel,synth_cells,13133
 idm_channel,timed_endpoints,14020
 idm_channel,wire_length_um,874845
+idm_channel_150mhz,bench_block_cycles,2048
+idm_channel_150mhz,bench_erasure_latency_cycles,26
+idm_channel_150mhz,cell_area_um2,344504
+idm_channel_150mhz,core_area_um2,1.37481e+06
+idm_channel_150mhz,die_area_um2,1.39175e+06
+idm_channel_150mhz,excepted_endpoints,0
+idm_channel_150mhz,exceptions,2
+idm_channel_150mhz,hold_slack_ns,0.099222
+idm_channel_150mhz,period_ns,6.6666
+idm_channel_150mhz,power_mw,21.4619
+idm_channel_150mhz,setup_slack_ns,0.211325
+idm_channel_150mhz,synth_cells,12656
+idm_channel_150mhz,timed_endpoints,14020
+idm_channel_150mhz,wire_length_um,885258
 idm_channel_spares,bench_block_cycles,2048
 idm_channel_spares,bench_erasure_latency_cycles,26
 idm_channel_spares,cell_area_um2,344478
@@ -42,6 +56,21 @@ markhor_idm,setup_slack_ns,0.29669
 markhor_idm,synth_cells,12902
 markhor_idm,timed_endpoints,17187
 markhor_idm,wire_length_um,1.95224e+06
+markhor_idm_150mhz,bench_block_cycles,2048
+markhor_idm_150mhz,bench_erasure_latency_cycles,26
+markhor_idm_150mhz,cell_area_um2,354617
+markhor_idm_150mhz,core_area_um2,1.27277e+07
+markhor_idm_150mhz,die_area_um2,1.27902e+07
+markhor_idm_150mhz,excepted_endpoints,266
+markhor_idm_150mhz,exceptions,12
+markhor_idm_150mhz,hold_slack_ns,0.099277
+markhor_idm_150mhz,max_delays_ns,46.6666
+markhor_idm_150mhz,period_ns,6.6666
+markhor_idm_150mhz,power_mw,111.657
+markhor_idm_150mhz,setup_slack_ns,0.243182
+markhor_idm_150mhz,synth_cells,12894
+markhor_idm_150mhz,timed_endpoints,17337
+markhor_idm_150mhz,wire_length_um,2.0068e+06
 markhor_idm_erased_irq,bench_block_cycles,2048
 markhor_idm_erased_irq,bench_erasure_latency_cycles,26
 markhor_idm_erased_irq,cell_area_um2,347588

@@ -18,6 +18,10 @@ set CLOCK_PERIODS {
     markhor_idm,func {clk 7.2727 ring_clk 40.0}
     markhor_idm,shift {clk 40.0 ring_clk 40.0}
 }
+# A speed grade's make gives its own periods, level and mode to clocks as above.
+if {[info exists ::env(SDC_CHECK_PERIODS)]} {
+    set CLOCK_PERIODS [dict merge $CLOCK_PERIODS $::env(SDC_CHECK_PERIODS)]
+}
 
 # Netlist and constraints
 # The synthesized netlist is enough to match every object of the SDC. At the top the partition is the timing

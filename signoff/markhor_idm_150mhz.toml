@@ -140,7 +140,9 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 places and routes the top again from the RTL inside release 1.3's outline, ports and pins, so that the chip's floorplan does not change"
 
 # Faults of release 1.1's lost-block logic and of release 1.3's period_erased logic, each planted in the
-# sources of the build (tests/faults; the lost-block faults as carried onto 1.3's sources)
+# sources of the build (tests/faults; the lost-block faults as carried onto 1.3's sources). Each names the run
+# that catches it at 6.6666 ns: the registers run fails without any fault at this period (pending list), and
+# five of the faults that name it at 137.5 MHz fail the workload, decoder or core_reset run as well (signoff-11).
 [[fault]]
 patch = "tests/faults/release-2.0/lost_w1c_wins.patch"
 fails = "bench:run/test=registers"
@@ -159,7 +161,7 @@ fails = "bench:run/test=registers"
 
 [[fault]]
 patch = "tests/faults/release-2.0/lost_irq_mask.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=decoder"
 
 [[fault]]
 patch = "tests/faults/erased_w1c_wins.patch"
@@ -167,16 +169,16 @@ fails = "bench:run/test=registers"
 
 [[fault]]
 patch = "tests/faults/erased_irq_mask.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=decoder"
 
 [[fault]]
 patch = "tests/faults/erased_status_bit.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/erased_sticky.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/erased_ring_reset.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=core_reset"

@@ -206,9 +206,11 @@ r20-signoff-root:
 	  ln -sfn $(CURDIR)/constraints/$$level.shift.sdc $(R20_SDC_DIR)/$$level.shift.sdc; \
 	done
 
+R20_PERIODS := idm_channel,func {clk 6.6666} markhor_idm,func {clk 6.6666 ring_clk 40.0}
+
 r20-own-checks: r20-final r20-signoff-root
 	$(MAKE) --no-print-directory BUILD_ROOT=$(R20) SIGNOFF_ROOT=$(R20_SIGNOFF_ROOT) SDC_DIR=$(R20_SDC_DIR) \
-	  LAYOUT_HOOKS=$(GRADE_HOOKS) GRADE_DIR=$(GRADE_150) own-checks
+	  LAYOUT_HOOKS=$(GRADE_HOOKS) GRADE_DIR=$(GRADE_150) SDC_CHECK_PERIODS="$(R20_PERIODS)" own-checks
 
 # The frames against the released layouts, and the carried faults against 1.3's sources
 r20-frame-check: build-releases
