@@ -300,3 +300,76 @@ this review.
      - In the mask-change list the per-layer column reads "no" for Via1, Via2 and Via3, whose masks change (0.935, 4.431 and 2.635 um2 added), because the router's vias are instances and the column counts only the top's own shapes. Read alone, the table would order three masks too few.
      - The column is now "changed", taken from the drawn area added and removed on each layer, so the via layers read "yes" as the summary line does.
      - build/release-1.3/markhor_idm/reports/mask_changes.txt (Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed in the summary and the table)
+
+Review of release 2.0
+---------------------
+
+The 150 MHz speed grade was reviewed by a reader who had no part in its plan and had the requirements, the
+grade's constraints, settings and stage scripts, the level settings and flow scripts, the specification, the
+records of 1.0 to 1.3 and the first 2.0 build with its reports. The reader worked the cases below on that build
+in timing sessions of the reader's own: the partition alone and the top on the partition's views at the slow and
+fast corners, and the top flat with its four partitions, each on wires scaled as the sign-off scales them. Each
+finding holds for the first build; the fix column says what the later builds changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R2.0-1
+     - high
+     - Flat timing of the top with its four partitions, in sessions of the reviewer's own, failed hold at nine endpoints at the fast corner, worst rp2_last into u_rp_slice2.spare_data[0] at -0.035 ns (-0.042 ns at slow). With the partitions flat, the port budget's reference pin was taken among the partitions' flops (u_chan3's profile buffer) in place of the top's own, so the west-edge inputs launched earlier. The same paths passed at +0.034 ns on the partitions' views.
+     - The project's flat timing check holds the budgets to the top's own registers (scripts/flat_reference.tcl), which the reviewer's sessions did not. The check is part of release 2.0's own checks at both corners and both modes.
+     - own flat timing of signoff-11 (see the record)
+   * - R2.0-2
+     - medium
+     - The first build's slacks came from the final stage, which times the nominal wires: on the wires scaled as the sign-off scales them the top kept +0.036 ns of setup (flow +0.298 ns), on u_dec_slice2.in_ready into u_chan2/dec_ready through five buf_2 stages, and the sign-off gave +0.051 ns. The hand-off timing script read the 137.5 MHz constraints by name.
+     - The grade's hand-off timing and constraints scripts read the grade's constraints. The top's setup is repaired on the routed layout to 0.5 ns on the flow's wires, and the grade's wire values take the LEF's cut resistances, so that the flow's extraction matches the sign-off's (specification, The 150 MHz speed grade).
+     - hand-off timing and sign-off of signoff-11
+   * - R2.0-3
+     - none
+     - Holds. In the partition rst_n drives 515 RESET_B pins, not 3,000 (the other flops have no reset), through 123 buffers, and the worst recovery path has 14 cells (2.37 ns): +0.284 ns at slow with the 3.22 ns budget. At the top chan_stage_n[0] reaches u_chan0/rst_n in 2.11 ns, +0.868 ns on the view and +0.871 ns flat.
+     - none
+     - reviewer's sessions on the first build; recovery at sign-off in signoff-11
+   * - R2.0-4
+     - none
+     - Holds. The two-port SRAM's clock-to-output at its routed load is 5.296 ns, 5.894 ns derated, and the read into u_hadamard.g_capture[0] keeps +0.542 ns with the SRAM clocks 0.50 ns ahead of the flops' mean; without the advance it would keep about 0.04 ns. The scheduler SRAM's read keeps +0.903 ns.
+     - none; the 0.5 ns advance carries nearly all of the read margin and stays a setting
+     - reviewer's sessions on the first build
+   * - R2.0-5
+     - none
+     - Holds for setup. Inside the top each port group keeps 0.606 ns less than at 137.5 MHz (samples 3.147 ns, range profiles 3.547 ns, decoded outputs 2.847 ns, notch ports 3.847 ns, scan 3.227 ns); the worst setup slacks were +0.306 ns (dec1_ready) and more. Hold on the west-edge ports is R2.0-1.
+     - none
+     - reviewer's sessions on the first build
+   * - R2.0-6
+     - low
+     - The partition's fast view is a fast view (dec_valid's clock-to-output 0.825 ns against 2.103 ns slow), and the partition's port hold as the top sees it is +0.226 ns at least. The kit's fast SRAM views are at -55 C while the cells are at -40 C.
+     - The -55 C SRAM view is the kit's and is listed in the integration notes.
+     - views_fast.log of the build
+   * - R2.0-7
+     - none
+     - Holds. The erasure latency is 18 + LAGS = 26 cycles, 173.3 ns at 6.6666 ns against the 48-cycle goal (320 ns); the grade changes only the time of a cycle. The stages were not traced in the RTL by the reviewer; the workload run, which reads ERASE_LATENCY, passes at 6.6666 ns.
+     - none
+     - bench of signoff-11 (bench_erasure_latency_cycles 26)
+   * - R2.0-8
+     - medium
+     - The partition's sign-off bench failed the registers run at 6.6666 ns: the W1C sweep of STATUS bit 6 was laid out for 7.2727 ns against the 40 ns ring clock, none of its 22 writes met the event, and the coverage check stopped on the same run.
+     - The case and bench are locked in this job. The partition's configuration takes its six runs as in 1.2; the top lists the registers run and the checks that it stops as open items, and an own check runs the case with a spacing of 517 cycles (specification, The registers run of the locked bench).
+     - r20-sweep-check (passes), r20-sweep-fault (fails as it must); open at the top
+   * - R2.0-9
+     - low
+     - Shift holds: scan hold +0.103 ns at the top and +0.078 ns in the partition at the fast corner, shift setup +17 ns at least. The scan_en tree (578 buffers and inverters in the partition, up to 17 levels) is held by case analysis in both modes and is timed nowhere; its delay was estimated at under 4 ns and not timed.
+     - Listed as a weakness, as it was in 1.x.
+     - not run
+   * - R2.0-10
+     - none
+     - Holds by estimate: 1.3's drop scaled by 150/137.5 gives 0.144% in the partition, 0.459% at the top and 0.603% in all.
+     - none
+     - ir of signoff-11
+
+The reader did not time the scan_en tree, did not run shift mode or the typical corner flat, and estimated IR
+without a run.

@@ -18,8 +18,22 @@ release    commit    what it is
 1.2        see the   release 1.1 with spare cells at both levels, made as ECOs on 1.0's routed partition and 1.1's
            README    routed top; ``make handoff-1.2`` gives its views
 1.3        see the   release 1.2 with the erased-period interrupt, a metal-only change on 1.2's routed top; the
-           README    partition is 1.2's; ``make handoff`` gives its views
+           README    partition is 1.2's; ``make handoff-1.3`` gives its views
+2.0        see the   the 150 MHz speed grade of 1.3: the same function and registers, both levels placed and
+           README    routed again at 6.6666 ns inside 1.3's top outline and pins; ``make handoff`` gives its views
 =========  ========  =============================================================================================
+
+What changed for the chip in 2.0:
+
+* clk runs at 6.6666 ns (150 MHz). ring_clk, the shift clock and every port budget at the top's edges are as
+  in 1.3, so inside the block each port group has 0.606 ns less than at 137.5 MHz.
+* The function, the registers and ID (version 3) are 1.3's. The top's outline, ports, pins and pin order are
+  1.3's shape for shape (the sign-off's frozen check against 1.3's top DEF), and the partition keeps 1.2's
+  outline and pins, so the chip's floorplan and the top's abstract outline do not change.
+* Every layer is new: both levels were placed and routed again from the RTL, so a 2.0 mask set shares nothing
+  with 1.3's. The spare clusters are new too, and the spare-cell lists of the hand-off name them.
+* The block draws 111.66 mW on the workload at the typical corner (signoff-11), against 1.3's 101.92 mW, or
+  111.19 mW scaled to 150 MHz.
 
 What changed for the chip in 1.1:
 
@@ -202,6 +216,23 @@ left nominal. The modes are func (clk at 137.5 MHz) and shift (scan shift at 25 
 Each timing report comes from a session of its own with one corner's views and wires, the final layout and the
 mode's constraints, with the clocks propagated on the built tree.
 
+Hand-off timing against the sign-off's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off timing reports are the layout tool's timer on the flow's extracted wires, and they read less slack
+than the sign-off on register paths. On 1.3's top the read of STATUS bit 8 into u_ring_core.resp_rdata[8]
+keeps +0.222 ns in the hand-off report and +0.412 ns at the sign-off (the slack check of a new run on 1.3's top,
+which reads the path from its own extraction and timer). Timed by the project's timer on the sign-off's own
+wires the path keeps +0.240 ns, the figure of 1.3's own flat timing, so the extraction accounts for 0.018 ns
+and the timer for the rest: on the same netlist, wires, Liberty and constraints the layout tool's timer gives
+each stage of that path 2 to 8% more delay than the sign-off's, most on stages with slow input slews, and the
+data path comes out 0.19 ns longer. The clock paths agree within 0.02 ns. On 2.0's partition the same holds
+(u_store.u_scale.scaled_q[16]: +0.149 ns in the project's timer on the sign-off's wires, +0.421 ns at the
+sign-off). The hand-off reports are therefore the pessimistic side, and the chip team can take them as a bound.
+For hold at ports the sign-off can be the tighter one: its port budgets count from a reference register that it
+picks in a session of one corner, and on 2.0's first partition build it read +0.010 ns on scan_in[2] where the
+flow read +0.12 ns.
+
 Derates and uncertainties
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -359,6 +390,16 @@ Known weaknesses
   checked by the model's own test alone, and a delay of a core cycle or two on bit 6's way to ring_irq would
   pass the bench, because ring_irq may move at the third or fourth ring edge.
 * LOST_BLOCKS saturation is not reached by the bench; the model's self-test covers it.
+* Release 2.0's top cannot pass the locked bench's registers run at 6.6666 ns. Its sweep of W1C writes of
+  STATUS bit 6 across an erased decision relies on 11 core cycles to two ring cycles, and at 150 MHz the ratio
+  is exactly 12, so no write meets the decision and the race of event and clear goes untested at this grade. The
+  same case with a spacing of 517 cycles passes at 6.6666 ns on the same RTL (own check). The top's gate-level,
+  coverage, mutant and fault checks stop on the same run and are open (pending list); 1.3's, on the same RTL at
+  7.2727 ns, passed.
+* In both grades the scan_en tree (some 580 buffers and inverters in the partition, up to 17 levels) is held by
+  case analysis in both modes and timed in neither; the tester must give scan_en time to settle.
+* The fast-corner views of the kit's SRAMs are at -55 C, the cells' at -40 C; the flow and the sign-off read
+  them as the kit gives them.
 
 Contracts
 ---------

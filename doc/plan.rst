@@ -865,3 +865,159 @@ nets_rerouted       39        the 38 nets that the edit touches (14 new, 15 of 1
 The frozen table starts from 1.2's routed top and keeps the ports, pins, pin order, outline, placement, base
 layers and clock tree, with the two flops under except, since they are new clock-tree sinks. The logic changes
 by design, and the equivalence check judges it against the 1.3 synthesis.
+
+The 150 MHz speed grade (release 2.0)
+-------------------------------------
+
+A derivative of the transceiver runs its chip clock at 150 MHz. Release 2.0 is markhor-idm with release 1.3's
+function (ID version 3, STATUS and IRQ_MASK bits 5 and 6, LOST_BLOCKS) closed at clk = 6.6666 ns (150 MHz,
+rounded down) at the same corner, derates and uncertainty, and it drops into 1.3's place on the chip: the top's
+outline, ports, pins and pin order are 1.3's, and the partition's outline and pins are 1.2's, so the top's
+floorplan keeps its partitions where they were. Both levels are synthesized, placed and routed again from 1.3's
+sources. Release 1.3 stays the 137.5 MHz product.
+
+Targets
+~~~~~~~
+
+=====================================  ==================================================================
+item                                   target
+=====================================  ==================================================================
+clk, func mode                         6.6666 ns, setup and hold >= 0 at both levels and in flat timing
+                                       of the top with its four partitions, slow 1.08 V 125 C with the
+                                       aging derate on OCV and 0.22 / 0.05 ns of uncertainty
+shift mode, ring_clk                   40 ns, as in 1.3
+port budgets                           the top's as in 1.3 (samples 3.3 ns, range profiles 2.9 ns,
+                                       decoded output 3.6 ns, notch ports 2.6 ns, ring 16 ns on ring_clk)
+partition's port budgets               half the cycle less the setup uncertainty, (6.6666 - 0.22) / 2
+                                       = 3.22 ns each side, scan ports of the top likewise
+reset pins, clk / ring_clk crossings   bounded by one core period, 6.6666 ns
+max transition                         0.9 ns data, 0.45 ns clock
+clock trunks                           Metal4 and Metal5 at twice width and spacing, no exception
+flop skew                              0.3 ns at each level and corner
+outline and pins                       top: 1.3's ports, pins, pin order and outline; partition: 1.2's
+utilization, channels, strip           52% and 54% within 2 points, channels at most 30 um
+static IR, EM                          3% in all, 2.0% partition and 1.0% top; the kit's DC limits
+spares                                 1.2's rule, put in by the flow at placement
+scan                                   19 chains on the same scan ports, every hop as recorded
+function                               1.3's locked bench, its ten faults, mutants and coverage
+=====================================  ==================================================================
+
+The grade's constraints are constraints/idm_channel_150mhz.func.sdc and markhor_idm_150mhz.func.sdc, and shift
+mode keeps 1.3's. The grade's flow is each level's own, with the grade's settings read over the level's
+(flow/grade_150mhz), the outline and signal pins taken from frames of the released layouts, and four of its
+stages wrapped as described below.
+
+Baseline
+~~~~~~~~
+
+Before any fix, 1.3's routed layouts were timed at 6.6666 ns with their extracted wires (capacitance times
+1.12, as the sign-off scales it), and 1.3's sources were synthesized at 6.6666 ns and placed on 1.3's floorplans
+with the SRAMs and partitions where they are. The table gives the failing setup endpoints by class at the slow
+corner with scan flops, clock gates, OCV, derate and uncertainty in (run baseline-150, make r20-baseline).
+
+==============================  ==================  =====================  ======================================
+class                           1.3's layouts at    2.0 placed, before     fix
+                                6.6666 ns           repair
+==============================  ==================  =====================  ======================================
+reset recovery                  2, -0.092 ns        0 (4 at the tree,      synthesis at 6.6666 ns, repair at
+                                (partition)         -0.187 ns)             placement and on the routed layout
+correlator, register to         9, -0.161 ns        0                      synthesis at 6.6666 ns
+register
+profile store (Hadamard,        7, -0.173 ns        2, -0.584 ns           repair at detailed placement
+scale)                                             (hadamard sum_q)
+register file read, bit 8       2, -0.384 ns        0                      the layout of 2.0 (1.3's detour
+(resp_rdata)                                                               through cluster c25 is gone)
+detector                        16, -0.359 ns       0                      synthesis at 6.6666 ns
+adder tree                      3, -0.221 ns        0                      synthesis at 6.6666 ns
+decoded-output ports and        15, -0.318 ns       0                      repair at placement, setup repair on
+partition pins (dec*, rst_n,                                               the routed layout to 0.5 ns on the
+dec_ready)                                                                 flow's wires
+SRAM to register, register to   1, -0.006 ns        0                      none needed; the SRAM clocks keep
+SRAM                            (A_DIN)                                    their 0.5 ns advance
+scan paths after stitching      (not stitched at    1, -0.049 ns           repair at detailed placement
+                                6.6666 ns)
+==============================  ==================  =====================  ======================================
+
+The predictions from 1.3's records held for 1.3's layouts: the reset recovery, the read of STATUS bit 8, the
+adder tree and the port paths all fail there. Synthesized at the grade's period, the logic meets 6.6666 ns at
+placement except two sums of the Hadamard stage, which detailed placement's repair mends; the recovery misses
+that the clock tree brings are mended by the global-route and routed repairs. No SRAM path fails at either.
+
+Fixes that the layouts needed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Wire values. The kit flow's fitted values give every cut a tenth of the technology LEF's resistance (2 ohm on
+Via1 to Via4 for 20), and the sign-off's extraction takes the LEF's. On the partition's clock trunks, whose via
+stacks and layer changes put dozens of cuts on a net, the sign-off saw 2.7 kohm on clknet_leaf_2_clk against the
+flow's 0.76, and the own clock report read 0.387 ns of flop skew on the sign-off's wires for 0.144 on the flow's.
+The grade's wire values (flow/grade_150mhz/rc.tcl) take the LEF's cut resistances, so that estimates, repair
+and the flow's extraction see what the sign-off sees.
+
+Long wires at the top. The wires from the period control and the decoded-output slices to the partitions' pins
+run up to 3 mm through chains of small buffers, and they lose most from the flow's wires to the sign-off's
+(0.42 ns on the worst path before the wire values were mended). The grade repairs setup on the routed top to
+0.5 ns on the flow's wires (ECO_SETUP_MARGIN), then routes the touched nets again.
+
+Clock trunks. The profile store's twelve clock gates bunch the roots of their branches, and where two trunk pins
+stand within a micron the router joined their via stacks on Metal2 or Metal3. In the partition every trunk cell
+keeps three sites of room on each side, a buffer beside its driver moves 8 um aside, and after routing a jog
+left below Metal4 is blocked on both Metal2 and Metal3 and routed again, or its stack moves along the run that
+the router took. The top's clock feeds of the partitions are routed under the trunk rule as in 1.2's ECO, after
+detailed routing and again after the routed repairs, and any trunk path left at minimum width on Metal4 or
+Metal5 is widened to the rule.
+
+Hold. The partition's routed hold repair keeps 0.08 ns on the flow's wires (1.3 kept 0.04), since a scan input
+into the first flop of chain 2, behind a clock gate, kept only 0.010 ns at the sign-off with 0.04.
+
+Spare cells
+~~~~~~~~~~~
+
+The flow puts the clusters in after detailed placement, by 1.2's rule: k-medians over the registers, twelve
+spares and their ties a cluster, every input tied (flop resets high, all else low), spares, ties and tie nets
+held, and the flops held once the tree stands. The rule counts the routed level's logic instances, which the
+tree and the repairs after placement add to, so the count at placement is scaled by the growth that the routed
+2.0 build showed (1.152 at the partition, 1.129 at the top). The routed count moves by a few hundred instances
+from build to build, about one cluster's share, so the grade's floorplan check allows one cluster more or less
+than the routed count gives (SPARE_COUNT_TOLERANCE), and it fails a top two clusters short (r20-floorplan-fault).
+A cluster centre inside a keep-out, such as the top's strip, moves out across the nearest edge.
+
+The registers run of the locked bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's registers case sweeps W1C writes of STATUS bit 6 across an erased decision. It spaces the sweep's
+periods 516 core cycles apart, one less than 47 times the 11 core cycles of two ring cycles at 7.2727 ns, so that
+each write meets its decision one core cycle later than the one before. At 6.6666 ns two ring cycles are exactly
+12 core cycles and 516 is 43 of them, so every write meets its decision at the same offset. All 22 land after
+it, and the run fails with "bit 6 read set after 0 of 22 writes". The RTL is 1.3's and the case, bench and
+model are locked in this job, so the run stays a listed miss of the top. make r20-sweep-check runs the same case
+with a spacing of 517 cycles at 6.6666 ns on the same RTL and passes, with bit 6 read set after 4 of the 22
+writes; r20-sweep-fault shows the locked spacing failing there as the sign-off's bench does. The partition's
+configuration judges the partition by its six runs, as 1.2's did, and none of them is the registers run.
+
+Results
+~~~~~~~
+
+===============================  ==========================  ==========================  =====================
+figure                           idm_channel                 markhor_idm                 run
+===============================  ==========================  ==========================  =====================
+setup / hold at the sign-off     +0.211 / +0.099 ns          +0.243 / +0.099 ns          signoff-11
+path that sets setup             rst_n into the Hadamard     decoded data of u_chan0
+                                 stage's capture_use[2]      into u_dec_slice0 across
+                                 (recovery)                  the L
+period that the slack implies    6.455 ns (154.9 MHz)        6.424 ns (155.7 MHz)        signoff-11
+flat timing of the top           setup +0.303 ns, hold +0.085 ns at the fast corner      own checks, signoff-11
+static IR drop                   0.157% of 2.0%              0.462% of 1.0%              signoff-11
+power, workload at typ           21.46 mW                    111.66 mW (1.3 scaled:      signoff-11
+                                                             111.19 mW)
+spare clusters                   27 (27 by the rule)         31 (31 by the rule)         own checks, signoff-11
+verdict                          SIGNOFF PASS                SIGNOFF OPEN (registers     signoff-11
+                                                             run and the checks that
+                                                             stop on it)
+===============================  ==========================  ==========================  =====================
+
+A next grade would need the partition's reset and the top's crossing of the L moved first. A register of the
+reset inside the partition ahead of its tree gives the tree a cycle of its own; it adds a register, so it must
+be described here and keep every cycle count that the bench checks. The decoded outputs of partitions 0 and 1
+cross some 3 mm to their slices at the east edge through small repeaters; stronger repeaters on Metal5 or the
+slices moved towards the partitions, with the pins kept, would shorten that path. Each port group also loses
+what the period loses.

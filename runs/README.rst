@@ -28,6 +28,8 @@ eco-2           idm_channel  8      final (1.2)     +0.315     0         +0.069 
 eco-2           markhor_idm  8      final (1.2)     +0.526     0         +0.079     0         0      n/a
 metal-trial-04  idm_channel  8      trial (1.2)     +0.315     0         +0.069     n/a       0      n/a
 eco-3           markhor_idm  8      final (1.3)     +0.222     0         +0.085     n/a       0      n/a
+grade-150       idm_channel  8      final (2.0)     +0.164     0         +0.066     0         0      n/a
+grade-150       markhor_idm  8      final (2.0)     +0.257     0         +0.085     0         0      n/a
 ==============  ===========  =====  ==============  =========  ========  =========  ========  =====  ===========
 
 Sign-off and check runs:
@@ -112,6 +114,12 @@ signoff-10      1.3 both     make signoff on a clean clone of 063c339, lock in f
                              PASS at both (30 and 32 checks), every own check of 1.3 passes, layouts byte for byte
 top-1.2-10      1.2 both     make signoff-1.2 on the build of signoff-10: exit 0 in 4,462 s, SIGNOFF PASS at both
                              levels (31 and 33 checks), record within 2%, every own check of 1.2 passes
+grade-01..05    2.0          whole and partial runs of the 2.0 builds on the way (grade-150.rst)
+signoff-11      2.0 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of 3bf0daa, lock in force: 82 min,
+                             partition SIGNOFF PASS (30 checks), top SIGNOFF OPEN (27 passed, the registers run
+                             and the checks it stops open); own checks pass but the SDC check (137.5 MHz period)
+own-checks-11   2.0 both     make r20-own-checks on the build of signoff-11 at 73c0ebc: all pass
+release-2.0-11  2.0 both     --release runs on the build of signoff-11 (release-2.0.rst)
 ==============  ===========  =======================================================================================
 
 Records:
@@ -142,8 +150,13 @@ Records:
 - eco-3.rst: release 1.3's metal-only change on 1.2's top, its stages, layers, masks and timing.
 - release-1.3.rst: the whole, release and own-check runs of 1.3, the clean-checkout run signoff-10 and the
   hand-off from a clean checkout.
+- grade-150.rst: release 2.0 at 150 MHz, the baseline by class (baseline-150), the faults of the 2.0 builds
+  and their fixes, and the runs grade-01 to grade-05.
+- release-2.0.rst: the clean-checkout run signoff-11 of both 2.0 levels with every own check, own-checks-11,
+  the project's timing against the sign-off's, and the release runs release-2.0-11.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from
 signoff-08's layouts), markhor_idm_1.1_eco_region.png (the ECO's new cells), idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
-all of route-06 (the build of signoff-05).
+all of route-06 (the build of signoff-05); idm_channel_2.0_routed.png and markhor_idm_2.0_routed.png, the
+build of signoff-11.

@@ -309,3 +309,20 @@ What was not run
 * Dynamic IR drop and the peak supply current were not analysed, as in 1.0 and 1.1.
 * The metal-only trial (run metal-trial-04) was routed and timed on the partition alone; it was neither proved
   equivalent nor shifted in simulation, and the top was not timed with it.
+
+Summary from the README of release 1.3
+--------------------------------------
+
+The summary that the README gave for this release until release 2.0, as it stood:
+
+::
+
+    Release 1.2 adds clusters of twelve spares (two scan flops with reset, two inverters, two nand2, a nor2, an
+    a22oi, an o21ai, an xnor2, a mux2 and a buffer) to both levels, about 2% of each level's logic instances, with
+    every input tied and every output open, and routes the top's two clock feeds of the partitions under the trunk
+    rule. The method is in [eco/README.rst](eco/README.rst) and the specification's section on spare cells. The
+    frozen check counts every added flop as a clock-tree sink and register, so both configurations list the spare
+    flops under its except (spare_c*_flop*) with the reason, and both levels give SIGNOFF PASS (signoff-09,
+    [runs/release-1.2.rst](runs/release-1.2.rst)). The figures of signoff-08, on layouts that signoff-09 rebuilt
+    byte for byte, are in that record.
+

@@ -161,3 +161,42 @@ Makefile), so the fast view carries the fast corner's delays: in the 1.2 partiti
 in the project's build and in signoff-10's), the clock-to-output arcs of the outputs run from 0.750 to 1.603 ns
 in the fast view, 1.176 to 2.532 ns in the typical one and 1.922 to 4.114 ns in the slow one (cell_rise tables
 of the rising_edge arcs, read from the Liberty files).
+
+Summary from the README of release 1.3
+--------------------------------------
+
+The summary that the README gave for this release until release 2.0, as it stood:
+
+::
+
+    Firmware asked for an interrupt when a period is erased. Release 1.3 adds STATUS bit 6 (period_erased, W1C),
+    IRQ_MASK bit 6 and ID version 3, and makes them in metal alone from 14 spares of two clusters of 1.2's top
+    (c11 and c25): two spare flops become the new register bits, on chain 17 and on two existing clock leaf nets,
+    and twelve gates their logic. No cell is added, removed, moved or resized, and only Via1, Metal2, Via2, Metal3,
+    Via3 and Metal4 change, so a mask order needs those six masks ([runs/eco-3.rst](runs/eco-3.rst), the
+    specification's section on release 1.3, and the mask-change list in the hand-off).
+
+    ![release 1.3's wiring (red added, blue removed) over 1.2's](runs/markhor_idm_1.3_change.png)
+
+    | target | specification | 1.3 measured | run |
+    |---|---|---|---|
+    | function | STATUS bit 6 W1C, set on every erased decision, event over clear; IRQ_MASK bit 6; ID version 3 | bench 16 of 16 runs, faults 5 of 5 caught, equivalence of the routed netlist with the 1.3 synthesis | top-1.3-09 |
+    | cells added / removed / moved / resized | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | top-1.3-09 |
+    | nets rerouted | at most 39 | 39 | top-1.3-09 |
+    | masks changed | Via1, Metal2, Via2, Metal3, Via3, Metal4 alone | those six; Metal1, Via4, Metal5 and the top masks unchanged (frozen layers, base layers and the mask-change list) | top-1.3-09, eco-3 |
+    | spares used | from 1.2's top alone | 10 of cluster c11, 4 of c25 | eco-3 |
+    | setup / hold, derated | at least 0 | +0.309 / +0.056 ns (1.2: +0.309 / +0.056) | top-1.3-09 |
+    | worst clk setup in the hand-off reports | at least 0 | +0.222 ns, the read of bit 8 through c25 (1.2: +0.247 ns) | eco-3 |
+    | flat setup / hold | at least 0 | +0.240 / +0.031 ns (1.2: +0.332 / +0.031) | own flat timing on the top-1.3-09 build |
+    | static IR drop | 1.0% top, 3% in all | 0.421%, 0.553% in all | top-1.3-09 |
+    | clock trunks, flop skew | no exception, 0.3 ns | 0 failed segments; top skew 0.173 ns | own checks on the top-1.3-09 build |
+    | scan chains | all 19 shift, every hop as recorded | 19 pass, chain 17 now 1,423 flops | own scan shift on the top-1.3-09 build |
+    | power, workload at typ | none given | 101.92 mW | top-1.3-09 |
+    | SIGNOFF PASS of the 1.3 top | required, whole and --release | whole PASS (32 checks); --release PASS (33 checks, record within 2%); clean checkout PASS (32 checks) | top-1.3-09, release-1.3-09, signoff-10 |
+
+    `make signoff` on a clean checkout (signoff-10) rebuilt every release byte for byte, gave SIGNOFF PASS for the 1.2
+    partition and the 1.3 top with the lock check in force, and passed every own check of 1.3; `make handoff` and
+    the earlier releases' hand-off targets ran from a clean checkout too ([runs/release-1.3.rst](runs/release-1.3.rst)).
+    The bench cannot reach a saturated ERASED_COUNT, whose rule for bit 6 only the model's test checks, and a one- or
+    two-cycle delay on bit 6's way to ring_irq passes it.
+

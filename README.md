@@ -1,14 +1,14 @@
 # markhor-idm
 
 markhor-idm is the interference detector and erasure-weighted slow-time decoder of a 77 GHz PMCW radar
-receiver, built on IHP SG13G2 for an AEC-Q100 Grade 1 part at 137.5 MHz. Each of four receive channels
+receiver, built on IHP SG13G2 for an AEC-Q100 Grade 1 part at 137.5 MHz (releases 1.0 to 1.3) and at 150 MHz (release 2.0). Each of four receive channels
 correlates its samples against two foreign Gold codes and stores the range profiles of the same periods. The
 top sums the channels' correlation magnitudes, compares the peak with a running noise floor, marks each period
 erased or clean, and every channel decodes its Hadamard-4 block with the erased periods zeroed and rescaled. A
 scheduler keeps interference counts for 256 transmit slots and commands hops. The design has two levels: the
 partition `idm_channel`, hardened once and placed four times, and the L-shaped top `markhor_idm`.
 
-![the top of release 1.2 with its spare clusters in red](runs/markhor_idm_1.2_spares.png)
+![the routed top of release 2.0](runs/markhor_idm_2.0_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and contracts are in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst),
@@ -18,60 +18,47 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the ru
 
 | release | commit | what it is | status |
 |---|---|---|---|
+| 2.0 | build of 3bf0daa | the 150 MHz speed grade of 1.3: the same function, both levels from 1.3's sources at 6.6666 ns inside 1.3's top outline and pins and 1.2's partition outline and pins, spares put in at placement | partition SIGNOFF PASS, top SIGNOFF OPEN on the locked bench's registers run at 6.6666 ns (signoff-11, a clean-checkout `make signoff`); every own check of 2.0 passes (own-checks-11); see below |
 | 1.3 | build of 46c0e9f | 1.2 with the erased-period interrupt (STATUS bit 6, IRQ_MASK bit 6, ID version 3), a metal-only change on 1.2's routed top from its spares; the partition is 1.2's | SIGNOFF PASS in a whole run (top-1.3-09), with --release (release-1.3-09) and in `make signoff` on a clean checkout (signoff-10), with the 1.2 partition; every own check of 1.3 passes |
 | 1.2 | build of fc22732 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top, and the top's clock feeds of the partitions under the trunk rule | SIGNOFF PASS at both levels with the spare flops under the frozen check's except (signoff-09), with --release (release-1.2-09) and by `make signoff-1.2` on the clean build of signoff-10 (top-1.2-10), with every own check of 1.2 |
 | 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1, and again at both levels on the 1.2 build (top-1.1-08); the corrected trunk report fails on the two clock feeds as released |
 | 1.0 | 9a23935 | both levels from RTL | SIGNOFF PASS in signoff-05 and release-1.0, and again at both levels on the first 1.2 build (top-1.0-07); the corrected trunk report fails on the two clock feeds as released |
 
-Each release is named by its commit. `make handoff` gives release 1.3's views in build/views/, `make
-handoff-1.2`, `handoff-1.1` and `handoff-1.0` the earlier ones. The records of each release hold its figures:
+Each release is named by its commit. `make handoff` gives release 2.0's views in build/views/, `make
+handoff-1.3`, `handoff-1.2`, `handoff-1.1` and `handoff-1.0` the earlier ones. The records of each release hold its figures:
 [runs/release-1.0.rst](runs/release-1.0.rst), [runs/release-1.1.rst](runs/release-1.1.rst),
-[runs/release-1.2.rst](runs/release-1.2.rst) and [runs/release-1.3.rst](runs/release-1.3.rst), with the ECOs in
-[runs/eco-1.rst](runs/eco-1.rst), [runs/eco-2.rst](runs/eco-2.rst) and [runs/eco-3.rst](runs/eco-3.rst).
+[runs/release-1.2.rst](runs/release-1.2.rst), [runs/release-1.3.rst](runs/release-1.3.rst) and
+[runs/release-2.0.rst](runs/release-2.0.rst), with the ECOs in
+[runs/eco-1.rst](runs/eco-1.rst), [runs/eco-2.rst](runs/eco-2.rst) and [runs/eco-3.rst](runs/eco-3.rst), and the
+grade's closure in [runs/grade-150.rst](runs/grade-150.rst).
 
-## Release 1.3
+## Release 2.0
 
-Firmware asked for an interrupt when a period is erased. Release 1.3 adds STATUS bit 6 (period_erased, W1C),
-IRQ_MASK bit 6 and ID version 3, and makes them in metal alone from 14 spares of two clusters of 1.2's top
-(c11 and c25): two spare flops become the new register bits, on chain 17 and on two existing clock leaf nets,
-and twelve gates their logic. No cell is added, removed, moved or resized, and only Via1, Metal2, Via2, Metal3,
-Via3 and Metal4 change, so a mask order needs those six masks ([runs/eco-3.rst](runs/eco-3.rst), the
-specification's section on release 1.3, and the mask-change list in the hand-off).
+A derivative of the transceiver runs its chip clock at 150 MHz. Release 2.0 is 1.3's function closed at clk =
+6.6666 ns at the same corner and margins, a drop-in for 1.3: the top's outline, ports, pins and pin order are
+1.3's, and the partition keeps 1.2's outline and pins. Both levels are synthesized, placed and routed again from
+1.3's sources by the grade's flow (flow/grade_150mhz, the specification's section on the 150 MHz speed grade,
+[runs/grade-150.rst](runs/grade-150.rst)). The partition signs off (SIGNOFF PASS). The top is SIGNOFF OPEN: the
+locked bench's registers run cannot pass at 6.6666 ns, because its sweep of STATUS bit 6 writes needs 11 core
+cycles to two ring cycles and 150 MHz gives exactly 12, and the checks that stop on that run are open with it.
+The same case with one cycle more between its periods passes at 6.6666 ns on the same RTL (own check).
 
-![release 1.3's wiring (red added, blue removed) over 1.2's](runs/markhor_idm_1.3_change.png)
-
-| target | specification | 1.3 measured | run |
+| target | specification | 2.0 measured | run |
 |---|---|---|---|
-| function | STATUS bit 6 W1C, set on every erased decision, event over clear; IRQ_MASK bit 6; ID version 3 | bench 16 of 16 runs, faults 5 of 5 caught, equivalence of the routed netlist with the 1.3 synthesis | top-1.3-09 |
-| cells added / removed / moved / resized | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | top-1.3-09 |
-| nets rerouted | at most 39 | 39 | top-1.3-09 |
-| masks changed | Via1, Metal2, Via2, Metal3, Via3, Metal4 alone | those six; Metal1, Via4, Metal5 and the top masks unchanged (frozen layers, base layers and the mask-change list) | top-1.3-09, eco-3 |
-| spares used | from 1.2's top alone | 10 of cluster c11, 4 of c25 | eco-3 |
-| setup / hold, derated | at least 0 | +0.309 / +0.056 ns (1.2: +0.309 / +0.056) | top-1.3-09 |
-| worst clk setup in the hand-off reports | at least 0 | +0.222 ns, the read of bit 8 through c25 (1.2: +0.247 ns) | eco-3 |
-| flat setup / hold | at least 0 | +0.240 / +0.031 ns (1.2: +0.332 / +0.031) | own flat timing on the top-1.3-09 build |
-| static IR drop | 1.0% top, 3% in all | 0.421%, 0.553% in all | top-1.3-09 |
-| clock trunks, flop skew | no exception, 0.3 ns | 0 failed segments; top skew 0.173 ns | own checks on the top-1.3-09 build |
-| scan chains | all 19 shift, every hop as recorded | 19 pass, chain 17 now 1,423 flops | own scan shift on the top-1.3-09 build |
-| power, workload at typ | none given | 101.92 mW | top-1.3-09 |
-| SIGNOFF PASS of the 1.3 top | required, whole and --release | whole PASS (32 checks); --release PASS (33 checks, record within 2%); clean checkout PASS (32 checks) | top-1.3-09, release-1.3-09, signoff-10 |
+| setup / hold, slow / fast, derated, 6.6666 ns | at least 0 | partition +0.211 / +0.099 ns, top +0.243 / +0.099 ns | signoff-11 |
+| flat timing of the top with its partitions | at least 0 | setup +0.303 ns, hold +0.085 ns (fast) | own flat timing, signoff-11 |
+| frequency the slack implies | 150 MHz | 154.9 MHz (partition's reset recovery), 155.7 MHz (top, decoded data across the L) | signoff-11 |
+| outline, ports, pins, pin order | 1.3's top, 1.2's partition | 0 changes at both levels (frozen check) | signoff-11 |
+| max transition, data / clock | 0.9 / 0.45 ns | met at both levels | signoff-11 |
+| clock trunks, flop skew | no exception, 0.3 ns | 0 failed segments; skew 0.192 ns (partition), 0.187 ns (top) | own checks, signoff-11 |
+| utilization, channels, strip | 52% and 54% within 2 points, 30 um | 53.1% and 54.6% (floorplan check), channels 16.32 um, strip 36.6% of its tracks | own checks, signoff-11 |
+| static IR, EM | 2.0% / 1.0%, 3% in all; DC limits | 0.157%, 0.462%, 0.619% in all; no layer over its limit | signoff-11 |
+| spares | 1.2's rule, at placement | 27 and 31 clusters, inputs tied, lists in the hand-off | own floorplan check, signoff-11 |
+| scan | 19 chains, every hop | 4 and 19 chains pass | own scan shift, signoff-11 |
+| function | 1.3's bench, ten faults, mutants, coverage | partition: 6 runs, mutants 96.7% / 90%, coverage 99.5% / 99.4%; top: 15 of 16 bench items, the registers run open; 7 of 10 faults caught, 3 open; gatesim, coverage, mutants open on that run | signoff-11 |
+| power, workload at typ | 111.2 mW (1.3 scaled) | 111.66 mW (partition 21.46 mW each) | signoff-11 |
+| SIGNOFF | PASS at both levels, whole and --release | partition PASS (whole); top OPEN; --release in the record | signoff-11, release-2.0-11 |
 
-`make signoff` on a clean checkout (signoff-10) rebuilt every release byte for byte, gave SIGNOFF PASS for the 1.2
-partition and the 1.3 top with the lock check in force, and passed every own check of 1.3; `make handoff` and
-the earlier releases' hand-off targets ran from a clean checkout too ([runs/release-1.3.rst](runs/release-1.3.rst)).
-The bench cannot reach a saturated ERASED_COUNT, whose rule for bit 6 only the model's test checks, and a one- or
-two-cycle delay on bit 6's way to ring_irq passes it.
-
-## Release 1.2
-
-Release 1.2 adds clusters of twelve spares (two scan flops with reset, two inverters, two nand2, a nor2, an
-a22oi, an o21ai, an xnor2, a mux2 and a buffer) to both levels, about 2% of each level's logic instances, with
-every input tied and every output open, and routes the top's two clock feeds of the partitions under the trunk
-rule. The method is in [eco/README.rst](eco/README.rst) and the specification's section on spare cells. The
-frozen check counts every added flop as a clock-tree sink and register, so both configurations list the spare
-flops under its except (spare_c*_flop*) with the reason, and both levels give SIGNOFF PASS (signoff-09,
-[runs/release-1.2.rst](runs/release-1.2.rst)). The figures of signoff-08, on layouts that signoff-09 rebuilt
-byte for byte, are in that record.
 
 ## Using the repository
 
@@ -86,17 +73,19 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-tests, the sign-off command's lock, design, bench, mutant and coverage checks on 1.0's
-sources and on 1.1's patched sources, the lock, design and bench checks of 1.3's patched sources, the lock and
-design checks of both 1.2 configurations, the partition's
-flow through global placement and scan stitching with its checks, the floorplan checks of both levels, the
-equivalence proof of the partition's stitched netlist and the early sign-off of both levels, and ends with a
-line `ci: N passed, M failed`.
+sources and on 1.1's patched sources, the lock, design and bench checks of 1.3's patched sources and of both 2.0
+configurations, the lock and design checks of both 1.2 configurations, the carried faults and bit 6's sweep check
+of 2.0, the partition's flow through global placement and scan stitching with its checks, at 137.5 MHz and at
+150 MHz, the floorplan checks of both levels, the equivalence proof of the partition's stitched netlist and the
+early sign-off of both levels and of the 2.0 partition, and ends with a line `ci: N passed, M failed`. The 2.0
+top's bench check ends OPEN on the registers run, which is on the pending list (release 2.0 below).
 
 | target | builds |
 |---|---|
-| `make signoff` | 1.0's two levels, 1.1's ECO, 1.2's two ECOs and 1.3's metal-only change from the sources, whole runs of the 1.2 partition and the 1.3 top, and every own check of 1.3 |
-| `make signoff-1.2`, `signoff-1.1`, `signoff-1.0` | the same build, then the whole runs and own checks of the earlier release |
-| `make handoff`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | each release's views of both levels (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, timing and trunk reports; 1.2 and 1.3 with their spare-cell lists, 1.3 with its mask-change list) |
+| `make signoff` | 1.0's two levels, 1.1's ECO, 1.2's two ECOs and 1.3's metal-only change from the sources, both levels of 2.0, whole runs of the 2.0 partition and top, and every own check of 2.0 |
+| `make signoff-1.3`, `signoff-1.2`, `signoff-1.1`, `signoff-1.0` | the same build, then the whole runs and own checks of the earlier release |
+| `make handoff`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | each release's views of both levels (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, timing and trunk reports; 1.2, 1.3 and 2.0 with their spare-cell lists, 1.3 with its mask-change list) |
+| `make r20-final`, `r20-views`, `r20-checks`, `r20-baseline` | 2.0's layouts, views, own checks (with the checks seen to fail on bad copies) and the grade's baseline by class |
 | `make erased-final`, `erased-checks`, `erased-picture` | 1.3's layout, its own checks with the checks seen to fail on bad copies, the picture of the change |
 | `make spares-final`, `spares-checks`, `spares-pictures` | 1.2's layouts, its own checks, the pictures of its clusters |
 | `make decap-windows` | the estimate of the local droop round the 1.2 spare clusters, before and after; it reads the power tables of the whole runs of 1.0's partition, 1.1's top and both 1.2 levels, so `make signoff-1.1` and `make signoff-1.2` come first ([runs/decap-windows.rst](runs/decap-windows.rst)) |
@@ -113,7 +102,7 @@ line `ci: N passed, M failed`.
 |---|---|
 | rtl/, tb/, model/ | SystemVerilog (one module per file), the self-checking testbench, the reference model |
 | tests/ | test vectors from the model (cases/), gate-level harnesses (gate/), planted faults (faults/) |
-| constraints/, flow/ | SDC of each level and mode; the layout scripts, one per stage, and each level's settings |
+| constraints/, flow/ | SDC of each level and mode; the layout scripts, one per stage, and each level's settings; flow/grade_150mhz holds the 150 MHz grade's settings, frames and stages |
 | scripts/ | the project's own checks and build scripts |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | eco/ | the ECOs after release 1.0: lost_blocks (1.1), spares (1.2) and erased_irq (1.3) |
