@@ -221,17 +221,17 @@ Hand-off timing against the sign-off's
 
 The hand-off timing reports are the layout tool's timer on the flow's extracted wires, and they read less slack
 than the sign-off on register paths. On 1.3's top the read of STATUS bit 8 into u_ring_core.resp_rdata[8]
-keeps +0.222 ns in the hand-off report and +0.412 ns at the sign-off (the slack check of a new run on 1.3's top,
-which reads the path from its own extraction and timer). Timed by the project's timer on the sign-off's own
+keeps +0.222 ns in the hand-off report and +0.412 ns at the sign-off (erased-slack-11, the slack check of a new
+run on 1.3's top, which reads the path from its own extraction and timer). Timed by the project's timer on the sign-off's own
 wires the path keeps +0.240 ns, the figure of 1.3's own flat timing, so the extraction accounts for 0.018 ns
 and the timer for the rest: on the same netlist, wires, Liberty and constraints the layout tool's timer gives
 each stage of that path 2 to 8% more delay than the sign-off's, most on stages with slow input slews, and the
 data path comes out 0.19 ns longer. The clock paths agree within 0.02 ns. On 2.0's partition the same holds
-(u_store.u_scale.scaled_q[16]: +0.149 ns in the project's timer on the sign-off's wires, +0.421 ns at the
-sign-off). The hand-off reports are therefore the pessimistic side, and the chip team can take them as a bound.
+(u_store.u_scale.scaled_q[16] on the build of grade-03: +0.149 ns in the project's timer on the sign-off's wires,
++0.421 ns at the sign-off; the ten worst paths of the released build are compared in the 2.0 record). The hand-off reports are therefore the pessimistic side, and the chip team can take them as a bound.
 For hold at ports the sign-off can be the tighter one: its port budgets count from a reference register that it
-picks in a session of one corner, and on 2.0's first partition build it read +0.010 ns on scan_in[2] where the
-flow read +0.12 ns.
+picks in a session of one corner, and on the 2.0 partition of grade-03 it read +0.010 ns on scan_in[2] where the
+hand-off timing read +0.12 ns at worst.
 
 Derates and uncertainties
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1010,9 +1010,10 @@ static IR drop                   0.157% of 2.0%              0.462% of 1.0%     
 power, workload at typ           21.46 mW                    111.66 mW (1.3 scaled:      signoff-11
                                                              111.19 mW)
 spare clusters                   27 (27 by the rule)         31 (31 by the rule)         own checks, signoff-11
-verdict                          SIGNOFF PASS                SIGNOFF OPEN (registers     signoff-11
-                                                             run and the checks that
-                                                             stop on it)
+verdict                          SIGNOFF PASS, also with     SIGNOFF OPEN (registers     signoff-11,
+                                 --release                   run and the checks that     release-2.0-11
+                                                             stop on it); FAIL with
+                                                             --release on those
 ===============================  ==========================  ==========================  =====================
 
 A next grade would need the partition's reset and the top's crossing of the L moved first. A register of the

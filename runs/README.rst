@@ -114,12 +114,15 @@ signoff-10      1.3 both     make signoff on a clean clone of 063c339, lock in f
                              PASS at both (30 and 32 checks), every own check of 1.3 passes, layouts byte for byte
 top-1.2-10      1.2 both     make signoff-1.2 on the build of signoff-10: exit 0 in 4,462 s, SIGNOFF PASS at both
                              levels (31 and 33 checks), record within 2%, every own check of 1.2 passes
+erased-slack-11 1.3 top      --only slack on the 1.3 top (the project's build, 1.x byte for byte as before): setup
+                             +0.309 ns; resp_rdata[8] +0.412 ns against +0.222 ns in the hand-off timing
 grade-01..05    2.0          whole and partial runs of the 2.0 builds on the way (grade-150.rst)
 signoff-11      2.0 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of 3bf0daa, lock in force: 82 min,
                              partition SIGNOFF PASS (30 checks), top SIGNOFF OPEN (27 passed, the registers run
                              and the checks it stops open); own checks pass but the SDC check (137.5 MHz period)
 own-checks-11   2.0 both     make r20-own-checks on the build of signoff-11 at 73c0ebc: all pass
-release-2.0-11  2.0 both     --release runs on the build of signoff-11 (release-2.0.rst)
+release-2.0-11  2.0 both     --release on the build of signoff-11: partition SIGNOFF PASS (31 checks, record within
+                             2%); top SIGNOFF FAIL on its open items alone (28 passed, record within 2%)
 ==============  ===========  =======================================================================================
 
 Records:

@@ -162,6 +162,18 @@ in the project's build and in signoff-10's), the clock-to-output arcs of the out
 in the fast view, 1.176 to 2.532 ns in the typical one and 1.922 to 4.114 ns in the slow one (cell_rise tables
 of the rising_edge arcs, read from the Liberty files).
 
+erased-slack-11
+---------------
+
+``signoff run signoff/markhor_idm_erased_irq.toml --only slack`` on a build of 8dd38b0's 1.x layouts (byte for
+byte those of signoff-10) gave setup +0.309 ns and hold +0.056 ns as before. Its setup report names the read of
+STATUS bit 8 into u_ring_core.resp_rdata[8] at +0.412 ns, where the hand-off timing gives +0.222 ns and the own
+flat timing +0.240 ns. Timed by the project's timer on the sign-off run's extracted wires the path keeps
++0.240 ns: the launch clock is 0.017 ns later and the data path 0.19 ns longer than at the sign-off, with every
+stage 2 to 8% slower on the same wires. The difference is the timer's delay calculation, not the extraction
+(integration notes, Hand-off timing against the sign-off's).
+
+
 Summary from the README of release 1.3
 --------------------------------------
 

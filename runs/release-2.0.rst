@@ -141,3 +141,30 @@ release-2.0-11
 
 ``signoff run ... --release`` on the build of signoff-11, after 73c0ebc (the faults' runs and the narrowed
 pending rows), with the rows of signoff-11 in runs/signoff.csv:
+
+idm_channel_150mhz, 6 min 57 s (reports/idm_channel_150mhz_release-2.0-11.txt)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS idm_channel_150mhz: 31 passed; not applicable: rebuilt, levels, faults
+
+markhor_idm_150mhz, 34 min 32 s (reports/markhor_idm_150mhz_release-2.0-11.txt)::
+
+    FAIL  faults       7 of 10 items passed, 144 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL markhor_idm_150mhz (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim, faults; not applicable: rebuilt
+
+The release bars allow no open item, so the top's open items fail there: the registers run and the checks that
+stop on it, and the three faults that only that run catches. The five faults that now name the runs that catch
+them pass, as do the two of noise_step. Every other check passes, the record among them: the run's figures lie
+within 2% of signoff-11's.
+
+Hand-off and CI
+---------------
+
+On the build of signoff-11, ``make handoff`` gave 2.0's views (50 files, both spare-cell lists among them, the
+functional constraints at 6.6666 ns) and ``make handoff-1.3`` 1.3's (51 files, as in handoff-10), each with
+exit 0 and no layout rebuilt. ``.ci/run`` on a clean clone of c6124ec with a bare PATH and no HOME gave
+``ci: 21 passed, 0 failed`` in 18.5 minutes.
+
+Not run for this release: ``make signoff-1.3``, ``signoff-1.2``, ``signoff-1.1`` and ``signoff-1.0``, whose
+layouts in signoff-11's build equal signoff-10's byte for byte (sha256 of every 1.x DEF and GDS).

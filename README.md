@@ -55,9 +55,9 @@ The same case with one cycle more between its periods passes at 6.6666 ns on the
 | static IR, EM | 2.0% / 1.0%, 3% in all; DC limits | 0.157%, 0.462%, 0.619% in all; no layer over its limit | signoff-11 |
 | spares | 1.2's rule, at placement | 27 and 31 clusters, inputs tied, lists in the hand-off | own floorplan check, signoff-11 |
 | scan | 19 chains, every hop | 4 and 19 chains pass | own scan shift, signoff-11 |
-| function | 1.3's bench, ten faults, mutants, coverage | partition: 6 runs, mutants 96.7% / 90%, coverage 99.5% / 99.4%; top: 15 of 16 bench items, the registers run open; 7 of 10 faults caught, 3 open; gatesim, coverage, mutants open on that run | signoff-11 |
+| function | 1.3's bench, ten faults, mutants, coverage | partition: 6 runs, mutants 96.7% / 90%, coverage 99.5% / 99.4%; top: 15 of 16 bench items, the registers run open; 7 of 10 faults caught (release-2.0-11), 3 open; gatesim, coverage, mutants open on that run | signoff-11 |
 | power, workload at typ | 111.2 mW (1.3 scaled) | 111.66 mW (partition 21.46 mW each) | signoff-11 |
-| SIGNOFF | PASS at both levels, whole and --release | partition PASS (whole); top OPEN; --release in the record | signoff-11, release-2.0-11 |
+| SIGNOFF | PASS at both levels, whole and --release | partition PASS, whole and --release; top OPEN whole, FAIL with --release on the same open items | signoff-11, release-2.0-11 |
 
 
 ## Using the repository
