@@ -2,9 +2,8 @@
 """Bit 6's W1C sweep of the registers case at a given clock period, on a copy of 1.3's sources.
 
 The registers case steps its writes across the erased decision by spacing the sweep's periods one core cycle
-short of a whole number of ring-cycle pairs. That holds at 7.2727 ns (11 core cycles to two ring cycles), but at
-6.6666 ns two ring cycles are exactly 12 core cycles and 516 is 43 times 12, so every write meets its decision at
-the same offset. This check copies the sources, sets the sweep's spacing in the case generator (ERASED_SPACING),
+short of a whole number of ring-cycle pairs: 11 core cycles at 7.2727 ns and 12 at 6.6666 ns. A spacing of 516
+(43 times 12) meets every decision at the same offset at 6.6666 ns, and 527 steps at both periods. This check copies the sources, sets the sweep's spacing in the case generator (ERASED_SPACING),
 makes the cases again, runs the bench's registers test at the period given in the simulator, and passes only on
 BENCH PASS with a sweep that found bit 6 both set and clear.
 

@@ -141,8 +141,7 @@ reason = "release 2.0 places and routes the top again from the RTL inside releas
 
 # Faults of release 1.1's lost-block logic and of release 1.3's period_erased logic, each planted in the
 # sources of the build (tests/faults; the lost-block faults as carried onto 1.3's sources). Each names the run
-# that catches it at 6.6666 ns: the registers run fails without any fault at this period (pending list), and
-# five of the faults that name it at 137.5 MHz fail the workload, decoder or core_reset run as well (signoff-11).
+# that catches it at 6.6666 ns.
 [[fault]]
 patch = "tests/faults/release-2.0/lost_w1c_wins.patch"
 fails = "bench:run/test=registers"

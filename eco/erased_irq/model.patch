@@ -25,7 +25,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +# Release 1.3: STATUS and IRQ_MASK bit 6, period_erased. The section follows release 1.1's part of the registers
 +# case after a core reset of its own, and its sweep takes the timing of release 1.1's.
 +ERASED_SWEEP = 22
-+ERASED_SPACING = 516
++ERASED_SPACING = 527
 +
 +
 +def erased_registers(b, after, sweep_offset):
@@ -81,8 +81,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +    b.read(lost_slot(strobes[8], 0), IRQ_MASK)
 +
 +    # Sweep: W1C writes of bits 0 and 6 around the decision of each period. With a limit of 0 every erased
-+    # period is a forced commit, so one decision sets both bits. The periods are 516 cycles apart, one less than
-+    # a multiple of the 11 core cycles of two ring cycles, so the ring edge that carries each write falls about
++    # period is a forced commit, so one decision sets both bits. The periods are 527 cycles apart, one less than
++    # a multiple of two ring cycles at both grades (11 and 12 core cycles), so the ring edge of each write falls about
 +    # one core cycle later against its decision than the one before, and within a few periods the writes meet
 +    # the event at every offset of a ring cycle. The read after each write must find both bits set or both clear.
 +    gap = strobes[-1] + LOST_PERIOD
