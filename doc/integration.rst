@@ -98,7 +98,8 @@ its clock-trunk report. The target fails, and names the file, if any of them is 
 The corners are those of the kit's cells: slow at 1.08 V and 125 C, typ at 1.20 V and 25 C, and fast at 1.32 V
 and -40 C (the SRAMs' fast view is at -55 C). The wires of every corner come from one extraction with the kit's
 nominal rules, whose capacitance is scaled by 1.12 at slow, 1.0 at typ and 0.88 at fast, with the resistance
-left nominal. The modes are func (clk at 137.5 MHz) and shift (scan shift at 25 MHz).
+left nominal. The modes are func, with clk at 137.5 MHz (7.2727 ns) in releases 1.0 to 1.3 and at 150 MHz
+(6.6666 ns) in release 2.0, and shift (scan shift at 25 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +277,21 @@ straps of the southern band also on the east edge, 54 pin shapes of VDD and 53 o
 pins, and the block's grid carries the current from there to the partitions, which are joined from TopMetal2
 and draw four fifths of it.
 
-The workload run of the testbench (129 us of clk at 137.5 MHz) gives 101.7 mW at the typical corner
-(signoff-05), an average of 85 mA from VDD at 1.2 V. The four partitions take 78.3 mW of it, 19.56 mW each. The peak current was not measured: the sign-off's power is an
-average over the run, and no analysis over time was made.
+The table gives the delivered release's figures. Power is the average over the testbench's workload run at the
+typical corner, and the current is that power drawn from VDD at 1.2 V. The static IR drop is measured with the
+supplies ideal at the pins.
 
-Static IR drop is shared out as 2.0% inside a partition and 1.0% at the block's own level. The measured drops
-are 0.132% in the partition and 0.421% at the block level (signoff-05), 0.553% together, with the supplies ideal at the pins. The requirement is 3% in all
-from the block's pins down, so the chip grid's own drop to the pins comes on top and is the chip's to budget.
+=======  ===========  ==========  ===============  ==========================  ==========
+release  power of     current     power of each    static IR drop, partition   run
+         the block    from VDD    partition        / block level / together
+=======  ===========  ==========  ===============  ==========================  ==========
+2.0      111.66 mW    93 mA       21.46 mW         0.157% / 0.462% / 0.619%    signoff-11
+=======  ===========  ==========  ===============  ==========================  ==========
+
+The peak current was not measured, because the sign-off's power is an average over the run and no analysis over
+time was made. Static IR drop is shared out as 2.0% inside a partition and 1.0% at the block's own level. The
+requirement is 3% in all from the block's pins down, so the chip grid's own drop to the pins comes on top and
+is the chip's to budget.
 
 Routing over the block
 ----------------------
@@ -294,18 +303,18 @@ free. Chip nets reach the block only at its signal pins, which lie on Metal2 to 
 Clocks and resets
 -----------------
 
-clk is 137.5 MHz in function and 25 MHz in scan shift. ring_clk is 25 MHz and asynchronous to clk. Both
-resets are active low, asserted asynchronously and released synchronously inside the block, and each must be
-held for at least 200 ns. A reset of either domain alone is safe at any time (see the specification's table of
-resets). In test mode (test_mode = 1) the reset synchronizers are bypassed.
+clk is 137.5 MHz (7.2727 ns) in function in releases 1.0 to 1.3 and 150 MHz (6.6666 ns) in release 2.0, and
+25 MHz in scan shift. ring_clk is 25 MHz and asynchronous to clk. Both resets are active low, asserted
+asynchronously and released synchronously inside the block, and each must be held for at least 200 ns. A reset
+of either domain alone is safe at any time (see the specification's table of resets). In test mode
+(test_mode = 1) the reset synchronizers are bypassed.
 
 The chip's clock tree must allow for the block's insertion delay from its clock pins to its registers. The
 table gives the mean arrival at the block's own registers, which the port budgets count from, and the
-largest distance of a port register from that mean, as the sign-off measured them in the functional mode
-(signoff-05). The partitions' flops arrive within the same window: their clk pins are reached 1.12 ns (slow)
-and 0.50 ns (fast) after the block's clk pin, and each partition adds 1.27, 0.82 and 0.55 ns at slow, typ and
-fast. Across all registers of a clock the spread is 0.17 ns at the block's level and 0.25 ns inside a
-partition at the slow corner (own clock report).
+largest distance of a port register from that mean, as the sign-off measured them in the functional mode of
+release 1.0 (signoff-05). In that release the partitions' flops arrive within the same window: their clk pins
+are reached 1.12 ns (slow) and 0.50 ns (fast) after the block's clk pin, and each partition adds 1.27, 0.82
+and 0.55 ns at slow, typ and fast.
 
 =========  ===================  ==================  =======================  ======================
 corner     clk mean arrival     clk port skew       ring_clk mean arrival    ring_clk port skew
@@ -314,6 +323,11 @@ slow       2.611 ns             0.079 ns            0.844 ns                 0.0
 typ        1.690 ns             0.067 ns            0.543 ns                 0.005 ns
 fast       1.164 ns             0.062 ns            0.374 ns                 0.004 ns
 =========  ===================  ==================  =======================  ======================
+
+Release 2.0 was placed and routed again, and its arrivals are not in its run records, so its timing models
+(min_clock_tree_path and max_clock_tree_path) are the reference for its insertion delay. Across all flops of
+clk the spread in release 2.0 is 0.187 ns at the block's level and 0.192 ns inside a partition at the slow
+corner (own clock report, signoff-11).
 
 Test
 ----

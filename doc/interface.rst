@@ -11,7 +11,8 @@ Top-level ports
 =====================================  ======  =====  =========================================================
 port                                   dir     edge   meaning
 =====================================  ======  =====  =========================================================
-clk                                    in      north  core clock, 137.5 MHz
+clk                                    in      north  core clock, 137.5 MHz in releases 1.0 to 1.3 and 150 MHz
+                                                      (6.6666 ns) in release 2.0
 rst_n                                  in      north  core reset, active low, asynchronous assertion
 test_mode                              in      north  1 bypasses the reset synchronizers
 scan_en                                in      north  1 shifts the scan chains and opens every clock gate
@@ -84,9 +85,10 @@ Contract with the transmit sequencer
 
 period_strobe is high for one cycle in the cycle in which chip 0 of a period is at the smpN pins, and
 period_number gives that period's number, the sequencer's period count modulo 16. Its two low bits are the
-Hadamard row. Strobes come at least 512 cycles apart. A longer gap (between frames, say) is allowed. A shorter
-one is outside the contract: the cut period gives no magnitudes and the design's behaviour is then unspecified
-until the next core reset.
+Hadamard row. Each strobe's number is the previous strobe's plus one, modulo 16, and only the first strobe after
+a core reset may carry any number. period_number is read only in the strobe's cycle. Strobes come at least 512
+cycles apart. A longer gap (between frames, say) is allowed. A shorter one is outside the contract: the cut
+period gives no magnitudes and the design's behaviour is then unspecified until the next core reset.
 
 slot_valid is a one-cycle pulse with the new slot in slot_index. The sequencer applies it at a period boundary
 of its own choosing.
@@ -95,10 +97,11 @@ Contract with the range compressor
 ----------------------------------
 
 The profile of period q carries rp_period = q on every bin. Profiles are sent in period order, each as 256 bins
-in bin order, the last with rp_last. A profile starts after chip 511 of its period has been at the sample pins,
-and its last bin is offered within eight periods of its period's end. Bins may come at any rate up to one per
-cycle. A steady source of one bin every two cycles keeps the full throughput, and so does any source that
-completes each profile within its own 512-cycle period on average.
+in bin order, the last with rp_last. Every profile ends with rp_last, and one cut without it is outside the
+contract. A profile starts after chip 511 of its period has been at the sample pins, and its last bin is
+offered within eight periods of its period's end. Bins may come at any rate up to one per cycle. A steady
+source of one bin every two cycles keeps the full throughput, and so does any source that completes each
+profile within its own 512-cycle period on average.
 
 Pairing is by number, not by order, which keeps block alignment through a reset of the core alone. A profile
 whose period started before the core left reset, that is more than eight periods old when its first bin is
@@ -130,8 +133,10 @@ byte     request (host to node)                  response (node to host)
 
 NODE_ID is 0x4D. A frame whose byte 0 has bit 7 set, or another node number, is forwarded unchanged, each byte
 one ring_clk cycle after it arrived. A request to this node is consumed, and the response goes out as seven
-consecutive bytes once the access is finished. The host keeps one request outstanding on the ring at a time;
-a byte that arrives while the node sends a response is outside the contract.
+consecutive bytes once the access is finished. The node performs the access between the request's byte 5 and
+the response's byte 0, which comes within five ring_clk cycles of byte 6 unless a SLOT_DATA access waits. The
+host keeps one request outstanding on the ring at a time; a byte that arrives while the node sends a response
+is outside the contract.
 
 =======  ============================================================================
 status   meaning
@@ -177,7 +182,8 @@ address  name              type   reset        fields
 0x0E     PERIOD_COUNT      RO     0x00000000   31:0 decided periods since reset, saturating
 0x0F     ERASE_LATENCY     RO     0x00000000   7:0 last period's erasure latency, 15:8 largest since reset
 0x10+N   RP_ERRORSN        RW     0x00000000   7:0 dropped profiles, 15:8 length errors, channel N, saturating;
-                                               any write clears both
+                                               any write clears both. The two counts of one profile may change
+                                               a cycle apart.
 0x14     FLOOR_MEAN_A      RO     0x00000000   20:0 committed M of code A
 0x15     FLOOR_MEAN_B      RO     0x00000000   20:0 committed M of code B
 0x16     PEAK_A            RO     0x00000000   20:0 peak P of the last decided period, 28:24 its k

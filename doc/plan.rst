@@ -10,9 +10,10 @@ then decodes its Hadamard-4 block of four periods with the erased periods zeroed
 streams the result to the Doppler block. A scheduler keeps interference counts for 256 candidate transmit slots
 and tells the transmit sequencer when to hop.
 
-The block is built on IHP SG13G2 for an AEC-Q100 Grade 1 part and signed off at 137.5 MHz at the slow corner
-(1.08 V, 125 C). Ports, registers and the contracts with the neighbouring blocks are in the interface document
-(markhor-idm interface). This document gives the behaviour, the arithmetic and the physical plan.
+The block is built on IHP SG13G2 for an AEC-Q100 Grade 1 part and closed at the slow corner (1.08 V, 125 C)
+with clk at 137.5 MHz in releases 1.0 to 1.3 and at 150 MHz in release 2.0. Ports, registers and the contracts
+with the neighbouring blocks are in the interface document (markhor-idm interface). This document gives the
+behaviour, the arithmetic and the physical plan.
 
 Levels, clocks and modes
 ------------------------
@@ -22,7 +23,8 @@ item               name            notes
 =================  ==============  =========================================================================
 top level          markhor_idm     L-shaped, four partitions and one single-port 256x32 SRAM
 partition          idm_channel     hardened once, placed four times as u_chan0 to u_chan3
-core clock         clk             137.5 MHz (7.2727 ns) in func, 25 MHz (40 ns) in shift
+core clock         clk             137.5 MHz (7.2727 ns) in func in releases 1.0 to 1.3 and 150 MHz
+                                   (6.6666 ns) in func in release 2.0, 25 MHz (40 ns) in shift
 ring clock         ring_clk        25 MHz (40 ns) in both modes, asynchronous to clk
 modes              func, shift     shift holds scan_en and test_mode at 1
 core reset         rst_n           active low, asserted asynchronously, released through a synchronizer
@@ -63,7 +65,10 @@ rst_n alone          All core logic, the four partitions included, returns to it
                      the core is in reset. After release the scheduler SRAM is cleared (256 cycles) before any
                      increment, scan or ring access to it is granted. The ring node keeps forwarding frames and
                      answers its own frames with the not-ready status while it sees the core in reset. An access
-                     in flight when the core reset arrives is answered not-ready.
+                     is in flight from the request's byte 5 until the core performs it. A core reset that the
+                     ring node sees in that time gives the not-ready status (0x01), and the access is not
+                     performed. An access performed before the reset is answered 0x00 (a read with the data
+                     from before the reset), and the reset clears what it wrote.
 ring_rst_n alone     The ring node returns to its reset state, and ring_irq is 0 until the masked status has
                      come through the ring domain's synchronizer again after the release. An access in
                      flight is aborted with no answer.
@@ -88,8 +93,10 @@ resets are low.
 The clocks may be stopped while a reset is asserted, provided they run again for at least 200 ns before the
 release. Every register that the reset clears takes its reset value at the assertion, with no clock edge, so
 rp*_ready, dec*_valid, slot_valid and ring_out_valid are low from then on. After a release of rst_n in func mode
-rp*_ready stays low for the first three clk edges (two in the synchronizer and one that raises the ready flop).
-In test mode it rises at the first edge.
+rp*_ready rises at the fourth clk edge: two edges in the synchronizer, one in the release stage that lets the top
+and the four partitions leave reset together, and one that raises the ready flop. In test mode it rises at the
+first edge. A period_strobe counts from the fourth clk edge after the release (the second in test mode), at the
+top and in the partitions alike, and an earlier one is ignored.
 
 Partition idm_channel
 ---------------------
@@ -161,8 +168,9 @@ Range-profile store
 
 Each range profile is 256 bins of 16-bit I (rp_data[31:16]) and Q (rp_data[15:0]), with the 4-bit number of
 the period whose chips it came from in rp_period. Bins arrive in order, one per accepted transfer, and the bin
-count restarts after every rp_last. The profile of period q is written into SRAM q mod 4 (one SRAM per Hadamard
-row), at the bin's address.
+count restarts after every rp_last. Every profile ends with rp_last, and one cut without it is outside the
+contract, because the next profile's bins would continue its count. The profile of period q is written into
+SRAM q mod 4 (one SRAM per Hadamard row), at the bin's address.
 
 Period ages count from period_number. At each period_start the channel records the period's number as the
 current period cp and marks that number as seen since reset. The age of period q is (cp - q) mod 16.
@@ -213,8 +221,8 @@ through a registered output buffer: dec_data[31:16] is y for I and dec_data[15:0
 bin 255 of transmitter 3.
 
 A block with at least one stored profile gives all its 1,024 words. A block all of whose rows are absent gives
-no words, and the decoder moves to the next block. The rows are judged bin by bin, so a profile cut short by a
-reset upstream, or ended early by rp_last, still lets its block finish.
+no words, and the decoder moves to the next block. The rows are judged bin by bin, so a profile ended early by
+rp_last still lets its block finish.
 
 Once every row of a block is written and dec_ready stays high, the words leave at one per cycle, including the
 last words of the previous block still in the output slice.
@@ -222,9 +230,11 @@ last words of the previous block still in the output slice.
 Flow control: a write of bin b into SRAM m for a later block waits, with rp_ready low, until the decoder has
 read bin b of the block whose data SRAM m holds, or has finished that block. The same address is never read
 and written in one cycle, because the SRAM has no collision handling. The decoder reads bin b as soon as every
-row's copy of bin b is written, so with a steady source of one bin every two cycles (256 bins in 512 cycles)
-the reads stay ahead of the next block's writes. Throughput is 1,024 words per 2,048-cycle block: each block
-needs 256 reads and 1,024 output cycles, and up to 1,024 writes arrive per block.
+row's copy of bin b is written, but its reads run at one bin per four cycles, bound by the output. With a
+steady source of one bin every two cycles (256 bins in 512 cycles) the next block's writes of its last bins
+catch up with those reads, so the source waits about two cycles per block, at most two at a time. No profile
+is dropped, and throughput stays at 1,024 words per 2,048-cycle block: each block needs 256 reads and 1,024
+output cycles, and up to 1,024 writes arrive per block.
 
 Top markhor_idm
 ---------------
@@ -267,11 +277,12 @@ A period commits when it is not erased, when it is a warm-up period, or when it 
 a floor clear, the next WARMUP periods (FLOOR_CFG) are warm-up periods: they commit and raise no erasure. A run
 of erased periods that did not commit is counted. When a period is erased while that count has reached LIMIT
 (FLOOR_CFG, 8 by default), it commits anyway, the count restarts, FORCED_COUNT is incremented and STATUS.forced
-is set. A clean period restarts the count. So a step in the noise level can hold the floor, and every output,
-in erasure for at most LIMIT periods at a time.
+is set. A clean period restarts the count. So a step in the noise level can keep the floor from updating for at
+most LIMIT erased periods, and the next erased period commits, though it is still erased.
 
 A floor clear (CTRL.floor_clear) sets both codes' committed floor to zero, reloads the warm-up count and
-restarts the erased-run count, at the start of the next lag stream.
+restarts the erased-run count, at the start of the next lag stream, so that lag stream's period is the first
+warm-up period.
 
 Peak and decision
 ~~~~~~~~~~~~~~~~~
@@ -924,7 +935,7 @@ reset recovery                  2, -0.092 ns        0 (4 at the tree,      synth
 correlator, register to         9, -0.161 ns        0                      synthesis at 6.6666 ns
 register
 profile store (Hadamard,        7, -0.173 ns        2, -0.584 ns           repair at detailed placement
-scale)                                             (hadamard sum_q)
+scale)                                              (hadamard sum_q)
 register file read, bit 8       2, -0.384 ns        0                      the layout of 2.0 (1.3's detour
 (resp_rdata)                                                               through cluster c25 is gone)
 detector                        16, -0.359 ns       0                      synthesis at 6.6666 ns
@@ -1005,7 +1016,8 @@ path that sets setup             rst_n into the Hadamard     decoded data of u_c
                                  stage's capture_use[2]      into u_dec_slice0 across
                                  (recovery)                  the L
 period that the slack implies    6.455 ns (154.9 MHz)        6.424 ns (155.7 MHz)        signoff-11
-flat timing of the top           setup +0.303 ns, hold +0.085 ns at the fast corner      own checks, signoff-11
+flat timing of the top           (in the top's figure)       setup +0.303 ns, hold       own checks, signoff-11
+                                                             +0.085 ns (fast corner)
 static IR drop                   0.157% of 2.0%              0.462% of 1.0%              signoff-11
 power, workload at typ           21.46 mW                    111.66 mW (1.3 scaled:      signoff-11
                                                              111.19 mW)

@@ -34,96 +34,96 @@ grade-150       markhor_idm  8      final (2.0)     +0.257     0         +0.085 
 
 Sign-off and check runs:
 
-==============  ===========  =======================================================================================
-run             level        result
-==============  ===========  =======================================================================================
-signoff-01      idm_channel  whole run on route-02: 26 checks pass, FAIL on mutants (16 of 30), structure, record
-topsignoff-01   markhor_idm  layout and timing groups on route-03: all 13 pass, setup +0.322 ns, hold +0.069 ns
-flat-01         both         func and shift, slow and fast: between registers setup +0.372 ns, hold +0.043 ns
-ir-01           markhor_idm  parasitics and ir on route-03, without the partitions' power: drop 0.418%; own EM worst 0.61
-bench-02        markhor_idm  bench, mutants and coverage: 12 runs pass, 26 of 30 and 19 of 20, 100% lines and branches
-signoff-02      idm_channel  whole run on route-03: SIGNOFF OPEN, 27 checks pass, mutants 17 of 30 (open)
-bench-03        both         partition bench (6 runs) and mutants 28 of 30, 17 of 20; top unchanged at 26 and 19
-signoff-top-01  markhor_idm  whole run on route-03: SIGNOFF FAIL, 28 checks pass, ir fails (1.005% of 1.0%), levels open
-ir-02           markhor_idm  ir alone on route-04: 0.239%, with the partitions given no power (not a sign-off figure)
-bench-04        both         mutant draws after the RTL freeze: top 26 of 30, 20 of 20; partition 29 of 30, 18 of 20
-signoff-03      idm_channel  whole run on route-05, bench before the partition's tests: SIGNOFF PASS, 28 checks
-signoff-04      idm_channel  whole run on route-05 with the final bench: SIGNOFF PASS, 28 checks
-signoff-top-02  markhor_idm  whole run on an earlier build of route-05: SIGNOFF FAIL, electrical (slew 0.906 ns)
-signoff-top-03  markhor_idm  whole run on a later build, stopped after electrical failed (slew 1.007 ns)
-signoff-top-04  markhor_idm  whole run on route-05 after signoff-04: SIGNOFF PASS, 30 checks
-checks-02       both         own checks on route-05: all pass but the clock report (partition skew 0.318 ns)
-release-01      both         release runs on route-05: SIGNOFF PASS, 29 checks (partition) and 31 (top), record
-                             within 2% of runs/signoff.csv
-try-06          both         slack and electrical on the route-06 layouts: partition pass; top FAIL on slew (1.07 ns)
-                             before the ECO stage for the limits, pass after it (setup +0.297 ns, hold +0.037 ns)
-                             and +0.081 ns after the ECO stage for shift hold
-signoff-05      both         make signoff on a clean clone of 1923df6: SIGNOFF PASS at both levels (29 and 30
-                             checks), every own check passes
-checks-03       both         own checks of signoff-05: all pass, partition flop skew 0.253 ns
-release-1.0     both         release runs on the build of signoff-05: SIGNOFF PASS, 30 checks (partition) and 31
-                             (top), record within 2%
-eco-try         markhor_idm  first ECO layouts of 1.1: equiv FAIL on lost_block and resp_rdata[4] (inexact reuse),
-                             then equiv, frozen, rebuilt, slack, electrical, clocks pass after exact reuse
-signoff-06      all          make signoff on a clean clone of 9c843fc: partition and 1.1 top SIGNOFF PASS (29 and
-                             32 checks), 1.0 top FAIL only on routing, drc and lvs ended by a stray SIGTERM; every own
-                             check of 1.0 and 1.1 passes
-top-1.0-rerun   markhor_idm  whole run of 1.0's top on the signoff-06 build: not ended at landing, 20 checks passed
-                             (routing and lvs among them), no verdict
-release-1.1     1.1 top      release run on the build of signoff-06: SIGNOFF PASS, 33 checks, record within 2%
-spares-try      1.2 both     frozen and other groups on the first 1.2 layouts: frozen fails on the spare flops
-                             alone (clock_tree, logic), goals and faults (5 of 5) pass
-spares-whole    idm_channel  whole run of the 1.2 partition on the working build: 29 checks pass, frozen open
-                             (tool rows), record not yet written
-signoff-07      all          make signoff on a clean clone of c833282: SIGNOFF OPEN at both 1.2 levels (28 and
-                             29 checks pass), frozen open on the spare flops alone (tool rows), top setup +0.294 ns,
-                             hold +0.056 ns; own checks of 1.2: trunk report, scan shift and SDC check fail, then
-                             all but the trunk report pass after 6f76eff on the same build
-release-1.2     1.2 both     release runs on the build of signoff-07: SIGNOFF FAIL at both on the frozen items
-                             (no open item allowed), top levels too; 29 and 30 checks pass, record within 2%
-top-1.0-07      1.0 both     make signoff-1.0 on the build of signoff-07: SIGNOFF PASS at both levels (29 and
-                             30 checks), own checks pass but the corrected trunk report
-metal-trial-03  idm_channel  metal-only trial on the 1.2 partition (cluster c09): routed clean, timing kept, frozen
-                             FAIL on layer/Metal1 alone (new Via1 cuts counted under Metal1)
-metal-trial-04  idm_channel  the same trial with Via1 landings checked by its stage and the supply layers held:
-                             frozen (10 of 10), routing and antenna pass
-signoff-08      all          make signoff on a clean clone of fc22732 (feeds under the trunk rule): SIGNOFF OPEN at
-                             both 1.2 levels (28 and 29 checks pass), frozen open on the spare flops alone (tool
-                             rows), top setup +0.309 ns, hold +0.056 ns; every own check of 1.2 passes
-release-1.2-08  1.2 both     release runs on the build of signoff-08: SIGNOFF FAIL at both on the frozen items
-                             alone (no open item allowed), top levels too; 29 and 30 checks pass, record within 2%
-top-1.1-08      1.1 both     make signoff-1.1 on the build of signoff-08: SIGNOFF PASS at both levels (29 and 32
-                             checks), own checks pass but the trunk report (the two feeds as released, pending)
-decap-windows-  1.2 both     local droop round the spare clusters before and after 1.2: decap lost 3.2 to 15.1% a
-01                           window (partition), droop up 2.9% at the median and 9.5% at worst (c05)
-signoff-09      1.2 both     whole runs of both 1.2 configurations with the spare flops under except, on a new build
-                             whose 1.2 layouts equal signoff-08's: SIGNOFF PASS at both levels (31 and 33 checks)
-top-1.3-09      1.3 top      whole run of the 1.3 top with --record: SIGNOFF PASS, 32 checks, 0 cells changed, 39
-                             nets rerouted; every own check of 1.3 passes on the same build
-release-1.3-09  1.3 top      release run of the 1.3 top on the build of top-1.3-09: SIGNOFF PASS, 33 checks, record
-                             within 2% (a first try stopped, its sources rewritten under it)
-release-1.2-09  1.2 both     release runs of both 1.2 configurations on the same build: SIGNOFF PASS at both levels
-                             (31 and 33 checks), record within 2%
-clean-1.3-a     1.3 both     make signoff on a clean clone of 7435b78: every layout built as before, 1.2 partition
-                             PASS; 1.3 top stopped, its patched sources and synthesis not made (fixed in 2c169b1)
-clean-1.3-b     1.3 both     make signoff on a clean clone of 2c169b1: SIGNOFF PASS at both (30 and 32 checks); own
-                             checks stopped at the SDC check (partition netlist link, fixed in 063c339), then pass
-handoff-10      all          make handoff, handoff-1.2, -1.1 and -1.0 on the clean-1.3-b build at 063c339: 51, 50,
-                             48 and 48 files, exit 0, every release's DEF and GDS unchanged
-signoff-10      1.3 both     make signoff on a clean clone of 063c339, lock in force: exit 0 in 5,159 s, SIGNOFF
-                             PASS at both (30 and 32 checks), every own check of 1.3 passes, layouts byte for byte
-top-1.2-10      1.2 both     make signoff-1.2 on the build of signoff-10: exit 0 in 4,462 s, SIGNOFF PASS at both
-                             levels (31 and 33 checks), record within 2%, every own check of 1.2 passes
-erased-slack-11 1.3 top      --only slack on the 1.3 top (the project's build, 1.x byte for byte as before): setup
-                             +0.309 ns; resp_rdata[8] +0.412 ns against +0.222 ns in the hand-off timing
-grade-01..05    2.0          whole and partial runs of the 2.0 builds on the way (grade-150.rst)
-signoff-11      2.0 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of 3bf0daa, lock in force: 82 min,
-                             partition SIGNOFF PASS (30 checks), top SIGNOFF OPEN (27 passed, the registers run
-                             and the checks it stops open); own checks pass but the SDC check (137.5 MHz period)
-own-checks-11   2.0 both     make r20-own-checks on the build of signoff-11 at 73c0ebc: all pass
-release-2.0-11  2.0 both     --release on the build of signoff-11: partition SIGNOFF PASS (31 checks, record within
-                             2%); top SIGNOFF FAIL on its open items alone (28 passed, record within 2%)
-==============  ===========  =======================================================================================
+===============  ===========  =======================================================================================
+run              level        result
+===============  ===========  =======================================================================================
+signoff-01       idm_channel  whole run on route-02: 26 checks pass, FAIL on mutants (16 of 30), structure, record
+topsignoff-01    markhor_idm  layout and timing groups on route-03: all 13 pass, setup +0.322 ns, hold +0.069 ns
+flat-01          both         func and shift, slow and fast: between registers setup +0.372 ns, hold +0.043 ns
+ir-01            markhor_idm  parasitics and ir on route-03, without the partitions' power: drop 0.418%; own EM worst 0.61
+bench-02         markhor_idm  bench, mutants and coverage: 12 runs pass, 26 of 30 and 19 of 20, 100% lines and branches
+signoff-02       idm_channel  whole run on route-03: SIGNOFF OPEN, 27 checks pass, mutants 17 of 30 (open)
+bench-03         both         partition bench (6 runs) and mutants 28 of 30, 17 of 20; top unchanged at 26 and 19
+signoff-top-01   markhor_idm  whole run on route-03: SIGNOFF FAIL, 28 checks pass, ir fails (1.005% of 1.0%), levels open
+ir-02            markhor_idm  ir alone on route-04: 0.239%, with the partitions given no power (not a sign-off figure)
+bench-04         both         mutant draws after the RTL freeze: top 26 of 30, 20 of 20; partition 29 of 30, 18 of 20
+signoff-03       idm_channel  whole run on route-05, bench before the partition's tests: SIGNOFF PASS, 28 checks
+signoff-04       idm_channel  whole run on route-05 with the final bench: SIGNOFF PASS, 28 checks
+signoff-top-02   markhor_idm  whole run on an earlier build of route-05: SIGNOFF FAIL, electrical (slew 0.906 ns)
+signoff-top-03   markhor_idm  whole run on a later build, stopped after electrical failed (slew 1.007 ns)
+signoff-top-04   markhor_idm  whole run on route-05 after signoff-04: SIGNOFF PASS, 30 checks
+checks-02        both         own checks on route-05: all pass but the clock report (partition skew 0.318 ns)
+release-01       both         release runs on route-05: SIGNOFF PASS, 29 checks (partition) and 31 (top), record
+                              within 2% of runs/signoff.csv
+try-06           both         slack and electrical on the route-06 layouts: partition pass; top FAIL on slew (1.07 ns)
+                              before the ECO stage for the limits, pass after it (setup +0.297 ns, hold +0.037 ns)
+                              and +0.081 ns after the ECO stage for shift hold
+signoff-05       both         make signoff on a clean clone of 1923df6: SIGNOFF PASS at both levels (29 and 30
+                              checks), every own check passes
+checks-03        both         own checks of signoff-05: all pass, partition flop skew 0.253 ns
+release-1.0      both         release runs on the build of signoff-05: SIGNOFF PASS, 30 checks (partition) and 31
+                              (top), record within 2%
+eco-try          markhor_idm  first ECO layouts of 1.1: equiv FAIL on lost_block and resp_rdata[4] (inexact reuse),
+                              then equiv, frozen, rebuilt, slack, electrical, clocks pass after exact reuse
+signoff-06       all          make signoff on a clean clone of 9c843fc: partition and 1.1 top SIGNOFF PASS (29 and
+                              32 checks), 1.0 top FAIL only on routing, drc and lvs ended by a stray SIGTERM; every own
+                              check of 1.0 and 1.1 passes
+top-1.0-rerun    markhor_idm  whole run of 1.0's top on the signoff-06 build: not ended at landing, 20 checks passed
+                              (routing and lvs among them), no verdict
+release-1.1      1.1 top      release run on the build of signoff-06: SIGNOFF PASS, 33 checks, record within 2%
+spares-try       1.2 both     frozen and other groups on the first 1.2 layouts: frozen fails on the spare flops
+                              alone (clock_tree, logic), goals and faults (5 of 5) pass
+spares-whole     idm_channel  whole run of the 1.2 partition on the working build: 29 checks pass, frozen open
+                              (tool rows), record not yet written
+signoff-07       all          make signoff on a clean clone of c833282: SIGNOFF OPEN at both 1.2 levels (28 and
+                              29 checks pass), frozen open on the spare flops alone (tool rows), top setup +0.294 ns,
+                              hold +0.056 ns; own checks of 1.2: trunk report, scan shift and SDC check fail, then
+                              all but the trunk report pass after 6f76eff on the same build
+release-1.2      1.2 both     release runs on the build of signoff-07: SIGNOFF FAIL at both on the frozen items
+                              (no open item allowed), top levels too; 29 and 30 checks pass, record within 2%
+top-1.0-07       1.0 both     make signoff-1.0 on the build of signoff-07: SIGNOFF PASS at both levels (29 and
+                              30 checks), own checks pass but the corrected trunk report
+metal-trial-03   idm_channel  metal-only trial on the 1.2 partition (cluster c09): routed clean, timing kept, frozen
+                              FAIL on layer/Metal1 alone (new Via1 cuts counted under Metal1)
+metal-trial-04   idm_channel  the same trial with Via1 landings checked by its stage and the supply layers held:
+                              frozen (10 of 10), routing and antenna pass
+signoff-08       all          make signoff on a clean clone of fc22732 (feeds under the trunk rule): SIGNOFF OPEN at
+                              both 1.2 levels (28 and 29 checks pass), frozen open on the spare flops alone (tool
+                              rows), top setup +0.309 ns, hold +0.056 ns; every own check of 1.2 passes
+release-1.2-08   1.2 both     release runs on the build of signoff-08: SIGNOFF FAIL at both on the frozen items
+                              alone (no open item allowed), top levels too; 29 and 30 checks pass, record within 2%
+top-1.1-08       1.1 both     make signoff-1.1 on the build of signoff-08: SIGNOFF PASS at both levels (29 and 32
+                              checks), own checks pass but the trunk report (the two feeds as released, pending)
+decap-windows-   1.2 both     local droop round the spare clusters before and after 1.2: decap lost 3.2 to 15.1% a
+01                            window (partition), droop up 2.9% at the median and 9.5% at worst (c05)
+signoff-09       1.2 both     whole runs of both 1.2 configurations with the spare flops under except, on a new build
+                              whose 1.2 layouts equal signoff-08's: SIGNOFF PASS at both levels (31 and 33 checks)
+top-1.3-09       1.3 top      whole run of the 1.3 top with --record: SIGNOFF PASS, 32 checks, 0 cells changed, 39
+                              nets rerouted; every own check of 1.3 passes on the same build
+release-1.3-09   1.3 top      release run of the 1.3 top on the build of top-1.3-09: SIGNOFF PASS, 33 checks, record
+                              within 2% (a first try stopped, its sources rewritten under it)
+release-1.2-09   1.2 both     release runs of both 1.2 configurations on the same build: SIGNOFF PASS at both levels
+                              (31 and 33 checks), record within 2%
+clean-1.3-a      1.3 both     make signoff on a clean clone of 7435b78: every layout built as before, 1.2 partition
+                              PASS; 1.3 top stopped, its patched sources and synthesis not made (fixed in 2c169b1)
+clean-1.3-b      1.3 both     make signoff on a clean clone of 2c169b1: SIGNOFF PASS at both (30 and 32 checks); own
+                              checks stopped at the SDC check (partition netlist link, fixed in 063c339), then pass
+handoff-10       all          make handoff, handoff-1.2, -1.1 and -1.0 on the clean-1.3-b build at 063c339: 51, 50,
+                              48 and 48 files, exit 0, every release's DEF and GDS unchanged
+signoff-10       1.3 both     make signoff on a clean clone of 063c339, lock in force: exit 0 in 5,159 s, SIGNOFF
+                              PASS at both (30 and 32 checks), every own check of 1.3 passes, layouts byte for byte
+top-1.2-10       1.2 both     make signoff-1.2 on the build of signoff-10: exit 0 in 4,462 s, SIGNOFF PASS at both
+                              levels (31 and 33 checks), record within 2%, every own check of 1.2 passes
+erased-slack-11  1.3 top      --only slack on the 1.3 top (the project's build, 1.x byte for byte as before): setup
+                              +0.309 ns; resp_rdata[8] +0.412 ns against +0.222 ns in the hand-off timing
+grade-01..05     2.0          whole and partial runs of the 2.0 builds on the way (grade-150.rst)
+signoff-11       2.0 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of 3bf0daa, lock in force: 82 min,
+                              partition SIGNOFF PASS (30 checks), top SIGNOFF OPEN (27 passed, the registers run
+                              and the checks it stops open); own checks pass but the SDC check (137.5 MHz period)
+own-checks-11    2.0 both     make r20-own-checks on the build of signoff-11 at 73c0ebc: all pass
+release-2.0-11   2.0 both     --release on the build of signoff-11: partition SIGNOFF PASS (31 checks, record within
+                              2%); top SIGNOFF FAIL on its open items alone (28 passed, record within 2%)
+===============  ===========  =======================================================================================
 
 Records:
 

@@ -50,7 +50,7 @@ trunk report, partition:   a clock buffer beside its driver (the profile   trunk
 trunk report, top: 28      the flow takes a partition's clk pin for a      feeds routed again under the  0 failed after the routed
 failed (feeds of the       sink, as 1.0's did                              rule, as 1.2's ECO; again     repair as well
 partitions, 1 jog)                                                         after the routed repairs
-hold +0.010 ns at sign-   scan_in[2] into a scan input behind a clock     partition's routed hold       sign-off hold +0.099 ns on
+hold +0.010 ns at sign-    scan_in[2] into a scan input behind a clock     partition's routed hold       sign-off hold +0.099 ns on
 off (grade-03)             gate; 0.04 ns kept on the flow's wires          repair keeps 0.08 ns          the build of fc73e4b
 top setup -0.213 ns in     3 mm wires through buf_2 chains lose most from  routed setup repair to 0.5    +0.165 ns, then +0.257 ns
 the hand-off timing        the flow's wires to the sign-off's              ns on the flow's wires        with the cut resistances
@@ -67,7 +67,7 @@ Runs
 ========  ==========  ===========================================================================================
 run       commit      result
 ========  ==========  ===========================================================================================
-grade-01  (before    whole run of idm_channel_150mhz on the first build, 24 spare clusters: 26 passed; bench,
+grade-01  (before     whole run of idm_channel_150mhz on the first build, 24 spare clusters: 26 passed; bench,
           f7c5fc8)    coverage, mutants and gatesim fail on the registers run, record has no row; setup +0.364
                       ns, hold +0.058 ns
 grade-02  9274118     the partition's six bench runs: 30 passed, record fails (no row); setup +0.357 ns, hold

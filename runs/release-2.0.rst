@@ -40,23 +40,23 @@ another run (erased_status_bit and erased_sticky by workload, lost_irq_mask and 
 erased_ring_reset by core_reset); their entries now name those runs (73c0ebc). The other three
 (lost_w1c_wins, lost_irq_sync, erased_w1c_wins) are caught only by the registers run and stay open.
 
-=====================================  ===================  ===================  =============================
-figure                                 idm_channel          markhor_idm          1.3 (signoff-10)
-=====================================  ===================  ===================  =============================
-setup, slow corner                     +0.211 ns            +0.243 ns            +0.337 / +0.309 ns at 7.2727
-worst path                             rst_n into           u_chan0/dec_data[17]
+=====================================  ===================  ====================  =============================
+figure                                 idm_channel          markhor_idm           1.3 (signoff-10)
+=====================================  ===================  ====================  =============================
+setup, slow corner                     +0.211 ns            +0.243 ns             +0.337 / +0.309 ns at 7.2727
+worst path                             rst_n into           u_chan0/dec_data[17] 
                                        u_hadamard.          into u_dec_slice0.
                                        capture_use[2]       out_data[18]
                                        (recovery)
 register setup                         +0.549 ns            +0.243 ns
-hold, fast corner                      +0.099 ns            +0.099 ns            +0.061 / +0.056 ns
+hold, fast corner                      +0.099 ns            +0.099 ns             +0.061 / +0.056 ns
 clock skew (sign-off)                  0.192 ns             0.187 ns
-static IR drop                         0.157%               0.462% (VDD)         0.553% in all at 137.5 MHz
-power, workload at typ                 21.46 mW             111.66 mW            19.57 / 101.92 mW
+static IR drop                         0.157%               0.462% (VDD)          0.553% in all at 137.5 MHz
+power, workload at typ                 21.46 mW             111.66 mW             19.57 / 101.92 mW
 cells placed                           18,178               20,590
 utilization                            53.1%                46.9% (sign-off)
 DRC, LVS, routing, antenna             pass                 pass
-=====================================  ===================  ===================  =============================
+=====================================  ===================  ====================  =============================
 
 Power against 1.3 scaled to 150 MHz (101.92 mW x 150 / 137.5 = 111.19 mW): the top draws 111.66 mW, 0.47 mW
 (0.4%) more. Its own cells draw 111.66 - 4 x 21.46 = 25.8 mW against 23.64 x 1.091 = 25.8 mW scaled, and each
