@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Carries the lost-block faults of release 1.1 onto the sources of release 1.3, for release 2.0's faults check.
+"""Carries the planted faults of earlier releases onto the sources of a later one, for its faults check.
 
-Each fault of tests/faults/lost_*.patch changes a few lines of 1.1's patched sources in one hunk. The hunk's
-lines are found in 1.3's patched source (the file that make erased-source writes), with their context or, where
-1.3 changed the context, as the changed lines alone, or, for a one-line change whose line 1.3 itself changed, as
-the changed part of that line, the same change is made there, and the result is written as
-a patch of its own, with the fault's description, into tests/faults/release-2.0/. Lines that are not found
-exactly once fail the run.
+Each fault of tests/faults/lost_*.patch (on 1.1's patched sources) and erased_*.patch (on 1.3's) changes a few
+lines in one or more hunks. Each hunk's lines are found in the later release's patched source, with their context or,
+where that release changed the context, as the changed lines alone, or, for a one-line change whose line it
+changed itself, as the changed part of that line, the same change is made there, and the result is written as
+a patch of its own, with the fault's description, into the folder given. Lines that are not found exactly once
+fail the run. Release 2.0 (on 1.3's sources) carries the lost-block faults; release 2.1 carries all ten.
 
-    carry_faults.py --source build/release-1.3/markhor_idm/src --out tests/faults/release-2.0 [--check]
+    carry_faults.py --release 1.3 --source build/release-1.3/markhor_idm/src --out tests/faults/release-2.0 [--check]
+    carry_faults.py --release 2.1 --source build/release-2.1/src --out tests/faults/release-2.1 [--check]
 """
 import argparse
 import difflib
@@ -17,36 +18,29 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FAULTS = ["lost_w1c_wins", "lost_block_check", "lost_run_endless", "lost_irq_sync", "lost_irq_mask"]
-OLD = "build/release-1.1/markhor_idm/src/"
-NEW = "build/release-1.3/markhor_idm/src/"
+LOST = ["lost_w1c_wins", "lost_block_check", "lost_run_endless", "lost_irq_sync", "lost_irq_mask"]
+ERASED = ["erased_w1c_wins", "erased_irq_mask", "erased_status_bit", "erased_sticky", "erased_ring_reset"]
+ORIGIN = {"lost": "build/release-1.1/markhor_idm/src/", "erased": "build/release-1.3/markhor_idm/src/"}
+RELEASES = {"1.3": ("build/release-1.3/markhor_idm/src/", LOST), "2.1": ("build/release-2.1/src/", LOST + ERASED)}
 
 
-def carry(name, source):
-    text = (ROOT / "tests" / "faults" / (name + ".patch")).read_text()
-    head, _, body = text.partition("--- a/")
-    path = re.match(re.escape(OLD) + r"(\S+)", body).group(1)
-    hunk = body.split("\n@@")[1].split("\n", 1)[1].splitlines()
-    if "\n@@" in body.split("\n@@", 2)[-1] and body.count("\n@@") > 1:
-        sys.exit("faults: %s has more than one hunk" % name)
+def apply_hunk(name, path, original, hunk):
+    """The file's lines with one hunk's change made where its lines are found once."""
     old = [line[1:] for line in hunk if line[:1] in " -"]
     new = [line[1:] for line in hunk if line[:1] in " +"]
     marks = [i for i, line in enumerate(hunk) if line[:1] in "-+"]
     core = hunk[marks[0]:marks[-1] + 1]
     old_core = [line[1:] for line in core if line[:1] in " -"]
     new_core = [line[1:] for line in core if line[:1] in " +"]
-    original = (source / path).read_text().splitlines(keepends=True)
     lines = [line.rstrip("\n") for line in original]
-    changed = None
     for before, after in ((old, new), (old_core, new_core)):
         found = [i for i in range(len(lines) - len(before) + 1) if lines[i:i + len(before)] == before]
         if len(found) == 1:
             i = found[0]
-            changed = original[:i] + [line + "\n" for line in after] + original[i + len(before):]
-            break
+            return original[:i] + [line + "\n" for line in after] + original[i + len(before):]
     removed = [line[1:] for line in core if line[:1] == "-"]
     added = [line[1:] for line in core if line[:1] == "+"]
-    if changed is None and len(removed) == 1 and len(added) == 1:
+    if len(removed) == 1 and len(added) == 1:
         a, b = removed[0], added[0]
         start = 0
         while start < min(len(a), len(b)) and a[start] == b[start]:
@@ -59,22 +53,40 @@ def carry(name, source):
         if part and len(found) == 1:
             changed = list(original)
             changed[found[0]] = original[found[0]].replace(part, replacement)
-    if changed is None:
-        sys.exit("faults: %s: the changed lines are not found once in %s" % (name, path))
-    diff = difflib.unified_diff(original, changed, "a/" + NEW + path, "b/" + NEW + path, n=3)
-    header = head.rstrip("\n") + "\nCarried onto release 1.3's sources by scripts/carry_faults.py from tests/faults/%s.patch.\n" % name
+            return changed
+    sys.exit("faults: %s: the changed lines are not found once in %s" % (name, path))
+
+
+def carry(name, source, release):
+    new_root = RELEASES[release][0]
+    old_root = ORIGIN[name.split("_")[0]]
+    text = (ROOT / "tests" / "faults" / (name + ".patch")).read_text()
+    head, _, body = text.partition("--- a/")
+    diff = []
+    for part in ("--- a/" + body).split("\n--- a/")[0:]:
+        part = part if part.startswith("--- a/") else "--- a/" + part
+        path = re.match(r"--- a/" + re.escape(old_root) + r"(\S+)", part).group(1)
+        hunks = [chunk.split("\n", 1)[1].splitlines() for chunk in part.split("\n@@")[1:]]
+        original = (source / path).read_text().splitlines(keepends=True)
+        changed = original
+        for hunk in hunks:
+            changed = apply_hunk(name, path, changed, hunk)
+        diff += difflib.unified_diff(original, changed, "a/" + new_root + path, "b/" + new_root + path, n=3)
+    header = head.rstrip("\n") + "\nCarried onto release %s's sources by scripts/carry_faults.py from tests/faults/%s.patch.\n" % (
+        release, name)
     return header + "".join(diff)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--release", required=True, choices=sorted(RELEASES))
     parser.add_argument("--source", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
     status = 0
-    for name in FAULTS:
-        text = carry(name, args.source)
+    for name in RELEASES[args.release][1]:
+        text = carry(name, args.source, args.release)
         target = args.out / (name + ".patch")
         if args.check:
             if not target.exists() or target.read_text() != text:
