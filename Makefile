@@ -146,7 +146,7 @@ $(FINAL).gds: $(call stamped,$(FINAL).def flow/merge_gds.py)
 # The report is kept when it fails; the stamp marks a pass.
 trunk-report: $(STAMPS)/trunk-report.pass
 
-$(STAMPS)/trunk-report.pass: $(call stamped,$(FINAL).odb scripts/trunk_report.tcl scripts/clock_feeds.tcl $(LAYOUT_INPUTS))
+$(STAMPS)/trunk-report.pass: $(call stamped,$(FINAL).odb scripts/trunk_report.tcl scripts/trunk_rules.tcl scripts/clock_feeds.tcl $(LAYOUT_INPUTS))
 	@mkdir -p $(REPORTS)
 	TRUNK_INPUT=$(FINAL).odb TRUNK_REPORT=$(REPORTS)/trunk_report.txt \
 	  $(call layout,scripts/trunk_report.tcl,$(LOGS)/trunk_report.log) > /dev/null; \
@@ -317,7 +317,7 @@ scan-shift: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
 	$(call gate_check,scan_shift) $(SCAN_RECORDS) $(SCAN_SHIFT_SPARES)
 
 xprop: $(if $(filter-out final,$(GATE_STAGE)),gate-netlist)
-	$(call gate_check,xprop) $(if $(XPROP_REPLACE),--replace $(XPROP_REPLACE))
+	$(call gate_check,xprop) $(if $(XPROP_REPLACE),--replace $(XPROP_REPLACE)) $(if $(XPROP_DESIGN),--design $(XPROP_DESIGN))
 
 # The top's own stages
 -include flow/markhor_idm.mk
@@ -348,11 +348,12 @@ include eco/erased_irq/erased_irq.mk
 # check) and the metal-only change on 1.2's top, then a whole run of the sign-off command
 # on each level of the release named (the partition first, because the top's levels check reads its verdict)
 # and that release's own checks. Every step runs even when an earlier one failed, and make fails at the end if
-# any did. make signoff builds release 2.0 as well, both levels at 150 MHz from 1.3's sources, and signs it off;
-# make signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases on the same build.
+# any did. make signoff builds release 2.1 as well, both levels at 150 MHz from its patched sources, and signs it
+# off; make signoff-2.0, signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases,
+# signoff-2.0 building its own layouts first.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 build-releases
+.PHONY: signoff signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 build-releases
 
 build-releases:
 	@status=0; \
@@ -383,6 +384,9 @@ exit $$status
 endef
 
 signoff:
+	$(call signoff_release,idm_channel_stale_profiles markhor_idm_stale_profiles,r21-checks stale-runs-on-1.3,r21-final r21-views)
+
+signoff-2.0:
 	$(call signoff_release,idm_channel_150mhz markhor_idm_150mhz,r20-checks,r20-final r20-views)
 
 signoff-1.3:
@@ -504,14 +508,25 @@ handoff-1.3: spares-timing-reports spares-lists erased-timing-reports erased-lis
 	$(call gather,$(RELEASE_13)/$(TOP_LEVEL)/reports/spare_cells.txt $(ERASED_MASK_LIST),$(BUILD_ROOT)/views-1.3/reports) \
 	exit $$status
 
-# Release 2.0 hands over both levels of its own build root with their spare-cell lists.
-handoff: r20-views r20-timing-reports r20-lists
+# Releases 2.1 and 2.0 hand over both levels of their own build roots with their spare-cell lists. The hand-off
+# of 2.1 stops when a level's trunk report fails. Those of the released layouts, 1.0 to 2.0, hand over each
+# level's trunk report as it stands, failed or not (the pending list gives their misses).
+define grade_handoff
+$(call handoff_gather,$(1),$(1),$(2))
+@status=0; \
+$(call gather,$(1)/idm_channel/reports/spare_cells.txt,$(2)/idm_channel/reports) \
+$(call gather,$(1)/$(TOP_LEVEL)/reports/spare_cells.txt,$(2)/reports) \
+exit $$status
+endef
+
+.PHONY: handoff-2.0
+
+handoff: r21-views r21-timing-reports r21-lists r21-trunk-reports
+	$(call grade_handoff,$(RELEASE_21),$(BUILD_ROOT)/views)
+
+handoff-2.0: r20-views r20-timing-reports r20-lists
 	-$(MAKE) --no-print-directory r20-trunk-reports
-	$(call handoff_gather,$(R20),$(R20),$(BUILD_ROOT)/views)
-	@status=0; \
-	$(call gather,$(R20)/idm_channel/reports/spare_cells.txt,$(BUILD_ROOT)/views/idm_channel/reports) \
-	$(call gather,$(R20)/$(TOP_LEVEL)/reports/spare_cells.txt,$(BUILD_ROOT)/views/reports) \
-	exit $$status
+	$(call grade_handoff,$(R20),$(BUILD_ROOT)/views-2.0)
 
 # Pictures of the run records
 # Both levels' placed and routed pictures, scaled down with ImageMagick into runs/.
@@ -524,5 +539,6 @@ run-pictures:
 	convert $(BUILD_ROOT)/markhor_idm/placed.png -resize 900x runs/markhor_idm_placed.png
 	convert $(BUILD_ROOT)/markhor_idm/routed.png -resize 900x runs/markhor_idm_routed.png
 
-# Release 2.0, the 150 MHz speed grade
+# Release 2.0, the 150 MHz speed grade, and release 2.1, its range-profile age mend
 include flow/grade_150mhz/grade.mk
+include eco/stale_profiles/stale_profiles.mk

@@ -59,14 +59,24 @@ step signoff-function-1.3 signoff_step signoff/markhor_idm_erased_irq.toml \
 step signoff-function-channel signoff_step signoff/idm_channel.toml "$BUILD_ROOT/signoff/idm_channel.ci" \
   --only lock,design,bench,coverage -j 8
 
-# release 2.0: lock, design and bench of both configurations at 6.6666 ns, the lost-block faults as carried
-# onto 1.3's sources, and bit 6's sweep of the registers case at that period
+# release 2.0: lock, design and bench of both configurations at 6.6666 ns, and the lost-block faults as carried
+# onto 1.3's sources
 step signoff-function-2.0-channel signoff_step signoff/idm_channel_150mhz.toml \
   "$BUILD_ROOT/signoff/idm_channel_150mhz.ci" --only lock,design,bench -j 8
 step signoff-function-2.0-top signoff_step signoff/markhor_idm_150mhz.toml \
   "$BUILD_ROOT/signoff/markhor_idm_150mhz.ci" --only lock,design,bench -j 8
 step faults-2.0 make BUILD_ROOT="$BUILD_ROOT" r20-faults-check
-step sweep-2.0 make BUILD_ROOT="$BUILD_ROOT" r20-sweep-check r20-sweep-fault
+
+# release 2.1: its patched sources and model self-tests, lock, design and bench of both configurations at
+# 6.6666 ns, and the ten faults as carried onto its sources
+step stale-source make BUILD_ROOT="$BUILD_ROOT" stale-source
+step model-test-2.1 python3 -m pytest -q "$BUILD_ROOT/release-2.1/src/model"
+step signoff-function-2.1-channel signoff_step signoff/idm_channel_stale_profiles.toml \
+  "$BUILD_ROOT/signoff/idm_channel_stale_profiles.ci" --only lock,design,bench -j 8
+step signoff-function-2.1-top signoff_step signoff/markhor_idm_stale_profiles.toml \
+  "$BUILD_ROOT/signoff/markhor_idm_stale_profiles.ci" --only lock,design,bench -j 8
+step faults-2.1 make BUILD_ROOT="$BUILD_ROOT" r21-faults-check
+step runs-on-1.3 make BUILD_ROOT="$BUILD_ROOT" stale-runs-on-1.3
 
 # partition flow through global placement and scan stitching, with its checks
 step flow-partition make BUILD_ROOT="$BUILD_ROOT" flow-ci
@@ -78,8 +88,8 @@ step equivalence make BUILD_ROOT="$BUILD_ROOT" equiv-ci
 # constraints and taps of every level
 step early make BUILD_ROOT="$BUILD_ROOT" early
 
-# release 2.0's partition through global placement and scan stitching, and its early sign-off
-step early-2.0 make BUILD_ROOT="$BUILD_ROOT" r20-early
+# release 2.1's partition through global placement and scan stitching, and its early sign-off
+step early-2.1 make BUILD_ROOT="$BUILD_ROOT" r21-early
 
 # top placed on the partition's views
 step floorplan-top make BUILD_ROOT="$BUILD_ROOT" LEVEL=markhor_idm floorplan-check

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes design.json (markhor_idm), designs/idm_channel.json, release 1.1's designs/markhor_idm_lost_blocks.json
-and release 2.0's designs/idm_channel_150mhz.json and designs/markhor_idm_150mhz.json from the RTL's module
+"""Writes design.json (markhor_idm), designs/idm_channel.json, release 1.1's designs/markhor_idm_lost_blocks.json,
+release 2.0's designs/idm_channel_150mhz.json and designs/markhor_idm_150mhz.json and release 2.1's
+designs/idm_channel_stale_profiles.json and designs/markhor_idm_stale_profiles.json from the RTL's module
 hierarchy."""
 import json
 import re
@@ -17,6 +18,10 @@ BENCH_RUNS = ["+test=workload", "+test=lag_sweep", "+test=core_reset", "+test=ri
               "+test=resets_together", "+test=noise_step", "+test=scheduler", "+test=stalls",
               "+test=registers", "+test=decoder", "+test=threshold", "+test=burst"]
 BENCH_SECONDS = 40
+
+# Release 2.1's runs of a Doppler output held low for 20 periods, and its RTL patch
+STALE_RUNS = ["+test=long_hold", "+test=late_edge"]
+STALE_RTL_PATCH = "eco/stale_profiles/rtl.patch"
 
 # The partition is judged by the runs that drive its correlator and profile store hardest. The others add little
 # there and would lengthen its gate-level simulations.
@@ -150,6 +155,29 @@ def main():
     })
     (ROOT / "designs" / "markhor_idm_150mhz.json").write_text(json.dumps(top_20, indent=2) + "\n")
     (ROOT / "designs" / "idm_channel_150mhz.json").write_text(json.dumps(channel_20, indent=2) + "\n")
+
+    # Release 2.1, the range-profile age mend of 2.0: both levels on the patched copy of 2.1's sources that make
+    # stale-source writes, with the top's new range-profile slice. The two runs of long Doppler holds go into
+    # the partition's list, since the top's holds the twelve runs that the sign-off allows.
+    patched = "build/release-2.1/src/"
+    added = sorted(set(re.findall(r"^\+\+\+ b/(rtl/\S+\.sv)", (ROOT / STALE_RTL_PATCH).read_text(), re.M))
+                   - set(top_files))
+    bench = dict(top["bench"], files=[patched + f for f in BENCH_FILES], data=[patched + "tests/cases"])
+    top_21 = dict(top_20)
+    top_21.update({
+        "files": [patched + f for f in top_files + added],
+        "bench": bench,
+        "model": patched + "model/idm_model.py",
+    })
+    channel_21 = dict(channel_20)
+    channel_21.update({
+        "files": [patched + f for f in channel_files],
+        "bench": dict(bench, files=[patched + f for f in rest + added if f != "rtl/idm_pkg.sv"] + bench["files"],
+                      instance="dut.u_chan0", plusargs=CHANNEL_RUNS + STALE_RUNS),
+        "model": patched + "model/idm_model.py",
+    })
+    (ROOT / "designs" / "markhor_idm_stale_profiles.json").write_text(json.dumps(top_21, indent=2) + "\n")
+    (ROOT / "designs" / "idm_channel_stale_profiles.json").write_text(json.dumps(channel_21, indent=2) + "\n")
     return 0
 
 

@@ -29,13 +29,13 @@ def need(path):
     return path.resolve()
 
 
-def design_file(level):
+def design_file(level, path=None):
     own = ROOT / "designs" / f"{level}.json"
-    return json.loads(need(own if own.exists() else ROOT / "design.json").read_text())
+    return json.loads(need(Path(path) if path else own if own.exists() else ROOT / "design.json").read_text())
 
 
-def rtl_files(level):
-    design = design_file(level)
+def rtl_files(level, path=None):
+    design = design_file(level, path)
     if design["top"] != level:
         raise CannotRun(f"the design file of {level} names the top {design['top']}")
     return [need(ROOT / name) for name in design["files"]]

@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--partition-netlist")
     parser.add_argument("--replace", nargs="*", default=[],
                         help="RTL files that stand in for the design's own of the same name")
+    parser.add_argument("--design", help="design file whose RTL files are the level's, in place of its own")
     parser.add_argument("--run", required=True, type=Path)
     parser.add_argument("--simulate", required=True, help="command of one run, with {top} and {files}")
     parser.add_argument("--timeout", type=float, default=600)
@@ -60,12 +61,13 @@ def main():
         try:
             if view == "rtl":
                 replacements = {Path(name).name: gate_sim.need(name) for name in args.replace}
-                design = gate_sim.rtl_files(args.level)
+                design = gate_sim.rtl_files(args.level, args.design)
                 unused = set(replacements) - {path.name for path in design}
                 if unused:
                     raise gate_sim.CannotRun(f"no RTL file of {args.level} is named {', '.join(sorted(unused))}")
                 design = [replacements.get(path.name, path) for path in design]
-                source = "RTL" + "".join(f", {name} from {path}" for name, path in replacements.items())
+                source = "RTL" + (f" of {args.design}" if args.design else "") + "".join(
+                    f", {name} from {path}" for name, path in replacements.items())
             else:
                 design = gate_sim.netlist_files(args.level, args.netlist, args.partition_netlist)
                 source = args.netlist

@@ -1,4 +1,4 @@
-# Routed repair of a level of release 2.0, then its clock feeds and trunks under the trunk rule again
+# Routed repair of a level of releases 2.0 and 2.1, then its clock feeds and trunks under the trunk rule again
 #
 # The repairs of the routed layout route the nets that they touch again, and their neighbours with them. The
 # router narrowed the feed of u_chan3 there anew in the first 2.0 builds (four patches at minimum width after
@@ -21,4 +21,9 @@ if {[info exists ECO_SETUP_MARGIN]} {
 lassign [clock_nets] trunk leaf
 set feeds [route_feeds_under_rule $leaf $BUILD/reports/eco_feeds_drc.rpt]
 widen_trunks $trunk $feeds
+
+# From release 2.1 on, the trunks' patches and spacing as well
+if {[info exists ::env(TRUNK_REPAIR)]} {
+    source flow/grade_150mhz/trunk_repair.tcl
+}
 save_stage eco

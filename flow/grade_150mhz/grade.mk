@@ -5,10 +5,23 @@
 # released layouts, from the frames in that folder; the spare clusters are put in at detailed placement. Every
 # other stage is the level's own script.
 
-R20 := $(BUILD_ROOT)/release-2.0
+# The grade's flow builds release 2.0 from 1.3's sources. Release 2.1 runs the same rules in a make of its
+# own with GRADE_RELEASE, GRADE_SOURCE and the lists below set to its patched sources and settings
+# (eco/stale_profiles/stale_profiles.mk).
+GRADE_RELEASE ?= 2.0
+GRADE_SOURCE ?= $(ERASED_SRC)
+GRADE_RTL_FILES ?= $(ERASED_RTL_FILES)
+GRADE_REPLACED ?= $(ERASED_REPLACED)
+GRADE_XPROP_DESIGNS ?=
+GRADE_CONFIGS ?= idm_channel_150mhz markhor_idm_150mhz
+GRADE_FAULTS ?= tests/faults/release-2.0
+GRADE_FAULTS_FROM ?= 1.3
+GRADE_FLOW_FILES ?=
+GRADE_ENV ?=
+R20 := $(BUILD_ROOT)/release-$(GRADE_RELEASE)
 GRADE_150 := flow/grade_150mhz
 R20_LEVELS := idm_channel markhor_idm
-R20_RTL_FILES = $(ERASED_RTL_FILES)
+R20_RTL_FILES = $(GRADE_RTL_FILES)
 
 r20_stamped = $(patsubst %,$(R20)/stamps/%.md5,$(1))
 
@@ -16,7 +29,7 @@ $(R20)/stamps/%.md5: %
 	@mkdir -p $(@D)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
-r20_env = LEVEL=$(1) BUILD=$(R20)/$(1) NETLIST=$(R20)/$(1)/synth/$(1).v GRADE_DIR=$(GRADE_150)
+r20_env = LEVEL=$(1) BUILD=$(R20)/$(1) NETLIST=$(R20)/$(1)/synth/$(1).v GRADE_DIR=$(GRADE_150) $(GRADE_ENV)
 
 # Inputs of every stage of a level: settings, frame, constraints and the tools' files
 R20_SDC_idm_channel := constraints/common.tcl constraints/idm_channel_150mhz.func.sdc constraints/idm_channel.shift.sdc
@@ -26,7 +39,7 @@ R20_PARTITION_VIEWS := $(addprefix $(R20)/idm_channel/views/,idm_channel.lef idm
 R20_VIEWS_idm_channel :=
 R20_VIEWS_markhor_idm := $(R20_PARTITION_VIEWS) flow/outline_top.tcl
 R20_INPUTS = flow/common.tcl flow/platform.tcl flow/$(1).tcl $(GRADE_150)/$(1).tcl $(GRADE_150)/$(1)_frame.tcl $(GRADE_150)/rc.tcl \
-             $(R20_SDC_$(1)) $(GRADE_TOOL_FILES) $(R20_VIEWS_$(1))
+             $(R20_SDC_$(1)) $(GRADE_TOOL_FILES) $(R20_VIEWS_$(1)) $(GRADE_FLOW_FILES)
 
 # Stage scripts that differ between the levels
 R20_MACROS_idm_channel := flow/macros.tcl
@@ -43,7 +56,7 @@ R20_TIMING_REPORTS = $(foreach level,$(R20_LEVELS),$(foreach mode,$(MODES),$(for
 # Synthesis
 # The partition's views come from its own routed layout, so the top is synthesized after it.
 define r20_level
-$(R20)/$(1)/synth/$(1).v: $(ERASED_SRC)/applied $$(call r20_stamped,$$(call R20_INPUTS,$(1)))
+$(R20)/$(1)/synth/$(1).v: $(GRADE_SOURCE)/applied $$(call r20_stamped,$$(call R20_INPUTS,$(1)))
 	@mkdir -p $$(@D) $(R20)/$(1)/logs $(R20)/$(1)/reports
 	$$(call r20_env,$(1)) DESIGN=$(1) RTL_FILES="$$(R20_RTL_FILES)" REPORTS=$(R20)/$(1)/reports \
 	  STAGES=$(R20)/$(1)/synth/stages $$(synthesize_grade) > $(R20)/$(1)/logs/synth.log 2>&1
@@ -98,7 +111,7 @@ $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(R20)/$(1)/reports/
 	  > /dev/null
 
 # Clock trunk report, kept when it fails; the stamp marks a pass
-$(R20)/$(1)/stamps/trunk-report.pass: $$(call r20_stamped,$(R20)/$(1)/final/$(1).odb scripts/trunk_report.tcl \
+$(R20)/$(1)/stamps/trunk-report.pass: $$(call r20_stamped,$(R20)/$(1)/final/$(1).odb scripts/trunk_report.tcl scripts/trunk_rules.tcl \
                                         scripts/clock_feeds.tcl $$(call R20_INPUTS,$(1)))
 	$$(call r20_env,$(1)) TRUNK_INPUT=$(R20)/$(1)/final/$(1).odb TRUNK_REPORT=$(R20)/$(1)/reports/trunk_report.txt \
 	  $$(call layout,scripts/trunk_report.tcl,$(R20)/$(1)/logs/trunk_report.log,,$(GRADE_HOOKS)) > /dev/null; \
@@ -182,13 +195,14 @@ r20-scan-shift: r20-final
 	done; \
 	exit $$status
 
-# The top's RTL is 1.3's, which stands in for the project's own files that its patches change; the partition's
-# files are the project's own.
-r20-xprop: r20-final erased-source
+# The release's patched RTL stands in for the project's own: for 2.0 the top's files that 1.3's patches change,
+# for 2.1 every file of its design files, which list the files that its patches add.
+grade_xprop_rtl = $(if $(GRADE_XPROP_DESIGNS),XPROP_DESIGN=designs/$(word $(1),$(GRADE_CONFIGS)).json,\
+  $(if $(filter 2,$(1)),XPROP_REPLACE="$(GRADE_REPLACED)"))
+r20-xprop: r20-final $(GRADE_SOURCE)/applied
 	@status=0; \
-	$(call release_20,idm_channel) GATE_RUN=$(R20)/gatesim/idm_channel xprop || status=1; \
-	$(call release_20,$(TOP_LEVEL)) GATE_RUN=$(R20)/gatesim/$(TOP_LEVEL) XPROP_REPLACE="$(ERASED_REPLACED)" xprop \
-	  || status=1; \
+	$(call release_20,idm_channel) GATE_RUN=$(R20)/gatesim/idm_channel $(call grade_xprop_rtl,1) xprop || status=1; \
+	$(call release_20,$(TOP_LEVEL)) GATE_RUN=$(R20)/gatesim/$(TOP_LEVEL) $(call grade_xprop_rtl,2) xprop || status=1; \
 	exit $$status
 
 # The constraint, clock, electromigration, IR-share and flat-timing checks and the squarer's proof on the 2.0
@@ -199,8 +213,8 @@ R20_SDC_DIR := $(R20)/constraints
 
 r20-signoff-root:
 	@mkdir -p $(R20_SIGNOFF_ROOT) $(R20_SDC_DIR)
-	@ln -sfn ../../signoff/idm_channel_150mhz $(R20_SIGNOFF_ROOT)/idm_channel
-	@ln -sfn ../../signoff/markhor_idm_150mhz $(R20_SIGNOFF_ROOT)/$(TOP_LEVEL)
+	@ln -sfn ../../signoff/$(word 1,$(GRADE_CONFIGS)) $(R20_SIGNOFF_ROOT)/idm_channel
+	@ln -sfn ../../signoff/$(word 2,$(GRADE_CONFIGS)) $(R20_SIGNOFF_ROOT)/$(TOP_LEVEL)
 	@for level in $(R20_LEVELS); do \
 	  ln -sfn $(CURDIR)/constraints/$${level}_150mhz.func.sdc $(R20_SDC_DIR)/$$level.func.sdc; \
 	  ln -sfn $(CURDIR)/constraints/$$level.shift.sdc $(R20_SDC_DIR)/$$level.shift.sdc; \
@@ -231,21 +245,22 @@ r20-frame-fault: build-releases
 	fi
 	@echo "frame fault: the check fails on the moved clk pin, as it must"
 
-r20-faults-check: erased-source
-	$(PYTHON) scripts/carry_faults.py --check --source $(ERASED_SRC) --out tests/faults/release-2.0
+r20-faults-check: $(GRADE_SOURCE)/applied
+	$(PYTHON) scripts/carry_faults.py --check --release $(GRADE_FAULTS_FROM) --source $(GRADE_SOURCE) --out $(GRADE_FAULTS)
 
 # Every own check of 2.0, each run even when one before failed
 r20-checks:
 	@status=0; \
-	for check in r20-frame-check r20-frame-fault r20-faults-check r20-trunk-reports r20-floorplan-check r20-floorplan-fault \
-	             r20-sweep-check r20-sweep-fault r20-scan-shift r20-xprop r20-own-checks r20-lists; do \
+	for check in r20-frame-check r20-frame-fault r20-faults-check r20-trunk-reports r20-trunk-fault r20-floorplan-check \
+	             r20-floorplan-fault r20-scan-shift r20-xprop r20-own-checks r20-lists; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-# Bit 6's sweep of the registers case at 6.6666 ns
-# The locked case's spacing of 516 cycles cannot sweep the write across the decision at this period, and
-# fails as the sign-off's bench does; a spacing of 517 sweeps it, and the same RTL must then pass.
+# Bit 6's sweep of the registers case at 6.6666 ns, with the case's periods a given number of cycles apart
+# A spacing of 516 cycles cannot sweep the write across the decision at this period and 517 sweeps it. The
+# locked case spaces them 527 cycles apart, which sweeps at both grades, so these targets are no longer among
+# the checks.
 R20_SWEEP := $(R20)/sweep
 sweep_check = $(PYTHON) scripts/sweep_check.py --source $(ERASED_SRC) --run $(R20_SWEEP)/$(1) --spacing $(1) \
   --period 6.6666 --simulate '$(simulate_bench)' --timeout $(SIM_TIMEOUT_S)
@@ -256,9 +271,9 @@ r20-sweep-check: erased-source
 
 r20-sweep-fault: erased-source
 	@if $(call sweep_check,516); then \
-	  echo "FAIL sweep fault: the locked spacing swept bit 6 at 6.6666 ns"; exit 1; \
+	  echo "FAIL sweep fault: a spacing of 516 cycles swept bit 6 at 6.6666 ns"; exit 1; \
 	fi
-	@echo "sweep fault: the locked spacing of 516 cycles fails at 6.6666 ns, as the sign-off's bench does"
+	@echo "sweep fault: a spacing of 516 cycles fails at 6.6666 ns, as it must"
 
 # The floorplan check on a copy of the routed top without two of its spare clusters: two clusters short is
 # beyond the one that the grade allows, and the spare rule must fail it.
@@ -278,6 +293,35 @@ r20-floorplan-fault: r20-final
 	  { echo "FAIL floorplan fault: the check failed, but not on the cluster count"; exit 1; }
 	@echo "floorplan fault: the check fails on a top two spare clusters short, as it must"
 
+# The trunk report on a copy of the routed partition with another net's wire 0.3 um beside a trunk wire: it must
+# fail, on that wire's spacing alone, and its other misses must be those of the layout as routed.
+R20_TRUNK_FAULT := $(R20_FAULT)/idm_channel
+.PHONY: r20-trunk-fault
+r20-trunk-fault: $(R20)/idm_channel/final/idm_channel.odb
+	@mkdir -p $(R20_TRUNK_FAULT)/logs $(R20_TRUNK_FAULT)/reports
+	$(call r20_env,idm_channel) TRUNK_INPUT=$< TRUNK_FAULT_OUTPUT=$(R20_TRUNK_FAULT)/trunk_spacing.odb \
+	  $(call layout,scripts/trunk_fault.tcl,$(R20_TRUNK_FAULT)/logs/trunk_fault.log,,$(GRADE_HOOKS)) > /dev/null
+	@grep "^trunk fault:" $(R20_TRUNK_FAULT)/logs/trunk_fault.log
+	@$(call r20_env,idm_channel) TRUNK_INPUT=$< TRUNK_REPORT=$(R20_TRUNK_FAULT)/reports/trunk_report_routed.txt \
+	  $(call layout,scripts/trunk_report.tcl,$(R20_TRUNK_FAULT)/logs/trunk_report_routed.log,,$(GRADE_HOOKS)) \
+	  > /dev/null || true
+	@test -s $(R20_TRUNK_FAULT)/reports/trunk_report_routed.txt
+	@if $(call r20_env,idm_channel) TRUNK_INPUT=$(R20_TRUNK_FAULT)/trunk_spacing.odb \
+	    TRUNK_REPORT=$(R20_TRUNK_FAULT)/reports/trunk_report.txt \
+	    $(call layout,scripts/trunk_report.tcl,$(R20_TRUNK_FAULT)/logs/trunk_report.log,,$(GRADE_HOOKS)) \
+	    > /dev/null; then \
+	  echo "FAIL trunk fault: the report passed a wire 0.3 um beside a trunk"; exit 1; \
+	fi
+	@tail -n 1 $(R20_TRUNK_FAULT)/reports/trunk_report.txt
+	@grep "FAIL spacing: .* to net trunk_spacing_fault," $(R20_TRUNK_FAULT)/reports/trunk_report.txt || \
+	  { echo "FAIL trunk fault: the report failed, but not on the added wire's spacing"; exit 1; }
+	@grep FAIL $(R20_TRUNK_FAULT)/reports/trunk_report_routed.txt | sort > $(R20_TRUNK_FAULT)/reports/routed_misses.txt || true
+	@grep FAIL $(R20_TRUNK_FAULT)/reports/trunk_report.txt | grep -v " to net trunk_spacing_fault," | sort \
+	  > $(R20_TRUNK_FAULT)/reports/other_misses.txt || true
+	@cmp -s $(R20_TRUNK_FAULT)/reports/routed_misses.txt $(R20_TRUNK_FAULT)/reports/other_misses.txt || \
+	  { echo "FAIL trunk fault: the report's other misses differ from those of the layout as routed"; exit 1; }
+	@echo "trunk fault: the report fails on the added wire's spacing alone, as it must"
+
 # Landing checks of 2.0: the partition's flow through global placement and scan stitching, and the early
 # sign-off of its constraints and taps on that placement
 .PHONY: r20-flow-ci r20-early
@@ -285,7 +329,7 @@ r20-flow-ci: $(R20)/idm_channel/scan_stitch.def
 
 r20-early: r20-flow-ci
 	@mkdir -p $(BUILD_ROOT)/signoff
-	$(call early_signoff,idm_channel_150mhz,$(R20)/idm_channel/scan_stitch.def)
+	$(call early_signoff,$(word 1,$(GRADE_CONFIGS)),$(R20)/idm_channel/scan_stitch.def)
 
 # Baseline of the grade: failing setup endpoints by class at the slow corner on the placed stages of each 2.0
 # level (ideal clocks before the tree, propagated after it) and on the routed layouts of 1.2's partition and
