@@ -35,7 +35,7 @@ $(STALE_SRC)/applied: $(ERASED_SRC)/applied $(patsubst %,$(STALE_STAMPS)/%.md5,$
 STALE_GRADE := GRADE_RELEASE=2.1 GRADE_SOURCE=$(STALE_SRC) GRADE_RTL_FILES="$(STALE_RTL_FILES)" \
   GRADE_XPROP_DESIGNS=1 \
   GRADE_CONFIGS="idm_channel_stale_profiles markhor_idm_stale_profiles" GRADE_FAULTS=tests/faults/release-2.1 GRADE_FAULTS_FROM=2.1 \
-  GRADE_FLOW_FILES="flow/grade_150mhz/trunk_repair.tcl scripts/trunk_rules.tcl" GRADE_ENV=TRUNK_REPAIR=1
+  GRADE_FLOW_FILES="flow/grade_150mhz/trunk_repair.tcl scripts/trunk_rules.tcl" GRADE_ENV="TRUNK_REPAIR=1 LIMITS_AFTER_SETUP=1"
 
 r21-%: stale-source
 	$(MAKE) --no-print-directory $(STALE_GRADE) r20-$*

@@ -16,6 +16,16 @@ source flow/grade_150mhz/trunk_widen.tcl
 # routed layout to that margin, and hold kept to ECO_HOLD_MARGIN.
 if {[info exists ECO_SETUP_MARGIN]} {
     repair_routed_setup $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN $RCX_RULES
+
+    # The setup repair sizes cells down where it can, and in the first 2.1 build it left six pins of the adder
+    # tree's inputs (a buf_1 on a 0.55 mm wire from u_chan3's mag_a[16] among them) at up to 0.84 ns on the
+    # flow's wires, 0.935 ns at the sign-off's slow corner, whose capacitance is 1.12 times the flow's. The
+    # routed repair's margin acts only once a pin is over the limit itself. From release 2.1 on, the limits are
+    # repaired again after the setup repair against the data limit of 0.9 ns divided by that scale.
+    if {[info exists ::env(LIMITS_AFTER_SETUP)]} {
+        set_max_transition [expr {0.9 / 1.12}] [current_design]
+        repair_routed_limits $ECO_SLEW_MARGIN $RCX_RULES
+    }
 }
 
 lassign [clock_nets] trunk leaf

@@ -293,6 +293,17 @@ r20-floorplan-fault: r20-final
 	  { echo "FAIL floorplan fault: the check failed, but not on the cluster count"; exit 1; }
 	@echo "floorplan fault: the check fails on a top two spare clusters short, as it must"
 
+# Pictures of both routed levels for the run records, scaled down with ImageMagick into runs/
+.PHONY: r20-pictures
+r20-pictures: r20-final
+	@status=0; \
+	for level in $(R20_LEVELS); do \
+	  $(call release_20,$$level) routed-picture || status=1; \
+	done; \
+	exit $$status
+	convert $(R20)/idm_channel/routed.png -resize 450x runs/idm_channel_$(GRADE_RELEASE)_routed.png
+	convert $(R20)/$(TOP_LEVEL)/routed.png -resize 900x runs/$(TOP_LEVEL)_$(GRADE_RELEASE)_routed.png
+
 # The trunk report on a copy of the routed partition with another net's wire 0.3 um beside a trunk wire: it must
 # fail, on that wire's spacing alone, and its other misses must be those of the layout as routed.
 R20_TRUNK_FAULT := $(R20_FAULT)/idm_channel

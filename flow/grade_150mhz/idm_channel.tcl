@@ -21,8 +21,8 @@ set SPARE_COUNT_TOLERANCE 1
 
 
 # Clock tree
-# The profile store's twelve clock gates bunch the roots of their branches, so every trunk cell keeps three
-# sites of room on each side (see the stage's note on trunk cells).
+# The profile store's clock gates (twelve in 2.0, thirteen in 2.1) bunch the roots of their branches, so every
+# trunk cell keeps three sites of room on each side (see the stage's note on trunk cells).
 set TRUNK_CELL_PADDING 3
 
 # Routed repair
