@@ -73,7 +73,8 @@
       "+test=decoder",
       "+test=burst",
       "+test=long_hold",
-      "+test=late_edge"
+      "+test=late_edge",
+      "+test=hold_past_32"
     ],
     "instance": "dut.u_chan0"
   },

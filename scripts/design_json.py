@@ -19,8 +19,8 @@ BENCH_RUNS = ["+test=workload", "+test=lag_sweep", "+test=core_reset", "+test=ri
               "+test=registers", "+test=decoder", "+test=threshold", "+test=burst"]
 BENCH_SECONDS = 40
 
-# Release 2.1's runs of a Doppler output held low for 20 periods, and its RTL patch
-STALE_RUNS = ["+test=long_hold", "+test=late_edge"]
+# Release 2.1's runs of a Doppler output held low for 20 and 36 periods, and its RTL patch
+STALE_RUNS = ["+test=long_hold", "+test=late_edge", "+test=hold_past_32"]
 STALE_RTL_PATCH = "eco/stale_profiles/rtl.patch"
 
 # The partition is judged by the runs that drive its correlator and profile store hardest. The others add little

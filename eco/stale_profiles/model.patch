@@ -18,7 +18,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      events.sort(key=lambda e: (e[0], e[1] not in (RESET_EVENT, RELEASE_EVENT)))
      events.append((case.end, END_EVENT, 0, 0, 0, 0))
      return [[cycle, kind << 24 | channel << 16 | argument, a, b] for cycle, kind, channel, argument, a, b in events]
-@@ -1088,6 +1091,85 @@
+@@ -1088,6 +1091,101 @@
      return b.case
  
  
@@ -53,19 +53,35 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return cycle
 +
 +
++def held_case(name, seed, lags, periods, count, end=HOLD_END):
++    b = Builder(name, seed, lags)
++    b.all_ready()
++    counts = list(range(count))
++    strobes = b.periods(FIRST_STROBE, counts, [])
++    age_profiles(b, strobes, counts, b.profile_pool(24))
++    b.ready(0, strobes[HOLD_START], False)
++    b.ready(0, strobes[HOLD_START + periods] + end, True)
++    b.case.end = drop_reads(b, strobes[-1] + PERIOD + DRAIN) + 300
++    return b.case
++
++
 +def long_hold(lags):
 +    """dec0_ready low for 20 periods. The first bin of period 5 goes in during period 26, so period 5 and the
 +    profiles behind it are dropped until the compressor is back within eight periods. Each stored row must hold
 +    its own period's data, and RP_ERRORS0 must count every drop."""
-+    b = Builder("long_hold", 103, lags)
-+    b.all_ready()
-+    counts = list(range(53))
-+    strobes = b.periods(FIRST_STROBE, counts, [])
-+    age_profiles(b, strobes, counts, b.profile_pool(24))
-+    b.ready(0, strobes[HOLD_START], False)
-+    b.ready(0, strobes[HOLD_START + HOLD_PERIODS] + HOLD_END, True)
-+    b.case.end = drop_reads(b, strobes[-1] + PERIOD + DRAIN) + 300
-+    return b.case
++    return held_case("long_hold", 103, lags, HOLD_PERIODS, 53)
++
++
++# A hold of 36 periods takes the late profiles' ages past 32, where the age's upper bits count. It ends 230 cycles
++# after a strobe, which keeps the first bins of the profiles that follow away from the strobes.
++HOLD_PAST_32 = 36
++HOLD_PAST_32_END = 230
++
++
++def hold_past_32(lags):
++    """dec0_ready low for 36 periods, as in long_hold: period 5's first bin goes in at an age of 37, and the
++    profiles behind it are dropped until the compressor is back within eight periods."""
++    return held_case("hold_past_32", 109, lags, HOLD_PAST_32, 90, HOLD_PAST_32_END)
 +
 +
 +# In late_edge the first bin of period 5 must come to the top's pins a few cycles before the strobe of period
@@ -104,12 +120,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASES = {
      "workload": workload,
      "lag_sweep": lag_sweep,
-@@ -1098,6 +1180,8 @@
+@@ -1098,6 +1196,9 @@
      "registers": registers,
      "threshold": threshold,
      "ring_reset": ring_reset,
 +    "long_hold": long_hold,
 +    "late_edge": late_edge,
++    "hold_past_32": hold_past_32,
  }
  
  
@@ -605,8 +622,8 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  patched model writes into the ECO's copy of the tree, build/release-1.1/markhor_idm/src/tests/cases, and not these.
  Release 1.3 adds a section on STATUS bit 6 to the registers case, and its testbench reads the vectors of
 -build/release-1.3/markhor_idm/src/tests/cases in the same way.
-+build/release-1.3/markhor_idm/src/tests/cases in the same way. Release 2.1 adds the cases long_hold and
-+late_edge, on profile ages after long holds of dec_ready, and its testbench reads the vectors of
++build/release-1.3/markhor_idm/src/tests/cases in the same way. Release 2.1 adds the cases long_hold, late_edge
++and hold_past_32, on profile ages after long holds of dec_ready, and its testbench reads the vectors of
 +build/release-2.1/src/tests/cases.
  
  The vectors are made for the LAGS of the sizes package (8 at present), which the generator reads from it, so
@@ -665,7 +682,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  * the cycle of every decoded word, ring response and rp_ready change;
  * how much of a block in progress leaves before a core reset (CUT entries);
-@@ -338,4 +352,15 @@
+@@ -338,4 +352,18 @@
  ring_reset   73,483   each reset alone and both together, held 200 ns, in each of the first 24 ring cycles
                        of a write and of a read, after an odd or even number of accesses since the last reset,
                        an access in the first ring cycle after every release, and readback of every register
@@ -680,4 +697,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +                      15 (EDGE events). The compressor then pauses until 384 cycles into period 21, and the
 +                      drops, the rows stored after it has caught up, RP_ERRORSN and STATUS are checked as in
 +                      long_hold
++hold_past_32 50,230   as long_hold with dec0_ready low for 36 periods, ended 230 cycles after a strobe, so that
++                      the first bin of period 5 comes at an age of 37 and the ages of the late profiles pass
++                      32, where the upper bits of the channel's age count
  ===========  =======  ======================================================================================

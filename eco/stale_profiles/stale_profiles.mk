@@ -45,12 +45,12 @@ STALE_ON_13 := $(RELEASE_21)/runs_on_1.3
 .PHONY: stale-runs-on-1.3
 stale-runs-on-1.3: $(STALE_SRC)/applied $(ERASED_SRC)/applied
 	$(PYTHON) scripts/runs_on_rtl.py --config signoff/idm_channel_stale_profiles.toml --rtl $(ERASED_SRC)/rtl \
-	  --runs long_hold late_edge --name rtl_1.3 --out $(STALE_ON_13)
+	  --runs long_hold late_edge hold_past_32 --name rtl_1.3 --out $(STALE_ON_13)
 	$(SIGNOFF) run $(STALE_ON_13)/config.toml --only bench -j $(THREADS) --out $(STALE_ON_13)/signoff \
 	  > $(STALE_ON_13)/signoff.log 2>&1 || true
 	@grep -E "^ +fail run/test=" $(STALE_ON_13)/signoff.log || true
-	@for run in long_hold late_edge; do \
+	@for run in long_hold late_edge hold_past_32; do \
 	  grep -q "^ *fail run/test=$$run: BENCH FAIL" $(STALE_ON_13)/signoff.log || \
 	    { echo "FAIL runs on 1.3: $$run did not fail on 1.3's RTL with a bench verdict"; exit 1; }; \
 	done
-	@echo "runs on 1.3: long_hold and late_edge fail on 1.3's RTL, as they must"
+	@echo "runs on 1.3: long_hold, late_edge and hold_past_32 fail on 1.3's RTL, as they must"
