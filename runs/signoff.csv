@@ -41,6 +41,20 @@ idm_channel_spares,setup_slack_ns,0.336705
 idm_channel_spares,synth_cells,13133
 idm_channel_spares,timed_endpoints,14020
 idm_channel_spares,wire_length_um,879144
+idm_channel_stale_profiles,bench_block_cycles,2048
+idm_channel_stale_profiles,bench_erasure_latency_cycles,26
+idm_channel_stale_profiles,cell_area_um2,354751
+idm_channel_stale_profiles,core_area_um2,1.37481e+06
+idm_channel_stale_profiles,die_area_um2,1.39175e+06
+idm_channel_stale_profiles,excepted_endpoints,0
+idm_channel_stale_profiles,exceptions,2
+idm_channel_stale_profiles,hold_slack_ns,0.130981
+idm_channel_stale_profiles,period_ns,6.6666
+idm_channel_stale_profiles,power_mw,22.232
+idm_channel_stale_profiles,setup_slack_ns,0.507874
+idm_channel_stale_profiles,synth_cells,12713
+idm_channel_stale_profiles,timed_endpoints,14336
+idm_channel_stale_profiles,wire_length_um,900623
 markhor_idm,bench_block_cycles,2048
 markhor_idm,bench_erasure_latency_cycles,26
 markhor_idm,cell_area_um2,336254
@@ -116,3 +130,18 @@ markhor_idm_spares,setup_slack_ns,0.30908
 markhor_idm_spares,synth_cells,13055
 markhor_idm_spares,timed_endpoints,17325
 markhor_idm_spares,wire_length_um,2.00674e+06
+markhor_idm_stale_profiles,bench_block_cycles,2048
+markhor_idm_stale_profiles,bench_erasure_latency_cycles,26
+markhor_idm_stale_profiles,cell_area_um2,359044
+markhor_idm_stale_profiles,core_area_um2,1.27277e+07
+markhor_idm_stale_profiles,die_area_um2,1.27902e+07
+markhor_idm_stale_profiles,excepted_endpoints,266
+markhor_idm_stale_profiles,exceptions,12
+markhor_idm_stale_profiles,hold_slack_ns,0.111312
+markhor_idm_stale_profiles,max_delays_ns,46.6666
+markhor_idm_stale_profiles,period_ns,6.6666
+markhor_idm_stale_profiles,power_mw,115.004
+markhor_idm_stale_profiles,setup_slack_ns,0.236413
+markhor_idm_stale_profiles,synth_cells,12938
+markhor_idm_stale_profiles,timed_endpoints,17393
+markhor_idm_stale_profiles,wire_length_um,2.02852e+06
