@@ -20,8 +20,40 @@ release    commit    what it is
 1.3        see the   release 1.2 with the erased-period interrupt, a metal-only change on 1.2's routed top; the
            README    partition is 1.2's; ``make handoff-1.3`` gives its views
 2.0        see the   the 150 MHz speed grade of 1.3: the same function and registers, both levels placed and
-           README    routed again at 6.6666 ns inside 1.3's top outline and pins; ``make handoff`` gives its views
+           README    routed again at 6.6666 ns inside 1.3's top outline and pins; ``make handoff-2.0`` gives its
+                     views
+2.1        see the   release 2.0 with range-profile ages judged without wrapping at the first bin's transfer at
+           README    the pins, and the clock trunks under the whole trunk rule, both levels laid out again at
+                     6.6666 ns inside the same outlines and pins; ``make handoff`` gives its views
 =========  ========  =============================================================================================
+
+Each fix is carried by the releases from the one that made it:
+
+========================================================================  ==========  ==========================
+fault                                                                     releases    fixed in
+                                                                          with it
+========================================================================  ==========  ==========================
+a range profile 16 or more periods late after a long Doppler hold is      1.0 to 2.0  2.1
+stored as the newer period with its number, and a first bin that waits
+behind others across a strobe is judged a period too old
+a clock trunk's patches at minimum width, and trunk shapes nearer than    1.0 to 2.0  2.1
+twice the minimum spacing to other nets (the trunk report judged layer
+and width of wire only)
+the two clock feeds of the partitions at minimum width                    1.0, 1.1    1.2
+========================================================================  ==========  ==========================
+
+What changed for the chip in 2.1:
+
+* The range-profile store judges each profile by its age in whole periods at its first bin's transfer at the
+  top's pins, without wrapping (the specification's section on the store). A profile more than eight periods
+  old is dropped however long the Doppler block held the channel. rpN_ready is low for a first bin until the
+  channel can take it at once, which costs a source that sends every cycle one cycle between profiles; a steady
+  source of one bin every two cycles keeps a block every 2,048 cycles (bench, signoff-12).
+* Registers, ID (version 3), ports, pin order, the top's outline and the partition's outline and pins are 2.0's
+  (the sign-off's frozen check against 1.3's top and 1.2's partition). Every layer is new: both levels were laid
+  out again from 2.1's sources, and the spare clusters and their lists are new.
+* Every clock trunk meets the whole rule at both levels, spacing included (own trunk reports, 0 failed).
+
 
 What changed for the chip in 2.0:
 
@@ -99,7 +131,7 @@ The corners are those of the kit's cells: slow at 1.08 V and 125 C, typ at 1.20 
 and -40 C (the SRAMs' fast view is at -55 C). The wires of every corner come from one extraction with the kit's
 nominal rules, whose capacitance is scaled by 1.12 at slow, 1.0 at typ and 0.88 at fast, with the resistance
 left nominal. The modes are func, with clk at 137.5 MHz (7.2727 ns) in releases 1.0 to 1.3 and at 150 MHz
-(6.6666 ns) in release 2.0, and shift (scan shift at 25 MHz).
+(6.6666 ns) in releases 2.0 and 2.1, and shift (scan shift at 25 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +309,7 @@ straps of the southern band also on the east edge, 54 pin shapes of VDD and 53 o
 pins, and the block's grid carries the current from there to the partitions, which are joined from TopMetal2
 and draw four fifths of it.
 
-The table gives the delivered release's figures. Power is the average over the testbench's workload run at the
+The table gives the figures of the delivered release, 2.1, and of 2.0. Power is the average over the testbench's workload run at the
 typical corner, and the current is that power drawn from VDD at 1.2 V. The static IR drop is measured with the
 supplies ideal at the pins.
 
@@ -285,6 +317,7 @@ supplies ideal at the pins.
 release  power of     current     power of each    static IR drop, partition   run
          the block    from VDD    partition        / block level / together
 =======  ===========  ==========  ===============  ==========================  ==========
+2.1      115.00 mW    96 mA       22.23 mW         0.083% / 0.478% / 0.561%    signoff-12
 2.0      111.66 mW    93 mA       21.46 mW         0.157% / 0.462% / 0.619%    signoff-11
 =======  ===========  ==========  ===============  ==========================  ==========
 
@@ -303,31 +336,28 @@ free. Chip nets reach the block only at its signal pins, which lie on Metal2 to 
 Clocks and resets
 -----------------
 
-clk is 137.5 MHz (7.2727 ns) in function in releases 1.0 to 1.3 and 150 MHz (6.6666 ns) in release 2.0, and
-25 MHz in scan shift. ring_clk is 25 MHz and asynchronous to clk. Both resets are active low, asserted
+clk is 137.5 MHz (7.2727 ns) in function in releases 1.0 to 1.3 and 150 MHz (6.6666 ns) in releases 2.0 and
+2.1, and 25 MHz in scan shift. ring_clk is 25 MHz and asynchronous to clk. Both resets are active low, asserted
 asynchronously and released synchronously inside the block, and each must be held for at least 200 ns. A reset
 of either domain alone is safe at any time (see the specification's table of resets). In test mode
 (test_mode = 1) the reset synchronizers are bypassed.
 
 The chip's clock tree must allow for the block's insertion delay from its clock pins to its registers. The
-table gives the mean arrival at the block's own registers, which the port budgets count from, and the
-largest distance of a port register from that mean, as the sign-off measured them in the functional mode of
-release 1.0 (signoff-05). In that release the partitions' flops arrive within the same window: their clk pins
-are reached 1.12 ns (slow) and 0.50 ns (fast) after the block's clk pin, and each partition adds 1.27, 0.82
-and 0.55 ns at slow, typ and fast.
+table gives the mean arrival at the block's own registers, which the port budgets count from, and the largest
+distance of a port register from that mean, as the sign-off measured them in the functional mode of the
+delivered release, 2.1 (signoff-12). The partitions' flops arrive within the same window: their clk pins are
+reached 1.06 ns (slow) and 0.46 ns (fast) after the block's clk pin, and each partition adds 1.39, 0.90 and
+0.62 ns at slow, typ and fast. Across all flops of clk the spread is 0.173 ns at the block's level and 0.212 ns
+inside a partition at the slow corner (own clock report, signoff-12). Release 1.0's figures are in its run
+record (signoff-05); 2.0's were not recorded, and its timing models are the reference for its insertion delay.
 
 =========  ===================  ==================  =======================  ======================
 corner     clk mean arrival     clk port skew       ring_clk mean arrival    ring_clk port skew
 =========  ===================  ==================  =======================  ======================
-slow       2.611 ns             0.079 ns            0.844 ns                 0.006 ns
-typ        1.690 ns             0.067 ns            0.543 ns                 0.005 ns
-fast       1.164 ns             0.062 ns            0.374 ns                 0.004 ns
+slow       2.639 ns             0.071 ns            1.539 ns                 0.004 ns
+typ        1.684 ns             0.038 ns            1.001 ns                 0.002 ns
+fast       1.144 ns             0.030 ns            0.682 ns                 0.002 ns
 =========  ===================  ==================  =======================  ======================
-
-Release 2.0 was placed and routed again, and its arrivals are not in its run records, so its timing models
-(min_clock_tree_path and max_clock_tree_path) are the reference for its insertion delay. Across all flops of
-clk the spread in release 2.0 is 0.187 ns at the block's level and 0.192 ns inside a partition at the slow
-corner (own clock report, signoff-11).
 
 Test
 ----
@@ -362,7 +392,13 @@ What the chip must check
 Known weaknesses
 ----------------
 
-* Mutants that no test at the ports catches: 4 of 30 at the top (9, 21, 24, 30) and 1 of 30 in the partition
+* In 2.1's mutant draw (signoff-12) these survive: in the partition the age's saturation at 65,535 periods
+  (no run is that long), the third slot's block entry loaded on every offer (caught only with profiles of one or
+  two bins behind a waiting first bin, which no run has), an equivalent mutant of the block-joining logic, and
+  mag_valid's reset; at the top the resets of erase_valid and of a partition's period_start_q and the scheduler
+  SRAM's read enable during a write. The carry into the age's upper bits survived too and now has the run
+  hold_past_32. The run record of 2.1 gives the reasons, which were not shown by simulation.
+* Mutants that no test at the ports catches in 1.0: 4 of 30 at the top (9, 21, 24, 30) and 1 of 30 in the partition
   (30), with 2 of 20 control mutants in the partition (100, 102). The run record of the mutant draws argues
   each as not visible at the ports within the contract; that argument was not shown by simulation.
 * Thinnest margins of release 1.1 (signoff-06): hold +0.056 ns at the block level and flat hold +0.031 ns, both
@@ -381,11 +417,14 @@ Known weaknesses
   u_detector.u_floor.u_squarer.cross_product (bits 10 and up in 1.0, 6 to 20 in 1.1). The
   own check squarer-equiv proves the squarer synthesized alone equal to its RTL, but not the squarer's cells
   inside the block's netlist.
-* In 1.0 and 1.1 the top's two clock feeds of the partitions (clknet_leaf_0_clk into partitions 0 and 1,
-  clknet_leaf_1_clk into 2 and 3) run on Metal4 and Metal5 at the default 0.2 um, though they are clock trunks,
-  since they load no register, latch or SRAM. The flow and its trunk report took a partition's clock pin for a
-  leaf sink; the report now counts them, and fails on 32 segments in 1.0 and 1.1. Release 1.2 routes them
-  under the rule, and its trunk report passes at both levels.
+* The clock-trunk report judges every shape of a trunk, the router's patches included, and its spacing to
+  every other net at twice the minimum (0.42 um on Metal4 and Metal5). A router's patch on the landing of a via
+  that stands on the trunk's own pin, below Metal4, passes with that via stack as pin access. Every released top
+  from 1.0 to 2.0 fails it, as the pending list details: 1.0 and 1.1 on their two clock feeds of the partitions
+  at 0.2 um (the flow took a partition's clock pin for a leaf sink), 1.2 and 1.3 on the landings of 1.1's
+  clock-gate outputs 0.23 um from signal wires and three Metal4 landing patches at 0.2 um, 2.0 on one such patch
+  and its widened feeds 0.275 um from VDD's via landings. Their partitions pass, and so do both levels of 2.1.
+  The hand-offs of 1.0 to 2.0 carry their failing reports; that of 2.1 stops on a failed report.
 * Release 1.2 lists its spare flops under the frozen check's except (pattern spare_c*_flop*), since the check
   counts every added flop as a clock-tree sink and register, and is signed off at both levels in signoff-09 and
   release-1.2-09. 1.0 and 1.1 passed every check of the sign-off (signoff-05, signoff-06, release runs), and
@@ -404,12 +443,20 @@ Known weaknesses
   checked by the model's own test alone, and a delay of a core cycle or two on bit 6's way to ring_irq would
   pass the bench, because ring_irq may move at the third or fourth ring edge.
 * LOST_BLOCKS saturation is not reached by the bench; the model's self-test covers it.
-* Release 2.0's top cannot pass the locked bench's registers run at 6.6666 ns. Its sweep of W1C writes of
-  STATUS bit 6 across an erased decision relies on 11 core cycles to two ring cycles, and at 150 MHz the ratio
-  is exactly 12, so no write meets the decision and the race of event and clear goes untested at this grade. The
-  same case with a spacing of 517 cycles passes at 6.6666 ns on the same RTL (own check). The top's gate-level,
-  coverage, mutant and fault checks stop on the same run and are open (pending list); 1.3's, on the same RTL at
-  7.2727 ns, passed.
+* Releases 1.0 to 2.0 judge a profile's age modulo 16, when its first bin enters the partition's slice. After a
+  Doppler hold of 16 periods or more they store late profiles as newer periods' (about 17 periods of rows 16
+  periods old), and a first bin that waits behind others across a strobe is judged a period too old. Release
+  2.1 judges ages without wrapping at the first bin's transfer at the top's pins.
+* Release 2.1 misjudges two cases of its rule: a compressor that leaves 16 or more periods in a row without a
+  profile right after one dropped as too old (later profiles read 16 periods older and are dropped until a core
+  reset), and a hold of more than 65,535 periods. It counts a held period start where a bin waits at the
+  partition's input; after a one-bin profile that takes the fourth block entry, the next first bin waits at the
+  top's pins instead and a long hold there is not counted. No run of the bench has a strobe in the very cycle of
+  a late first bin's transfer at the edge of eight periods (late_edge lands 1 to 7 cycles before the strobe at
+  age 15, where 15 and 16 are both too old), so that cycle's rule is checked by the model's self-test alone.
+* Release 2.0's top failed the locked bench's registers run at 6.6666 ns in signoff-11, when the case spaced its
+  sweep of STATUS bit 6 516 cycles apart. The case now spaces it 527 cycles apart, and the run passes on 2.0's
+  RTL at 6.6666 ns (bench-2.0-12); the whole sign-off of 2.0 was not repeated.
 * In both grades the scan_en tree (some 580 buffers and inverters in the partition, up to 17 levels) is held by
   case analysis in both modes and timed in neither; the tester must give scan_en time to settle.
 * The fast-corner views of the kit's SRAMs are at -55 C, the cells' at -40 C; the flow and the sign-off read
@@ -423,5 +470,6 @@ go wrong at integration are:
 
 * period_strobe must be in the same cycle as chip 0 at the sample pins, and strobes at least 512 cycles apart.
 * Range profiles carry the period number of the chips they came from, come in period order and finish within
-  eight periods of their period's end.
+  eight periods of their period's end unless rp_ready holds them back, and a profile's first bin may wait a
+  cycle at rp_ready low until the channel can take it at once.
 * The Doppler block may stall, but a long stall drops profiles, whose rows then decode as erased.

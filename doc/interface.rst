@@ -12,7 +12,7 @@ Top-level ports
 port                                   dir     edge   meaning
 =====================================  ======  =====  =========================================================
 clk                                    in      north  core clock, 137.5 MHz in releases 1.0 to 1.3 and 150 MHz
-                                                      (6.6666 ns) in release 2.0
+                                                      (6.6666 ns) in releases 2.0 and 2.1
 rst_n                                  in      north  core reset, active low, asynchronous assertion
 test_mode                              in      north  1 bypasses the reset synchronizers
 scan_en                                in      north  1 shifts the scan chains and opens every clock gate
@@ -103,10 +103,17 @@ offered within eight periods of its period's end. Bins may come at any rate up t
 source of one bin every two cycles keeps the full throughput, and so does any source that completes each
 profile within its own 512-cycle period on average.
 
+rpN_ready is low for a profile's first bin until the channel can take it at once, which costs a source that sends
+every cycle a cycle between profiles. Bins held back by rp_ready low may come later than eight periods. Such a
+profile is judged by the rule of the specification's range-profile store, by its age in whole periods at its first
+bin's transfer at these pins, and dropped when it is more than eight periods old. After a profile sent more than
+eight periods late, the compressor must not leave 16 or more periods in a row without a profile, or the block takes
+its later profiles for older ones.
+
 Pairing is by number, not by order, which keeps block alignment through a reset of the core alone. A profile
 whose period started before the core left reset, that is more than eight periods old when its first bin is
-transferred, that repeats a period, or that comes out of period order is accepted and dropped, and counted in
-RP_ERRORSN. rp_last on a bin other than 255 is counted there as a length error.
+transferred at these pins, that repeats a period, or that comes out of period order is accepted and dropped,
+and counted in RP_ERRORSN. rp_last on a bin other than 255 is counted there as a length error.
 
 Contract with the Doppler block
 -------------------------------

@@ -11,9 +11,9 @@ streams the result to the Doppler block. A scheduler keeps interference counts f
 and tells the transmit sequencer when to hop.
 
 The block is built on IHP SG13G2 for an AEC-Q100 Grade 1 part and closed at the slow corner (1.08 V, 125 C)
-with clk at 137.5 MHz in releases 1.0 to 1.3 and at 150 MHz in release 2.0. Ports, registers and the contracts
-with the neighbouring blocks are in the interface document (markhor-idm interface). This document gives the
-behaviour, the arithmetic and the physical plan.
+with clk at 137.5 MHz in releases 1.0 to 1.3 and at 150 MHz in releases 2.0 and 2.1. Ports, registers and the
+contracts with the neighbouring blocks are in the interface document (markhor-idm interface). This document
+gives the behaviour, the arithmetic and the physical plan.
 
 Levels, clocks and modes
 ------------------------
@@ -24,7 +24,7 @@ item               name            notes
 top level          markhor_idm     L-shaped, four partitions and one single-port 256x32 SRAM
 partition          idm_channel     hardened once, placed four times as u_chan0 to u_chan3
 core clock         clk             137.5 MHz (7.2727 ns) in func in releases 1.0 to 1.3 and 150 MHz
-                                   (6.6666 ns) in func in release 2.0, 25 MHz (40 ns) in shift
+                                   (6.6666 ns) in func in releases 2.0 and 2.1, 25 MHz (40 ns) in shift
 ring clock         ring_clk        25 MHz (40 ns) in both modes, asynchronous to clk
 modes              func, shift     shift holds scan_en and test_mode at 1
 core reset         rst_n           active low, asserted asynchronously, released through a synchronizer
@@ -172,20 +172,45 @@ count restarts after every rp_last. Every profile ends with rp_last, and one cut
 contract, because the next profile's bins would continue its count. The profile of period q is written into
 SRAM q mod 4 (one SRAM per Hadamard row), at the bin's address.
 
-Period ages count from period_number. At each period_start the channel records the period's number as the
-current period cp and marks that number as seen since reset. The age of period q is (cp - q) mod 16.
+Ages count whole periods. At each period_start the channel records the period's number as the current period
+cp. A profile is judged at its first bin's transfer at the top's pins (rpN_valid and rpN_ready high). The top
+takes a first bin only when the partition takes it in the next cycle, so the judgement always comes two cycles
+after the transfer, and a period_strobe in the cycle of the transfer counts only for later profiles. The age of
+the profile is the number of period_strobes after its own period's strobe up to the transfer: 0 in its own
+period, 1 in the next, and so on, without wrapping, counted up to 65,535.
 
-When a profile's first bin is offered (rp_valid with a new profile), the channel decides its fate:
+The range compressor sends profiles in period order, so the channel finds a profile's period q from rp_period
+and the previous profile offered since the last core reset. Normally q is the latest period with that number,
+and the age is (cp - rp_period) mod 16. When the previous profile was dropped as too old, or the channel held
+its profile input (a bin waiting with rp_ready low) at four or more period starts since the previous profile's
+first bin, the compressor is behind and its profiles follow each other: q is then the first period after the
+previous profile's with that number, 1 to 16 periods later. Ordinary flow control holds the input at a period
+start now and then, and four such starts are needed before a compressor can fall 16 periods behind. A pause of
+the compressor, however long, therefore leaves the latest period in force.
 
-* Every period r seen since reset that is older than q (age(r) > age(q)) and has no profile yet is marked
-  missing: the range compressor sends profiles in period order, so its profile will never come.
-* The profile is stored if q was seen since reset, its age is 0 to 8 at the first bin's transfer, and period q
-  has no profile yet (it is neither stored nor marked missing). Otherwise it is dropped: all its bins are
-  accepted and discarded and the drop is counted. A dropped period that had no profile is marked missing, and a
-  dropped repeat of a stored period leaves the stored profile in place.
+A profile is newer than the previous one when q comes after the previous profile's period and has started
+(before the first profile after a reset, when q started after the reset). When its first bin is transferred,
+the channel decides its fate:
+
+* A profile that is not newer (a repeat, or one out of period order) is dropped, and the previous profile
+  stays the one that later profiles are judged from.
+* Every period seen since reset that is older than a newer profile's q and has no profile yet is marked
+  missing: its profile will never come.
+* A newer profile is stored if its age is 0 to 8 and period q has no profile yet (it is neither stored nor
+  marked missing). Otherwise it is dropped, and one older than eight periods is dropped as too old. A dropped
+  profile's bins are all accepted and discarded and the drop is counted. A dropped period that had no profile
+  is marked missing, and a dropped repeat of a stored period leaves the stored profile in place.
 * rp_last on a bin other than 255 is a length error, counted for stored and dropped profiles alike. A stored
   profile that ends early has only its bins 0 to j written. Bins past 255 are discarded and counted at the
   profile's rp_last.
+
+So a profile more than eight periods old when its first bin is transferred is dropped however long the Doppler
+block held the channel, and its row decodes as absent. For example, with dec0_ready low for 20 periods from the
+strobe of period 6 and every period's profile sent in order, the first bin of period 5's profile is transferred
+in period 26: periods 5 to 29 are dropped as too old while the compressor catches up, and period 30 and those
+after it are stored as their own (run long_hold). Two cases are judged wrongly: a compressor that leaves 16 or
+more periods in a row without a profile right after one that was dropped as too old, whose later profiles are
+then taken as 16 periods older and dropped until a core reset, and a hold of more than 65,535 periods.
 
 Erasure table
 ~~~~~~~~~~~~~
@@ -246,14 +271,18 @@ The four sample buses are registered at the west edge and again next to the part
 period_number are registered at the notch and take the same number of cycles to the partitions, so chip 0 of a
 period reaches the partitions' sample pins in the same cycle as period_start. Each range-profile channel has a
 two-entry register slice at the west edge, so rp*_ready leaves from a flop at the pin, and each decoded-output
-channel has a two-entry register slice at the east edge.
+channel has a two-entry register slice at the east edge. The range-profile slice passes a profile's first bin
+only straight through, when the partition takes it in the next cycle. A source that sends a first bin right
+behind a last one loses a cycle there, and the partition's own slice has a third entry for that first bin, so a
+steady source of one bin every two cycles loses none.
 
 Period and sweep control
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every period_strobe starts a period. The first period after reset is window 0 and carries sweep_start, and
-sweep_start is then asserted every WINDOWS periods. The top keeps the window of each period for the lag stream
-that comes back from the partitions.
+Every period_strobe starts a period, from the fourth clk edge after a release of rst_n on (the second in test
+mode, see Resets). The first period after reset is window 0 and carries sweep_start, and sweep_start is then
+asserted every WINDOWS periods. The top keeps the window of each period for the lag stream that comes back from
+the partitions.
 
 Adder tree
 ~~~~~~~~~~
@@ -447,14 +476,15 @@ by via stacks only.
 Clock, power and test
 ---------------------
 
-clk enters on the north edge above the middle of the partition row. Its trunk and every clock net except leaf
-nets (nets whose loads are only register, latch or SRAM clock pins) run on Metal4 and Metal5 at twice the
-minimum width and spacing, and below Metal4 a trunk has only the via stack at each pin. The top's tree balances
-to the partitions' insertion delay from their timing views. SRAM clock pins may be taken from an earlier point
-of the tree where their read paths need it. In the partition each facing pair of SRAMs has a clock buffer in its
-channel, which is fed from such a point through a buffer of its own, so that the long wire to the channel
-loads no branch of the tree. Every flop of a clock must arrive within 0.3 ns of every other at each corner,
-the distance from the mean that the port budgets allow a register at a pin. Maximum transition is 0.9 ns on data nets and 0.45 ns on clock nets.
+clk enters on the north edge above the middle of the partition row. Its trunk and every clock net except leaf nets
+(nets whose loads are only register, latch or SRAM clock pins) run on Metal4 and Metal5 at twice the minimum width
+and spacing, and below Metal4 a trunk has only the via stack at each pin, with the router's patches on its
+landings. The top's tree balances to the partitions' insertion delay from their timing views. SRAM clock pins may
+be taken from an earlier point of the tree where their read paths need it. In the partition each facing pair of
+SRAMs has a clock buffer in its channel, which is fed from such a point through a buffer of its own, so that the
+long wire to the channel loads no branch of the tree. Every flop of a clock must arrive within 0.3 ns of every
+other at each corner, the distance from the mean that the port budgets allow a register at a pin. Maximum
+transition is 0.9 ns on data nets and 0.45 ns on clock nets.
 
 Static IR drop is shared out as 2.0% inside a partition and 1.0% at the top, 3% in total. The top is fed at the
 ends of its TopMetal2 straps on the outline, and most of its drop builds up along those straps towards the
@@ -969,13 +999,13 @@ run up to 3 mm through chains of small buffers, and they lose most from the flow
 (0.42 ns on the worst path before the wire values were mended). The grade repairs setup on the routed top to
 0.5 ns on the flow's wires (ECO_SETUP_MARGIN), then routes the touched nets again.
 
-Clock trunks. The profile store's twelve clock gates bunch the roots of their branches, and where two trunk pins
-stand within a micron the router joined their via stacks on Metal2 or Metal3. In the partition every trunk cell
-keeps three sites of room on each side, a buffer beside its driver moves 8 um aside, and after routing a jog
-left below Metal4 is blocked on both Metal2 and Metal3 and routed again, or its stack moves along the run that
-the router took. The top's clock feeds of the partitions are routed under the trunk rule as in 1.2's ECO, after
-detailed routing and again after the routed repairs, and any trunk path left at minimum width on Metal4 or
-Metal5 is widened to the rule.
+Clock trunks. The profile store's clock gates (twelve in 2.0, thirteen in 2.1) bunch the roots of their branches,
+and where two trunk pins stand within a micron the router joined their via stacks on Metal2 or Metal3. In the
+partition every trunk cell keeps three sites of room on each side, a buffer beside its driver moves 8 um aside,
+and after routing a jog left below Metal4 is blocked on both Metal2 and Metal3 and routed again, or its stack
+moves along the run that the router took. The top's clock feeds of the partitions are routed under the trunk rule
+as in 1.2's ECO, after detailed routing and again after the routed repairs, and any trunk path left at minimum
+width on Metal4 or Metal5 is widened to the rule.
 
 Hold. The partition's routed hold repair keeps 0.08 ns on the flow's wires (1.3 kept 0.04), since a scan input
 into the first flop of chain 2, behind a clock gate, kept only 0.010 ns at the sign-off with 0.04.
@@ -992,18 +1022,15 @@ from build to build, about one cluster's share, so the grade's floorplan check a
 than the routed count gives (SPARE_COUNT_TOLERANCE), and it fails a top two clusters short (r20-floorplan-fault).
 A cluster centre inside a keep-out, such as the top's strip, moves out across the nearest edge.
 
-The registers run of the locked bench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bit 6's sweep at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench's registers case sweeps W1C writes of STATUS bit 6 across an erased decision. It spaces the sweep's
-periods 516 core cycles apart, one less than 47 times the 11 core cycles of two ring cycles at 7.2727 ns, so that
-each write meets its decision one core cycle later than the one before. At 6.6666 ns two ring cycles are exactly
-12 core cycles and 516 is 43 of them, so every write meets its decision at the same offset. All 22 land after
-it, and the run fails with "bit 6 read set after 0 of 22 writes". The RTL is 1.3's and the case, bench and
-model are locked in this job, so the run stays a listed miss of the top. make r20-sweep-check runs the same case
-with a spacing of 517 cycles at 6.6666 ns on the same RTL and passes, with bit 6 read set after 4 of the 22
-writes; r20-sweep-fault shows the locked spacing failing there as the sign-off's bench does. The partition's
-configuration judges the partition by its six runs, as 1.2's did, and none of them is the registers run.
+periods 527 core cycles apart, one less than 528, which is 48 times the 11 core cycles of two ring cycles at
+7.2727 ns and 44 times the 12 of 6.6666 ns, so at both grades each write meets its decision one core cycle later
+than the one before. A spacing of 516 (43 times 12) would meet every decision at the same offset at 6.6666 ns
+and fail (make r20-sweep-fault), and 517 sweeps (make r20-sweep-check). The partition's configuration judges the
+partition by its six runs, as 1.2's did, and none of them is the registers run.
 
 Results
 ~~~~~~~
@@ -1034,3 +1061,73 @@ be described here and keep every cycle count that the bench checks. The decoded 
 cross some 3 mm to their slices at the east edge through small repeaters; stronger repeaters on Metal5 or the
 slices moved towards the partitions, with the pins kept, would shorten that path. Each port group also loses
 what the period loses.
+
+Release 2.1: range-profile ages and the whole trunk rule
+--------------------------------------------------------
+
+Release 2.1 is release 2.0 with the range-profile store's ages judged as the section on the store gives them,
+and with the clock trunks under the whole trunk rule. After a Doppler hold of 16 periods or more, 1.0 to 2.0
+store a late profile as the newer period with its number, because they take its age modulo 16 when its first
+bin enters the partition's slice. The function is otherwise 2.0's, and so are the clock, the corner, the margins,
+the top's outline, ports, pins and pin order and the partition's outline and pins. Both levels are laid out
+once more, from 2.1's sources, by the grade's flow (make r21-final).
+
+Change
+~~~~~~
+
+The RTL patch of 2.1 changes four units and adds one. The top's range-profile slices (idm_rp_skid, in place of
+idm_skid on the four rp channels) take a first bin at the pins only when the partition takes it in the next
+cycle, so every first bin is judged two cycles after its transfer there. The partition's slice has a third entry
+for a first bin right behind a last one, so a steady source of one bin every two cycles still gives a block
+every 2,048 cycles. The profile table keeps the previous profile's number, its age in 16 bits and the count of
+held period starts since its first bin, and takes a period as the store's section says; carries out of the
+low five bits of the age reach the upper bits a cycle late, so the fate logic stays five bits deep. Synthesis
+gives the partition 69 registers more than 2.0's and the top 12.
+
+The model judges fates so, and the bench has two more runs, long_hold and late_edge, which fail on 1.3's RTL
+(make stale-runs-on-1.3) and pass on 2.1's. They are in the partition's list of runs, since the top's holds the
+twelve that the sign-off allows, and the partition's configuration plants a fault that takes the mend out,
+which long_hold catches.
+
+Clock trunks
+~~~~~~~~~~~~
+
+The trunk report judges every shape of a trunk: wire and patches on Metal4 and Metal5 at twice the minimum width
+(0.40 um), vias below Metal4 only where they stand on the trunk's own pin (with the router's patches on their
+landings), and the spacing of every trunk shape on Metal4 and Metal5 to every other net's shape, supply wires,
+instance pins, obstructions and ports included, at twice the spacing table's first value (0.42 um). At the end
+of the routed repair stage, 2.1's flow (flow/grade_150mhz/trunk_repair.tcl) widens a trunk's landing patch on
+Metal4 to the rule, routes a signal net nearer than 0.42 um to a trunk again round a blockage over the trunk
+shape, and routes a feed of the partitions that comes near a supply via's landing or jogs below Metal4 at its
+driver again round blockages, widening its tapers afterwards as before.
+
+Routed limits
+~~~~~~~~~~~~~
+
+The top's routed setup repair sizes cells down where it can, and may leave a pin between the slew limit and
+the limit divided by the sign-off's capacitance scale at the slow corner (1.12), where the routed repair's
+margin does not look, since it acts only on pins over the limit itself. 2.1's top therefore repairs the limits
+again after the setup repair, against 0.9 ns / 1.12 = 0.80 ns on the flow's wires.
+
+Results
+~~~~~~~
+
+===============================  ==========================  ==========================  =====================
+figure                           idm_channel                 markhor_idm                 run
+===============================  ==========================  ==========================  =====================
+setup / hold at the sign-off     +0.508 / +0.131 ns          +0.236 / +0.111 ns          signoff-12
+path that sets setup             rst_n into the Hadamard     decoded data of u_chan0
+                                 stage's phase[2]            into u_dec_slice0 across
+                                 (recovery)                  the L
+period that the slack implies    6.159 ns (162.4 MHz)        6.430 ns (155.5 MHz)        signoff-12
+flat timing of the top           (in the top's figure)       setup +0.285 ns, hold       own checks, signoff-12
+                                                             +0.094 ns (fast corner)
+clock trunks                     0 failed of 169 nets        0 failed of 155 nets        own checks, signoff-12
+static IR drop                   0.083% of 2.0%              0.478% of 1.0%              signoff-12
+power, workload at typ           22.23 mW                    115.00 mW                   signoff-12
+placed cells                     18,699                      20,995                      signoff-12
+spare clusters                   27 (28 by the rule, within  31 (32 by the rule, within  own checks, signoff-12
+                                 one)                        one)
+verdict                          SIGNOFF PASS, also with     SIGNOFF PASS, also with     signoff-12,
+                                 --release                   --release                   release-2.1-12
+===============================  ==========================  ==========================  =====================

@@ -123,6 +123,20 @@ signoff-11       2.0 both     make signoff SIGNOFF_FLAGS=--record on a clean clo
 own-checks-11    2.0 both     make r20-own-checks on the build of signoff-11 at 73c0ebc: all pass
 release-2.0-11   2.0 both     --release on the build of signoff-11: partition SIGNOFF PASS (31 checks, record within
                               2%); top SIGNOFF FAIL on its open items alone (28 passed, record within 2%)
+bench-2.0-12     2.0 top      --only bench with the lock's registers case spaced 527 cycles: the registers run
+                              passes at 6.6666 ns (16 of 17 items, the 17th the emptied pending row)
+trunk-21         all          the trunk report that judges every shape and its spacing, on every released layout:
+                              partitions 0 failed, tops 80, 91, 11, 15 and 6 failed shapes (1.0 to 2.0)
+slack-21a,b      2.1 both     --only slack,electrical,clocks: the first top fails 6 pins over 0.9 ns (0.935 ns), the
+                              top with its limits repaired after the setup repair passes (release-2.1.rst)
+ci-21a           all          .ci/run on a clean clone of 29083ac: 26 passed, 0 failed in 1,223 s
+signoff-12       2.1 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of 29083ac, lock in force: 84 min,
+                              SIGNOFF PASS at both (31 and 32 checks), every own check of 2.1 passes
+mut26-12         2.1 part.    hold_past_32 fails with mutant 26 planted by hand and on 1.3's RTL, passes on 2.1's
+release-2.1-12   2.1 both     --release on the build of signoff-12 brought to 07cf306 (DEFs unchanged): SIGNOFF PASS at
+                              both (32 and 33 checks, record within 2%, 9 and 12 runs); own checks and the runs on
+                              1.3's RTL pass again, 49 min
+ci-21b           all          .ci/run on a clean clone of 1e70a70: 26 passed, 0 failed in 1,115 s
 ===============  ===========  =======================================================================================
 
 Records:
@@ -157,9 +171,12 @@ Records:
   and their fixes, and the runs grade-01 to grade-05.
 - release-2.0.rst: the clean-checkout run signoff-11 of both 2.0 levels with every own check, own-checks-11,
   the project's timing against the sign-off's, and the release runs release-2.0-11.
+- release-2.1.rst: the fault of the range-profile ages on 1.3's RTL, the runs of 2.1, the clean-checkout run
+  signoff-12 with every own check, the surviving mutants, and the release runs release-2.1-12.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from
 signoff-08's layouts), markhor_idm_1.1_eco_region.png (the ECO's new cells), idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
 all of route-06 (the build of signoff-05); idm_channel_2.0_routed.png and markhor_idm_2.0_routed.png, the
-build of signoff-11.
+build of signoff-11; idm_channel_2.1_routed.png and markhor_idm_2.1_routed.png (make r21-pictures), the layouts
+of signoff-12.

@@ -1,14 +1,15 @@
 # markhor-idm
 
-markhor-idm is the interference detector and erasure-weighted slow-time decoder of a 77 GHz PMCW radar
-receiver, built on IHP SG13G2 for an AEC-Q100 Grade 1 part at 137.5 MHz (releases 1.0 to 1.3) and at 150 MHz (release 2.0). Each of four receive channels
-correlates its samples against two foreign Gold codes and stores the range profiles of the same periods. The
-top sums the channels' correlation magnitudes, compares the peak with a running noise floor, marks each period
-erased or clean, and every channel decodes its Hadamard-4 block with the erased periods zeroed and rescaled. A
-scheduler keeps interference counts for 256 transmit slots and commands hops. The design has two levels: the
-partition `idm_channel`, hardened once and placed four times, and the L-shaped top `markhor_idm`.
+markhor-idm is the interference detector and erasure-weighted slow-time decoder of a 77 GHz PMCW radar receiver,
+built on IHP SG13G2 for an AEC-Q100 Grade 1 part at 137.5 MHz (releases 1.0 to 1.3) and at 150 MHz (releases 2.0
+and 2.1). Each of four receive channels correlates its samples against two foreign Gold codes and stores the range
+profiles of the same periods. The top sums the channels' correlation magnitudes, compares the peak with a running
+noise floor, marks each period erased or clean, and every channel decodes its Hadamard-4 block with the erased
+periods zeroed and rescaled. A scheduler keeps interference counts for 256 transmit slots and commands hops. The
+design has two levels: the partition `idm_channel`, hardened once and placed four times, and the L-shaped top
+`markhor_idm`.
 
-![the routed top of release 2.0](runs/markhor_idm_2.0_routed.png)
+![the routed top of release 2.1](runs/markhor_idm_2.1_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and contracts are in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst),
@@ -18,19 +19,66 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the ru
 
 | release | commit | what it is | status |
 |---|---|---|---|
-| 2.0 | build of 3bf0daa | the 150 MHz speed grade of 1.3: the same function, both levels from 1.3's sources at 6.6666 ns inside 1.3's top outline and pins and 1.2's partition outline and pins, spares put in at placement | partition SIGNOFF PASS, top SIGNOFF OPEN on the locked bench's registers run at 6.6666 ns (signoff-11, a clean-checkout `make signoff`); every own check of 2.0 passes (own-checks-11); see below |
-| 1.3 | build of 46c0e9f | 1.2 with the erased-period interrupt (STATUS bit 6, IRQ_MASK bit 6, ID version 3), a metal-only change on 1.2's routed top from its spares; the partition is 1.2's | SIGNOFF PASS in a whole run (top-1.3-09), with --release (release-1.3-09) and in `make signoff` on a clean checkout (signoff-10), with the 1.2 partition; every own check of 1.3 passes |
-| 1.2 | build of fc22732 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top, and the top's clock feeds of the partitions under the trunk rule | SIGNOFF PASS at both levels with the spare flops under the frozen check's except (signoff-09), with --release (release-1.2-09) and by `make signoff-1.2` on the clean build of signoff-10 (top-1.2-10), with every own check of 1.2 |
-| 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1, and again at both levels on the 1.2 build (top-1.1-08); the corrected trunk report fails on the two clock feeds as released |
-| 1.0 | 9a23935 | both levels from RTL | SIGNOFF PASS in signoff-05 and release-1.0, and again at both levels on the first 1.2 build (top-1.0-07); the corrected trunk report fails on the two clock feeds as released |
+| 2.1 | build of 29083ac | 2.0 with range-profile ages judged at the first bin's transfer at the top's pins without wrapping, and the clock trunks under the whole trunk rule, spacing included: both levels laid out again from 2.1's sources by 2.0's flow | SIGNOFF PASS at both levels in `make signoff` on a clean checkout (signoff-12) and with --release (release-2.1-12), with every own check of 2.1 in both; see below |
+| 2.0 | build of 3bf0daa | the 150 MHz speed grade of 1.3: the same function, both levels from 1.3's sources at 6.6666 ns inside 1.3's top outline and pins and 1.2's partition outline and pins, spares put in at placement | partition SIGNOFF PASS, top SIGNOFF OPEN on the locked bench's registers run at 6.6666 ns (signoff-11, a clean-checkout `make signoff`); every own check of 2.0 passes (own-checks-11). With the lock's spacing of that run's sweep now 527 cycles, the run passes on 2.0's RTL (bench-2.0-12); the whole run was not repeated. The trunk report fails its top (6 shapes) |
+| 1.3 | build of 46c0e9f | 1.2 with the erased-period interrupt (STATUS bit 6, IRQ_MASK bit 6, ID version 3), a metal-only change on 1.2's routed top from its spares; the partition is 1.2's | SIGNOFF PASS in a whole run (top-1.3-09), with --release (release-1.3-09) and in `make signoff` on a clean checkout (signoff-10), with the 1.2 partition; every own check of 1.3 passed there. The trunk report fails its top (15 shapes) |
+| 1.2 | build of fc22732 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top, and the top's clock feeds of the partitions under the trunk rule | SIGNOFF PASS at both levels with the spare flops under the frozen check's except (signoff-09), with --release (release-1.2-09) and by `make signoff-1.2` on the clean build of signoff-10 (top-1.2-10), with every own check of 1.2 there. The trunk report fails its top (11 shapes) |
+| 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1, and again at both levels on the 1.2 build (top-1.1-08); the trunk report fails its top on the two clock feeds as released |
+| 1.0 | 9a23935 | both levels from RTL | SIGNOFF PASS in signoff-05 and release-1.0, and again at both levels on the first 1.2 build (top-1.0-07); the trunk report fails its top on the two clock feeds as released |
 
-Each release is named by its commit. `make handoff` gives release 2.0's views in build/views/, `make
-handoff-1.3`, `handoff-1.2`, `handoff-1.1` and `handoff-1.0` the earlier ones. The records of each release hold its figures:
+Each release is named by its commit. `make handoff` gives release 2.1's views in build/views/, `make
+handoff-2.0`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1` and `handoff-1.0` the earlier ones. The released
+layouts are rebuilt exactly and not changed, so the trunk-report misses of 1.0 to 2.0 stay in their hand-offs
+(the pending list gives them). The records of each release hold its figures:
 [runs/release-1.0.rst](runs/release-1.0.rst), [runs/release-1.1.rst](runs/release-1.1.rst),
-[runs/release-1.2.rst](runs/release-1.2.rst), [runs/release-1.3.rst](runs/release-1.3.rst) and
-[runs/release-2.0.rst](runs/release-2.0.rst), with the ECOs in
+[runs/release-1.2.rst](runs/release-1.2.rst), [runs/release-1.3.rst](runs/release-1.3.rst),
+[runs/release-2.0.rst](runs/release-2.0.rst) and [runs/release-2.1.rst](runs/release-2.1.rst), with the ECOs in
 [runs/eco-1.rst](runs/eco-1.rst), [runs/eco-2.rst](runs/eco-2.rst) and [runs/eco-3.rst](runs/eco-3.rst), and the
 grade's closure in [runs/grade-150.rst](runs/grade-150.rst).
+
+## Release 2.1
+
+Release 2.1 is 2.0 with two faults mended, laid out once more. Both levels are synthesized, placed and routed
+again from 2.1's sources by 2.0's flow at 6.6666 ns, inside 1.3's top outline, ports, pins and pin order and 1.2's
+partition outline and pins, so it is a drop-in for 2.0 (the specification's section on release 2.1,
+[runs/release-2.1.rst](runs/release-2.1.rst)).
+
+- Range-profile ages. After a Doppler hold of 16 periods or more, 1.0 to 2.0 store a late profile as the newer
+  period with its number, since they judge its age modulo 16 when its first bin enters the partition. 2.1
+  judges the age in whole periods, without wrapping, at the first bin's transfer at the top's pins, and finds
+  the profile's period from the previous profile (the specification's range-profile store). The bench's runs
+  long_hold, late_edge and hold_past_32 fail on 1.3's RTL (`make stale-runs-on-1.3`) and pass on 2.1's.
+- Clock trunks. The trunk report judges every shape of a trunk, the router's patches included, and its spacing
+  to every other net against twice the minimum (0.42 um). 1.0 to 2.0 fail it at the top, and their layouts stay
+  as released (pending list). 2.1's routed repair stage mends the misses (flow/grade_150mhz/trunk_repair.tcl),
+  and both 2.1 levels pass with 0 failed. A landing patch that the router puts on a via of a trunk's own pin
+  stack, below Metal4, passes with that stack as pin access. `make handoff` stops when a trunk report fails.
+
+| fault | releases with it | fixed in |
+|---|---|---|
+| a profile 16 or more periods late after a long Doppler hold stored as a newer period's; a first bin waiting across a strobe judged a period too old | 1.0 to 2.0 | 2.1 |
+| trunk patches at minimum width, trunk shapes under twice the minimum spacing to other nets | 1.0 to 2.0 (tops) | 2.1 |
+| the two clock feeds of the partitions at minimum width | 1.0, 1.1 | 1.2 |
+
+| target | specification | 2.1 measured | run |
+|---|---|---|---|
+| setup / hold, slow / fast, derated, 6.6666 ns | at least 0 | partition +0.508 / +0.131 ns, top +0.236 / +0.111 ns | signoff-12 |
+| flat timing of the top with its partitions | at least 0 | setup +0.285 ns, hold +0.094 ns (fast) | own flat timing, signoff-12 |
+| frequency the slack implies | 150 MHz | 162.4 MHz (partition's reset recovery), 155.5 MHz (top, decoded data across the L) | signoff-12 |
+| outline, ports, pins, pin order | 1.3's top, 1.2's partition | 0 changes at both levels (frozen check) | signoff-12 |
+| max transition, data / clock | 0.9 / 0.45 ns | met at both levels | signoff-12 |
+| clock trunks, flop skew | no exception, 0.3 ns | 0 failed shapes of 169 and 155 trunk nets, narrowest spacing 0.440 and 0.420 um; skew 0.212 ns (partition), 0.173 ns (top) | own checks, signoff-12 |
+| utilization, channels, strip | 52% and 54% within 2 points, 30 um | 53.8% and 54.6% (floorplan check), channels 16.32 um, strip 36.0% of its tracks | own checks, signoff-12 |
+| static IR, EM | 2.0% / 1.0%, 3% in all; DC limits | 0.083%, 0.478%, 0.561% in all; no layer over its limit | signoff-12 |
+| spares | 1.2's rule, at placement | 27 and 31 clusters, inputs tied, lists in the hand-off | own floorplan check, signoff-12 |
+| scan | 19 chains, every hop | 4 and 19 chains pass | own scan shift, signoff-12 |
+| function | the bench, faults, mutants, coverage | partition: 9 runs (long_hold, late_edge and hold_past_32 among them), mutants 96.7% / 85%, coverage 100% / 100%, its fault caught; top: 12 runs, mutants 90% / 100%, coverage 100% / 100%, 10 of 10 faults caught | release-2.1-12 |
+| power, workload at typ | (2.0: 111.66 mW) | 115.00 mW (partition 22.23 mW each) | signoff-12 |
+| SIGNOFF | PASS at both levels, whole and --release | PASS at both levels, whole (31 and 32 checks) and with --release (32 and 33 checks, record within 2%) | signoff-12, release-2.1-12 |
+
+Scripts that 2.1 no longer needs stay in the tree outside the checks and CI: the sweep check of bit 6
+(`make r20-sweep-check`, `r20-sweep-fault`, scripts/sweep_check.py) ran in CI up to 24e3181, before the lock
+spaced that sweep 527 cycles apart.
 
 ## Release 2.0
 
@@ -38,10 +86,11 @@ A derivative of the transceiver runs its chip clock at 150 MHz. Release 2.0 is 1
 6.6666 ns at the same corner and margins, a drop-in for 1.3: the top's outline, ports, pins and pin order are
 1.3's, and the partition keeps 1.2's outline and pins. Both levels are synthesized, placed and routed again from
 1.3's sources by the grade's flow (flow/grade_150mhz, the specification's section on the 150 MHz speed grade,
-[runs/grade-150.rst](runs/grade-150.rst)). The partition signs off (SIGNOFF PASS). The top is SIGNOFF OPEN: the
-locked bench's registers run cannot pass at 6.6666 ns, because its sweep of STATUS bit 6 writes needs 11 core
-cycles to two ring cycles and 150 MHz gives exactly 12, and the checks that stop on that run are open with it.
-The same case with one cycle more between its periods passes at 6.6666 ns on the same RTL (own check).
+[runs/grade-150.rst](runs/grade-150.rst)). The partition signs off (SIGNOFF PASS). The top was SIGNOFF OPEN in
+signoff-11: the registers run of 1.3's bench then spaced its sweep of STATUS bit 6 writes 516 core cycles apart,
+which needs 11 core cycles to two ring cycles, and 150 MHz gives exactly 12. The lock now spaces it 527 cycles
+apart, and the run passes on 2.0's RTL at 6.6666 ns (bench-2.0-12); the whole sign-off of 2.0 was not repeated.
+The figures below are signoff-11's.
 
 | target | specification | 2.0 measured | run |
 |---|---|---|---|
@@ -74,17 +123,18 @@ The test command, which CI runs, is:
 
 It runs the model's self-tests, the sign-off command's lock, design, bench, mutant and coverage checks on 1.0's
 sources and on 1.1's patched sources, the lock, design and bench checks of 1.3's patched sources and of both 2.0
-configurations, the lock and design checks of both 1.2 configurations, the carried faults and bit 6's sweep check
-of 2.0, the partition's flow through global placement and scan stitching with its checks, at 137.5 MHz and at
-150 MHz, the floorplan checks of both levels, the equivalence proof of the partition's stitched netlist and the
-early sign-off of both levels and of the 2.0 partition, and ends with a line `ci: N passed, M failed`. The 2.0
-top's bench check ends OPEN on the registers run, which is on the pending list (release 2.0 below).
+and both 2.1 configurations, the lock and design checks of both 1.2 configurations, the carried faults of 2.0
+and 2.1, 2.1's runs of long holds on 1.3's RTL (which must fail), the partition's flow through global placement
+and scan stitching with its checks, at 137.5 MHz and for 2.1 at 150 MHz, the floorplan checks of both levels,
+the equivalence proof of the partition's stitched netlist and the early sign-off of both levels and of the 2.1
+partition, and ends with a line `ci: N passed, M failed`.
 
 | target | builds |
 |---|---|
-| `make signoff` | 1.0's two levels, 1.1's ECO, 1.2's two ECOs and 1.3's metal-only change from the sources, both levels of 2.0, whole runs of the 2.0 partition and top, and every own check of 2.0 |
-| `make signoff-1.3`, `signoff-1.2`, `signoff-1.1`, `signoff-1.0` | the same build, then the whole runs and own checks of the earlier release |
-| `make handoff`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | each release's views of both levels (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, timing and trunk reports; 1.2, 1.3 and 2.0 with their spare-cell lists, 1.3 with its mask-change list) |
+| `make signoff` | 1.0's two levels, 1.1's ECO, 1.2's two ECOs and 1.3's metal-only change from the sources, both levels of 2.1, whole runs of the 2.1 partition and top, every own check of 2.1 and its runs on 1.3's RTL |
+| `make signoff-2.0`, `signoff-1.3`, `signoff-1.2`, `signoff-1.1`, `signoff-1.0` | the same build (2.0's layouts for signoff-2.0), then the whole runs and own checks of the earlier release |
+| `make handoff`, `handoff-2.0`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | each release's views of both levels (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, timing and trunk reports; 1.2 on with their spare-cell lists, 1.3 with its mask-change list); that of 2.1 stops on a failed trunk report |
+| `make r21-final`, `r21-views`, `r21-checks`, `r21-pictures`, `stale-runs-on-1.3` | 2.1's layouts, views, own checks (with the checks seen to fail on bad copies, the trunk report's among them), the pictures of its routed levels, its runs of long holds on 1.3's RTL; every r20 target has its r21 twin |
 | `make r20-final`, `r20-views`, `r20-checks`, `r20-baseline` | 2.0's layouts, views, own checks (with the checks seen to fail on bad copies) and the grade's baseline by class |
 | `make erased-final`, `erased-checks`, `erased-picture` | 1.3's layout, its own checks with the checks seen to fail on bad copies, the picture of the change |
 | `make spares-final`, `spares-checks`, `spares-pictures` | 1.2's layouts, its own checks, the pictures of its clusters |
@@ -102,10 +152,10 @@ top's bench check ends OPEN on the registers run, which is on the pending list (
 |---|---|
 | rtl/, tb/, model/ | SystemVerilog (one module per file), the self-checking testbench, the reference model |
 | tests/ | test vectors from the model (cases/), gate-level harnesses (gate/), planted faults (faults/) |
-| constraints/, flow/ | SDC of each level and mode; the layout scripts, one per stage, and each level's settings; flow/grade_150mhz holds the 150 MHz grade's settings, frames and stages |
+| constraints/, flow/ | SDC of each level and mode; the layout scripts, one per stage, and each level's settings; flow/grade_150mhz holds the 150 MHz grade's settings, frames and stages, which releases 2.0 and 2.1 share |
 | scripts/ | the project's own checks and build scripts |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
-| eco/ | the ECOs after release 1.0: lost_blocks (1.1), spares (1.2) and erased_irq (1.3) |
+| eco/ | the changes after release 1.0: lost_blocks (1.1), spares (1.2), erased_irq (1.3) and stale_profiles (2.1, the patches of its sources and its make rules) |
 | designs/ | design files of the partition and of the patched tops of 1.1 and 1.3 |
 | tools/ | everything that names the tools, with their versions |
 | runs/, doc/ | run table, records, pictures and report excerpts; specification, interface, integration, review |
