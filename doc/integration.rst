@@ -455,8 +455,8 @@ Known weaknesses
   a late first bin's transfer at the edge of eight periods (late_edge lands 1 to 7 cycles before the strobe at
   age 15, where 15 and 16 are both too old), so that cycle's rule is checked by the model's self-test alone.
 * Release 2.0's top failed the locked bench's registers run at 6.6666 ns in signoff-11, when the case spaced its
-  sweep of STATUS bit 6 516 cycles apart. The case now spaces it 527 cycles apart, and the run passes on 2.0's
-  RTL at 6.6666 ns (bench-2.0-12); the whole sign-off of 2.0 was not repeated.
+  sweep of STATUS bit 6 516 cycles apart. The case now spaces it 527 cycles apart, and a whole sign-off of 2.0
+  passes at both levels (signoff-2.0-12).
 * In both grades the scan_en tree (some 580 buffers and inverters in the partition, up to 17 levels) is held by
   case analysis in both modes and timed in neither; the tester must give scan_en time to settle.
 * The fast-corner views of the kit's SRAMs are at -55 C, the cells' at -40 C; the flow and the sign-off read

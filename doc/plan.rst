@@ -1029,8 +1029,9 @@ The bench's registers case sweeps W1C writes of STATUS bit 6 across an erased de
 periods 527 core cycles apart, one less than 528, which is 48 times the 11 core cycles of two ring cycles at
 7.2727 ns and 44 times the 12 of 6.6666 ns, so at both grades each write meets its decision one core cycle later
 than the one before. A spacing of 516 (43 times 12) would meet every decision at the same offset at 6.6666 ns
-and fail (make r20-sweep-fault), and 517 sweeps (make r20-sweep-check). The partition's configuration judges the
-partition by its six runs, as 1.2's did, and none of them is the registers run.
+and fail (make r20-sweep-fault), and 517 sweeps (make r20-sweep-check). With 527 the whole sign-off of 2.0 passes
+at both levels (signoff-2.0-12). The partition's configuration judges the partition by its six runs, as 1.2's did,
+and none of them is the registers run.
 
 Results
 ~~~~~~~

@@ -137,6 +137,9 @@ release-2.1-12   2.1 both     --release on the build of signoff-12 brought to 07
                               both (32 and 33 checks, record within 2%, 9 and 12 runs); own checks and the runs on
                               1.3's RTL pass again, 49 min
 ci-21b           all          .ci/run on a clean clone of 1e70a70: 26 passed, 0 failed in 1,115 s
+signoff-2.0-12   2.0 both     make signoff-2.0 on the build of release-2.1-12 at 3e1baad, lock in force: 62 min,
+                              SIGNOFF PASS at both (31 and 33 checks, record within 2%, top faults 10 of 10); own
+                              checks pass but the top's trunk report (6 failed shapes, pending), so make exits 1
 ===============  ===========  =======================================================================================
 
 Records:

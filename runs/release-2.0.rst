@@ -168,3 +168,23 @@ exit 0 and no layout rebuilt. ``.ci/run`` on a clean clone of c6124ec with a bar
 
 Not run for this release: ``make signoff-1.3``, ``signoff-1.2``, ``signoff-1.1`` and ``signoff-1.0``, whose
 layouts in signoff-11's build equal signoff-10's byte for byte (sha256 of every 1.x DEF and GDS).
+
+signoff-2.0-12
+--------------
+
+After the lock spaced the registers case's sweep of bit 6 527 cycles apart, ``make signoff-2.0`` ran on the clean
+build of release-2.1-12 at 3e1baad in 62 minutes, with 2.0's layouts rebuilt there byte for byte (md5 of both DEFs
+and GDS as in the project build), and so was every 1.x DEF. Both levels pass, the top now with every check that
+stopped on the registers run in signoff-11 (reports/idm_channel_150mhz_signoff-2.0-12.txt,
+reports/markhor_idm_150mhz_signoff-2.0-12.txt)::
+
+    SIGNOFF PASS idm_channel_150mhz: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  bench        16 of 16 items passed, 52 s
+    PASS  gatesim      24 of 24 items passed, 1517 s
+    PASS  mutants      2 of 2 items passed, 2097 s
+    PASS  faults       10 of 10 items passed, 115 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS markhor_idm_150mhz: 33 passed; not applicable: rebuilt
+
+Every own check of 2.0 passes there but the trunk report of the top, which judges every trunk shape and its
+spacing since release 2.1 and fails 2.0's top on 6 shapes (the pending list), so make exits 1.

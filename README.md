@@ -20,7 +20,7 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the ru
 | release | commit | what it is | status |
 |---|---|---|---|
 | 2.1 | build of 29083ac | 2.0 with range-profile ages judged at the first bin's transfer at the top's pins without wrapping, and the clock trunks under the whole trunk rule, spacing included: both levels laid out again from 2.1's sources by 2.0's flow | SIGNOFF PASS at both levels in `make signoff` on a clean checkout (signoff-12) and with --release (release-2.1-12), with every own check of 2.1 in both; see below |
-| 2.0 | build of 3bf0daa | the 150 MHz speed grade of 1.3: the same function, both levels from 1.3's sources at 6.6666 ns inside 1.3's top outline and pins and 1.2's partition outline and pins, spares put in at placement | partition SIGNOFF PASS, top SIGNOFF OPEN on the locked bench's registers run at 6.6666 ns (signoff-11, a clean-checkout `make signoff`); every own check of 2.0 passes (own-checks-11). With the lock's spacing of that run's sweep now 527 cycles, the run passes on 2.0's RTL (bench-2.0-12); the whole run was not repeated. The trunk report fails its top (6 shapes) |
+| 2.0 | build of 3bf0daa | the 150 MHz speed grade of 1.3: the same function, both levels from 1.3's sources at 6.6666 ns inside 1.3's top outline and pins and 1.2's partition outline and pins, spares put in at placement | partition SIGNOFF PASS, top SIGNOFF OPEN on the locked bench's registers run at 6.6666 ns (signoff-11, a clean-checkout `make signoff`); every own check of 2.0 passes (own-checks-11). With the lock's spacing of that run's sweep now 527 cycles, `make signoff-2.0` on the clean build of release-2.1-12 gives SIGNOFF PASS at both levels (31 and 33 checks, signoff-2.0-12); every own check of 2.0 passes there but the trunk report of its top (6 shapes, pending list) |
 | 1.3 | build of 46c0e9f | 1.2 with the erased-period interrupt (STATUS bit 6, IRQ_MASK bit 6, ID version 3), a metal-only change on 1.2's routed top from its spares; the partition is 1.2's | SIGNOFF PASS in a whole run (top-1.3-09), with --release (release-1.3-09) and in `make signoff` on a clean checkout (signoff-10), with the 1.2 partition; every own check of 1.3 passed there. The trunk report fails its top (15 shapes) |
 | 1.2 | build of fc22732 | 1.1 with spare cells at both levels, as ECOs on 1.0's routed partition and 1.1's routed top, and the top's clock feeds of the partitions under the trunk rule | SIGNOFF PASS at both levels with the spare flops under the frozen check's except (signoff-09), with --release (release-1.2-09) and by `make signoff-1.2` on the clean build of signoff-10 (top-1.2-10), with every own check of 1.2 there. The trunk report fails its top (11 shapes) |
 | 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1, and again at both levels on the 1.2 build (top-1.1-08); the trunk report fails its top on the two clock feeds as released |
@@ -89,7 +89,8 @@ A derivative of the transceiver runs its chip clock at 150 MHz. Release 2.0 is 1
 [runs/grade-150.rst](runs/grade-150.rst)). The partition signs off (SIGNOFF PASS). The top was SIGNOFF OPEN in
 signoff-11: the registers run of 1.3's bench then spaced its sweep of STATUS bit 6 writes 516 core cycles apart,
 which needs 11 core cycles to two ring cycles, and 150 MHz gives exactly 12. The lock now spaces it 527 cycles
-apart, and the run passes on 2.0's RTL at 6.6666 ns (bench-2.0-12); the whole sign-off of 2.0 was not repeated.
+apart, and `make signoff-2.0` then gives SIGNOFF PASS at both levels (signoff-2.0-12), the top with its bench,
+gate-level, coverage, mutant and fault checks (10 of 10).
 The figures below are signoff-11's.
 
 | target | specification | 2.0 measured | run |
@@ -106,7 +107,7 @@ The figures below are signoff-11's.
 | scan | 19 chains, every hop | 4 and 19 chains pass | own scan shift, signoff-11 |
 | function | 1.3's bench, ten faults, mutants, coverage | partition: 6 runs, mutants 96.7% / 90%, coverage 99.5% / 99.4%; top: 15 of 16 bench items, the registers run open; 7 of 10 faults caught (release-2.0-11), 3 open; gatesim, coverage, mutants open on that run | signoff-11 |
 | power, workload at typ | 111.2 mW (1.3 scaled) | 111.66 mW (partition 21.46 mW each) | signoff-11 |
-| SIGNOFF | PASS at both levels, whole and --release | partition PASS, whole and --release; top OPEN whole, FAIL with --release on the same open items | signoff-11, release-2.0-11 |
+| SIGNOFF | PASS at both levels, whole and --release | partition PASS, whole and --release; top OPEN whole, FAIL with --release on the same open items (signoff-11, release-2.0-11); both PASS whole with the lock's new case (signoff-2.0-12) | signoff-11, release-2.0-11, signoff-2.0-12 |
 
 
 ## Using the repository
