@@ -85,8 +85,8 @@ Contract with the transmit sequencer
 
 period_strobe is high for one cycle in the cycle in which chip 0 of a period is at the smpN pins, and
 period_number gives that period's number, the sequencer's period count modulo 16. Its two low bits are the
-Hadamard row. Each strobe's number is the previous strobe's plus one, modulo 16, and only the first strobe after
-a core reset may carry any number. period_number is read only in the strobe's cycle. Strobes come at least 512
+Hadamard row. Each strobe's number is the previous strobe's plus one, modulo 16, the strobes during a core reset
+included. period_number is read only in the strobe's cycle. Strobes come at least 512
 cycles apart. A longer gap (between frames, say) is allowed. A shorter one is outside the contract: the cut
 period gives no magnitudes and the design's behaviour is then unspecified until the next core reset.
 

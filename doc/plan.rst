@@ -257,7 +257,7 @@ read bin b of the block whose data SRAM m holds, or has finished that block. The
 and written in one cycle, because the SRAM has no collision handling. The decoder reads bin b as soon as every
 row's copy of bin b is written, but its reads run at one bin per four cycles, bound by the output. With a
 steady source of one bin every two cycles (256 bins in 512 cycles) the next block's writes of its last bins
-catch up with those reads, so the source waits about two cycles per block, at most two at a time. No profile
+catch up with those reads, so the source waits about two cycles per block, and up to six at a first bin. No profile
 is dropped, and throughput stays at 1,024 words per 2,048-cycle block: each block needs 256 reads and 1,024
 output cycles, and up to 1,024 writes arrive per block.
 
@@ -274,7 +274,7 @@ two-entry register slice at the west edge, so rp*_ready leaves from a flop at th
 channel has a two-entry register slice at the east edge. The range-profile slice passes a profile's first bin
 only straight through, when the partition takes it in the next cycle. A source that sends a first bin right
 behind a last one loses a cycle there, and the partition's own slice has a third entry for that first bin, so a
-steady source of one bin every two cycles loses none.
+steady source of one bin every two cycles keeps its rate.
 
 Period and sweep control
 ~~~~~~~~~~~~~~~~~~~~~~~~
