@@ -348,12 +348,12 @@ include eco/erased_irq/erased_irq.mk
 # check) and the metal-only change on 1.2's top, then a whole run of the sign-off command
 # on each level of the release named (the partition first, because the top's levels check reads its verdict)
 # and that release's own checks. Every step runs even when an earlier one failed, and make fails at the end if
-# any did. make signoff builds release 2.1 as well, both levels at 150 MHz from its patched sources, and signs it
-# off; make signoff-2.0, signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases,
-# signoff-2.0 building its own layouts first.
+# any did. make signoff builds release 2.2 as well, both levels at 150 MHz from its patched sources, and signs it
+# off; make signoff-2.1, signoff-2.0, signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier
+# releases, signoff-2.1 and signoff-2.0 building their own layouts first.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 build-releases
+.PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 build-releases
 
 build-releases:
 	@status=0; \
@@ -384,6 +384,9 @@ exit $$status
 endef
 
 signoff:
+	$(call signoff_release,idm_channel_profile_periods markhor_idm_profile_periods,r22-checks periods-runs-on-2.1,r22-final r22-views)
+
+signoff-2.1:
 	$(call signoff_release,idm_channel_stale_profiles markhor_idm_stale_profiles,r21-checks stale-runs-on-1.3,r21-final r21-views)
 
 signoff-2.0:
@@ -508,9 +511,9 @@ handoff-1.3: spares-timing-reports spares-lists erased-timing-reports erased-lis
 	$(call gather,$(RELEASE_13)/$(TOP_LEVEL)/reports/spare_cells.txt $(ERASED_MASK_LIST),$(BUILD_ROOT)/views-1.3/reports) \
 	exit $$status
 
-# Releases 2.1 and 2.0 hand over both levels of their own build roots with their spare-cell lists. The hand-off
-# of 2.1 stops when a level's trunk report fails. Those of the released layouts, 1.0 to 2.0, hand over each
-# level's trunk report as it stands, failed or not (the pending list gives their misses).
+# Releases 2.2, 2.1 and 2.0 hand over both levels of their own build roots with their spare-cell lists. The
+# hand-offs of 2.2 and 2.1 stop when a level's trunk report fails. Those of the released layouts, 1.0 to 2.0, hand
+# over each level's trunk report as it stands, failed or not (the pending list gives their misses).
 define grade_handoff
 $(call handoff_gather,$(1),$(1),$(2))
 @status=0; \
@@ -519,10 +522,13 @@ $(call gather,$(1)/$(TOP_LEVEL)/reports/spare_cells.txt,$(2)/reports) \
 exit $$status
 endef
 
-.PHONY: handoff-2.0
+.PHONY: handoff-2.1 handoff-2.0
 
-handoff: r21-views r21-timing-reports r21-lists r21-trunk-reports
-	$(call grade_handoff,$(RELEASE_21),$(BUILD_ROOT)/views)
+handoff: r22-views r22-timing-reports r22-lists r22-trunk-reports
+	$(call grade_handoff,$(RELEASE_22),$(BUILD_ROOT)/views)
+
+handoff-2.1: r21-views r21-timing-reports r21-lists r21-trunk-reports
+	$(call grade_handoff,$(RELEASE_21),$(BUILD_ROOT)/views-2.1)
 
 handoff-2.0: r20-views r20-timing-reports r20-lists
 	-$(MAKE) --no-print-directory r20-trunk-reports
@@ -539,6 +545,8 @@ run-pictures:
 	convert $(BUILD_ROOT)/markhor_idm/placed.png -resize 900x runs/markhor_idm_placed.png
 	convert $(BUILD_ROOT)/markhor_idm/routed.png -resize 900x runs/markhor_idm_routed.png
 
-# Release 2.0, the 150 MHz speed grade, and release 2.1, its range-profile age mend
+# Release 2.0, the 150 MHz speed grade, release 2.1, its range-profile age mend, and release 2.2, the
+# range-profile period mend
 include flow/grade_150mhz/grade.mk
 include eco/stale_profiles/stale_profiles.mk
+include eco/profile_periods/profile_periods.mk

@@ -78,6 +78,16 @@ step signoff-function-2.1-top signoff_step signoff/markhor_idm_stale_profiles.to
 step faults-2.1 make BUILD_ROOT="$BUILD_ROOT" r21-faults-check
 step runs-on-1.3 make BUILD_ROOT="$BUILD_ROOT" stale-runs-on-1.3
 
+# release 2.2: the same for its patched sources, and its runs of 2.1's misjudged inputs on 2.1's RTL
+step periods-source make BUILD_ROOT="$BUILD_ROOT" periods-source
+step model-test-2.2 python3 -m pytest -q "$BUILD_ROOT/release-2.2/src/model"
+step signoff-function-2.2-channel signoff_step signoff/idm_channel_profile_periods.toml \
+  "$BUILD_ROOT/signoff/idm_channel_profile_periods.ci" --only lock,design,bench -j 8
+step signoff-function-2.2-top signoff_step signoff/markhor_idm_profile_periods.toml \
+  "$BUILD_ROOT/signoff/markhor_idm_profile_periods.ci" --only lock,design,bench -j 8
+step faults-2.2 make BUILD_ROOT="$BUILD_ROOT" r22-faults-check
+step runs-on-2.1 make BUILD_ROOT="$BUILD_ROOT" periods-runs-on-2.1
+
 # partition flow through global placement and scan stitching, with its checks
 step flow-partition make BUILD_ROOT="$BUILD_ROOT" flow-ci
 step floorplan-partition make BUILD_ROOT="$BUILD_ROOT" LEVEL=idm_channel floorplan-check
@@ -88,8 +98,8 @@ step equivalence make BUILD_ROOT="$BUILD_ROOT" equiv-ci
 # constraints and taps of every level
 step early make BUILD_ROOT="$BUILD_ROOT" early
 
-# release 2.1's partition through global placement and scan stitching, and its early sign-off
-step early-2.1 make BUILD_ROOT="$BUILD_ROOT" r21-early
+# release 2.2's partition through global placement and scan stitching, and its early sign-off
+step early-2.2 make BUILD_ROOT="$BUILD_ROOT" r22-early
 
 # top placed on the partition's views
 step floorplan-top make BUILD_ROOT="$BUILD_ROOT" LEVEL=markhor_idm floorplan-check

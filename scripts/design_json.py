@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Writes design.json (markhor_idm), designs/idm_channel.json, release 1.1's designs/markhor_idm_lost_blocks.json,
 release 2.0's designs/idm_channel_150mhz.json and designs/markhor_idm_150mhz.json and release 2.1's
-designs/idm_channel_stale_profiles.json and designs/markhor_idm_stale_profiles.json from the RTL's module
+designs/idm_channel_stale_profiles.json and designs/markhor_idm_stale_profiles.json and release 2.2's
+designs/idm_channel_profile_periods.json and designs/markhor_idm_profile_periods.json from the RTL's module
 hierarchy."""
 import json
 import re
@@ -22,6 +23,10 @@ BENCH_SECONDS = 40
 # Release 2.1's runs of a Doppler output held low for 20 and 36 periods, and its RTL patch
 STALE_RUNS = ["+test=long_hold", "+test=late_edge", "+test=hold_past_32"]
 STALE_RTL_PATCH = "eco/stale_profiles/rtl.patch"
+
+# Release 2.2's runs of a compressor that pauses, repeats or reorders a profile, or keeps one through a core
+# reset, after a Doppler hold
+PERIODS_RUNS = ["+test=pause_after_hold", "+test=repeat_after_hold", "+test=reset_after_hold"]
 
 # The partition is judged by the runs that drive its correlator and profile store hardest. The others add little
 # there and would lengthen its gate-level simulations.
@@ -178,6 +183,26 @@ def main():
     })
     (ROOT / "designs" / "markhor_idm_stale_profiles.json").write_text(json.dumps(top_21, indent=2) + "\n")
     (ROOT / "designs" / "idm_channel_stale_profiles.json").write_text(json.dumps(channel_21, indent=2) + "\n")
+
+    # Release 2.2, the range-profile period mend of 2.1: the same files on the patched copy of 2.2's sources that
+    # make periods-source writes
+    moved = lambda files: [name.replace(patched, "build/release-2.2/src/") for name in files]
+    top_22 = dict(top_21)
+    top_22.update({
+        "files": moved(top_21["files"]),
+        "bench": dict(bench, files=moved(bench["files"]), data=moved(bench["data"])),
+        "model": "build/release-2.2/src/model/idm_model.py",
+    })
+    channel_bench = channel_21["bench"]
+    channel_22 = dict(channel_21)
+    channel_22.update({
+        "files": moved(channel_21["files"]),
+        "bench": dict(channel_bench, files=moved(channel_bench["files"]), data=moved(channel_bench["data"]),
+                      plusargs=channel_bench["plusargs"] + PERIODS_RUNS),
+        "model": "build/release-2.2/src/model/idm_model.py",
+    })
+    (ROOT / "designs" / "markhor_idm_profile_periods.json").write_text(json.dumps(top_22, indent=2) + "\n")
+    (ROOT / "designs" / "idm_channel_profile_periods.json").write_text(json.dumps(channel_22, indent=2) + "\n")
     return 0
 
 
