@@ -199,6 +199,11 @@ foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
 
+# From release 2.2 on, jogs below Metal4 at a pin as well
+if {[info exists ::env(TRUNK_STACKS)]} {
+    source flow/grade_150mhz/trunk_stacks.tcl
+}
+
 # What is left
 set off_rule 0
 foreach net $trunk {

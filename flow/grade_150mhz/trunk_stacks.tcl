@@ -1,0 +1,71 @@
+# Trunk jogs below Metal4 at a pin, put back on the pin's stack (release 2.2)
+#
+# Where a trunk pin lies off the Metal4 tracks, the router may enter it with its via stack up to Metal3, run a
+# short Metal3 wire to a track and only there go up to Metal4. The rule allows no wire below Metal4, so the
+# Metal3 wire is taken out, its Via3 is moved onto the pin's stack, and a Metal4 wire of the trunk's own
+# non-default rule runs from the stack to where the via stood. The routing and DRC checks of the layout judge
+# the result, and the trunk report judges it again.
+
+proc jog_via_ops {ops point} {
+    set found {}
+    for {set i 0} {$i < [llength $ops] - 2} {incr i} {
+        lassign [lindex $ops $i] kind layer
+        lassign [lindex $ops [expr {$i + 1}]] point_kind x y
+        lassign [lindex $ops [expr {$i + 2}]] via_kind via
+        if {$kind eq "path" && $point_kind eq "point" && $via_kind eq "tech_via" && [list $x $y] eq $point
+            && [[$via getBottomLayer] getName] eq "Metal3" && [[$via getTopLayer] getName] eq "Metal4"} {
+            lappend found $i
+        }
+    }
+    return $found
+}
+
+set stacked {}
+foreach net $trunk {
+    set pins [trunk_rules::pin_boxes $net]
+    set ops [wire_operations $net]
+    set rule4 ""
+    foreach item $ops {
+        lassign $item kind layer type rule
+        if {$kind eq "path" && [$layer getName] eq "Metal4" && $rule ne "NULL"} {
+            set rule4 $rule
+            break
+        }
+    }
+    set changed 0
+    for {set i 0} {$i < [llength $ops] - 2} {incr i} {
+        lassign [lindex $ops $i] kind layer type rule
+        lassign [lindex $ops [expr {$i + 1}]] first_kind ax ay
+        lassign [lindex $ops [expr {$i + 2}]] second_kind bx by
+        if {$kind ne "path" || [$layer getName] ni {Metal2 Metal3} || $first_kind ne "point" || $second_kind ne "point"} {
+            continue
+        }
+        if {$i + 3 < [llength $ops] && [lindex $ops [expr {$i + 3}] 0] ne "path"} {
+            continue
+        }
+        # one end on a pin, a Via3 at the other
+        if {[trunk_rules::touches $bx $by $bx $by $pins]} {
+            lassign [list $bx $by $ax $ay] ax ay bx by
+        }
+        if {![trunk_rules::touches $ax $ay $ax $ay $pins] || [trunk_rules::touches $bx $by $bx $by $pins]} {
+            continue
+        }
+        set vias [jog_via_ops $ops [list $bx $by]]
+        if {[$layer getName] ne "Metal3" || [llength $vias] != 1 || $rule4 eq ""} {
+            puts "trunk stacks: [$net getName] jogs on [$layer getName] from ($ax $ay) to ($bx $by), left"
+            continue
+        }
+        set via_at [lindex $vias 0]
+        lset ops [expr {$via_at + 1}] [list point $ax $ay]
+        set ops [lreplace $ops $i [expr {$i + 2}]]
+        lappend ops [list path [$tech findLayer Metal4] ROUTED $rule4] [list point $ax $ay] [list point $bx $by]
+        puts "trunk stacks: [$net getName] Metal3 jog from ($ax $ay) to ($bx $by) replaced by a Metal4 wire"
+        set changed 1
+        incr i -1
+    }
+    if {$changed} {
+        write_operations $net $ops
+        lappend stacked $net
+    }
+}
+puts "trunk stacks: [llength $stacked] trunk nets put back on their pins' stacks"
