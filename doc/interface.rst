@@ -96,24 +96,27 @@ of its own choosing.
 Contract with the range compressor
 ----------------------------------
 
-The profile of period q carries rp_period = q on every bin. Profiles are sent in period order, each as 256 bins
-in bin order, the last with rp_last. Every profile ends with rp_last, and one cut without it is outside the
-contract. A profile starts after chip 511 of its period has been at the sample pins, and its last bin is
-offered within eight periods of its period's end. Bins may come at any rate up to one per cycle. A steady
-source of one bin every two cycles keeps the full throughput, and so does any source that completes each
-profile within its own 512-cycle period on average.
+The profile of period q carries rp_period = q on every bin and is sent as 256 bins in bin order, the last with
+rp_last. Every profile ends with rp_last, and one cut without it is outside the
+contract. A profile starts after chip 511 of its period has been at the sample pins. The compressor raises
+rpN_valid for a profile's first bin at an age of 15 at most, that is no later than the cycle of the strobe of
+period q + 16, and from then holds valid and the bin until they are taken, however long rpN_ready stays low. A
+compressor that has fallen behind, during a long Doppler hold say, drops the profiles that it can no longer
+raise in time, so a compressor with a bounded store keeps this contract. It may leave any period without a
+profile. Bins may come at any rate up to one per cycle. A steady source of one bin every two cycles keeps the
+full throughput, and so does any source that completes each profile within its own 512-cycle period on
+average.
 
 rpN_ready is low for a profile's first bin until the channel can take it at once, which costs a source that sends
-every cycle a cycle between profiles. Bins held back by rp_ready low may come later than eight periods. Such a
-profile is judged by the rule of the specification's range-profile store, by its age in whole periods at its first
-bin's transfer at these pins, and dropped when it is more than eight periods old. After a profile sent more than
-eight periods late, the compressor must not leave 16 or more periods in a row without a profile, or the block takes
-its later profiles for older ones.
+every cycle a cycle between profiles. The channel counts the strobes while a first bin waits at these pins, and
+judges each profile by its age in whole periods at its first bin's transfer (the specification's range-profile
+store).
 
 Pairing is by number, not by order, which keeps block alignment through a reset of the core alone. A profile
 whose period started before the core left reset, that is more than eight periods old when its first bin is
 transferred at these pins, that repeats a period, or that comes out of period order is accepted and dropped,
-and counted in RP_ERRORSN. rp_last on a bin other than 255 is counted there as a length error.
+and counted in RP_ERRORSN. Every other profile is stored as its own period's. rp_last on a bin other than 255 is
+counted there as a length error.
 
 Contract with the Doppler block
 -------------------------------

@@ -173,27 +173,29 @@ contract, because the next profile's bins would continue its count. The profile 
 SRAM q mod 4 (one SRAM per Hadamard row), at the bin's address.
 
 Ages count whole periods. At each period_start the channel records the period's number as the current period
-cp. A profile is judged at its first bin's transfer at the top's pins (rpN_valid and rpN_ready high). The top
-takes a first bin only when the partition takes it in the next cycle, so the judgement always comes two cycles
-after the transfer, and a period_strobe in the cycle of the transfer counts only for later profiles. The age of
-the profile is the number of period_strobes after its own period's strobe up to the transfer: 0 in its own
-period, 1 in the next, and so on, without wrapping, counted up to 65,535.
+cp. The age of a profile at a cycle is the number of period_strobes after its own period's strobe and before
+that cycle: 0 in its own period, 1 in the next, and so on, the strobes during a core reset included. A profile
+is judged at its first bin's transfer at the top's pins (rpN_valid and rpN_ready high). The top takes a first
+bin only when the partition takes it in the next cycle, so the judgement always comes two cycles after the
+transfer, and a period_strobe in the cycle of the transfer counts only for later profiles.
 
-The range compressor sends profiles in period order, so the channel finds a profile's period q from rp_period
-and the previous profile offered since the last core reset. Normally q is the latest period with that number,
-and the age is (cp - rp_period) mod 16. When the previous profile was dropped as too old, or the channel held
-its profile input (a bin waiting with rp_ready low) at four or more period starts since the previous profile's
-first bin, the compressor is behind and its profiles follow each other: q is then the first period after the
-previous profile's with that number, 1 to 16 periods later. Ordinary flow control holds the input at a period
-start now and then, and four such starts are needed before a compressor can fall 16 periods behind. A pause of
-the compressor, however long, therefore leaves the latest period in force.
+The compressor raises rpN_valid for a profile's first bin at an age of 15 at most (the interface's contract),
+so at that cycle the profile's period q is the latest period with the number rp_period. The bin may then wait at
+the pins for any time, and the top counts the period_strobes while it waits, from its raise (or from the
+release of a core reset, for a bin raised before it) to the cycle before the transfer. The age at the transfer
+is the smallest value that is at least this count and whose remainder modulo 16 is (cp - rp_period) mod 16.
+For example, a first bin raised at an age of 3 that waits across 18 strobes has (cp - rp_period) mod 16 = 5
+and is 21 periods old. The channel counts ages up to 15: a profile more than 15 periods old at its transfer counts as one of the period 15 before
+the current one. The top passes such a first bin on with that period's number (cp + 1 mod 16), and the
+partition takes every profile's age as (cp - rp_period) mod 16.
 
-A profile is newer than the previous one when q comes after the previous profile's period and has started
-(before the first profile after a reset, when q started after the reset). When its first bin is transferred,
-the channel decides its fate:
+A profile is newer when its age is less than that of the previous newer profile since the last core reset,
+which counts on from that profile's transfer with each period_strobe, up to 16. Before the first one, a
+profile is newer when its age is less than the number of period_strobes since the reset (up to 16), that is
+when its period started after the reset. When its first bin is transferred, the channel decides its fate:
 
-* A profile that is not newer (a repeat, or one out of period order) is dropped, and the previous profile
-  stays the one that later profiles are judged from.
+* A profile that is not newer (a repeat, one out of period order or one from before the reset) is dropped,
+  and the previous profile stays the one that later profiles are judged from.
 * Every period seen since reset that is older than a newer profile's q and has no profile yet is marked
   missing: its profile will never come.
 * A newer profile is stored if its age is 0 to 8 and period q has no profile yet (it is neither stored nor
@@ -204,13 +206,15 @@ the channel decides its fate:
   profile that ends early has only its bins 0 to j written. Bins past 255 are discarded and counted at the
   profile's rp_last.
 
-So a profile more than eight periods old when its first bin is transferred is dropped however long the Doppler
-block held the channel, and its row decodes as absent. For example, with dec0_ready low for 20 periods from the
-strobe of period 6 and every period's profile sent in order, the first bin of period 5's profile is transferred
-in period 26: periods 5 to 29 are dropped as too old while the compressor catches up, and period 30 and those
-after it are stored as their own (run long_hold). Two cases are judged wrongly: a compressor that leaves 16 or
-more periods in a row without a profile right after one that was dropped as too old, whose later profiles are
-then taken as 16 periods older and dropped until a core reset, and a hold of more than 65,535 periods.
+So a profile is stored exactly when its period started after the last core reset, it is at most eight periods
+old when its first bin is transferred, it is later than every profile before it since that reset and its period has no
+profile yet, however long the Doppler block held the channel and however long the compressor paused. For
+example, with dec0_ready low for 20 periods from the strobe of period 6 and a compressor that sends every
+period's profile it can still raise in time, the profiles of periods 5 to 10 are skipped after the hold, the
+first bin of period 11 is raised and transferred at an age of 15, periods 11 to 23 are dropped as too old while
+the compressor catches up, and period 24 and those after it are stored as their own (run long_hold). A repeat
+of period 36 whose first bin is raised in period 38 and waits at the pins across an 18-period hold is 20 periods
+old at its transfer, counts as 15 and is dropped (run repeat_after_hold).
 
 Erasure table
 ~~~~~~~~~~~~~
@@ -1066,8 +1070,8 @@ what the period loses.
 Release 2.1: range-profile ages and the whole trunk rule
 --------------------------------------------------------
 
-Release 2.1 is release 2.0 with the range-profile store's ages judged as the section on the store gives them,
-and with the clock trunks under the whole trunk rule. After a Doppler hold of 16 periods or more, 1.0 to 2.0
+Release 2.1 is release 2.0 with the range-profile store's ages counted in whole periods at the first bin's
+transfer at the top's pins, and with the clock trunks under the whole trunk rule. After a Doppler hold of 16 periods or more, 1.0 to 2.0
 store a late profile as the newer period with its number, because they take its age modulo 16 when its first
 bin enters the partition's slice. The function is otherwise 2.0's, and so are the clock, the corner, the margins,
 the top's outline, ports, pins and pin order and the partition's outline and pins. Both levels are laid out
@@ -1081,12 +1085,13 @@ idm_skid on the four rp channels) take a first bin at the pins only when the par
 cycle, so every first bin is judged two cycles after its transfer there. The partition's slice has a third entry
 for a first bin right behind a last one, so a steady source of one bin every two cycles still gives a block
 every 2,048 cycles. The profile table keeps the previous profile's number, its age in 16 bits and the count of
-held period starts since its first bin, and takes a period as the store's section says; carries out of the
-low five bits of the age reach the upper bits a cycle late, so the fate logic stays five bits deep. Synthesis
-gives the partition 69 registers more than 2.0's and the top 12.
+held period starts since its first bin, and takes a profile's period from the previous profile's after a hold
+across four period starts or after a profile dropped as too old. That guess from four bits is wrong after a
+pause of the compressor, for a repeat or a reordered profile, and for a profile from before a core reset, and
+release 2.2 replaces it. Synthesis gives the partition 69 registers more than 2.0's and the top 12.
 
-The model judges fates so, and the bench has two more runs, long_hold and late_edge, which fail on 1.3's RTL
-(make stale-runs-on-1.3) and pass on 2.1's. They are in the partition's list of runs, since the top's holds the
+The model judges fates so, and the bench has three more runs, long_hold, late_edge and hold_past_32, which fail
+on 1.3's RTL (make stale-runs-on-1.3) and pass on 2.1's. They are in the partition's list of runs, since the top's holds the
 twelve that the sign-off allows, and the partition's configuration plants a fault that takes the mend out,
 which long_hold catches.
 
@@ -1132,3 +1137,33 @@ spare clusters                   27 (28 by the rule, within  31 (32 by the rule,
 verdict                          SIGNOFF PASS, also with     SIGNOFF PASS, also with     signoff-12,
                                  --release                   --release                   release-2.1-12
 ===============================  ==========================  ==========================  =====================
+
+Release 2.2: range-profile periods
+----------------------------------
+
+Release 2.2 is release 2.1 with each profile's period found as the section on the range-profile store gives it.
+The compressor contract bounds the age at which a first bin is first raised at the pins (15), the top counts
+the strobes while a first bin waits there, and so the channel knows every profile's age exactly up to 15, and
+that it is older beyond. Release 2.1 instead guessed a period from the previous profile's, which went wrong
+after a pause of the compressor (every later profile dropped until a core reset), for a repeat or a reordered
+profile (stored as the period 16 later) and for a profile from before a core reset (stored as a period after
+it). The function is otherwise 2.1's, and so are the clock, the corner, the margins, the outlines, ports, pins
+and pin order and the trunk rule with its report. Both levels are laid out once more, from 2.2's sources, by the
+grade's flow with 2.1's trunk repair (make r22-final).
+
+Change
+~~~~~~
+
+The RTL patch of 2.2 changes four units and adds none. Each of the top's range-profile slices (idm_rp_skid)
+keeps the current period's number and a count of the strobes while a first bin waits at its pins, up to 16,
+from the notch's strobe register (idm_period_ctrl), and passes a first bin older than 15 at its transfer on with
+the number cp + 1. The partition's profile table goes back to the age (cp - rp_period) mod 16 of 1.0, with the
+previous newer profile's age counted up to 16 in place of 15 and counting the period starts since reset before
+the first profile; the held-start count, the 16-bit age and the previous profile's number are gone.
+
+The model judges every profile by the period it comes from, which the case generator knows, and checks the
+contract. A profile whose first bin would be raised too late is not sent, in the model's source and the bench's,
+and the runs long_hold, late_edge and hold_past_32 keep their holds with such a compressor. The bench has three
+more runs, pause_after_hold, repeat_after_hold and reset_after_hold, which fail on 2.1's RTL (make
+periods-runs-on-2.1) and pass on 2.2's.
+
