@@ -154,6 +154,46 @@ set centres [lmap centre $centres {
     }
 }]
 
+# K-medians keeps the sum of the distances low, not the largest. Where a register is farther from every centre
+# than 5 um inside the reach, the centre nearest to it moves towards it, to 20 um inside the reach, and this
+# repeats for the farthest register left until every one is within 10 um inside the reach, for at most 40
+# moves. Registers and clusters still move a little in legalization and repair, and in 2.2's first build one
+# register of the partition stood 204.8 um from every cluster (reach 187.6 um) and one of the top 396.7 um
+# (reach 395.5 um). Centres that already meet the rule so are not moved.
+set reach_dbu [expr {$reach * $dbu}]
+set limit [expr {$reach_dbu - 5 * $dbu}]
+for {set move 0} {$move < 40} {incr move} {
+    set far_point {}
+    set far_distance 0
+    set far_centre 0
+    foreach point $registers {
+        lassign [nearest_centre {*}$point $centres] index distance
+        if {$distance > $far_distance} {
+            set far_point $point
+            set far_distance $distance
+            set far_centre $index
+        }
+    }
+    if {$far_distance <= $limit} {
+        break
+    }
+    set limit [expr {$reach_dbu - 10 * $dbu}]
+    lassign [lindex $centres $far_centre] cx cy
+    lassign $far_point rx ry
+    set step [expr {($far_distance - ($reach_dbu - 20 * $dbu)) / double($far_distance)}]
+    set cx [expr {$cx + round(($rx - $cx) * $step)}]
+    set cy [expr {$cy + round(($ry - $cy) * $step)}]
+    if {[in_keepout $cx $cy]} {
+        set out [moved_out $cx $cy]
+        if {[llength $out]} {
+            lassign $out cx cy
+        }
+    }
+    lset centres $far_centre [list $cx $cy]
+    note [format "reach: centre %d moved to (%.1f %.1f), for a register %.1f um away" $far_centre \
+        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [expr {$far_distance / double($dbu)}]]
+}
+
 # Centres in bands of 200 um from south to north, west to east in a band
 set centres [lsort -command {apply {{a b} {
     set band [expr {200 * [[ord::get_db_block] getDbUnitsPerMicron]}]

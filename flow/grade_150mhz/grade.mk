@@ -275,23 +275,24 @@ r20-sweep-fault: erased-source
 	fi
 	@echo "sweep fault: a spacing of 516 cycles fails at 6.6666 ns, as it must"
 
-# The floorplan check on a copy of the routed top without two of its spare clusters: two clusters short is
-# beyond the one that the grade allows, and the spare rule must fail it.
+# The floorplan check on a copy of the routed top with spare clusters taken out until it is one short beyond the
+# count that the rule expects within the grade's tolerance of one, which the spare rule must fail.
 .PHONY: r20-floorplan-fault
 r20-floorplan-fault: r20-final
 	@mkdir -p $(R20_FAULT)/markhor_idm/logs
 	$(call r20_env,markhor_idm) FAULT_INPUT=$(R20)/markhor_idm/final/markhor_idm.odb \
-	  FAULT_OUTPUT=$(R20_FAULT)/markhor_idm/two_clusters_short.odb \
+	  FAULT_OUTPUT=$(R20_FAULT)/markhor_idm/clusters_short.odb \
 	  $(call layout,scripts/spare_fault.tcl,$(R20_FAULT)/markhor_idm/logs/spare_fault.log,,$(GRADE_HOOKS)) > /dev/null
-	@if $(call r20_env,markhor_idm) BUILD=$(R20_FAULT)/markhor_idm CHECK_INPUT=$(R20_FAULT)/markhor_idm/two_clusters_short.odb \
+	@if $(call r20_env,markhor_idm) BUILD=$(R20_FAULT)/markhor_idm CHECK_INPUT=$(R20_FAULT)/markhor_idm/clusters_short.odb \
 	    $(R20_SPARE_CHECK) $(call layout,scripts/check_floorplan.tcl,$(R20_FAULT)/markhor_idm/logs/floorplan_check.log,,$(GRADE_HOOKS)) \
 	    > /dev/null; then \
-	  echo "FAIL floorplan fault: the check passed a top two spare clusters short"; exit 1; \
+	  echo "FAIL floorplan fault: the check passed a top with spare clusters taken out"; exit 1; \
 	fi
 	@grep "spare-placement" $(R20_FAULT)/markhor_idm/reports/floorplan_check.txt
 	@grep -q "^FAIL spare-placement .* clusters (.*within 1)" $(R20_FAULT)/markhor_idm/reports/floorplan_check.txt || \
 	  { echo "FAIL floorplan fault: the check failed, but not on the cluster count"; exit 1; }
-	@echo "floorplan fault: the check fails on a top two spare clusters short, as it must"
+	@grep "^fault:" $(R20_FAULT)/markhor_idm/logs/spare_fault.log
+	@echo "floorplan fault: the check fails on a top with spare clusters taken out, as it must"
 
 # Pictures of both routed levels for the run records, scaled down with ImageMagick into runs/
 .PHONY: r20-pictures
