@@ -3,8 +3,10 @@
 # Where a trunk pin lies off the Metal4 tracks, the router may enter it with its via stack up to Metal3, run a
 # short Metal3 wire to a track and only there go up to Metal4. The rule allows no wire below Metal4, so the
 # Metal3 wire is taken out, its Via3 is moved onto the pin's stack, and a Metal4 wire of the trunk's own
-# non-default rule runs from the stack to where the via stood. The routing and DRC checks of the layout judge
-# the result, and the trunk report judges it again.
+# non-default rule runs from the stack to where the via stood. The stack's Metal3 landing alone is under the
+# layer's minimum area (0.144 um2): a first trial left a Min_Area violation there, so a patch of 0.72 um by
+# 0.2 um stays on the landing, inside the old wire's footprint, whose spacing the router had cleared. The
+# routing and DRC checks of the layout judge the result, and the trunk report judges it again.
 
 proc jog_via_ops {ops point} {
     set found {}
@@ -59,6 +61,16 @@ foreach net $trunk {
         lset ops [expr {$via_at + 1}] [list point $ax $ay]
         set ops [lreplace $ops $i [expr {$i + 2}]]
         lappend ops [list path [$tech findLayer Metal4] ROUTED $rule4] [list point $ax $ay] [list point $bx $by]
+
+        # landing patch towards where the via stood
+        set half [expr {[$layer getWidth] / 2}]
+        set reach [expr {min(abs($bx - $ax) + abs($by - $ay) + $half, 720 * [$block getDbUnitsPerMicron] / 1000 - $half)}]
+        if {$ay == $by} {
+            set rect [expr {$bx > $ax ? [list -$half -$half $reach $half] : [list -$reach -$half $half $half]}]
+        } else {
+            set rect [expr {$by > $ay ? [list -$half -$half $half $reach] : [list -$half -$reach $half $half]}]
+        }
+        lappend ops [list path $layer ROUTED NULL] [list point $ax $ay] [list rect {*}$rect]
         puts "trunk stacks: [$net getName] Metal3 jog from ($ax $ay) to ($bx $by) replaced by a Metal4 wire"
         set changed 1
         incr i -1
