@@ -36,7 +36,7 @@ PERIODS_GRADE := GRADE_RELEASE=2.2 GRADE_SOURCE=$(PERIODS_SRC) GRADE_RTL_FILES="
   GRADE_CONFIGS="idm_channel_profile_periods markhor_idm_profile_periods" GRADE_FAULTS=tests/faults/release-2.2 \
   GRADE_FAULTS_FROM=2.2 \
   GRADE_FLOW_FILES="flow/grade_150mhz/trunk_repair.tcl flow/grade_150mhz/trunk_stacks.tcl scripts/trunk_rules.tcl" \
-  GRADE_ENV="TRUNK_REPAIR=1 LIMITS_AFTER_SETUP=1 TRUNK_STACKS=1"
+  GRADE_ENV="TRUNK_REPAIR=1 LIMITS_AFTER_SETUP=1 TRUNK_STACKS=1 LIMITS_ROUTED=1"
 
 r22-%: periods-source
 	$(MAKE) --no-print-directory $(PERIODS_GRADE) r20-$*

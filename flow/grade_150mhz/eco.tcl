@@ -28,6 +28,15 @@ if {[info exists ECO_SETUP_MARGIN]} {
     }
 }
 
+# A level without that setup repair keeps the routed repair's margin alone, which acts only on pins over the
+# limit itself. 2.2's first partition left three pins over 0.9 ns at the sign-off's slow corner, up to 0.933 ns
+# (remap9088/A2, beside a scan input of the Hadamard stage's capture[8]). From release 2.2 on, such a level
+# repairs the limits again against 0.9 ns / 1.12 as well.
+if {[info exists ::env(LIMITS_ROUTED)] && ![info exists ECO_SETUP_MARGIN]} {
+    set_max_transition [expr {0.9 / 1.12}] [current_design]
+    repair_routed_limits $ECO_SLEW_MARGIN $RCX_RULES
+}
+
 lassign [clock_nets] trunk leaf
 set feeds [route_feeds_under_rule $leaf $BUILD/reports/eco_feeds_drc.rpt]
 widen_trunks $trunk $feeds
