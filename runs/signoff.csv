@@ -27,6 +27,20 @@ idm_channel_150mhz,setup_slack_ns,0.211325
 idm_channel_150mhz,synth_cells,12656
 idm_channel_150mhz,timed_endpoints,14020
 idm_channel_150mhz,wire_length_um,885258
+idm_channel_profile_periods,bench_block_cycles,2048
+idm_channel_profile_periods,bench_erasure_latency_cycles,26
+idm_channel_profile_periods,cell_area_um2,351700
+idm_channel_profile_periods,core_area_um2,1.37481e+06
+idm_channel_profile_periods,die_area_um2,1.39175e+06
+idm_channel_profile_periods,excepted_endpoints,0
+idm_channel_profile_periods,exceptions,2
+idm_channel_profile_periods,hold_slack_ns,0.067855
+idm_channel_profile_periods,period_ns,6.6666
+idm_channel_profile_periods,power_mw,21.668
+idm_channel_profile_periods,setup_slack_ns,0.231328
+idm_channel_profile_periods,synth_cells,12714
+idm_channel_profile_periods,timed_endpoints,14198
+idm_channel_profile_periods,wire_length_um,894428
 idm_channel_spares,bench_block_cycles,2048
 idm_channel_spares,bench_erasure_latency_cycles,26
 idm_channel_spares,cell_area_um2,344478
@@ -115,6 +129,21 @@ markhor_idm_lost_blocks,setup_slack_ns,0.293744
 markhor_idm_lost_blocks,synth_cells,13055
 markhor_idm_lost_blocks,timed_endpoints,17325
 markhor_idm_lost_blocks,wire_length_um,2.00249e+06
+markhor_idm_profile_periods,bench_block_cycles,2048
+markhor_idm_profile_periods,bench_erasure_latency_cycles,26
+markhor_idm_profile_periods,cell_area_um2,362621
+markhor_idm_profile_periods,core_area_um2,1.27277e+07
+markhor_idm_profile_periods,die_area_um2,1.27902e+07
+markhor_idm_profile_periods,excepted_endpoints,266
+markhor_idm_profile_periods,exceptions,12
+markhor_idm_profile_periods,hold_slack_ns,0.104879
+markhor_idm_profile_periods,max_delays_ns,46.6666
+markhor_idm_profile_periods,period_ns,6.6666
+markhor_idm_profile_periods,power_mw,113.143
+markhor_idm_profile_periods,setup_slack_ns,0.01534
+markhor_idm_profile_periods,synth_cells,13286
+markhor_idm_profile_periods,timed_endpoints,17729
+markhor_idm_profile_periods,wire_length_um,2.02932e+06
 markhor_idm_spares,bench_block_cycles,2048
 markhor_idm_spares,bench_erasure_latency_cycles,26
 markhor_idm_spares,cell_area_um2,347588
