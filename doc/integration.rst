@@ -24,7 +24,10 @@ release    commit    what it is
                      views
 2.1        see the   release 2.0 with range-profile ages judged without wrapping at the first bin's transfer at
            README    the pins, and the clock trunks under the whole trunk rule, both levels laid out again at
-                     6.6666 ns inside the same outlines and pins; ``make handoff`` gives its views
+                     6.6666 ns inside the same outlines and pins; ``make handoff-2.1`` gives its views
+2.2        see the   release 2.1 with each range profile's period known from its raise at the pins and the
+           README    strobes while its first bin waits, both levels laid out again at 6.6666 ns inside the same
+                     outlines and pins; ``make handoff`` gives its views
 =========  ========  =============================================================================================
 
 Each fix is carried by the releases from the one that made it:
@@ -36,11 +39,30 @@ fault                                                                     releas
 a range profile 16 or more periods late after a long Doppler hold is      1.0 to 2.0  2.1
 stored as the newer period with its number, and a first bin that waits
 behind others across a strobe is judged a period too old
+a profile's period guessed from its number and the previous profile's:    2.1         2.2
+after a hold and a pause of the compressor every later profile is
+dropped until a core reset, a repeat or a reordered profile that waited
+across a hold is stored as the period 16 later, and a first bin that
+waited through a core reset as a period after it
 a clock trunk's patches at minimum width, and trunk shapes nearer than    1.0 to 2.0  2.1
 twice the minimum spacing to other nets (the trunk report judged layer
 and width of wire only)
 the two clock feeds of the partitions at minimum width                    1.0, 1.1    1.2
 ========================================================================  ==========  ==========================
+
+What changed for the chip in 2.2:
+
+* The compressor contract bounds the raise: a profile's first bin must first be raised at the pins no later
+  than the strobe of period q + 16 (an age of 15), and a compressor that falls behind drops what it can no
+  longer raise in time. From then the bin may wait at the pins for any time. Each profile is then judged by its
+  own period, exactly: a pause of the compressor, a repeat, a profile out of order or one from before a core
+  reset no longer upsets later profiles. The strobes' numbers must run on through a core reset (interface,
+  contract with the transmit sequencer).
+* Registers, ID (version 3), ports, pin order, the top's outline and the partition's outline and pins are 2.1's
+  (the sign-off's frozen check against 1.3's top and 1.2's partition). Every layer is new, and so are the spare
+  clusters and their lists.
+* The flow control is 2.1's: a steady source of one bin every two cycles keeps a block every 2,048 cycles and
+  waits about two cycles a block, up to six at a first bin.
 
 What changed for the chip in 2.1:
 
@@ -131,7 +153,7 @@ The corners are those of the kit's cells: slow at 1.08 V and 125 C, typ at 1.20 
 and -40 C (the SRAMs' fast view is at -55 C). The wires of every corner come from one extraction with the kit's
 nominal rules, whose capacitance is scaled by 1.12 at slow, 1.0 at typ and 0.88 at fast, with the resistance
 left nominal. The modes are func, with clk at 137.5 MHz (7.2727 ns) in releases 1.0 to 1.3 and at 150 MHz
-(6.6666 ns) in releases 2.0 and 2.1, and shift (scan shift at 25 MHz).
+(6.6666 ns) in releases 2.0 to 2.2, and shift (scan shift at 25 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +331,7 @@ straps of the southern band also on the east edge, 54 pin shapes of VDD and 53 o
 pins, and the block's grid carries the current from there to the partitions, which are joined from TopMetal2
 and draw four fifths of it.
 
-The table gives the figures of the delivered release, 2.1, and of 2.0. Power is the average over the testbench's workload run at the
+The table gives the figures of the delivered release, 2.2, and of 2.1 and 2.0. Power is the average over the testbench's workload run at the
 typical corner, and the current is that power drawn from VDD at 1.2 V. The static IR drop is measured with the
 supplies ideal at the pins.
 
@@ -317,6 +339,7 @@ supplies ideal at the pins.
 release  power of     current     power of each    static IR drop, partition   run
          the block    from VDD    partition        / block level / together
 =======  ===========  ==========  ===============  ==========================  ==========
+2.2      113.14 mW    94 mA       21.67 mW         0.141% / 0.466% / 0.607%    signoff-13
 2.1      115.00 mW    96 mA       22.23 mW         0.083% / 0.478% / 0.561%    signoff-12
 2.0      111.66 mW    93 mA       21.46 mW         0.157% / 0.462% / 0.619%    signoff-11
 =======  ===========  ==========  ===============  ==========================  ==========
@@ -336,8 +359,8 @@ free. Chip nets reach the block only at its signal pins, which lie on Metal2 to 
 Clocks and resets
 -----------------
 
-clk is 137.5 MHz (7.2727 ns) in function in releases 1.0 to 1.3 and 150 MHz (6.6666 ns) in releases 2.0 and
-2.1, and 25 MHz in scan shift. ring_clk is 25 MHz and asynchronous to clk. Both resets are active low, asserted
+clk is 137.5 MHz (7.2727 ns) in function in releases 1.0 to 1.3 and 150 MHz (6.6666 ns) in releases 2.0 to
+2.2, and 25 MHz in scan shift. ring_clk is 25 MHz and asynchronous to clk. Both resets are active low, asserted
 asynchronously and released synchronously inside the block, and each must be held for at least 200 ns. A reset
 of either domain alone is safe at any time (see the specification's table of resets). In test mode
 (test_mode = 1) the reset synchronizers are bypassed.
@@ -345,18 +368,18 @@ of either domain alone is safe at any time (see the specification's table of res
 The chip's clock tree must allow for the block's insertion delay from its clock pins to its registers. The
 table gives the mean arrival at the block's own registers, which the port budgets count from, and the largest
 distance of a port register from that mean, as the sign-off measured them in the functional mode of the
-delivered release, 2.1 (signoff-12). The partitions' flops arrive within the same window: their clk pins are
-reached 1.06 ns (slow) and 0.46 ns (fast) after the block's clk pin, and each partition adds 1.39, 0.90 and
-0.62 ns at slow, typ and fast. Across all flops of clk the spread is 0.173 ns at the block's level and 0.212 ns
-inside a partition at the slow corner (own clock report, signoff-12). Release 1.0's figures are in its run
+delivered release, 2.2 (signoff-13). Each partition adds 1.34, 0.85 and 0.57 ns at slow, typ and fast from its
+own clk pin (the partition's run of signoff-13); the arrival at the partitions' clk pins was not recorded for
+2.2. Across all flops of clk the spread is 0.200 ns at the block's level and 0.240 ns inside a partition at the
+slow corner (own clock report, signoff-13). Release 1.0's figures are in its run
 record (signoff-05); 2.0's were not recorded, and its timing models are the reference for its insertion delay.
 
 =========  ===================  ==================  =======================  ======================
 corner     clk mean arrival     clk port skew       ring_clk mean arrival    ring_clk port skew
 =========  ===================  ==================  =======================  ======================
-slow       2.639 ns             0.071 ns            1.539 ns                 0.004 ns
-typ        1.684 ns             0.038 ns            1.001 ns                 0.002 ns
-fast       1.144 ns             0.030 ns            0.682 ns                 0.002 ns
+slow       2.869 ns             0.103 ns            1.448 ns                 0.005 ns
+typ        1.792 ns             0.051 ns            0.932 ns                 0.003 ns
+fast       1.185 ns             0.028 ns            0.631 ns                 0.002 ns
 =========  ===================  ==================  =======================  ======================
 
 Test
@@ -392,12 +415,14 @@ What the chip must check
 Known weaknesses
 ----------------
 
-* In 2.1's mutant draw (signoff-12) these survive: in the partition the age's saturation at 65,535 periods
-  (no run is that long), the third slot's block entry loaded on every offer (caught only with profiles of one or
-  two bins behind a waiting first bin, which no run has), an equivalent mutant of the block-joining logic, and
-  mag_valid's reset; at the top the resets of erase_valid and of a partition's period_start_q and the scheduler
-  SRAM's read enable during a write. The carry into the age's upper bits survived too and now has the run
-  hold_past_32. The run record of 2.1 gives the reasons, which were not shown by simulation.
+* In 2.2's mutant draw (signoff-13) these survive in the partition: a decoder mutant that ignores row 0's
+  erasure-bit validity (row 0's bit is always known before a block's last row is decided within the contract),
+  the third slot's block entry loaded on every offer (caught only with profiles of one or two bins behind a
+  waiting first bin, which no run has), an equivalent mutant of the block-joining logic (newer stuck at 1 where
+  it is ANDed with a kept profile's conditions) and mag_valid's reset; at the top the resets of erase_valid and of a partition's period_start_q, the window's wrap
+  in the period control (equivalent with 32 windows) and the scheduler SRAM's read enable during a write. The
+  run record of 2.2 gives the
+  reasons, which were not shown by simulation.
 * Mutants that no test at the ports catches in 1.0: 4 of 30 at the top (9, 21, 24, 30) and 1 of 30 in the partition
   (30), with 2 of 20 control mutants in the partition (100, 102). The run record of the mutant draws argues
   each as not visible at the ports within the contract; that argument was not shown by simulation.
@@ -443,17 +468,22 @@ Known weaknesses
   checked by the model's own test alone, and a delay of a core cycle or two on bit 6's way to ring_irq would
   pass the bench, because ring_irq may move at the third or fourth ring edge.
 * LOST_BLOCKS saturation is not reached by the bench; the model's self-test covers it.
-* Releases 1.0 to 2.0 judge a profile's age modulo 16, when its first bin enters the partition's slice. After a
-  Doppler hold of 16 periods or more they store late profiles as newer periods' (about 17 periods of rows 16
-  periods old), and a first bin that waits behind others across a strobe is judged a period too old. Release
-  2.1 judges ages without wrapping at the first bin's transfer at the top's pins.
-* Release 2.1 misjudges two cases of its rule: a compressor that leaves 16 or more periods in a row without a
-  profile right after one dropped as too old (later profiles read 16 periods older and are dropped until a core
-  reset), and a hold of more than 65,535 periods. It counts a held period start where a bin waits at the
-  partition's input; after a one-bin profile that takes the fourth block entry, the next first bin waits at the
-  top's pins instead and a long hold there is not counted. No run of the bench has a strobe in the very cycle of
-  a late first bin's transfer at the edge of eight periods (late_edge lands 1 to 7 cycles before the strobe at
-  age 15, where 15 and 16 are both too old), so that cycle's rule is checked by the model's self-test alone.
+* Releases 1.0 to 2.1 misjudge some late range profiles, as the table of fixes gives. Release 2.2 judges every
+  profile by its own period for every input that the compressor contract allows. The contract asks the
+  compressor to raise each first bin no later than the strobe of period q + 16; a compressor that raises one
+  later may have it stored as a later period's.
+* The runs pause_after_hold, repeat_after_hold and reset_after_hold are timed from the design: their holds start
+  10 cycles after a strobe, where the decoder stops two or three bins before the end of a block and a first bin
+  then waits at the pins, and reset_after_hold's core reset is released 3 cycles before a strobe. A bench check
+  fails each run whose first bin did not wait where the case means it to, so a change of the design's flow
+  control shows as a failing run, not as a silent pass. The model's flow control is an estimate (three bins
+  between the pins and the SRAM, no limit on queued blocks), and the cases keep their decisions clear of it.
+* A profile more than 15 periods old at its transfer counts as 15 periods old. Where such a profile repeats an
+  earlier one that is itself more than 15 periods old, the channel takes it for a newer profile dropped as too
+  old, as the specification's rule says, and the rows still open in the newest block become absent at once
+  instead of at the next newer profile. The profile is dropped and counted either way.
+* 2.2's top meets setup by +0.015 ns at the sign-off (signoff-13), on the core reset's recovery path across the
+  L to u_dec_slice2, which the flow's extraction put at +0.41 ns.
 * Release 2.0's top failed the locked bench's registers run at 6.6666 ns in signoff-11, when the case spaced its
   sweep of STATUS bit 6 516 cycles apart. The case now spaces it 527 cycles apart, and a whole sign-off of 2.0
   passes at both levels (signoff-2.0-12).
@@ -468,8 +498,10 @@ Contracts
 The contracts with the neighbouring blocks are stated in the interface document. The points that most often
 go wrong at integration are:
 
-* period_strobe must be in the same cycle as chip 0 at the sample pins, and strobes at least 512 cycles apart.
-* Range profiles carry the period number of the chips they came from, come in period order and finish within
-  eight periods of their period's end unless rp_ready holds them back, and a profile's first bin may wait a
-  cycle at rp_ready low until the channel can take it at once.
+* period_strobe must be in the same cycle as chip 0 at the sample pins, and strobes at least 512 cycles apart,
+  with each number the previous one's plus one, modulo 16, through a core reset too.
+* Range profiles carry the period number of the chips they came from. A profile's first bin must be raised at
+  the pins no later than the strobe of period q + 16, and once raised held until it is taken; a compressor that
+  falls behind must drop the profiles it can no longer raise in time rather than send them late. A first bin
+  may wait a cycle at rp_ready low until the channel can take it at once.
 * The Doppler block may stall, but a long stall drops profiles, whose rows then decode as erased.

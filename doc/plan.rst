@@ -11,7 +11,7 @@ streams the result to the Doppler block. A scheduler keeps interference counts f
 and tells the transmit sequencer when to hop.
 
 The block is built on IHP SG13G2 for an AEC-Q100 Grade 1 part and closed at the slow corner (1.08 V, 125 C)
-with clk at 137.5 MHz in releases 1.0 to 1.3 and at 150 MHz in releases 2.0 and 2.1. Ports, registers and the
+with clk at 137.5 MHz in releases 1.0 to 1.3 and at 150 MHz in releases 2.0 to 2.2. Ports, registers and the
 contracts with the neighbouring blocks are in the interface document (markhor-idm interface). This document
 gives the behaviour, the arithmetic and the physical plan.
 
@@ -24,7 +24,7 @@ item               name            notes
 top level          markhor_idm     L-shaped, four partitions and one single-port 256x32 SRAM
 partition          idm_channel     hardened once, placed four times as u_chan0 to u_chan3
 core clock         clk             137.5 MHz (7.2727 ns) in func in releases 1.0 to 1.3 and 150 MHz
-                                   (6.6666 ns) in func in releases 2.0 and 2.1, 25 MHz (40 ns) in shift
+                                   (6.6666 ns) in func in releases 2.0 to 2.2, 25 MHz (40 ns) in shift
 ring clock         ring_clk        25 MHz (40 ns) in both modes, asynchronous to clk
 modes              func, shift     shift holds scan_en and test_mode at 1
 core reset         rst_n           active low, asserted asynchronously, released through a synchronizer
@@ -1167,3 +1167,38 @@ and the runs long_hold, late_edge and hold_past_32 keep their holds with such a 
 more runs, pause_after_hold, repeat_after_hold and reset_after_hold, which fail on 2.1's RTL (make
 periods-runs-on-2.1) and pass on 2.2's.
 
+
+Layout
+~~~~~~
+
+The grade's flow needed three additions for 2.2, each switched on for 2.2 alone or acting only where 2.0's and
+2.1's layouts already meet the rule, so that those rebuild unchanged. The detailed placement moves a spare
+cluster's centre towards a register that k-medians left within 5 um of the reach or beyond it. The routed repair
+of a level without the setup repair (the partition) repairs the limits again against 0.9 ns / 1.12, as the
+top does after its setup repair. The trunk repair takes a Metal3 jog at a trunk pin out, moves its Via3 onto the
+pin's stack with a landing patch of the layer's minimum area, and joins it to the trunk on Metal4 (TRUNK_STACKS);
+the released 2.2 layouts have no such jog.
+
+Results
+~~~~~~~
+
+===============================  ==========================  ==========================  =====================
+figure                           idm_channel                 markhor_idm                 run
+===============================  ==========================  ==========================  =====================
+setup / hold at the sign-off     +0.231 / +0.068 ns          +0.015 / +0.105 ns          signoff-13
+path that sets setup             rst_n into the Hadamard     the core reset's stage
+                                 stage's capture_use[1]      into u_dec_slice2 across
+                                 (recovery)                  the L (recovery)
+period that the slack implies    6.435 ns (155.4 MHz)        6.651 ns (150.3 MHz)        signoff-13
+flat timing of the top           (in the top's figure)       setup +0.060 ns, hold       own checks, signoff-13
+                                                             +0.080 ns (fast corner)
+clock trunks                     0 failed of 124 nets        0 failed of 139 nets        own checks, signoff-13
+static IR drop                   0.141% of 2.0%              0.466% of 1.0%              signoff-13
+power, workload at typ           21.67 mW                    113.14 mW                   signoff-13
+placed cells                     18,827                      21,199                      signoff-13
+spare clusters                   27 (28 by the rule, within  32 (32 by the rule)         own checks, signoff-13
+                                 one)
+verdict                          SIGNOFF PASS, also with     SIGNOFF PASS with           signoff-13,
+                                 --release                   --release; FAIL on mutants  release-2.2-13
+                                                             alone in signoff-13
+===============================  ==========================  ==========================  =====================

@@ -140,6 +140,23 @@ ci-21b           all          .ci/run on a clean clone of 1e70a70: 26 passed, 0 
 signoff-2.0-12   2.0 both     make signoff-2.0 on the build of release-2.1-12 at 3e1baad, lock in force: 62 min,
                               SIGNOFF PASS at both (31 and 33 checks, record within 2%, top faults 10 of 10); own
                               checks pass but the top's trunk report (6 failed shapes, pending), so make exits 1
+runs-on-2.1      2.2 part.    pause_after_hold, repeat_after_hold and reset_after_hold fail on 2.1's RTL
+trunk-22a        2.2 top      the first 2.2 top fails its trunk report on a Metal3 jog at a driver pin (2 shapes)
+floorplan-22a    2.2 both     the spare rule fails at both levels (a register 204.1 and 396.7 um from every cluster)
+so-routing       2.2 top      --only routing with the jog taken out: Min_Area on Metal3 at the pin's stack
+jog-routing      2.2 top      the same with the landing patch, on a scratch build that has the jog: routing passes
+signoff-13a      2.2 both     make signoff on a clean clone of d76c4fc: partition fails electrical (0.933 ns), stopped
+ch/top-elec      2.2 both     --only electrical,slack(,clocks) after the partition's second limit repair: both pass
+ci-22a           all          .ci/run on a clean clone of 1f4f26b: 32 passed, 0 failed in 1,148 s
+signoff-13       2.2 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of c570ed4: 76 min, partition
+                              SIGNOFF PASS (31 checks), top SIGNOFF FAIL on mutants alone (83.3% of 85%); every own
+                              check of 2.2 and its runs on 2.1's RTL pass
+mut20-13         2.2 top      stalls extended with late-raised first bins: fails with the top's mutant 20 planted by
+                              hand and on 2.1's RTL, passes on 2.2's (b2: lock, design, bench of both configurations)
+ci-22b           all          .ci/run on a clean clone of 9352a5c: 32 passed, 0 failed in 1,286 s
+release-2.2-13   2.2 both     --release on the clone of signoff-13 brought to 9352a5c (DEFs unchanged): SIGNOFF PASS
+                              at both (32 and 33 checks, record within 2%, top mutants 86.7%); r22-checks and the
+                              runs on 2.1's RTL pass again, 48 min
 ===============  ===========  =======================================================================================
 
 Records:
@@ -176,10 +193,13 @@ Records:
   the project's timing against the sign-off's, and the release runs release-2.0-11.
 - release-2.1.rst: the fault of the range-profile ages on 1.3's RTL, the runs of 2.1, the clean-checkout run
   signoff-12 with every own check, the surviving mutants, and the release runs release-2.1-12.
+- release-2.2.rst: the fault of 2.1's range-profile periods, the mend, the layout's misses on the way, the
+  clean-checkout run signoff-13, the surviving mutants and the release runs release-2.2-13.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from
 signoff-08's layouts), markhor_idm_1.1_eco_region.png (the ECO's new cells), idm_channel_placed.png, markhor_idm_placed.png, idm_channel_routed.png and markhor_idm_routed.png,
 all of route-06 (the build of signoff-05); idm_channel_2.0_routed.png and markhor_idm_2.0_routed.png, the
 build of signoff-11; idm_channel_2.1_routed.png and markhor_idm_2.1_routed.png (make r21-pictures), the layouts
-of signoff-12.
+of signoff-12; idm_channel_2.2_routed.png and markhor_idm_2.2_routed.png (make r22-pictures), the layouts of
+signoff-13.
