@@ -103,6 +103,8 @@ rpN_valid for a profile's first bin at an age of 15 at most, that is no later th
 period q + 16, and from then holds valid and the bin until they are taken, however long rpN_ready stays low. A
 compressor that has fallen behind, during a long Doppler hold say, drops the profiles that it can no longer
 raise in time, so a compressor with a bounded store keeps this contract. It may leave any period without a
+profile. A core reset alone does not reset the compressor, which goes on with the profile that it was sending
+after the release, at any time. Both resets together reset it too, so that the first bin after them starts a
 profile. Bins may come at any rate up to one per cycle. A steady source of one bin every two cycles keeps the
 full throughput, and so does any source that completes each profile within its own 512-cycle period on
 average.
@@ -113,10 +115,11 @@ judges each profile by its age in whole periods at its first bin's transfer (the
 store).
 
 Pairing is by number, not by order, which keeps block alignment through a reset of the core alone. A profile
-whose period started before the core left reset, that is more than eight periods old when its first bin is
-transferred at these pins, that repeats a period, or that comes out of period order is accepted and dropped,
-and counted in RP_ERRORSN. Every other profile is stored as its own period's. rp_last on a bin other than 255 is
-counted there as a length error.
+whose period started before the core left reset (the rest of one that a core reset cut included), that is more
+than eight periods old when its first bin is transferred at these pins, that repeats a period, or that comes out
+of period order is accepted and dropped, and counted in RP_ERRORSN. Every other profile is stored as its own
+period's. rp_last on a bin other than 255 is counted there as a length error. The rest of a cut profile counts
+as one dropped profile and one length error.
 
 Contract with the Doppler block
 -------------------------------

@@ -11,7 +11,7 @@ streams the result to the Doppler block. A scheduler keeps interference counts f
 and tells the transmit sequencer when to hop.
 
 The block is built on IHP SG13G2 for an AEC-Q100 Grade 1 part and closed at the slow corner (1.08 V, 125 C)
-with clk at 137.5 MHz in releases 1.0 to 1.3 and at 150 MHz in releases 2.0 to 2.2. Ports, registers and the
+with clk at 137.5 MHz in releases 1.0 to 1.3 and at 150 MHz in releases 2.0 to 2.3. Ports, registers and the
 contracts with the neighbouring blocks are in the interface document (markhor-idm interface). This document
 gives the behaviour, the arithmetic and the physical plan.
 
@@ -24,7 +24,7 @@ item               name            notes
 top level          markhor_idm     L-shaped, four partitions and one single-port 256x32 SRAM
 partition          idm_channel     hardened once, placed four times as u_chan0 to u_chan3
 core clock         clk             137.5 MHz (7.2727 ns) in func in releases 1.0 to 1.3 and 150 MHz
-                                   (6.6666 ns) in func in releases 2.0 to 2.2, 25 MHz (40 ns) in shift
+                                   (6.6666 ns) in func in releases 2.0 to 2.3, 25 MHz (40 ns) in shift
 ring clock         ring_clk        25 MHz (40 ns) in both modes, asynchronous to clk
 modes              func, shift     shift holds scan_en and test_mode at 1
 core reset         rst_n           active low, asserted asynchronously, released through a synchronizer
@@ -59,10 +59,11 @@ two-stage synchronizer at 25 MHz, and for every pipeline, slice and handshake of
 ===================  ========================================================================================
 event                effect
 ===================  ========================================================================================
-rst_n alone          All core logic, the four partitions included, returns to its reset state. The registers
-                     return to their defaults, every count and the noise floor return to zero, and profiles,
-                     erasure bits and decoded words in flight are lost. rp*_ready and dec*_valid are low while
-                     the core is in reset. After release the scheduler SRAM is cleared (256 cycles) before any
+rst_n alone          All core logic, the four partitions included, returns to its reset state, except one flag
+                     a channel that tells whether a profile was in progress at its range-profile pins (the
+                     range-profile store). The registers return to their defaults, every count and the noise
+                     floor return to zero, and profiles, erasure bits and decoded words in flight are lost.
+                     rp*_ready and dec*_valid are low while the core is in reset. After release the scheduler SRAM is cleared (256 cycles) before any
                      increment, scan or ring access to it is granted. The ring node keeps forwarding frames and
                      answers its own frames with the not-ready status while it sees the core in reset. An access
                      is in flight from the request's byte 5 until the core performs it. A core reset that the
@@ -76,12 +77,15 @@ ring_rst_n alone     The ring node returns to its reset state, and ring_irq is 0
                      came before the synchronized ring reset is performed whole, any later one not at all. The
                      core side of the handshake is held in reset until the ring reset has been released and seen
                      through its synchronizer, so no access is invented or repeated.
-both                 Everything resets. The first access after release is served normally once the scheduler
+both                 Everything resets, the flags of profiles in progress too. Both resets count as low
+                     together when rst_n is low while ring_rst_n is low or released less than two clk edges
+                     before. The first access after release is served normally once the scheduler
                      SRAM clear has finished (for SLOT_DATA) or at once (for every other register).
 ===================  ========================================================================================
 
 Each reset reaches the other domain only through that domain's own two-stage synchronizer, and there it acts
-synchronously, on assertion too. The request and acknowledge toggles of the handshake cross through three
+synchronously, on assertion too. The flags of profiles in progress are the one exception: ring_rst_n also has a
+reset synchronizer of clk, and the flags are cleared at once while it and the core reset are both asserted. The request and acknowledge toggles of the handshake cross through three
 stages, one more than the resets. A toggle that a reset has just cleared therefore reaches the far side only
 after that side has seen the reset and cleared its own end, so it is never taken as a new request. The held
 address and data have no reset and are stable whenever a request toggle is in flight.
@@ -206,6 +210,16 @@ when its period started after the reset. When its first bin is transferred, the 
   profile that ends early has only its bins 0 to j written. Bins past 255 are discarded and counted at the
   profile's rp_last.
 
+A core reset alone cuts a profile that is in progress at the top's pins, that is one with at least one bin
+transferred and its rp_last not yet. The compressor is not reset and sends the rest after the release, at any
+time. The top keeps through a core reset alone, for each channel, whether a profile was in progress at its
+pins, and discards the rest of a cut profile, every bin up to its rp_last. The rest counts as one dropped
+profile and, at its rp_last, one length error, whatever its length. The partition never sees it, so it marks
+no period missing and later profiles are judged as if it had not come. A first bin that was raised but not
+transferred when the reset came starts a profile after the release, judged as above. Both resets together
+clear the flags, and the compressor is reset with them (the interface's contract), so after them the first
+bin at the pins starts a profile.
+
 So a profile is stored exactly when its period started after the last core reset, it is at most eight periods
 old when its first bin is transferred, it is later than every profile before it since that reset and its period has no
 profile yet, however long the Doppler block held the channel and however long the compressor paused. For
@@ -214,7 +228,9 @@ period's profile it can still raise in time, the profiles of periods 5 to 10 are
 first bin of period 11 is raised and transferred at an age of 15, periods 11 to 23 are dropped as too old while
 the compressor catches up, and period 24 and those after it are stored as their own (run long_hold). A repeat
 of period 36 whose first bin is raised in period 38 and waits at the pins across an 18-period hold is 20 periods
-old at its transfer, counts as 15 and is dropped (run repeat_after_hold).
+old at its transfer, counts as 15 and is dropped (run repeat_after_hold). When a core reset in period 63 cuts
+channel 2's profile of period 52 after bin 93, and the compressor sends bins 94 to 255 from period 69, those
+bins are dropped and counted with a length error, and period 68 keeps its own profile (run cut_by_reset).
 
 Erasure table
 ~~~~~~~~~~~~~
