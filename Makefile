@@ -348,12 +348,12 @@ include eco/erased_irq/erased_irq.mk
 # check) and the metal-only change on 1.2's top, then a whole run of the sign-off command
 # on each level of the release named (the partition first, because the top's levels check reads its verdict)
 # and that release's own checks. Every step runs even when an earlier one failed, and make fails at the end if
-# any did. make signoff builds release 2.2 as well, both levels at 150 MHz from its patched sources, and signs it
-# off; make signoff-2.1, signoff-2.0, signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier
-# releases, signoff-2.1 and signoff-2.0 building their own layouts first.
+# any did. make signoff builds release 2.3 as well, both levels at 150 MHz from its patched sources, and signs it
+# off; make signoff-2.2, signoff-2.1, signoff-2.0, signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off
+# the earlier releases, signoff-2.2 to signoff-2.0 building their own layouts first.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 build-releases
+.PHONY: signoff signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 build-releases
 
 build-releases:
 	@status=0; \
@@ -384,6 +384,9 @@ exit $$status
 endef
 
 signoff:
+	$(call signoff_release,idm_channel_cut_profiles markhor_idm_cut_profiles,r23-checks cut-runs-on-2.2,r23-final r23-views)
+
+signoff-2.2:
 	$(call signoff_release,idm_channel_profile_periods markhor_idm_profile_periods,r22-checks periods-runs-on-2.1,r22-final r22-views)
 
 signoff-2.1:
@@ -445,8 +448,8 @@ timing-reports: final \
 # build/views/idm_channel. Each level gives its GDS, abstract and final netlist, a timing model and wires for
 # every corner, the constraints of each mode, and in reports/ its hand-off timing and trunk report. The trunk
 # reports go with the views whether or not the rule holds, since make signoff is where the rule is judged. Any
-# file that is missing or empty is named, and fails the target. make handoff gives release 2.0, and make
-# handoff-1.3, -1.2, -1.1 and -1.0 the earlier releases in build/views-1.3, -1.2, -1.1 and -1.0.
+# file that is missing or empty is named, and fails the target. make handoff gives release 2.3, and make
+# handoff-2.2 to handoff-1.0 the earlier releases in build/views-2.2 to build/views-1.0.
 HANDOFF_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold summary, \
                     handoff_$(mode)_$(corner)_$(check).txt))) trunk_report.txt
 
@@ -511,8 +514,8 @@ handoff-1.3: spares-timing-reports spares-lists erased-timing-reports erased-lis
 	$(call gather,$(RELEASE_13)/$(TOP_LEVEL)/reports/spare_cells.txt $(ERASED_MASK_LIST),$(BUILD_ROOT)/views-1.3/reports) \
 	exit $$status
 
-# Releases 2.2, 2.1 and 2.0 hand over both levels of their own build roots with their spare-cell lists. The
-# hand-offs of 2.2 and 2.1 stop when a level's trunk report fails. Those of the released layouts, 1.0 to 2.0, hand
+# Releases 2.3 to 2.0 hand over both levels of their own build roots with their spare-cell lists. The hand-offs
+# of 2.3 to 2.1 stop when a level's trunk report fails. Those of the released layouts, 1.0 to 2.0, hand
 # over each level's trunk report as it stands, failed or not (the pending list gives their misses).
 define grade_handoff
 $(call handoff_gather,$(1),$(1),$(2))
@@ -522,10 +525,13 @@ $(call gather,$(1)/$(TOP_LEVEL)/reports/spare_cells.txt,$(2)/reports) \
 exit $$status
 endef
 
-.PHONY: handoff-2.1 handoff-2.0
+.PHONY: handoff-2.2 handoff-2.1 handoff-2.0
 
-handoff: r22-views r22-timing-reports r22-lists r22-trunk-reports
-	$(call grade_handoff,$(RELEASE_22),$(BUILD_ROOT)/views)
+handoff: r23-views r23-timing-reports r23-lists r23-trunk-reports
+	$(call grade_handoff,$(RELEASE_23),$(BUILD_ROOT)/views)
+
+handoff-2.2: r22-views r22-timing-reports r22-lists r22-trunk-reports
+	$(call grade_handoff,$(RELEASE_22),$(BUILD_ROOT)/views-2.2)
 
 handoff-2.1: r21-views r21-timing-reports r21-lists r21-trunk-reports
 	$(call grade_handoff,$(RELEASE_21),$(BUILD_ROOT)/views-2.1)
@@ -545,8 +551,9 @@ run-pictures:
 	convert $(BUILD_ROOT)/markhor_idm/placed.png -resize 900x runs/markhor_idm_placed.png
 	convert $(BUILD_ROOT)/markhor_idm/routed.png -resize 900x runs/markhor_idm_routed.png
 
-# Release 2.0, the 150 MHz speed grade, release 2.1, its range-profile age mend, and release 2.2, the
-# range-profile period mend
+# Release 2.0, the 150 MHz speed grade, release 2.1, its range-profile age mend, release 2.2, the range-profile
+# period mend, and release 2.3, the mend of profiles cut by a core reset
 include flow/grade_150mhz/grade.mk
 include eco/stale_profiles/stale_profiles.mk
 include eco/profile_periods/profile_periods.mk
+include eco/cut_profiles/cut_profiles.mk

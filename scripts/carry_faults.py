@@ -6,11 +6,12 @@ lines in one or more hunks. Each hunk's lines are found in the later release's p
 where that release changed the context, as the changed lines alone, or, for a one-line change whose line it
 changed itself, as the changed part of that line, the same change is made there, and the result is written as
 a patch of its own, with the fault's description, into the folder given. Lines that are not found exactly once
-fail the run. Release 2.0 (on 1.3's sources) carries the lost-block faults; releases 2.1 and 2.2 carry all ten.
+fail the run. Release 2.0 (on 1.3's sources) carries the lost-block faults; releases 2.1 to 2.3 carry all ten.
 
     carry_faults.py --release 1.3 --source build/release-1.3/markhor_idm/src --out tests/faults/release-2.0 [--check]
     carry_faults.py --release 2.1 --source build/release-2.1/src --out tests/faults/release-2.1 [--check]
     carry_faults.py --release 2.2 --source build/release-2.2/src --out tests/faults/release-2.2 [--check]
+    carry_faults.py --release 2.3 --source build/release-2.3/src --out tests/faults/release-2.3 [--check]
 """
 import argparse
 import difflib
@@ -23,7 +24,7 @@ LOST = ["lost_w1c_wins", "lost_block_check", "lost_run_endless", "lost_irq_sync"
 ERASED = ["erased_w1c_wins", "erased_irq_mask", "erased_status_bit", "erased_sticky", "erased_ring_reset"]
 ORIGIN = {"lost": "build/release-1.1/markhor_idm/src/", "erased": "build/release-1.3/markhor_idm/src/"}
 RELEASES = {"1.3": ("build/release-1.3/markhor_idm/src/", LOST), "2.1": ("build/release-2.1/src/", LOST + ERASED),
-            "2.2": ("build/release-2.2/src/", LOST + ERASED)}
+            "2.2": ("build/release-2.2/src/", LOST + ERASED), "2.3": ("build/release-2.3/src/", LOST + ERASED)}
 
 
 def apply_hunk(name, path, original, hunk):

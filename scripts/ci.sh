@@ -88,6 +88,16 @@ step signoff-function-2.2-top signoff_step signoff/markhor_idm_profile_periods.t
 step faults-2.2 make BUILD_ROOT="$BUILD_ROOT" r22-faults-check
 step runs-on-2.1 make BUILD_ROOT="$BUILD_ROOT" periods-runs-on-2.1
 
+# release 2.3: the same for its patched sources, and its run of 2.2's misjudged input on 2.2's RTL
+step cut-source make BUILD_ROOT="$BUILD_ROOT" cut-source
+step model-test-2.3 python3 -m pytest -q "$BUILD_ROOT/release-2.3/src/model"
+step signoff-function-2.3-channel signoff_step signoff/idm_channel_cut_profiles.toml \
+  "$BUILD_ROOT/signoff/idm_channel_cut_profiles.ci" --only lock,design,bench -j 8
+step signoff-function-2.3-top signoff_step signoff/markhor_idm_cut_profiles.toml \
+  "$BUILD_ROOT/signoff/markhor_idm_cut_profiles.ci" --only lock,design,bench -j 8
+step faults-2.3 make BUILD_ROOT="$BUILD_ROOT" r23-faults-check
+step runs-on-2.2 make BUILD_ROOT="$BUILD_ROOT" cut-runs-on-2.2
+
 # partition flow through global placement and scan stitching, with its checks
 step flow-partition make BUILD_ROOT="$BUILD_ROOT" flow-ci
 step floorplan-partition make BUILD_ROOT="$BUILD_ROOT" LEVEL=idm_channel floorplan-check
@@ -98,8 +108,8 @@ step equivalence make BUILD_ROOT="$BUILD_ROOT" equiv-ci
 # constraints and taps of every level
 step early make BUILD_ROOT="$BUILD_ROOT" early
 
-# release 2.2's partition through global placement and scan stitching, and its early sign-off
-step early-2.2 make BUILD_ROOT="$BUILD_ROOT" r22-early
+# release 2.3's partition through global placement and scan stitching, and its early sign-off
+step early-2.3 make BUILD_ROOT="$BUILD_ROOT" r23-early
 
 # top placed on the partition's views
 step floorplan-top make BUILD_ROOT="$BUILD_ROOT" LEVEL=markhor_idm floorplan-check

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Writes design.json (markhor_idm), designs/idm_channel.json, release 1.1's designs/markhor_idm_lost_blocks.json,
 release 2.0's designs/idm_channel_150mhz.json and designs/markhor_idm_150mhz.json and release 2.1's
-designs/idm_channel_stale_profiles.json and designs/markhor_idm_stale_profiles.json and release 2.2's
-designs/idm_channel_profile_periods.json and designs/markhor_idm_profile_periods.json from the RTL's module
+designs/idm_channel_stale_profiles.json and designs/markhor_idm_stale_profiles.json, release 2.2's
+designs/idm_channel_profile_periods.json and designs/markhor_idm_profile_periods.json and release 2.3's
+designs/idm_channel_cut_profiles.json and designs/markhor_idm_cut_profiles.json from the RTL's module
 hierarchy."""
 import json
 import re
@@ -27,6 +28,11 @@ STALE_RTL_PATCH = "eco/stale_profiles/rtl.patch"
 # Release 2.2's runs of a compressor that pauses, repeats or reorders a profile, or keeps one through a core
 # reset, after a Doppler hold
 PERIODS_RUNS = ["+test=pause_after_hold", "+test=repeat_after_hold", "+test=reset_after_hold"]
+
+# Release 2.3's run of a profile cut by a core reset, whose rest comes after the release. It judges the top's
+# range-profile slices, so it takes lag_sweep's place in the top's list; lag_sweep stays in the partition's.
+CUT_RUN = "+test=cut_by_reset"
+CUT_REPLACES = "+test=lag_sweep"
 
 # The partition is judged by the runs that drive its correlator and profile store hardest. The others add little
 # there and would lengthen its gate-level simulations.
@@ -203,6 +209,27 @@ def main():
     })
     (ROOT / "designs" / "markhor_idm_profile_periods.json").write_text(json.dumps(top_22, indent=2) + "\n")
     (ROOT / "designs" / "idm_channel_profile_periods.json").write_text(json.dumps(channel_22, indent=2) + "\n")
+
+    # Release 2.3, the mend of profiles cut by a core reset: the same files on the patched copy of 2.3's sources
+    # that make cut-source writes
+    moved = lambda files: [name.replace("build/release-2.2/src/", "build/release-2.3/src/") for name in files]
+    top_bench = top_22["bench"]
+    top_23 = dict(top_22)
+    top_23.update({
+        "files": moved(top_22["files"]),
+        "bench": dict(top_bench, files=moved(top_bench["files"]), data=moved(top_bench["data"]),
+                      plusargs=[CUT_RUN if run == CUT_REPLACES else run for run in top_bench["plusargs"]]),
+        "model": "build/release-2.3/src/model/idm_model.py",
+    })
+    channel_bench = channel_22["bench"]
+    channel_23 = dict(channel_22)
+    channel_23.update({
+        "files": moved(channel_22["files"]),
+        "bench": dict(channel_bench, files=moved(channel_bench["files"]), data=moved(channel_bench["data"])),
+        "model": "build/release-2.3/src/model/idm_model.py",
+    })
+    (ROOT / "designs" / "markhor_idm_cut_profiles.json").write_text(json.dumps(top_23, indent=2) + "\n")
+    (ROOT / "designs" / "idm_channel_cut_profiles.json").write_text(json.dumps(channel_23, indent=2) + "\n")
     return 0
 
 
