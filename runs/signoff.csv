@@ -27,6 +27,20 @@ idm_channel_150mhz,setup_slack_ns,0.211325
 idm_channel_150mhz,synth_cells,12656
 idm_channel_150mhz,timed_endpoints,14020
 idm_channel_150mhz,wire_length_um,885258
+idm_channel_cut_profiles,bench_block_cycles,2048
+idm_channel_cut_profiles,bench_erasure_latency_cycles,26
+idm_channel_cut_profiles,cell_area_um2,351700
+idm_channel_cut_profiles,core_area_um2,1.37481e+06
+idm_channel_cut_profiles,die_area_um2,1.39175e+06
+idm_channel_cut_profiles,excepted_endpoints,0
+idm_channel_cut_profiles,exceptions,2
+idm_channel_cut_profiles,hold_slack_ns,0.067855
+idm_channel_cut_profiles,period_ns,6.6666
+idm_channel_cut_profiles,power_mw,21.668
+idm_channel_cut_profiles,setup_slack_ns,0.231328
+idm_channel_cut_profiles,synth_cells,12714
+idm_channel_cut_profiles,timed_endpoints,14198
+idm_channel_cut_profiles,wire_length_um,894428
 idm_channel_profile_periods,bench_block_cycles,2048
 idm_channel_profile_periods,bench_erasure_latency_cycles,26
 idm_channel_profile_periods,cell_area_um2,351700
@@ -99,6 +113,21 @@ markhor_idm_150mhz,setup_slack_ns,0.243182
 markhor_idm_150mhz,synth_cells,12894
 markhor_idm_150mhz,timed_endpoints,17337
 markhor_idm_150mhz,wire_length_um,2.0068e+06
+markhor_idm_cut_profiles,bench_block_cycles,2048
+markhor_idm_cut_profiles,bench_erasure_latency_cycles,26
+markhor_idm_cut_profiles,cell_area_um2,361893
+markhor_idm_cut_profiles,core_area_um2,1.27277e+07
+markhor_idm_cut_profiles,die_area_um2,1.27902e+07
+markhor_idm_cut_profiles,excepted_endpoints,288
+markhor_idm_cut_profiles,exceptions,12
+markhor_idm_cut_profiles,hold_slack_ns,0.102102
+markhor_idm_cut_profiles,max_delays_ns,46.6666
+markhor_idm_cut_profiles,period_ns,6.6666
+markhor_idm_cut_profiles,power_mw,112.774
+markhor_idm_cut_profiles,setup_slack_ns,0.290767
+markhor_idm_cut_profiles,synth_cells,13442
+markhor_idm_cut_profiles,timed_endpoints,17836
+markhor_idm_cut_profiles,wire_length_um,2.02484e+06
 markhor_idm_erased_irq,bench_block_cycles,2048
 markhor_idm_erased_irq,bench_erasure_latency_cycles,26
 markhor_idm_erased_irq,cell_area_um2,347588
