@@ -27,7 +27,10 @@ release    commit    what it is
                      6.6666 ns inside the same outlines and pins; ``make handoff-2.1`` gives its views
 2.2        see the   release 2.1 with each range profile's period known from its raise at the pins and the
            README    strobes while its first bin waits, both levels laid out again at 6.6666 ns inside the same
-                     outlines and pins; ``make handoff`` gives its views
+                     outlines and pins; ``make handoff-2.2`` gives its views
+2.3        see the   release 2.2 with the rest of a profile that a core reset cut dropped, both levels laid out
+           README    again at 6.6666 ns inside the same outlines and pins (the partition byte for byte as 2.2's);
+                     ``make handoff`` gives its views
 =========  ========  =============================================================================================
 
 Each fix is carried by the releases from the one that made it:
@@ -36,6 +39,9 @@ Each fix is carried by the releases from the one that made it:
 fault                                                                     releases    fixed in
                                                                           with it
 ========================================================================  ==========  ==========================
+the rest of a range profile cut by a core reset is taken for a new        1.0 to 2.2  2.3
+profile after the release, and stored as a period after the reset when
+it is raised 16 to 24 periods after its own period's strobe
 a range profile 16 or more periods late after a long Doppler hold is      1.0 to 2.0  2.1
 stored as the newer period with its number, and a first bin that waits
 behind others across a strobe is judged a period too old
@@ -49,6 +55,20 @@ twice the minimum spacing to other nets (the trunk report judged layer
 and width of wire only)
 the two clock feeds of the partitions at minimum width                    1.0, 1.1    1.2
 ========================================================================  ==========  ==========================
+
+What changed for the chip in 2.3:
+
+* A core reset alone no longer lets the rest of a profile that it cut be stored. Each channel keeps through
+  such a reset whether a profile was in progress at its pins, and discards the rest that the compressor sends
+  after the release, counted in RP_ERRORSN as one dropped profile and one length error. The compressor contract
+  now says that a core reset alone must not reset the compressor and that both resets together must
+  (interface, contract with the range compressor).
+* Registers, ID (version 3), ports, pin order, the top's outline and the partition's outline and pins are 2.2's
+  (the sign-off's frozen check against 1.3's top and 1.2's partition). The partition's layout, abstract and
+  timing models are 2.2's byte for byte. Every layer of the top is new, and so are its spare clusters and their
+  list.
+* The flow control is 2.2's: a steady source of one bin every two cycles keeps a block every 2,048 cycles, and
+  the erasure latency is 26 cycles.
 
 What changed for the chip in 2.2:
 
@@ -153,7 +173,7 @@ The corners are those of the kit's cells: slow at 1.08 V and 125 C, typ at 1.20 
 and -40 C (the SRAMs' fast view is at -55 C). The wires of every corner come from one extraction with the kit's
 nominal rules, whose capacitance is scaled by 1.12 at slow, 1.0 at typ and 0.88 at fast, with the resistance
 left nominal. The modes are func, with clk at 137.5 MHz (7.2727 ns) in releases 1.0 to 1.3 and at 150 MHz
-(6.6666 ns) in releases 2.0 to 2.2, and shift (scan shift at 25 MHz).
+(6.6666 ns) in releases 2.0 to 2.3, and shift (scan shift at 25 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +351,7 @@ straps of the southern band also on the east edge, 54 pin shapes of VDD and 53 o
 pins, and the block's grid carries the current from there to the partitions, which are joined from TopMetal2
 and draw four fifths of it.
 
-The table gives the figures of the delivered release, 2.2, and of 2.1 and 2.0. Power is the average over the testbench's workload run at the
+The table gives the figures of the delivered release, 2.3, and of 2.2 to 2.0. Power is the average over the testbench's workload run at the
 typical corner, and the current is that power drawn from VDD at 1.2 V. The static IR drop is measured with the
 supplies ideal at the pins.
 
@@ -339,6 +359,7 @@ supplies ideal at the pins.
 release  power of     current     power of each    static IR drop, partition   run
          the block    from VDD    partition        / block level / together
 =======  ===========  ==========  ===============  ==========================  ==========
+2.3      112.77 mW    94 mA       21.67 mW         0.141% / 0.467% / 0.608%    signoff-14
 2.2      113.14 mW    94 mA       21.67 mW         0.141% / 0.466% / 0.607%    signoff-13
 2.1      115.00 mW    96 mA       22.23 mW         0.083% / 0.478% / 0.561%    signoff-12
 2.0      111.66 mW    93 mA       21.46 mW         0.157% / 0.462% / 0.619%    signoff-11
@@ -360,7 +381,7 @@ Clocks and resets
 -----------------
 
 clk is 137.5 MHz (7.2727 ns) in function in releases 1.0 to 1.3 and 150 MHz (6.6666 ns) in releases 2.0 to
-2.2, and 25 MHz in scan shift. ring_clk is 25 MHz and asynchronous to clk. Both resets are active low, asserted
+2.3, and 25 MHz in scan shift. ring_clk is 25 MHz and asynchronous to clk. Both resets are active low, asserted
 asynchronously and released synchronously inside the block, and each must be held for at least 200 ns. A reset
 of either domain alone is safe at any time (see the specification's table of resets). In test mode
 (test_mode = 1) the reset synchronizers are bypassed.
@@ -368,18 +389,20 @@ of either domain alone is safe at any time (see the specification's table of res
 The chip's clock tree must allow for the block's insertion delay from its clock pins to its registers. The
 table gives the mean arrival at the block's own registers, which the port budgets count from, and the largest
 distance of a port register from that mean, as the sign-off measured them in the functional mode of the
-delivered release, 2.2 (signoff-13). Each partition adds 1.34, 0.85 and 0.57 ns at slow, typ and fast from its
-own clk pin (the partition's run of signoff-13); the arrival at the partitions' clk pins was not recorded for
-2.2. Across all flops of clk the spread is 0.200 ns at the block's level and 0.240 ns inside a partition at the
-slow corner (own clock report, signoff-13). Release 1.0's figures are in its run
-record (signoff-05); 2.0's were not recorded, and its timing models are the reference for its insertion delay.
+delivered release, 2.3 (signoff-14). Each partition adds 1.34, 0.85 and 0.57 ns at slow, typ and fast from its
+own clk pin (the partition's run of signoff-14), and clk reaches the partitions' clk pins at 1.046 ns (slow)
+and 0.455 ns (fast) on average, within 0.059 and 0.040 ns of each other (own clock report, signoff-14). Across
+all flops of clk the spread is 0.161 ns at the block's level and 0.240 ns inside a partition at the slow corner
+(own clock report, signoff-14). Release 2.2's top had a clk mean arrival of 2.869, 1.792 and 1.185 ns with port
+skews of 0.103, 0.051 and 0.028 ns (signoff-13), and release 1.0's figures are in its run record (signoff-05);
+2.0's were not recorded, and its timing models are the reference for its insertion delay.
 
 =========  ===================  ==================  =======================  ======================
 corner     clk mean arrival     clk port skew       ring_clk mean arrival    ring_clk port skew
 =========  ===================  ==================  =======================  ======================
-slow       2.869 ns             0.103 ns            1.448 ns                 0.005 ns
-typ        1.792 ns             0.051 ns            0.932 ns                 0.003 ns
-fast       1.185 ns             0.028 ns            0.631 ns                 0.002 ns
+slow       2.683 ns             0.078 ns            1.358 ns                 0.004 ns
+typ        1.686 ns             0.045 ns            0.859 ns                 0.003 ns
+fast       1.118 ns             0.037 ns            0.574 ns                 0.003 ns
 =========  ===================  ==================  =======================  ======================
 
 Test
@@ -401,7 +424,8 @@ chains              clock      flops                                            
 ==================  =========  ====================================================  ========
 
 The lengths are those of the scan shift simulation through all 19 chains of the routed netlist (signoff-05 for
-1.0, signoff-06 for 1.1).
+1.0, signoff-06 for 1.1). In 2.3 the partition's chains hold 782 and 783 flops, and chains 16 and 17 hold 1,476
+and 1,477 (floorplan check and scan shift of signoff-14).
 
 What the chip must check
 ------------------------
@@ -415,6 +439,9 @@ What the chip must check
 Known weaknesses
 ----------------
 
+* In 2.3's mutant draws (signoff-14) the partition's survivors are 2.2's, and the top's are 2.2's but the
+  window's wrap: the resets of erase_valid and of a partition's period_start_q and the scheduler SRAM's read
+  enable during a write, which the run record of 2.3 argues, not shown by simulation.
 * In 2.2's mutant draw (signoff-13) these survive in the partition: a decoder mutant that ignores row 0's
   erasure-bit validity (row 0's bit is always known before a block's last row is decided within the contract),
   the third slot's block entry loaded on every offer (caught only with profiles of one or two bins behind a
@@ -468,10 +495,17 @@ Known weaknesses
   checked by the model's own test alone, and a delay of a core cycle or two on bit 6's way to ring_irq would
   pass the bench, because ring_irq may move at the third or fourth ring edge.
 * LOST_BLOCKS saturation is not reached by the bench; the model's self-test covers it.
-* Releases 1.0 to 2.1 misjudge some late range profiles, as the table of fixes gives. Release 2.2 judges every
-  profile by its own period for every input that the compressor contract allows. The contract asks the
-  compressor to raise each first bin no later than the strobe of period q + 16; a compressor that raises one
-  later may have it stored as a later period's.
+* Releases 1.0 to 2.2 misjudge some range profiles, as the table of fixes gives. Release 2.3 judges every
+  profile by its own period for every input that the compressor contract allows, the rest of a profile cut by
+  a core reset included. The contract asks the compressor to raise each first bin no later than the strobe of
+  period q + 16, and to be reset with both resets; a compressor that raises a first bin later may have it
+  stored as a later period's, and one that goes on with a cut profile through both resets has its rest judged
+  as a profile of its own.
+* Only a run of both resets together shows that they clear the flag of a profile in progress, and the bench's
+  resets_together run cannot: its compressor goes on with a cut profile through both resets, which the
+  contract no longer allows, and the rest counts as one drop and one length error whether the flag was cleared
+  or not. The run passes on 2.3 as on 2.2. The model's self-test of both resets covers the rule, and the
+  flag's reset is by construction the core reset and the ring reset's synchronizer of clk together.
 * The runs pause_after_hold, repeat_after_hold and reset_after_hold are timed from the design: their holds start
   10 cycles after a strobe, where the decoder stops two or three bins before the end of a block and a first bin
   then waits at the pins, and reset_after_hold's core reset is released 3 cycles before a strobe. A bench check
@@ -483,7 +517,8 @@ Known weaknesses
   old, as the specification's rule says, and the rows still open in the newest block become absent at once
   instead of at the next newer profile. The profile is dropped and counted either way.
 * 2.2's top meets setup by +0.015 ns at the sign-off (signoff-13), on the core reset's recovery path across the
-  L to u_dec_slice2, which the flow's extraction put at +0.41 ns.
+  L to u_dec_slice2, which the flow's extraction put at +0.41 ns. On 2.3's top that path has +1.895 ns and the
+  worst setup is +0.291 ns (signoff-14).
 * Release 2.0's top failed the locked bench's registers run at 6.6666 ns in signoff-11, when the case spaced its
   sweep of STATUS bit 6 516 cycles apart. The case now spaces it 527 cycles apart, and a whole sign-off of 2.0
   passes at both levels (signoff-2.0-12).
@@ -503,5 +538,6 @@ go wrong at integration are:
 * Range profiles carry the period number of the chips they came from. A profile's first bin must be raised at
   the pins no later than the strobe of period q + 16, and once raised held until it is taken; a compressor that
   falls behind must drop the profiles it can no longer raise in time rather than send them late. A first bin
-  may wait a cycle at rp_ready low until the channel can take it at once.
+  may wait a cycle at rp_ready low until the channel can take it at once. A core reset alone must not reset
+  the compressor, whose rest of a cut profile the channel then discards; both resets together must reset it.
 * The Doppler block may stall, but a long stall drops profiles, whose rows then decode as erased.

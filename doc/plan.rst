@@ -1218,3 +1218,68 @@ verdict                          SIGNOFF PASS, also with     SIGNOFF PASS with  
                                  --release                   --release; FAIL on mutants  release-2.2-13
                                                              alone in signoff-13
 ===============================  ==========================  ==========================  =====================
+
+Release 2.3: profiles cut by a core reset
+-----------------------------------------
+
+Release 2.3 is release 2.2 with the rest of a profile that a core reset cut dropped, as the section on the
+range-profile store gives it. Release 2.2 took the first bin at the pins after a core reset for a profile's first
+bin. The contract bounds only the raise of a profile's own first bin, so a later bin of a cut profile could be
+raised at any time after the release, and the channel took its age modulo 16: a rest raised 16 to 24 periods
+after its profile's strobe, and after the reset's release, was stored as a period after the reset. The function
+is otherwise 2.2's, and so are the clock, the corner, the margins, the outlines, ports, pins and pin order and
+the trunk rule with its report. Both levels are laid out once more, from 2.3's sources, by the grade's flow with
+2.2's settings (make r23-final). The partition's RTL is 2.2's, and its layout comes out byte for byte as 2.2's.
+
+Change
+~~~~~~
+
+The RTL patch of 2.3 changes three units of the top and adds none. Each range-profile slice (idm_rp_skid) keeps a
+flag of a profile in progress at its pins, set by a transferred bin without rp_last and cleared by one with it.
+Only both resets together clear the flag: the reset unit gives it keep_reset_n, low while the core reset and a
+new reset synchronizer of ring_rst_n on clk (u_ring_core_sync) are both asserted. After a core reset alone the
+slice's first-bin state is set again while the flag may still be set, and that pair can only mean a cut
+profile. The slice then takes the bins at its pins up to rp_last at full rate and passes none of them to the
+partition, and pulses a drop with the first of them and a length error with the last, which the register file
+counts in RP_ERRORSN beside the partition's own pulses. The partition has nothing of the channel since the
+release while it does so, so the two sources never pulse together.
+
+The model cuts a profile that is in progress at a core reset alone and drops its rest. It refuses a case whose
+reset lands within 24 cycles of a first or last bin at the pins, where its estimated flow control could be
+wrong, and one whose compressor goes on with a cut profile through both resets. The bench's run cut_by_reset is
+the input of the example in the store's section; its CUT event fails the run unless channel 2 was cut after
+bin 93 of period 52 and the rest was raised after the strobe of period 68. It fails on 2.2's RTL (make
+cut-runs-on-2.2) and passes on 2.3's. The bench allows twelve runs, so the top's configuration runs it in place of
+lag_sweep, which the partition's configuration keeps.
+
+Layout
+~~~~~~
+
+The top of 2.3 needed one more addition to the grade's flow. After the trunk repair routed a neighbour of
+_00371_ again, the router entered clkbuf_0__00371_/A with a Metal2 wire to a Via2 and Via3 stacked at a Metal4
+track. The trunk stack step now moves both vias onto the pin's stack, leaves Metal2 and Metal3 patches of
+0.72 um by 0.2 um on its landings, removes the router's Metal3 patch at the old place and gives the Metal4 stub
+the trunk's rule (TRUNK_STACKS). 2.2's layouts have no such jog and rebuild unchanged.
+
+Results
+~~~~~~~
+
+===============================  ==========================  ==========================  =====================
+figure                           idm_channel                 markhor_idm                 run
+===============================  ==========================  ==========================  =====================
+setup / hold at the sign-off     +0.231 / +0.068 ns          +0.291 / +0.102 ns          signoff-14
+path that sets setup             rst_n into the Hadamard     u_chan0's decoded data
+                                 stage's capture_use[1]      into u_dec_slice0
+                                 (recovery)
+period that the slack implies    6.435 ns (155.4 MHz)        6.376 ns (156.8 MHz)        signoff-14
+flat timing of the top           (in the top's figure)       setup +0.307 ns, hold       own checks, signoff-14
+                                                             +0.080 ns (fast corner)
+clock trunks                     0 failed of 124 nets        0 failed of 150 nets        own checks, signoff-14
+static IR drop                   0.141% of 2.0%              0.467% of 1.0%              signoff-14
+power, workload at typ           21.67 mW                    112.77 mW                   signoff-14
+placed cells                     18,827                      20,942                      signoff-14
+spare clusters                   27 (28 by the rule, within  32 (32 by the rule)         own checks, signoff-14
+                                 one)
+verdict                          SIGNOFF PASS, whole and     SIGNOFF PASS, whole and     signoff-14,
+                                 with --release              with --release              release-2.3-14
+===============================  ==========================  ==========================  =====================

@@ -157,6 +157,21 @@ ci-22b           all          .ci/run on a clean clone of 9352a5c: 32 passed, 0 
 release-2.2-13   2.2 both     --release on the clone of signoff-13 brought to 9352a5c (DEFs unchanged): SIGNOFF PASS
                               at both (32 and 33 checks, record within 2%, top mutants 86.7%); r22-checks and the
                               runs on 2.1's RTL pass again, 48 min
+runs-on-2.2      2.3 top      cut_by_reset fails on 2.2's RTL (RP_ERRORS2 read 0 while the rest goes in, dec2 block
+                              68-71 row 0 from period 52's bins)
+trunk-23a        2.3 top      the first 2.3 top fails its trunk report on a Metal2 jog at clkbuf_0__00371_/A (5
+                              shapes)
+so-top-23        2.3 top      --only every layout and timing group after the jog's fix: routing, slack, crossings
+                              and frozen pass; power and IR wait for the partition's run
+mut-23           2.3 top      --only coverage,mutants,gatesim,faults: mutants 90% / 100%, faults 11 of 11
+ci-23a           all          .ci/run on a clean clone of 6431f21: 38 passed, 0 failed in 1,592 s
+signoff-14       2.3 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of 6431f21: 81 min, SIGNOFF PASS
+                              at both (31 and 32 checks); every own check of 2.3 and its run on 2.2's RTL pass
+handoff-23       2.3 both     make handoff on the project build at 1463f00: 50 files in build/views, exit 0; worst clk
+                              setup in the hand-off reports +0.292 ns (top) and +0.214 ns (partition), slow corner
+release-2.3-14   2.3 both     --release on the clone of signoff-14 brought to 1463f00 (DEFs unchanged): SIGNOFF PASS
+                              at both (32 and 33 checks, record within 2%, top mutants 90%); r23-checks and the run
+                              on 2.2's RTL pass again, 51 min
 ===============  ===========  =======================================================================================
 
 Records:
@@ -195,6 +210,8 @@ Records:
   signoff-12 with every own check, the surviving mutants, and the release runs release-2.1-12.
 - release-2.2.rst: the fault of 2.1's range-profile periods, the mend, the layout's misses on the way, the
   clean-checkout run signoff-13, the surviving mutants and the release runs release-2.2-13.
+- release-2.3.rst: the fault of profiles cut by a core reset, the mend, the top's trunk jog, the clean-checkout
+  run signoff-14, the surviving mutants and the release runs release-2.3-14.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from
@@ -202,4 +219,5 @@ signoff-08's layouts), markhor_idm_1.1_eco_region.png (the ECO's new cells), idm
 all of route-06 (the build of signoff-05); idm_channel_2.0_routed.png and markhor_idm_2.0_routed.png, the
 build of signoff-11; idm_channel_2.1_routed.png and markhor_idm_2.1_routed.png (make r21-pictures), the layouts
 of signoff-12; idm_channel_2.2_routed.png and markhor_idm_2.2_routed.png (make r22-pictures), the layouts of
-signoff-13.
+signoff-13; idm_channel_2.3_routed.png and markhor_idm_2.3_routed.png (make r23-pictures), the layouts of
+signoff-14.

@@ -2,14 +2,14 @@
 
 markhor-idm is the interference detector and erasure-weighted slow-time decoder of a 77 GHz PMCW radar receiver,
 built on IHP SG13G2 for an AEC-Q100 Grade 1 part at 137.5 MHz (releases 1.0 to 1.3) and at 150 MHz (releases 2.0
-to 2.2). Each of four receive channels correlates its samples against two foreign Gold codes and stores the range
+to 2.3). Each of four receive channels correlates its samples against two foreign Gold codes and stores the range
 profiles of the same periods. The top sums the channels' correlation magnitudes, compares the peak with a running
 noise floor, marks each period erased or clean, and every channel decodes its Hadamard-4 block with the erased
 periods zeroed and rescaled. A scheduler keeps interference counts for 256 transmit slots and commands hops. The
 design has two levels: the partition `idm_channel`, hardened once and placed four times, and the L-shaped top
 `markhor_idm`.
 
-![the routed top of release 2.2](runs/markhor_idm_2.2_routed.png)
+![the routed top of release 2.3](runs/markhor_idm_2.3_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and contracts are in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst),
@@ -19,6 +19,7 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the ru
 
 | release | commit | what it is | status |
 |---|---|---|---|
+| 2.3 | build of 1463f00 | 2.2 with the rest of a range profile that a core reset cut dropped at the top's pins: both levels laid out again from 2.3's sources by the grade's flow, the partition byte for byte as 2.2's | SIGNOFF PASS at both levels in `make signoff` on a clean checkout (signoff-14) and with --release (release-2.3-14), every own check of 2.3 and its run on 2.2's RTL passing in both; see below |
 | 2.2 | build of 9352a5c | 2.1 with each range profile's period known from the raise of its first bin at the top's pins and the strobes while it waits there: both levels laid out again from 2.2's sources by the grade's flow | SIGNOFF PASS at both levels with --release (release-2.2-13), every own check of 2.2 and its runs on 2.1's RTL passing there; the whole run signoff-13 passed the partition and failed the top's mutant check alone (83.3%) before the run stalls was extended; see below |
 | 2.1 | build of 29083ac | 2.0 with range-profile ages judged at the first bin's transfer at the top's pins without wrapping, and the clock trunks under the whole trunk rule, spacing included: both levels laid out again from 2.1's sources by 2.0's flow | SIGNOFF PASS at both levels in `make signoff` on a clean checkout (signoff-12) and with --release (release-2.1-12), with every own check of 2.1 in both; see below |
 | 2.0 | build of 3bf0daa | the 150 MHz speed grade of 1.3: the same function, both levels from 1.3's sources at 6.6666 ns inside 1.3's top outline and pins and 1.2's partition outline and pins, spares put in at placement | partition SIGNOFF PASS, top SIGNOFF OPEN on the locked bench's registers run at 6.6666 ns (signoff-11, a clean-checkout `make signoff`); every own check of 2.0 passes (own-checks-11). With the lock's spacing of that run's sweep now 527 cycles, `make signoff-2.0` on the clean build of release-2.1-12 gives SIGNOFF PASS at both levels (31 and 33 checks, signoff-2.0-12); every own check of 2.0 passes there but the trunk report of its top (6 shapes, pending list) |
@@ -27,16 +28,56 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the ru
 | 1.1 | build of 9c843fc | 1.0 with the lost-block report (STATUS bit 5, IRQ_MASK bit 5, LOST_BLOCKS, ID version 2), an ECO on 1.0's routed top | SIGNOFF PASS in signoff-06 and release-1.1, and again at both levels on the 1.2 build (top-1.1-08); the trunk report fails its top on the two clock feeds as released |
 | 1.0 | 9a23935 | both levels from RTL | SIGNOFF PASS in signoff-05 and release-1.0, and again at both levels on the first 1.2 build (top-1.0-07); the trunk report fails its top on the two clock feeds as released |
 
-Each release is named by its commit. `make handoff` gives release 2.2's views in build/views/, `make
-handoff-2.1`, `handoff-2.0`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1` and `handoff-1.0` the earlier ones. The released
+Each release is named by its commit. `make handoff` gives release 2.3's views in build/views/, `make
+handoff-2.2`, `handoff-2.1`, `handoff-2.0`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1` and `handoff-1.0` the earlier ones. The released
 layouts are rebuilt exactly and not changed, so the trunk-report misses of 1.0 to 2.0 stay in their hand-offs
 (the pending list gives them). The records of each release hold its figures:
 [runs/release-1.0.rst](runs/release-1.0.rst), [runs/release-1.1.rst](runs/release-1.1.rst),
 [runs/release-1.2.rst](runs/release-1.2.rst), [runs/release-1.3.rst](runs/release-1.3.rst),
-[runs/release-2.0.rst](runs/release-2.0.rst), [runs/release-2.1.rst](runs/release-2.1.rst) and
-[runs/release-2.2.rst](runs/release-2.2.rst), with the ECOs in
+[runs/release-2.0.rst](runs/release-2.0.rst), [runs/release-2.1.rst](runs/release-2.1.rst),
+[runs/release-2.2.rst](runs/release-2.2.rst) and [runs/release-2.3.rst](runs/release-2.3.rst), with the ECOs in
 [runs/eco-1.rst](runs/eco-1.rst), [runs/eco-2.rst](runs/eco-2.rst) and [runs/eco-3.rst](runs/eco-3.rst), and the
 grade's closure in [runs/grade-150.rst](runs/grade-150.rst).
+
+## Release 2.3
+
+Release 2.3 is 2.2 with the rest of a range profile that a core reset cut dropped, laid out once more. A core
+reset alone cuts a profile whose bins are passing the top's pins, and the compressor, which is not reset, sends
+the rest after the release at any time. Release 2.2 took that rest for a new profile and stored it as a period
+after the reset when it came 16 to 24 periods after its own period's strobe. Each top range-profile slice now
+keeps through a core reset alone whether a profile was in progress at its pins, and discards the rest, counted as
+one dropped profile and one length error; both resets together clear the flag (the specification's
+range-profile store, Resets and section on release 2.3, the interface's compressor contract,
+[runs/release-2.3.rst](runs/release-2.3.rst)). Both levels are synthesized, placed and routed again from 2.3's
+sources by the grade's flow at 6.6666 ns, inside 1.3's top outline, ports, pins and pin order and 1.2's partition
+outline and pins, with 2.2's trunk rule and report; the partition comes out byte for byte as 2.2's. The bench's run
+cut_by_reset fails on 2.2's RTL (`make cut-runs-on-2.2`) and passes on 2.3's; the top's configuration runs it in
+place of lag_sweep, which stays in the partition's.
+
+| fault | releases with it | fixed in |
+|---|---|---|
+| the rest of a profile cut by a core reset taken for a new profile after the release, and stored as a period after the reset when raised 16 to 24 periods after its own strobe | 1.0 to 2.2 | 2.3 |
+| a profile's period guessed from its number and the previous profile's: after a hold and a pause every later profile dropped until a core reset; a repeat or reordered profile that waited across a hold stored as the period 16 later; a first bin that waited through a core reset stored as a period after it | 2.1 | 2.2 |
+| a profile 16 or more periods late after a long Doppler hold stored as a newer period's; a first bin waiting across a strobe judged a period too old | 1.0 to 2.0 | 2.1 |
+| trunk patches at minimum width, trunk shapes under twice the minimum spacing to other nets | 1.0 to 2.0 (tops) | 2.1 |
+| the two clock feeds of the partitions at minimum width | 1.0, 1.1 | 1.2 |
+
+| target | specification | 2.3 measured | run |
+|---|---|---|---|
+| setup / hold, slow / fast, derated, 6.6666 ns | at least 0 | partition +0.231 / +0.068 ns, top +0.291 / +0.102 ns | signoff-14 |
+| flat timing of the top with its partitions | at least 0 | setup +0.307 ns, hold +0.080 ns (fast) | own flat timing, signoff-14 |
+| frequency the slack implies | 150 MHz | 155.4 MHz (partition's reset recovery), 156.8 MHz (top, decoded data into channel 0's output slice) | signoff-14 |
+| outline, ports, pins, pin order | 1.3's top, 1.2's partition | 0 changes at both levels (frozen check) | signoff-14 |
+| max transition, data / clock | 0.9 / 0.45 ns | met at both levels | signoff-14 |
+| clock trunks, flop skew | no exception, 0.3 ns | 0 failed shapes of 124 and 150 trunk nets, narrowest spacing 0.420 um; skew 0.240 ns (partition), 0.161 ns (top) | own checks, signoff-14 |
+| utilization, channels, strip | 52% and 54% within 2 points, 30 um | 53.6% and 54.7% (floorplan check), channels 16.32 um, strip 40.1% of its tracks | own checks, signoff-14 |
+| static IR, EM | 2.0% / 1.0%, 3% in all; DC limits | 0.141%, 0.467%, 0.608% in all; no layer over its limit | signoff-14 |
+| spares | 1.2's rule, at placement | 27 and 32 clusters, farthest register 176.9 and 273.1 um (reach 184.2 and 401.6 um), inputs tied, lists in the hand-off | own floorplan check, signoff-14 |
+| scan | 19 chains, every hop | 4 and 19 chains pass | own scan shift, signoff-14 |
+| function | the bench, faults, mutants, coverage | partition: 12 runs, mutants 96.7% / 85%, coverage 100% / 100%, its fault caught; top: 12 runs (cut_by_reset among them), mutants 90% / 100%, coverage 100% / 100%, 11 of 11 faults caught | signoff-14 |
+| throughput, erasure latency | 1,024 words per 2,048 cycles, 26 cycles | 2,048 cycles a block, 26 cycles | signoff-14 |
+| power, workload at typ | (2.2: 113.14 mW) | 112.77 mW (partition 21.67 mW each) | signoff-14 |
+| SIGNOFF | PASS at both levels, whole and --release | PASS at both levels, whole (31 and 32 checks) and with --release (32 and 33 checks, record within 2%) | signoff-14, release-2.3-14 |
 
 ## Release 2.2
 
@@ -49,16 +90,9 @@ range-profile slice counts the strobes while the bin waits, and the channel know
 specification's range-profile store and its section on release 2.2, the interface's compressor contract,
 [runs/release-2.2.rst](runs/release-2.2.rst)). Both levels are synthesized, placed and routed again from 2.2's
 sources by the grade's flow at 6.6666 ns, inside 1.3's top outline, ports, pins and pin order and 1.2's partition
-outline and pins, with 2.1's trunk rule and report; `make handoff` stops when a trunk report fails. The bench's
-runs pause_after_hold, repeat_after_hold and reset_after_hold fail on 2.1's RTL (`make periods-runs-on-2.1`) and
+outline and pins, with 2.1's trunk rule and report; `make handoff-2.2` stops when a trunk report fails. The
+bench's runs pause_after_hold, repeat_after_hold and reset_after_hold fail on 2.1's RTL (`make periods-runs-on-2.1`) and
 pass on 2.2's.
-
-| fault | releases with it | fixed in |
-|---|---|---|
-| a profile's period guessed from its number and the previous profile's: after a hold and a pause every later profile dropped until a core reset; a repeat or reordered profile that waited across a hold stored as the period 16 later; a first bin that waited through a core reset stored as a period after it | 2.1 | 2.2 |
-| a profile 16 or more periods late after a long Doppler hold stored as a newer period's; a first bin waiting across a strobe judged a period too old | 1.0 to 2.0 | 2.1 |
-| trunk patches at minimum width, trunk shapes under twice the minimum spacing to other nets | 1.0 to 2.0 (tops) | 2.1 |
-| the two clock feeds of the partitions at minimum width | 1.0, 1.1 | 1.2 |
 
 | target | specification | 2.2 measured | run |
 |---|---|---|---|
@@ -159,18 +193,19 @@ The test command, which CI runs, is:
 
 It runs the model's self-tests, the sign-off command's lock, design, bench, mutant and coverage checks on 1.0's
 sources and on 1.1's patched sources, the lock, design and bench checks of 1.3's patched sources and of both
-configurations of 2.0, 2.1 and 2.2, the lock and design checks of both 1.2 configurations, the carried faults of
-2.0, 2.1 and 2.2, 2.1's runs of long holds on 1.3's RTL and 2.2's runs of 2.1's misjudged inputs on 2.1's RTL
-(which must fail), the partition's flow through global placement and scan stitching with its checks, at
-137.5 MHz and for 2.2 at 150 MHz, the floorplan checks of both levels, the equivalence proof of the partition's
-stitched netlist and the early sign-off of both levels and of the 2.2 partition, and ends with a line `ci: N
-passed, M failed`.
+configurations of 2.0 to 2.3, the lock and design checks of both 1.2 configurations, the carried faults of 2.0 to
+2.3, 2.1's runs of long holds on 1.3's RTL, 2.2's runs of 2.1's misjudged inputs on 2.1's RTL and 2.3's run of a
+cut profile on 2.2's RTL (which must fail), the partition's flow through global placement and scan stitching with
+its checks, at 137.5 MHz and for 2.3 at 150 MHz, the floorplan checks of both levels, the equivalence proof of
+the partition's stitched netlist and the early sign-off of both levels and of the 2.3 partition, and ends with a
+line `ci: N passed, M failed`.
 
 | target | builds |
 |---|---|
-| `make signoff` | 1.0's two levels, 1.1's ECO, 1.2's two ECOs and 1.3's metal-only change from the sources, both levels of 2.2, whole runs of the 2.2 partition and top, every own check of 2.2 and its runs on 2.1's RTL |
-| `make signoff-2.1`, `signoff-2.0`, `signoff-1.3`, `signoff-1.2`, `signoff-1.1`, `signoff-1.0` | the same build (2.1's and 2.0's own layouts for signoff-2.1 and signoff-2.0), then the whole runs and own checks of the earlier release |
-| `make handoff`, `handoff-2.1`, `handoff-2.0`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | each release's views of both levels (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, timing and trunk reports; 1.2 on with their spare-cell lists, 1.3 with its mask-change list); those of 2.2 and 2.1 stop on a failed trunk report |
+| `make signoff` | 1.0's two levels, 1.1's ECO, 1.2's two ECOs and 1.3's metal-only change from the sources, both levels of 2.3, whole runs of the 2.3 partition and top, every own check of 2.3 and its run on 2.2's RTL |
+| `make signoff-2.2`, `signoff-2.1`, `signoff-2.0`, `signoff-1.3`, `signoff-1.2`, `signoff-1.1`, `signoff-1.0` | the same build (2.2's, 2.1's and 2.0's own layouts for signoff-2.2 to signoff-2.0), then the whole runs and own checks of the earlier release |
+| `make handoff`, `handoff-2.2`, `handoff-2.1`, `handoff-2.0`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | each release's views of both levels (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, timing and trunk reports; 1.2 on with their spare-cell lists, 1.3 with its mask-change list); those of 2.3 to 2.1 stop on a failed trunk report |
+| `make r23-final`, `r23-views`, `r23-checks`, `r23-pictures`, `cut-runs-on-2.2` | 2.3's layouts, views, own checks (with the checks seen to fail on bad copies), the pictures of its routed levels, its run of a cut profile on 2.2's RTL; every r20 target has its r23 twin |
 | `make r22-final`, `r22-views`, `r22-checks`, `r22-pictures`, `periods-runs-on-2.1` | 2.2's layouts, views, own checks (with the checks seen to fail on bad copies), the pictures of its routed levels, its runs of 2.1's misjudged inputs on 2.1's RTL; every r20 target has its r22 twin |
 | `make r21-final`, `r21-views`, `r21-checks`, `r21-pictures`, `stale-runs-on-1.3` | 2.1's layouts, views, own checks (with the checks seen to fail on bad copies, the trunk report's among them), the pictures of its routed levels, its runs of long holds on 1.3's RTL; every r20 target has its r21 twin |
 | `make r20-final`, `r20-views`, `r20-checks`, `r20-baseline` | 2.0's layouts, views, own checks (with the checks seen to fail on bad copies) and the grade's baseline by class |
@@ -190,10 +225,10 @@ passed, M failed`.
 |---|---|
 | rtl/, tb/, model/ | SystemVerilog (one module per file), the self-checking testbench, the reference model |
 | tests/ | test vectors from the model (cases/), gate-level harnesses (gate/), planted faults (faults/) |
-| constraints/, flow/ | SDC of each level and mode; the layout scripts, one per stage, and each level's settings; flow/grade_150mhz holds the 150 MHz grade's settings, frames and stages, which releases 2.0 to 2.2 share |
+| constraints/, flow/ | SDC of each level and mode; the layout scripts, one per stage, and each level's settings; flow/grade_150mhz holds the 150 MHz grade's settings, frames and stages, which releases 2.0 to 2.3 share |
 | scripts/ | the project's own checks and build scripts |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
-| eco/ | the changes after release 1.0: lost_blocks (1.1), spares (1.2), erased_irq (1.3), stale_profiles (2.1) and profile_periods (2.2), the last two with the patches of their sources and their make rules |
-| designs/ | design files of the partition, of the patched tops of 1.1 and 1.3 and of both levels of 2.0, 2.1 and 2.2 (written by scripts/design_json.py) |
+| eco/ | the changes after release 1.0: lost_blocks (1.1), spares (1.2), erased_irq (1.3), stale_profiles (2.1), profile_periods (2.2) and cut_profiles (2.3), the last three with the patches of their sources and their make rules |
+| designs/ | design files of the partition, of the patched tops of 1.1 and 1.3 and of both levels of 2.0 to 2.3 (written by scripts/design_json.py) |
 | tools/ | everything that names the tools, with their versions |
 | runs/, doc/ | run table, records, pictures and report excerpts; specification, interface, integration, review |
