@@ -217,8 +217,8 @@ pins, and discards the rest of a cut profile, every bin up to its rp_last. The r
 profile and, at its rp_last, one length error, whatever its length. The partition never sees it, so it marks
 no period missing and later profiles are judged as if it had not come. A first bin that was raised but not
 transferred when the reset came starts a profile after the release, judged as above. Both resets together
-clear the flags, and the compressor is reset with them (the interface's contract), so after them the first
-bin at the pins starts a profile.
+clear this flag of each channel, and the compressor is reset with them (the interface's contract), so after
+them the first bin at the pins starts a profile.
 
 So a profile is stored exactly when its period started after the last core reset, it is at most eight periods
 old when its first bin is transferred, it is later than every profile before it since that reset and its period has no
