@@ -167,6 +167,7 @@ mut-23           2.3 top      --only coverage,mutants,gatesim,faults: mutants 90
 ci-23a           all          .ci/run on a clean clone of 6431f21: 38 passed, 0 failed in 1,592 s
 signoff-14       2.3 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of 6431f21: 81 min, SIGNOFF PASS
                               at both (31 and 32 checks); every own check of 2.3 and its run on 2.2's RTL pass
+ci-23b           all          .ci/run on a clean clone of 3cbbbb9: 38 passed, 0 failed in 1,486 s
 handoff-23       2.3 both     make handoff on the project build at 1463f00: 50 files in build/views, exit 0; worst clk
                               setup in the hand-off reports +0.292 ns (top) and +0.214 ns (partition), slow corner
 release-2.3-14   2.3 both     --release on the clone of signoff-14 brought to 1463f00 (DEFs unchanged): SIGNOFF PASS

@@ -85,6 +85,7 @@ runs-on-2.2    6431f21    make cut-runs-on-2.2: cut_by_reset fails on 2.2's RTL 
 ci-23a         6431f21    .ci/run on a clean clone with a bare PATH and no HOME, on CPUs 8 to 14 beside
                           signoff-14: 38 passed, 0 failed, 1,592 s
 signoff-14     6431f21    make signoff SIGNOFF_FLAGS=--record on a clean clone: see below
+ci-23b         3cbbbb9    .ci/run on a clean clone with a bare PATH and no HOME: 38 passed, 0 failed, 1,486 s
 handoff-23     1463f00    make handoff on the project build: 50 files in build/views, exit 0; worst clk setup in
                           the hand-off reports +0.292 ns (top) and +0.214 ns (partition), slow corner
 ============== ========== ====================================================================================
