@@ -104,10 +104,10 @@ period q + 16, and from then holds valid and the bin until they are taken, howev
 compressor that has fallen behind, during a long Doppler hold say, drops the profiles that it can no longer
 raise in time, so a compressor with a bounded store keeps this contract. It may leave any period without a
 profile. A core reset alone does not reset the compressor, which goes on with the profile that it was sending
-after the release, at any time. Both resets together reset it too, so that the first bin after them starts a
-profile. Bins may come at any rate up to one per cycle. A steady source of one bin every two cycles keeps the
-full throughput, and so does any source that completes each profile within its own 512-cycle period on
-average.
+after the release, at any time. Both resets together, as the specification's Resets table counts them, reset
+it too, so that the first bin after them starts a profile. Bins may come at any rate up to one per cycle. A
+steady source of one bin every two cycles keeps the full throughput, and so does any source that completes each
+profile within its own 512-cycle period on average.
 
 rpN_ready is low for a profile's first bin until the channel can take it at once, which costs a source that sends
 every cycle a cycle between profiles. The channel counts the strobes while a first bin waits at these pins, and

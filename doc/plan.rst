@@ -78,9 +78,10 @@ ring_rst_n alone     The ring node returns to its reset state, and ring_irq is 0
                      core side of the handshake is held in reset until the ring reset has been released and seen
                      through its synchronizer, so no access is invented or repeated.
 both                 Everything resets, the flags of profiles in progress too. Both resets count as low
-                     together when rst_n is low while ring_rst_n is low or released less than two clk edges
-                     before. The first access after release is served normally once the scheduler
-                     SRAM clear has finished (for SLOT_DATA) or at once (for every other register).
+                     together when rst_n is low, or was released less than three clk edges before, while
+                     ring_rst_n is low or was released less than two clk edges before. The first access after
+                     release is served normally once the scheduler SRAM clear has finished (for SLOT_DATA) or
+                     at once (for every other register).
 ===================  ========================================================================================
 
 Each reset reaches the other domain only through that domain's own two-stage synchronizer, and there it acts
