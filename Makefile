@@ -338,7 +338,6 @@ include scripts/checks.mk
 # ECOs after release 1.0
 include eco/lost_blocks/lost_blocks.mk
 include eco/spares/spares.mk
-include eco/spares/trial.mk
 include scripts/decap.mk
 include eco/erased_irq/erased_irq.mk
 
@@ -348,12 +347,15 @@ include eco/erased_irq/erased_irq.mk
 # check) and the metal-only change on 1.2's top, then a whole run of the sign-off command
 # on each level of the release named (the partition first, because the top's levels check reads its verdict)
 # and that release's own checks. Every step runs even when an earlier one failed, and make fails at the end if
-# any did. make signoff builds release 2.3 as well, both levels at 150 MHz from its patched sources, and signs it
-# off; make signoff-2.2, signoff-2.1, signoff-2.0, signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off
-# the earlier releases, signoff-2.2 to signoff-2.0 building their own layouts first.
+# any did. The releases of 1.x are built because 2.3's frozen checks start from their layouts and its sources
+# from their sources. make signoff builds release 2.3, both levels laid out at 150 MHz from its patched sources,
+# and signs it off at 137.5 MHz and at 150 MHz; make signoff-137mhz and signoff-150mhz do one clock each. make
+# signoff-2.2, signoff-2.1, signoff-2.0, signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the
+# replaced releases again for their records, signoff-2.2 to signoff-2.0 building their own layouts first.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 build-releases
+.PHONY: signoff signoff-137mhz signoff-150mhz signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.3 signoff-1.2 \
+        signoff-1.1 signoff-1.0 build-releases
 
 build-releases:
 	@status=0; \
@@ -383,8 +385,18 @@ done; \
 exit $$status
 endef
 
+R23_SIGNOFF_137 := idm_channel_cut_profiles_137mhz markhor_idm_cut_profiles_137mhz
+R23_SIGNOFF_150 := idm_channel_cut_profiles markhor_idm_cut_profiles
+R23_CHECKS_BOTH := r23-checks r23-137mhz-own-checks r23-137mhz-runs-on-old-rtl cut-runs-on-2.2
+
 signoff:
-	$(call signoff_release,idm_channel_cut_profiles markhor_idm_cut_profiles,r23-checks cut-runs-on-2.2,r23-final r23-views)
+	$(call signoff_release,$(R23_SIGNOFF_137) $(R23_SIGNOFF_150),$(R23_CHECKS_BOTH),r23-final r23-views)
+
+signoff-137mhz:
+	$(call signoff_release,$(R23_SIGNOFF_137),r23-137mhz-checks cut-runs-on-2.2,r23-final r23-views)
+
+signoff-150mhz:
+	$(call signoff_release,$(R23_SIGNOFF_150),r23-checks cut-runs-on-2.2,r23-final r23-views)
 
 signoff-2.2:
 	$(call signoff_release,idm_channel_profile_periods markhor_idm_profile_periods,r22-checks periods-runs-on-2.1,r22-final r22-views)
@@ -444,21 +456,24 @@ timing-reports: final \
     $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_$(mode)_$(corner)_summary.txt))
 
 # Hand-off
-# Views of both routed levels for chip integration, the top's in build/views and the partition's in
-# build/views/idm_channel. Each level gives its GDS, abstract and final netlist, a timing model and wires for
-# every corner, the constraints of each mode, and in reports/ its hand-off timing and trunk report. The trunk
-# reports go with the views whether or not the rule holds, since make signoff is where the rule is judged. Any
-# file that is missing or empty is named, and fails the target. make handoff gives release 2.3, and make
-# handoff-2.2 to handoff-1.0 the earlier releases in build/views-2.2 to build/views-1.0.
-HANDOFF_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold summary, \
-                    handoff_$(mode)_$(corner)_$(check).txt))) trunk_report.txt
+# Views of both routed levels of release 2.3 for chip integration, the top's in the folder and the partition's in
+# its idm_channel/ subfolder. Each level gives its GDS, abstract and final netlist, a timing model and wires for
+# every corner, the constraints of each mode, and in reports/ its hand-off timing, trunk report and spare-cell
+# list. make handoff gives them at 137.5 MHz in build/views and make handoff-150mhz at 150 MHz in
+# build/views-150mhz: the layouts and views are the same, and the constraints and the hand-off timing are those of
+# the clock. Both stop when a level's trunk report fails. Any file that is missing or empty is named, and fails
+# the target.
+HANDOFF_TIMING = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold summary, \
+                   handoff_$(mode)_$(corner)_$(check).txt)))
 
-# Files of level $(1) in build root $(2), and the folder $(3) that takes them
-handoff_folder = $(3)$(if $(filter $(TOP_LEVEL),$(1)),,/$(1))
+# Files of level $(1): its views and layout reports from root $(2), its constraints and hand-off timing from
+# root $(3); and the folder that takes them from folder $(2)
 handoff_views = $(addprefix $(2)/$(1)/,final/$(1).gds views/$(1).lef final/$(1).v \
-  $(foreach corner,$(VIEW_CORNERS),views/$(1)_$(corner).lib final/$(1)_$(corner).spef) \
-  $(foreach mode,$(MODES),views/$(1).$(mode).sdc))
-handoff_reports = $(addprefix $(2)/$(1)/reports/,$(HANDOFF_REPORTS))
+  $(foreach corner,$(VIEW_CORNERS),views/$(1)_$(corner).lib final/$(1)_$(corner).spef)) \
+  $(foreach mode,$(MODES),$(3)/$(1)/views/$(1).$(mode).sdc)
+handoff_reports = $(addprefix $(3)/$(1)/reports/,$(HANDOFF_TIMING)) \
+  $(addprefix $(2)/$(1)/reports/,trunk_report.txt spare_cells.txt)
+handoff_folder = $(2)$(if $(filter $(TOP_LEVEL),$(1)),,/$(1))
 
 # Copies files into a folder, and names each one that is missing or empty
 define gather
@@ -468,77 +483,25 @@ for file in $(1); do \
 done;
 endef
 
-# Gathers the partition from root $(1) and the top from root $(2) into folder $(3)
+# Gathers both levels from layout root $(1) and constraint root $(2) into folder $(3)
 define handoff_gather
 rm -rf $(3)
 @status=0; \
-$(call gather,$(call handoff_views,idm_channel,$(1)),$(call handoff_folder,idm_channel,$(1),$(3))) \
-$(call gather,$(call handoff_reports,idm_channel,$(1)),$(call handoff_folder,idm_channel,$(1),$(3))/reports) \
-$(call gather,$(call handoff_views,$(TOP_LEVEL),$(2)),$(call handoff_folder,$(TOP_LEVEL),$(2),$(3))) \
-$(call gather,$(call handoff_reports,$(TOP_LEVEL),$(2)),$(call handoff_folder,$(TOP_LEVEL),$(2),$(3))/reports) \
+$(call gather,$(call handoff_views,idm_channel,$(1),$(2)),$(call handoff_folder,idm_channel,$(3))) \
+$(call gather,$(call handoff_reports,idm_channel,$(1),$(2)),$(call handoff_folder,idm_channel,$(3))/reports) \
+$(call gather,$(call handoff_views,$(TOP_LEVEL),$(1),$(2)),$(call handoff_folder,$(TOP_LEVEL),$(3))) \
+$(call gather,$(call handoff_reports,$(TOP_LEVEL),$(1),$(2)),$(call handoff_folder,$(TOP_LEVEL),$(3))/reports) \
 exit $$status
 cd $(3) && find . -type f | sort
 endef
 
-.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-partition
-handoff-partition:
-	$(MAKE) --no-print-directory LEVEL=idm_channel final handoff-sdc timing-reports
-	-$(MAKE) --no-print-directory LEVEL=idm_channel trunk-report
+.PHONY: handoff handoff-150mhz
 
-handoff-1.0: handoff-partition
-	$(MAKE) --no-print-directory LEVEL=markhor_idm final top-views timing-reports
-	-$(MAKE) --no-print-directory LEVEL=markhor_idm trunk-report
-	$(call handoff_gather,$(BUILD_ROOT),$(BUILD_ROOT),$(BUILD_ROOT)/views-1.0)
+handoff: r23-views r23-137mhz-timing-reports r23-lists r23-trunk-reports
+	$(call handoff_gather,$(RELEASE_23),$(R23_137),$(BUILD_ROOT)/views)
 
-handoff-1.1: handoff-partition eco-timing-reports
-	-$(MAKE) --no-print-directory eco-trunk-report
-	$(call handoff_gather,$(BUILD_ROOT),$(RELEASE_11),$(BUILD_ROOT)/views-1.1)
-
-# Release 1.2 also hands over each level's spare-cell list, in build/views-1.2.
-handoff-1.2: spares-timing-reports spares-lists
-	-$(MAKE) --no-print-directory spares-trunk-reports
-	$(call handoff_gather,$(RELEASE_12),$(RELEASE_12),$(BUILD_ROOT)/views-1.2)
-	@status=0; \
-	$(call gather,$(RELEASE_12)/idm_channel/reports/spare_cells.txt,$(BUILD_ROOT)/views-1.2/idm_channel/reports) \
-	$(call gather,$(RELEASE_12)/$(TOP_LEVEL)/reports/spare_cells.txt,$(BUILD_ROOT)/views-1.2/reports) \
-	exit $$status
-
-# Release 1.3 takes 1.2's partition with its spare-cell list, and its top brings its own list, which marks the
-# spares it used, and the mask-change list against 1.2 for the mask order.
-.PHONY: handoff-1.3
-handoff-1.3: spares-timing-reports spares-lists erased-timing-reports erased-lists erased-mask-list
-	-$(MAKE) --no-print-directory spares-trunk-reports erased-trunk-report
-	$(call handoff_gather,$(RELEASE_12),$(RELEASE_13),$(BUILD_ROOT)/views-1.3)
-	@status=0; \
-	$(call gather,$(RELEASE_12)/idm_channel/reports/spare_cells.txt,$(BUILD_ROOT)/views-1.3/idm_channel/reports) \
-	$(call gather,$(RELEASE_13)/$(TOP_LEVEL)/reports/spare_cells.txt $(ERASED_MASK_LIST),$(BUILD_ROOT)/views-1.3/reports) \
-	exit $$status
-
-# Releases 2.3 to 2.0 hand over both levels of their own build roots with their spare-cell lists. The hand-offs
-# of 2.3 to 2.1 stop when a level's trunk report fails. Those of the released layouts, 1.0 to 2.0, hand
-# over each level's trunk report as it stands, failed or not (the pending list gives their misses).
-define grade_handoff
-$(call handoff_gather,$(1),$(1),$(2))
-@status=0; \
-$(call gather,$(1)/idm_channel/reports/spare_cells.txt,$(2)/idm_channel/reports) \
-$(call gather,$(1)/$(TOP_LEVEL)/reports/spare_cells.txt,$(2)/reports) \
-exit $$status
-endef
-
-.PHONY: handoff-2.2 handoff-2.1 handoff-2.0
-
-handoff: r23-views r23-timing-reports r23-lists r23-trunk-reports
-	$(call grade_handoff,$(RELEASE_23),$(BUILD_ROOT)/views)
-
-handoff-2.2: r22-views r22-timing-reports r22-lists r22-trunk-reports
-	$(call grade_handoff,$(RELEASE_22),$(BUILD_ROOT)/views-2.2)
-
-handoff-2.1: r21-views r21-timing-reports r21-lists r21-trunk-reports
-	$(call grade_handoff,$(RELEASE_21),$(BUILD_ROOT)/views-2.1)
-
-handoff-2.0: r20-views r20-timing-reports r20-lists
-	-$(MAKE) --no-print-directory r20-trunk-reports
-	$(call grade_handoff,$(R20),$(BUILD_ROOT)/views-2.0)
+handoff-150mhz: r23-views r23-timing-reports r23-lists r23-trunk-reports
+	$(call handoff_gather,$(RELEASE_23),$(RELEASE_23),$(BUILD_ROOT)/views-150mhz)
 
 # Pictures of the run records
 # Both levels' placed and routed pictures, scaled down with ImageMagick into runs/.
@@ -557,3 +520,4 @@ include flow/grade_150mhz/grade.mk
 include eco/stale_profiles/stale_profiles.mk
 include eco/profile_periods/profile_periods.mk
 include eco/cut_profiles/cut_profiles.mk
+include eco/cut_profiles/at_137mhz.mk

@@ -27,6 +27,11 @@ endef
 # Constraints of both levels and modes
 SDC_DIR ?= constraints
 
+# FUNC_SDC_DIR names a folder of each level's functional constraints (LEVEL.func.sdc) for a run at another clock
+# than the layout's settings: the clock and flat-timing checks then read them.
+FUNC_SDC_DIR ?=
+func_sdc = $(if $(FUNC_SDC_DIR),FUNC_SDC_FILE=$(FUNC_SDC_DIR)/$(1).func.sdc)
+
 sdc-check:
 	@mkdir -p $(CHECKS_ROOT)/sdc
 	@status=0; \
@@ -47,7 +52,7 @@ clock-report:
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 	  for corner in $(CLOCK_CORNERS); do \
-	    $(call layout_check,LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level CLOCK_CORNER=$$corner \
+	    $(call layout_check,LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level CLOCK_CORNER=$$corner $(call func_sdc,$$level) \
 	      CLOCK_SIGNOFF_ROOT=$(SIGNOFF_ROOT) CLOCK_REPORT=$(CHECKS_ROOT)/clock/$$level.$$corner.txt, \
 	      scripts/clock_report.tcl,$(CHECKS_ROOT)/clock/$$level.$$corner); \
 	  done; \
@@ -92,7 +97,7 @@ flat-timing:
 	for mode in $(MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    $(call layout_check,FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BUILD_ROOT=$(BUILD_ROOT) \
-	      FLAT_SIGNOFF_ROOT=$(SIGNOFF_ROOT) FLAT_PLACED_TOP=$(FLAT_PLACED_TOP) FLAT_REPORT=$(FLAT)/$$mode.$$corner.txt, \
+	      $(call func_sdc,$(TOP_LEVEL)) FLAT_SIGNOFF_ROOT=$(SIGNOFF_ROOT) FLAT_PLACED_TOP=$(FLAT_PLACED_TOP) FLAT_REPORT=$(FLAT)/$$mode.$$corner.txt, \
 	      scripts/flat_timing.tcl,$(FLAT)/$$mode.$$corner); \
 	  done; \
 	done; \

@@ -98,6 +98,14 @@ step signoff-function-2.3-top signoff_step signoff/markhor_idm_cut_profiles.toml
 step faults-2.3 make BUILD_ROOT="$BUILD_ROOT" r23-faults-check
 step runs-on-2.2 make BUILD_ROOT="$BUILD_ROOT" cut-runs-on-2.2
 
+# release 2.3 at 137.5 MHz: lock, design and bench of both configurations at 7.2727 ns, and 2.3's runs of the
+# replaced releases' faults on their RTL with that bench
+step signoff-function-2.3-channel-137mhz signoff_step signoff/idm_channel_cut_profiles_137mhz.toml \
+  "$BUILD_ROOT/signoff/idm_channel_cut_profiles_137mhz.ci" --only lock,design,bench -j 8
+step signoff-function-2.3-top-137mhz signoff_step signoff/markhor_idm_cut_profiles_137mhz.toml \
+  "$BUILD_ROOT/signoff/markhor_idm_cut_profiles_137mhz.ci" --only lock,design,bench -j 8
+step runs-on-old-rtl-137mhz make BUILD_ROOT="$BUILD_ROOT" r23-137mhz-runs-on-old-rtl
+
 # partition flow through global placement and scan stitching, with its checks
 step flow-partition make BUILD_ROOT="$BUILD_ROOT" flow-ci
 step floorplan-partition make BUILD_ROOT="$BUILD_ROOT" LEVEL=idm_channel floorplan-check

@@ -2,6 +2,10 @@
 
 source flow/common.tcl
 source scripts/final_layout.tcl
+# A run at another clock than the settings' names its functional constraints.
+if {[info exists ::env(FUNC_SDC_FILE)]} {
+    set SDC_FILE $::env(FUNC_SDC_FILE)
+}
 set corner $::env(CLOCK_CORNER)
 set report_file $::env(CLOCK_REPORT)
 

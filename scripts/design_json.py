@@ -3,8 +3,9 @@
 release 2.0's designs/idm_channel_150mhz.json and designs/markhor_idm_150mhz.json and release 2.1's
 designs/idm_channel_stale_profiles.json and designs/markhor_idm_stale_profiles.json, release 2.2's
 designs/idm_channel_profile_periods.json and designs/markhor_idm_profile_periods.json and release 2.3's
-designs/idm_channel_cut_profiles.json and designs/markhor_idm_cut_profiles.json from the RTL's module
-hierarchy."""
+designs/idm_channel_cut_profiles.json and designs/markhor_idm_cut_profiles.json, and the last two at 137.5 MHz
+(designs/idm_channel_cut_profiles_137mhz.json and designs/markhor_idm_cut_profiles_137mhz.json), from the RTL's
+module hierarchy."""
 import json
 import re
 import sys
@@ -230,6 +231,22 @@ def main():
     })
     (ROOT / "designs" / "markhor_idm_cut_profiles.json").write_text(json.dumps(top_23, indent=2) + "\n")
     (ROOT / "designs" / "idm_channel_cut_profiles.json").write_text(json.dumps(channel_23, indent=2) + "\n")
+
+    # Release 2.3 at 137.5 MHz: the same layouts and runs, with the bench and the constraints at the 137.5 MHz
+    # clock. The flow that laid them out stays the grade's.
+    top_23_137 = dict(top_23)
+    top_23_137.update({
+        "clocks": [clock, ring],
+        "flow": dict(top_23["flow"], sdc=top["flow"]["sdc"]),
+    })
+    channel_23_137 = dict(channel_23)
+    channel_23_137.update({
+        "clocks": [clock],
+        "flow": dict(channel_23["flow"], sdc=channel["flow"]["sdc"]),
+    })
+    (ROOT / "designs" / "markhor_idm_cut_profiles_137mhz.json").write_text(json.dumps(top_23_137, indent=2) + "\n")
+    (ROOT / "designs" / "idm_channel_cut_profiles_137mhz.json").write_text(
+        json.dumps(channel_23_137, indent=2) + "\n")
     return 0
 
 

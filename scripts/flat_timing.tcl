@@ -8,6 +8,10 @@ source flow/markhor_idm.tcl
 if {[info exists ::env(GRADE_DIR)]} {
     source [file join $::env(GRADE_DIR) markhor_idm.tcl]
 }
+# A run at another clock than the settings' names its functional constraints.
+if {[info exists ::env(FUNC_SDC_FILE)]} {
+    set SDC_FILE $::env(FUNC_SDC_FILE)
+}
 source scripts/final_layout.tcl
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)

@@ -1,5 +1,8 @@
 # Trial of a metal-only change on the 1.2 partition, with one cluster's spares
 #
+# No current build or check needs the trial, so the Makefile no longer includes this file. make
+# spares-metal-trial runs it at commit 0454886.
+#
 # The stage opens the partition's final layout and writes its own in trial/, so nothing of release 1.2 is made
 # again. Timing is read on the extracted wires before and after the change, one mode and corner a session.
 

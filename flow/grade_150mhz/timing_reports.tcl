@@ -1,12 +1,19 @@
-# Derated timing of a routed level of release 2.0 in one mode at one corner, for the hand-off
+# Derated timing of a routed level of a release of the grade in one mode at one corner, for the hand-off.
+# FUNC_SDC_FILE names other functional constraints than the grade's (those of the 137.5 MHz clock), and
+# HANDOFF_REPORTS_DIR another folder for the reports.
 
 source flow/common.tcl
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
+if {[info exists ::env(FUNC_SDC_FILE)]} {
+    set SDC_FILE $::env(FUNC_SDC_FILE)
+}
+set reports_dir [expr {[info exists ::env(HANDOFF_REPORTS_DIR)] ? $::env(HANDOFF_REPORTS_DIR) : "$BUILD/reports"}]
 # The functional mode takes the grade's constraints.
 set sdc_file [expr {$mode eq "func" ? $SDC_FILE : "constraints/$DESIGN_NAME.$mode.sdc"}]
 set spef_file $BUILD/final/${DESIGN_NAME}_$corner.spef
-set prefix $BUILD/reports/handoff_${mode}_$corner
+file mkdir $reports_dir
+set prefix $reports_dir/handoff_${mode}_$corner
 
 # Layout, wires and constraints
 # The constraints are read after the wires, so that the port budgets count from this corner's clock arrivals on
