@@ -41,6 +41,20 @@ idm_channel_cut_profiles,setup_slack_ns,0.231328
 idm_channel_cut_profiles,synth_cells,12714
 idm_channel_cut_profiles,timed_endpoints,14198
 idm_channel_cut_profiles,wire_length_um,894428
+idm_channel_cut_profiles_137mhz,bench_block_cycles,2048
+idm_channel_cut_profiles_137mhz,bench_erasure_latency_cycles,26
+idm_channel_cut_profiles_137mhz,cell_area_um2,351700
+idm_channel_cut_profiles_137mhz,core_area_um2,1.37481e+06
+idm_channel_cut_profiles_137mhz,die_area_um2,1.39175e+06
+idm_channel_cut_profiles_137mhz,excepted_endpoints,0
+idm_channel_cut_profiles_137mhz,exceptions,2
+idm_channel_cut_profiles_137mhz,hold_slack_ns,0.067855
+idm_channel_cut_profiles_137mhz,period_ns,7.2727
+idm_channel_cut_profiles_137mhz,power_mw,19.8584
+idm_channel_cut_profiles_137mhz,setup_slack_ns,0.527428
+idm_channel_cut_profiles_137mhz,synth_cells,12714
+idm_channel_cut_profiles_137mhz,timed_endpoints,14198
+idm_channel_cut_profiles_137mhz,wire_length_um,894428
 idm_channel_profile_periods,bench_block_cycles,2048
 idm_channel_profile_periods,bench_erasure_latency_cycles,26
 idm_channel_profile_periods,cell_area_um2,351700
@@ -128,6 +142,21 @@ markhor_idm_cut_profiles,setup_slack_ns,0.290767
 markhor_idm_cut_profiles,synth_cells,13442
 markhor_idm_cut_profiles,timed_endpoints,17836
 markhor_idm_cut_profiles,wire_length_um,2.02484e+06
+markhor_idm_cut_profiles_137mhz,bench_block_cycles,2048
+markhor_idm_cut_profiles_137mhz,bench_erasure_latency_cycles,26
+markhor_idm_cut_profiles_137mhz,cell_area_um2,361893
+markhor_idm_cut_profiles_137mhz,core_area_um2,1.27277e+07
+markhor_idm_cut_profiles_137mhz,die_area_um2,1.27902e+07
+markhor_idm_cut_profiles_137mhz,excepted_endpoints,288
+markhor_idm_cut_profiles_137mhz,exceptions,12
+markhor_idm_cut_profiles_137mhz,hold_slack_ns,0.102102
+markhor_idm_cut_profiles_137mhz,max_delays_ns,47.2727
+markhor_idm_cut_profiles_137mhz,period_ns,7.2727
+markhor_idm_cut_profiles_137mhz,power_mw,103.401
+markhor_idm_cut_profiles_137mhz,setup_slack_ns,0.896867
+markhor_idm_cut_profiles_137mhz,synth_cells,13442
+markhor_idm_cut_profiles_137mhz,timed_endpoints,17836
+markhor_idm_cut_profiles_137mhz,wire_length_um,2.02484e+06
 markhor_idm_erased_irq,bench_block_cycles,2048
 markhor_idm_erased_irq,bench_erasure_latency_cycles,26
 markhor_idm_erased_irq,cell_area_um2,347588
