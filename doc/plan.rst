@@ -11,9 +11,12 @@ streams the result to the Doppler block. A scheduler keeps interference counts f
 and tells the transmit sequencer when to hop.
 
 The block is built on IHP SG13G2 for an AEC-Q100 Grade 1 part and closed at the slow corner (1.08 V, 125 C)
-with clk at 137.5 MHz in releases 1.0 to 1.3 and at 150 MHz in releases 2.0 to 2.3. Ports, registers and the
-contracts with the neighbouring blocks are in the interface document (markhor-idm interface). This document
-gives the behaviour, the arithmetic and the physical plan.
+with clk at 137.5 MHz, and at 150 MHz for a derivative of the transceiver. Release 2.3 serves both clocks: one
+layout of each level, closed at 150 MHz and signed off at 137.5 MHz and at 150 MHz (the section on release 2.3).
+Releases 1.0 to 2.2 misjudge some range profiles, so that a chip decodes another period's data (the sections on
+releases 2.1 to 2.3), and release 2.3 replaces them. Ports, registers and the contracts with the neighbouring
+blocks are in the interface document (markhor-idm interface). This document gives the behaviour, the arithmetic
+and the physical plan.
 
 Levels, clocks and modes
 ------------------------
@@ -23,8 +26,8 @@ item               name            notes
 =================  ==============  =========================================================================
 top level          markhor_idm     L-shaped, four partitions and one single-port 256x32 SRAM
 partition          idm_channel     hardened once, placed four times as u_chan0 to u_chan3
-core clock         clk             137.5 MHz (7.2727 ns) in func in releases 1.0 to 1.3 and 150 MHz
-                                   (6.6666 ns) in func in releases 2.0 to 2.3, 25 MHz (40 ns) in shift
+core clock         clk             137.5 MHz (7.2727 ns) in func, or 150 MHz (6.6666 ns) for the
+                                   derivative, release 2.3 at either; 25 MHz (40 ns) in shift
 ring clock         ring_clk        25 MHz (40 ns) in both modes, asynchronous to clk
 modes              func, shift     shift holds scan_en and test_mode at 1
 core reset         rst_n           active low, asserted asynchronously, released through a synchronizer
@@ -936,7 +939,7 @@ function (ID version 3, STATUS and IRQ_MASK bits 5 and 6, LOST_BLOCKS) closed at
 rounded down) at the same corner, derates and uncertainty, and it drops into 1.3's place on the chip: the top's
 outline, ports, pins and pin order are 1.3's, and the partition's outline and pins are 1.2's, so the top's
 floorplan keeps its partitions where they were. Both levels are synthesized, placed and routed again from 1.3's
-sources. Release 1.3 stays the 137.5 MHz product.
+sources. Release 2.3, laid out by this grade's flow, serves at 137.5 MHz as well (its section).
 
 Targets
 ~~~~~~~
@@ -1284,3 +1287,38 @@ spare clusters                   27 (28 by the rule, within  32 (32 by the rule)
 verdict                          SIGNOFF PASS, whole and     SIGNOFF PASS, whole and     signoff-14,
                                  with --release              with --release              release-2.3-14
 ===============================  ==========================  ==========================  =====================
+
+At 137.5 MHz
+~~~~~~~~~~~~
+
+Release 2.3's layouts serve a chip at 137.5 MHz as they stand. The top keeps 1.3's outline, ports, pins and pin
+order and the partition 1.2's outline and pins, so 2.3 takes 1.3's place on the chip. The layouts are judged
+against the 137.5 MHz limits with the 137.5 MHz constraints (constraints/idm_channel.func.sdc and
+markhor_idm.func.sdc, whose port budgets at the partition and the top's scan ports are (7.2727 - 0.22) / 2 =
+3.53 ns), with the bench at 7.2727 ns, 2.3's runs, faults, mutants and coverage, and with every own check of 2.3:
+the constraint, clock, electromigration, IR-share and flat-timing checks on the runs at 137.5 MHz, the others on
+the layouts as they stand. The hand-off at 137.5 MHz (make handoff) has the same layouts, abstracts, netlists,
+timing models and wires as at 150 MHz, with the 137.5 MHz constraints and timing reports.
+
+===============================  ==========================  ==========================  =====================
+figure at 137.5 MHz              idm_channel                 markhor_idm                 run
+===============================  ==========================  ==========================  =====================
+setup / hold at the sign-off     +0.527 / +0.068 ns          +0.897 / +0.102 ns          signoff-15
+path that sets setup             rst_n into the Hadamard     u_chan0's decoded data
+                                 stage's capture_use[1]      into u_dec_slice0
+                                 (recovery, against the
+                                 port budget of 3.53 ns)
+flat timing of the top           (in the top's figure)       setup +0.767 ns, hold       own checks, signoff-15
+                                                             +0.080 ns (fast corner)
+static IR drop                   0.129% of 2.0%              0.428% of 1.0%              signoff-15
+power, workload at typ           19.86 mW                    103.40 mW                   signoff-15
+bench, mutants                   12 runs, 96.7% / 85%        12 runs, 90% / 100%,        signoff-15
+                                                             11 of 11 faults
+verdict                          SIGNOFF PASS, whole and     SIGNOFF PASS, whole and     signoff-15,
+                                 with --release              with --release              release-137-15
+===============================  ==========================  ==========================  =====================
+
+The layouts, clock trees and hold margins are those of 150 MHz: clock skew, insertion delay and port skew are
+unchanged, and hold is the same to the picosecond. Setup gains the 0.606 ns of the longer period on paths
+between registers; on paths from and to the partition's ports it gains 0.296 ns, since their budgets, half the
+cycle less the uncertainty, grow by 0.31 ns.

@@ -173,6 +173,26 @@ handoff-23       2.3 both     make handoff on the project build at 1463f00: 50 f
 release-2.3-14   2.3 both     --release on the clone of signoff-14 brought to 1463f00 (DEFs unchanged): SIGNOFF PASS
                               at both (32 and 33 checks, record within 2%, top mutants 90%); r23-checks and the run
                               on 2.2's RTL pass again, 51 min
+bench-137        2.3 both     lock, design and bench of both 137.5 MHz configurations: every run passes at 7.2727 ns
+oldrtl-137a      2.3 both     the first runs-on-old-RTL check at 137.5 MHz fails: long_hold and hold_past_32 of 2.3's
+                              bench pass on 1.3's RTL
+oldrtl-150a      2.3 part.    the same at 6.6666 ns: of long_hold, late_edge and hold_past_32 only late_edge fails
+oldrtl-21a       2.1 part.    2.1's bench at 6.6666 ns on 1.3's RTL: all three fail
+oldrtl-137b      2.3 both     the check as committed: 8 runs fail on the replaced releases' RTL, as they must
+timing-137a      2.3 both     --only of the timing groups at 137.5 MHz on the project build: setup +0.527 / +0.897 ns,
+                              hold +0.068 / +0.102 ns
+ci-23c           all          .ci/run on a clean clone of 9a67586: 41 passed, 0 failed in 1,600 s
+signoff-15       2.3 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of 9a67586: 165 min, SIGNOFF PASS
+                              at both levels at 137.5 MHz (31 and 32 checks) and at 150 MHz (31 and 32); every own
+                              check of 2.3 at both clocks and the runs on the replaced releases' RTL pass
+handoff-137      2.3 both     make handoff on the project build at 9a67586: 50 files in build/views at 7.2727 ns,
+                              exit 0; worst clk setup in the hand-off reports +0.763 ns (top), +0.820 ns (partition)
+handoff-150      2.3 both     make handoff-150mhz there: 50 files in build/views-150mhz, exit 0, as handoff-23
+release-137-15   2.3 both     --release of both 137.5 MHz configurations on the clone of signoff-15 brought to
+                              aaca380 (DEFs unchanged): SIGNOFF PASS at both (32 and 33 checks, record 16 of 16 and
+                              17 of 17); the own checks at 137.5 MHz, r23-checks' clock-free checks and the run on
+                              2.2's RTL pass again, 51 min
+ci-23d           all          .ci/run on a clean clone of aaca380: 41 passed, 0 failed in 1,898 s
 ===============  ===========  =======================================================================================
 
 Records:
@@ -213,6 +233,8 @@ Records:
   clean-checkout run signoff-13, the surviving mutants and the release runs release-2.2-13.
 - release-2.3.rst: the fault of profiles cut by a core reset, the mend, the top's trunk jog, the clean-checkout
   run signoff-14, the surviving mutants and the release runs release-2.3-14.
+- release-2.3-137mhz.rst: release 2.3 signed off at 137.5 MHz: the runs of the faults on the replaced
+  releases' RTL, the clean-checkout run signoff-15 at both clocks and the release runs release-137-15.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from
