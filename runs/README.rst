@@ -193,6 +193,7 @@ release-137-15   2.3 both     --release of both 137.5 MHz configurations on the 
                               17 of 17); the own checks at 137.5 MHz, r23-checks' clock-free checks and the run on
                               2.2's RTL pass again, 51 min
 ci-23d           all          .ci/run on a clean clone of aaca380: 41 passed, 0 failed in 1,898 s
+ci-23e           all          .ci/run on a clean clone of 892a1c4: 41 passed, 0 failed in 2,115 s
 ===============  ===========  =======================================================================================
 
 Records:

@@ -64,6 +64,7 @@ handoff-150    9a67586    make handoff-150mhz on the project build: 50 files in 
                           timing models equal those of build/views
 release-137-15 aaca380    --release of both 137.5 MHz configurations on the clone of signoff-15: see below
 ci-23d         aaca380    .ci/run on a clean clone: 41 passed, 0 failed, 1,898 s
+ci-23e         892a1c4    .ci/run on a clean clone with a bare PATH and no HOME: 41 passed, 0 failed, 2,115 s
 ============== ========== ====================================================================================
 
 signoff-15
