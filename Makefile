@@ -347,14 +347,15 @@ include eco/erased_irq/erased_irq.mk
 # check) and the metal-only change on 1.2's top, then a whole run of the sign-off command
 # on each level of the release named (the partition first, because the top's levels check reads its verdict)
 # and that release's own checks. Every step runs even when an earlier one failed, and make fails at the end if
-# any did. The releases of 1.x are built because 2.3's frozen checks start from their layouts and its sources
-# from their sources. make signoff builds release 2.3, both levels laid out at 150 MHz from its patched sources,
-# and signs it off at 137.5 MHz and at 150 MHz; make signoff-137mhz and signoff-150mhz do one clock each. make
-# signoff-2.2, signoff-2.1, signoff-2.0, signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the
-# replaced releases again for their records, signoff-2.2 to signoff-2.0 building their own layouts first.
+# any did. The releases of 1.x are built because 2.4's frozen checks start from their layouts and its sources
+# from their sources. make signoff builds release 2.4, both levels laid out at 150 MHz from 2.3's patched sources
+# with repeaters on the partition's SRAM clock tap, and signs it off at 137.5 MHz and at 150 MHz; make
+# signoff-137mhz and signoff-150mhz do one clock each. make signoff-2.3, signoff-2.2, signoff-2.1, signoff-2.0,
+# signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the replaced releases again for their records,
+# signoff-2.3 to signoff-2.0 building their own layouts first.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-137mhz signoff-150mhz signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.3 signoff-1.2 \
+.PHONY: signoff signoff-137mhz signoff-150mhz signoff-2.3 signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.3 signoff-1.2 \
         signoff-1.1 signoff-1.0 build-releases
 
 build-releases:
@@ -385,18 +386,24 @@ done; \
 exit $$status
 endef
 
+R24_SIGNOFF_137 := $(R24_137_CONFIGS)
+R24_SIGNOFF_150 := $(R24_CONFIGS)
 R23_SIGNOFF_137 := idm_channel_cut_profiles_137mhz markhor_idm_cut_profiles_137mhz
 R23_SIGNOFF_150 := idm_channel_cut_profiles markhor_idm_cut_profiles
 R23_CHECKS_BOTH := r23-checks r23-137mhz-own-checks r23-137mhz-runs-on-old-rtl cut-runs-on-2.2
 
 signoff:
-	$(call signoff_release,$(R23_SIGNOFF_137) $(R23_SIGNOFF_150),$(R23_CHECKS_BOTH),r23-final r23-views)
+	$(call signoff_release,$(R24_SIGNOFF_137) $(R24_SIGNOFF_150),r24-all-checks r24-137mhz-own-checks \
+	  r24-137mhz-clock-slew-check r23-137mhz-runs-on-old-rtl,r24-final r24-views)
 
 signoff-137mhz:
-	$(call signoff_release,$(R23_SIGNOFF_137),r23-137mhz-checks cut-runs-on-2.2,r23-final r23-views)
+	$(call signoff_release,$(R24_SIGNOFF_137),r24-137mhz-checks cut-runs-on-2.2,r24-final r24-views)
 
 signoff-150mhz:
-	$(call signoff_release,$(R23_SIGNOFF_150),r23-checks cut-runs-on-2.2,r23-final r23-views)
+	$(call signoff_release,$(R24_SIGNOFF_150),r24-all-checks,r24-final r24-views)
+
+signoff-2.3:
+	$(call signoff_release,$(R23_SIGNOFF_137) $(R23_SIGNOFF_150),$(R23_CHECKS_BOTH),r23-final r23-views)
 
 signoff-2.2:
 	$(call signoff_release,idm_channel_profile_periods markhor_idm_profile_periods,r22-checks periods-runs-on-2.1,r22-final r22-views)
@@ -456,7 +463,7 @@ timing-reports: final \
     $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_$(mode)_$(corner)_summary.txt))
 
 # Hand-off
-# Views of both routed levels of release 2.3 for chip integration, the top's in the folder and the partition's in
+# Views of both routed levels of release 2.4 for chip integration, the top's in the folder and the partition's in
 # its idm_channel/ subfolder. Each level gives its GDS, abstract and final netlist, a timing model and wires for
 # every corner, the constraints of each mode, and in reports/ its hand-off timing, trunk report and spare-cell
 # list. make handoff gives them at 137.5 MHz in build/views and make handoff-150mhz at 150 MHz in
@@ -497,11 +504,11 @@ endef
 
 .PHONY: handoff handoff-150mhz
 
-handoff: r23-views r23-137mhz-timing-reports r23-lists r23-trunk-reports
-	$(call handoff_gather,$(RELEASE_23),$(R23_137),$(BUILD_ROOT)/views)
+handoff: r24-views r24-137mhz-timing-reports r24-lists r24-trunk-reports
+	$(call handoff_gather,$(RELEASE_24),$(R24_137),$(BUILD_ROOT)/views)
 
-handoff-150mhz: r23-views r23-timing-reports r23-lists r23-trunk-reports
-	$(call handoff_gather,$(RELEASE_23),$(RELEASE_23),$(BUILD_ROOT)/views-150mhz)
+handoff-150mhz: r24-views r24-timing-reports r24-lists r24-trunk-reports
+	$(call handoff_gather,$(RELEASE_24),$(RELEASE_24),$(BUILD_ROOT)/views-150mhz)
 
 # Pictures of the run records
 # Both levels' placed and routed pictures, scaled down with ImageMagick into runs/.
@@ -515,9 +522,11 @@ run-pictures:
 	convert $(BUILD_ROOT)/markhor_idm/routed.png -resize 900x runs/markhor_idm_routed.png
 
 # Release 2.0, the 150 MHz speed grade, release 2.1, its range-profile age mend, release 2.2, the range-profile
-# period mend, and release 2.3, the mend of profiles cut by a core reset
+# period mend, release 2.3, the mend of profiles cut by a core reset, and release 2.4, its repeaters on the
+# partition's SRAM clock tap
 include flow/grade_150mhz/grade.mk
 include eco/stale_profiles/stale_profiles.mk
 include eco/profile_periods/profile_periods.mk
 include eco/cut_profiles/cut_profiles.mk
 include eco/cut_profiles/at_137mhz.mk
+include eco/clock_slew/clock_slew.mk

@@ -7,7 +7,7 @@ LEVELS := idm_channel markhor_idm
 CHECK_LEVELS ?= $(LEVELS)
 OWN_CHECKS := sdc-check clock-report em-check ir-share flat-timing squarer-equiv
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) clock-slew-check
 
 own-checks:
 	@status=0; \
@@ -73,6 +73,27 @@ em-check:
 # Static IR drop of both levels against their shares
 ir-share:
 	@tclsh scripts/ir_share.tcl $(BUILD_ROOT) $(SIGNOFF_ROOT) $(CHECKS_ROOT)/ir_share.txt
+
+# Transition limits with clock paths
+# Every pin of each routed level against the constraints' transition limits, the clock-path limit included,
+# in both modes at every corner, on the wires and effective constraints of the level's sign-off run, whose
+# electrical check leaves the clock-path limit out. It is not among own-checks: the releases before 2.4 miss it
+# (release 2.3's partition by 0.13 ns), and 2.4's checks call it.
+SLEW_CORNERS := slow typ fast
+
+clock-slew-check:
+	@mkdir -p $(CHECKS_ROOT)/slew
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  for mode in $(MODES); do \
+	    for corner in $(SLEW_CORNERS); do \
+	      $(call layout_check,LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level SLEW_MODE=$$mode SLEW_CORNER=$$corner \
+	        SLEW_RUN=$(SIGNOFF_ROOT)/$$level SLEW_REPORT=$(CHECKS_ROOT)/slew/$$level.$$mode.$$corner.txt, \
+	        scripts/clock_slew_check.tcl,$(CHECKS_ROOT)/slew/$$level.$$mode.$$corner); \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
 
 # Flat timing across the hierarchy
 # The routed top with its four partitions, in both modes at the slow and fast corners. Before the top is routed,

@@ -106,6 +106,12 @@ step signoff-function-2.3-top-137mhz signoff_step signoff/markhor_idm_cut_profil
   "$BUILD_ROOT/signoff/markhor_idm_cut_profiles_137mhz.ci" --only lock,design,bench -j 8
 step runs-on-old-rtl-137mhz make BUILD_ROOT="$BUILD_ROOT" r23-137mhz-runs-on-old-rtl
 
+# release 2.4: lock and design of its four configurations, whose sources, bench and faults are 2.3's
+for config in idm_channel_clock_slew markhor_idm_clock_slew idm_channel_clock_slew_137mhz markhor_idm_clock_slew_137mhz; do
+  step "signoff-design-2.4-$config" signoff_step "signoff/$config.toml" "$BUILD_ROOT/signoff/$config.ci" \
+    --only lock,design -j 8
+done
+
 # partition flow through global placement and scan stitching, with its checks
 step flow-partition make BUILD_ROOT="$BUILD_ROOT" flow-ci
 step floorplan-partition make BUILD_ROOT="$BUILD_ROOT" LEVEL=idm_channel floorplan-check

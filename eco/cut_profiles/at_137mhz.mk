@@ -6,17 +6,24 @@
 # signoff/markhor_idm_cut_profiles_137mhz.toml). These rules give what changes with the clock: the own checks
 # that read the functional constraints or the whole runs, the runs of the replaced releases' faults on their RTL
 # with the 137.5 MHz bench, and the hand-off's constraints and timing reports. Their files go to $(R23_137).
+#
+# Release 2.4 runs the same rules on its own layouts in a make of its own, with AT137 set to r24, AT137_ROOT to
+# its root and AT137_CONFIGS to its configurations (eco/clock_slew/clock_slew.mk).
 
-R23_137 := $(RELEASE_23)/at-137mhz
-R23_137_CONFIGS := idm_channel_cut_profiles_137mhz markhor_idm_cut_profiles_137mhz
+AT137 ?= r23
+AT137_ROOT ?= $(RELEASE_23)
+AT137_CONFIGS ?= idm_channel_cut_profiles_137mhz markhor_idm_cut_profiles_137mhz
+AT137_MORE_CHECKS ?=
+R23_137 := $(AT137_ROOT)/at-137mhz
+R23_137_CONFIGS := $(AT137_CONFIGS)
 R23_137_LEVELS := idm_channel $(TOP_LEVEL)
 R23_137_PERIODS := idm_channel,func {clk 7.2727} markhor_idm,func {clk 7.2727 ring_clk 40.0}
 
-.PHONY: r23-137mhz-signoff-root r23-137mhz-own-checks r23-137mhz-runs-on-old-rtl r23-137mhz-timing-reports \
-        r23-137mhz-checks
+.PHONY: $(AT137)-137mhz-signoff-root $(AT137)-137mhz-own-checks r23-137mhz-runs-on-old-rtl \
+        $(AT137)-137mhz-timing-reports $(AT137)-137mhz-checks
 
 # The whole runs of both configurations under the levels' names, and the 137.5 MHz constraints of each level
-r23-137mhz-signoff-root:
+$(AT137)-137mhz-signoff-root:
 	@mkdir -p $(R23_137)/signoff $(R23_137)/constraints
 	@ln -sfn ../../../signoff/$(word 1,$(R23_137_CONFIGS)) $(R23_137)/signoff/idm_channel
 	@ln -sfn ../../../signoff/$(word 2,$(R23_137_CONFIGS)) $(R23_137)/signoff/$(TOP_LEVEL)
@@ -28,8 +35,8 @@ r23-137mhz-signoff-root:
 
 # The constraint, clock, electromigration, IR-share and flat-timing checks and the squarer's proof on the 2.3
 # layouts, with the 137.5 MHz constraints and the whole runs at 137.5 MHz
-r23-137mhz-own-checks: r23-final r23-137mhz-signoff-root
-	$(MAKE) --no-print-directory BUILD_ROOT=$(RELEASE_23) SIGNOFF_ROOT=$(R23_137)/signoff SDC_DIR=$(R23_137)/constraints \
+$(AT137)-137mhz-own-checks: $(AT137)-final $(AT137)-137mhz-signoff-root
+	$(MAKE) --no-print-directory BUILD_ROOT=$(AT137_ROOT) SIGNOFF_ROOT=$(R23_137)/signoff SDC_DIR=$(R23_137)/constraints \
 	  FUNC_SDC_DIR=$(R23_137)/constraints CHECKS_ROOT=$(R23_137)/ownchecks SQUARER_RUN=$(R23_137)/checks/squarer_equiv \
 	  LAYOUT_HOOKS=$(GRADE_HOOKS) GRADE_DIR=flow/grade_150mhz SDC_CHECK_PERIODS="$(R23_137_PERIODS)" own-checks
 
@@ -66,10 +73,10 @@ r23-137mhz-runs-on-old-rtl: $(ERASED_SRC)/applied $(STALE_SRC)/applied $(PERIODS
 
 # Hand-off constraints of each mode and hand-off timing of each mode at the slow and fast corners at 137.5 MHz,
 # each in a session of its own on the 2.3 layouts
-r23_137_env = LEVEL=$(1) BUILD=$(RELEASE_23)/$(1) NETLIST=$(RELEASE_23)/$(1)/synth/$(1).v GRADE_DIR=flow/grade_150mhz \
+r23_137_env = LEVEL=$(1) BUILD=$(AT137_ROOT)/$(1) NETLIST=$(AT137_ROOT)/$(1)/synth/$(1).v GRADE_DIR=flow/grade_150mhz \
   FUNC_SDC_FILE=constraints/$(1).func.sdc HANDOFF_VIEWS_DIR=$(R23_137)/$(1)/views HANDOFF_REPORTS_DIR=$(R23_137)/$(1)/reports
 
-r23-137mhz-timing-reports: r23-views
+$(AT137)-137mhz-timing-reports: $(AT137)-views
 	@mkdir -p $(foreach level,$(R23_137_LEVELS),$(R23_137)/$(level)/logs)
 	@status=0; \
 	for level in $(R23_137_LEVELS); do \
@@ -89,12 +96,12 @@ r23-137mhz-timing-reports: r23-views
 # Every own check of 2.3 at 137.5 MHz: those of r23-checks that do not depend on the clock (frames, carried
 # faults, trunk reports, floorplan, scan shift, X propagation, spare lists, each with its check on a bad copy),
 # and the two above in place of r23-checks' own checks at 150 MHz
-R23_CLOCK_FREE_CHECKS := r23-frame-check r23-frame-fault r23-faults-check r23-trunk-reports r23-trunk-fault \
-  r23-floorplan-check r23-floorplan-fault r23-scan-shift r23-xprop r23-lists
+R23_CLOCK_FREE_CHECKS := $(addprefix $(AT137)-,frame-check frame-fault faults-check trunk-reports trunk-fault \
+  floorplan-check floorplan-fault scan-shift xprop lists) $(AT137_MORE_CHECKS)
 
-r23-137mhz-checks:
+$(AT137)-137mhz-checks:
 	@status=0; \
-	for check in $(R23_CLOCK_FREE_CHECKS) r23-137mhz-own-checks r23-137mhz-runs-on-old-rtl; do \
+	for check in $(R23_CLOCK_FREE_CHECKS) $(AT137)-137mhz-own-checks r23-137mhz-runs-on-old-rtl; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

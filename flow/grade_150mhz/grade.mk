@@ -18,6 +18,12 @@ GRADE_FAULTS ?= tests/faults/release-2.0
 GRADE_FAULTS_FROM ?= 1.3
 GRADE_FLOW_FILES ?=
 GRADE_ENV ?=
+# The routed repair stage's script, and files that only it reads (release 2.4 adds repeaters on the SRAM clock
+# taps there)
+GRADE_ECO_SCRIPT ?= $(GRADE_150)/eco.tcl
+GRADE_ECO_FILES ?=
+# Design files of the configurations, for the X-propagation check
+GRADE_DESIGNS ?= $(GRADE_CONFIGS)
 R20 := $(BUILD_ROOT)/release-$(GRADE_RELEASE)
 GRADE_150 := flow/grade_150mhz
 R20_LEVELS := idm_channel markhor_idm
@@ -74,7 +80,7 @@ $$(eval $$(call r20_stage,$(1),cts,$(R20)/$(1)/detail_place.odb flow/cts.tcl flo
 $$(eval $$(call r20_stage,$(1),global_route,$(R20)/$(1)/cts.odb,flow/global_route.tcl,$(ROUTE_THREADS)))
 $$(eval $$(call r20_stage,$(1),detail_route,$(R20)/$(1)/global_route.odb flow/detail_route.tcl $(R20_TRUNK_FILES),$(GRADE_150)/detail_route.tcl,$(ROUTE_THREADS)))
 $$(eval $$(call r20_stage,$(1),eco_shift,$(R20)/$(1)/detail_route.odb,flow/eco_shift.tcl,$(ROUTE_THREADS)))
-$$(eval $$(call r20_stage,$(1),eco,$(R20)/$(1)/eco_shift.odb flow/eco.tcl $(R20_TRUNK_FILES),$(GRADE_150)/eco.tcl,$(ROUTE_THREADS)))
+$$(eval $$(call r20_stage,$(1),eco,$(R20)/$(1)/eco_shift.odb flow/eco.tcl $(R20_TRUNK_FILES) $(GRADE_ECO_FILES),$(GRADE_ECO_SCRIPT),$(ROUTE_THREADS)))
 
 $(R20)/$(1)/scan_stitch.def $(R20)/$(1)/detail_place.def: $(R20)/$(1)/%.def: $(R20)/$(1)/%.odb
 	@test -f $$@
@@ -197,7 +203,7 @@ r20-scan-shift: r20-final
 
 # The release's patched RTL stands in for the project's own: for 2.0 the top's files that 1.3's patches change,
 # for 2.1 every file of its design files, which list the files that its patches add.
-grade_xprop_rtl = $(if $(GRADE_XPROP_DESIGNS),XPROP_DESIGN=designs/$(word $(1),$(GRADE_CONFIGS)).json,\
+grade_xprop_rtl = $(if $(GRADE_XPROP_DESIGNS),XPROP_DESIGN=designs/$(word $(1),$(GRADE_DESIGNS)).json,\
   $(if $(filter 2,$(1)),XPROP_REPLACE="$(GRADE_REPLACED)"))
 r20-xprop: r20-final $(GRADE_SOURCE)/applied
 	@status=0; \
