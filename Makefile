@@ -386,8 +386,8 @@ done; \
 exit $$status
 endef
 
-R24_SIGNOFF_137 := $(R24_137_CONFIGS)
-R24_SIGNOFF_150 := $(R24_CONFIGS)
+R24_SIGNOFF_137 = $(R24_137_CONFIGS)
+R24_SIGNOFF_150 = $(R24_CONFIGS)
 R23_SIGNOFF_137 := idm_channel_cut_profiles_137mhz markhor_idm_cut_profiles_137mhz
 R23_SIGNOFF_150 := idm_channel_cut_profiles markhor_idm_cut_profiles
 R23_CHECKS_BOTH := r23-checks r23-137mhz-own-checks r23-137mhz-runs-on-old-rtl cut-runs-on-2.2
