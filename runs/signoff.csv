@@ -27,6 +27,34 @@ idm_channel_150mhz,setup_slack_ns,0.211325
 idm_channel_150mhz,synth_cells,12656
 idm_channel_150mhz,timed_endpoints,14020
 idm_channel_150mhz,wire_length_um,885258
+idm_channel_clock_slew,bench_block_cycles,2048
+idm_channel_clock_slew,bench_erasure_latency_cycles,26
+idm_channel_clock_slew,cell_area_um2,351723
+idm_channel_clock_slew,core_area_um2,1.37481e+06
+idm_channel_clock_slew,die_area_um2,1.39175e+06
+idm_channel_clock_slew,excepted_endpoints,0
+idm_channel_clock_slew,exceptions,2
+idm_channel_clock_slew,hold_slack_ns,0.068015
+idm_channel_clock_slew,period_ns,6.6666
+idm_channel_clock_slew,power_mw,21.6733
+idm_channel_clock_slew,setup_slack_ns,0.231505
+idm_channel_clock_slew,synth_cells,12714
+idm_channel_clock_slew,timed_endpoints,14198
+idm_channel_clock_slew,wire_length_um,893989
+idm_channel_clock_slew_137mhz,bench_block_cycles,2048
+idm_channel_clock_slew_137mhz,bench_erasure_latency_cycles,26
+idm_channel_clock_slew_137mhz,cell_area_um2,351723
+idm_channel_clock_slew_137mhz,core_area_um2,1.37481e+06
+idm_channel_clock_slew_137mhz,die_area_um2,1.39175e+06
+idm_channel_clock_slew_137mhz,excepted_endpoints,0
+idm_channel_clock_slew_137mhz,exceptions,2
+idm_channel_clock_slew_137mhz,hold_slack_ns,0.068015
+idm_channel_clock_slew_137mhz,period_ns,7.2727
+idm_channel_clock_slew_137mhz,power_mw,19.8633
+idm_channel_clock_slew_137mhz,setup_slack_ns,0.527606
+idm_channel_clock_slew_137mhz,synth_cells,12714
+idm_channel_clock_slew_137mhz,timed_endpoints,14198
+idm_channel_clock_slew_137mhz,wire_length_um,893989
 idm_channel_cut_profiles,bench_block_cycles,2048
 idm_channel_cut_profiles,bench_erasure_latency_cycles,26
 idm_channel_cut_profiles,cell_area_um2,351700
@@ -127,6 +155,36 @@ markhor_idm_150mhz,setup_slack_ns,0.243182
 markhor_idm_150mhz,synth_cells,12894
 markhor_idm_150mhz,timed_endpoints,17337
 markhor_idm_150mhz,wire_length_um,2.0068e+06
+markhor_idm_clock_slew,bench_block_cycles,2048
+markhor_idm_clock_slew,bench_erasure_latency_cycles,26
+markhor_idm_clock_slew,cell_area_um2,360690
+markhor_idm_clock_slew,core_area_um2,1.27277e+07
+markhor_idm_clock_slew,die_area_um2,1.27902e+07
+markhor_idm_clock_slew,excepted_endpoints,288
+markhor_idm_clock_slew,exceptions,12
+markhor_idm_clock_slew,hold_slack_ns,0.106421
+markhor_idm_clock_slew,max_delays_ns,46.6666
+markhor_idm_clock_slew,period_ns,6.6666
+markhor_idm_clock_slew,power_mw,113.083
+markhor_idm_clock_slew,setup_slack_ns,0.206196
+markhor_idm_clock_slew,synth_cells,13293
+markhor_idm_clock_slew,timed_endpoints,17836
+markhor_idm_clock_slew,wire_length_um,2.01538e+06
+markhor_idm_clock_slew_137mhz,bench_block_cycles,2048
+markhor_idm_clock_slew_137mhz,bench_erasure_latency_cycles,26
+markhor_idm_clock_slew_137mhz,cell_area_um2,360690
+markhor_idm_clock_slew_137mhz,core_area_um2,1.27277e+07
+markhor_idm_clock_slew_137mhz,die_area_um2,1.27902e+07
+markhor_idm_clock_slew_137mhz,excepted_endpoints,288
+markhor_idm_clock_slew_137mhz,exceptions,12
+markhor_idm_clock_slew_137mhz,hold_slack_ns,0.106421
+markhor_idm_clock_slew_137mhz,max_delays_ns,47.2727
+markhor_idm_clock_slew_137mhz,period_ns,7.2727
+markhor_idm_clock_slew_137mhz,power_mw,103.685
+markhor_idm_clock_slew_137mhz,setup_slack_ns,0.812296
+markhor_idm_clock_slew_137mhz,synth_cells,13293
+markhor_idm_clock_slew_137mhz,timed_endpoints,17836
+markhor_idm_clock_slew_137mhz,wire_length_um,2.01538e+06
 markhor_idm_cut_profiles,bench_block_cycles,2048
 markhor_idm_cut_profiles,bench_erasure_latency_cycles,26
 markhor_idm_cut_profiles,cell_area_um2,361893
