@@ -9,19 +9,24 @@ document.
 Releases
 --------
 
-Release 2.3 is the release for a chip, at 137.5 MHz and at 150 MHz. It is one layout of each level, laid out at
-6.6666 ns inside release 1.3's top outline, ports, pins and pin order and 1.2's partition outline and pins, and
-signed off at both clocks: at 137.5 MHz against the specification's 137.5 MHz limits (signoff-15,
-release-137-15) and at 150 MHz against the grade's (signoff-14, release-2.3-14, signoff-15). ``make handoff``
-gives its views at 137.5 MHz and ``make handoff-150mhz`` at 150 MHz; only the constraints and the timing reports
-differ. Releases 1.0 to 1.3 (137.5 MHz) and 2.0 to 2.2 (150 MHz) carry faults of the table below, with which a
-chip decodes another period's data, and 2.3 replaces them. They are not offered, and the build gives no
-hand-off of them (the README names the commit at which their hand-offs ran).
+Release 2.4 is the release for a chip, at 137.5 MHz and at 150 MHz. It is release 2.3's RTL in one layout of each
+level, laid out at 6.6666 ns inside release 1.3's top outline, ports, pins and pin order and 1.2's partition
+outline and pins, with a repeater on the partition's SRAM clock tap, and signed off at both clocks: at 137.5 MHz
+against the specification's 137.5 MHz limits and at 150 MHz against the grade's (signoff-16; release-137-16 with
+--release at 137.5 MHz). ``make handoff`` gives its views at 137.5 MHz and ``make handoff-150mhz`` at 150 MHz;
+only the constraints and the timing reports differ. Releases 1.0 to 1.3 (137.5 MHz), 2.0 to 2.2 (150 MHz) and 2.3
+(both) carry faults of the table below, with which a chip decodes another period's data or 2.3's partition clocks
+its SRAMs with too slow an edge, and 2.4 replaces them. They are not offered, and the build gives no hand-off of
+them (the README names the commits at which their hand-offs ran).
 
 ========================================================================  ==========  ==========================
 fault                                                                     releases    fixed in
                                                                           with it
 ========================================================================  ==========  ==========================
+the partition's SRAM clock net, from its SRAM tap buffer to its two SRAM  2.3 (1.0    2.4
+clock buffers, over the constraints' 0.45 ns transition limit of clock    to 2.2 not
+paths: 0.58 ns at the slow corner and 0.47 ns at typ, in both modes       measured)
+(README, known issues)
 the rest of a range profile cut by a core reset is taken for a new        1.0 to 2.2  2.3
 profile after the release, and stored as a period after the reset when
 it is raised 16 to 24 periods after its own period's strobe
@@ -40,7 +45,7 @@ twice the minimum spacing to other nets
 the two clock feeds of the partitions at minimum width                    1.0, 1.1    1.2
 ========================================================================  ==========  ==========================
 
-What changes for a chip that had release 1.3 at 137.5 MHz, or 2.0 to 2.2 at 150 MHz:
+What changes for a chip that had release 1.3 at 137.5 MHz, 2.0 to 2.2 at 150 MHz, or 2.3:
 
 * Range profiles. Each profile is judged by its own period, exactly, for every input that the compressor
   contract allows: its age is counted in whole periods at its first bin's transfer at the top's pins, each
@@ -58,15 +63,25 @@ What changes for a chip that had release 1.3 at 137.5 MHz, or 2.0 to 2.2 at 150 
 * Registers, ID (version 3), ports, pin order, the top's outline and the partition's outline and pins are
   1.3's (the sign-off's frozen check against 1.3's top and 1.2's partition), so the chip's floorplan and the
   block's abstract outline do not change.
-* Every layer of both levels is new, so a 2.3 mask set shares nothing with 1.3's. The spare clusters are new,
-  and the spare-cell lists of the hand-off name them. Every clock trunk meets the whole trunk rule at both
-  levels, spacing included (own trunk reports, 0 failed).
-* Power, clock insertion delay and scan chain lengths are 2.3's (the tables below).
+* The SRAM clock (from 2.3). The partition's SRAM tap buffer at the clock root drives a buf_8 repeater
+  (sram_repeater9915) in the channel of the upper SRAM pair, which drives both SRAM clock buffers; every pin of
+  the clock network of both levels is within 0.45 ns at every corner in both modes (own clock-slew check,
+  signoff-16). The SRAMs' clock comes 0.055 to 0.096 ns later at the slow corner than in 2.3; the read of
+  the lowest SRAM into the Hadamard stage loses 0.053 ns (+0.427 ns at 150 MHz), and the partition's worst
+  setup and hold, rst_n's recovery and rp_data[3]'s port path, are 2.3's (signoff-16). The partition's layout is 2.3's but for the repeater, the two
+  nets that it joins, five signal nets beside them that the router routed again and 26 decap cells that made
+  room for it (fill in their place), and its views differ from 2.3's only in the sixth decimal of some load
+  indices of the timing models.
+* Every layer of the top is new against 2.3's and 1.3's, and every layer of the partition against 1.3's, so a
+  2.4 mask set shares nothing with 1.3's. The spare clusters are new, and the spare-cell lists of the hand-off
+  name them. Every clock trunk meets the whole trunk rule at both levels, spacing included (own trunk reports,
+  0 failed).
+* Power, clock insertion delay and scan chain lengths are 2.4's (the tables below).
 
 Views
 -----
 
-``make handoff`` builds every hand-off view of release 2.3 at 137.5 MHz from a clean checkout and gathers them
+``make handoff`` builds every hand-off view of release 2.4 at 137.5 MHz from a clean checkout and gathers them
 in build/views/, and ``make handoff-150mhz`` those at 150 MHz in build/views-150mhz/. The block's own views
 stand at the top of the folder and are the ones the chip places and times. The views of the idm_channel
 partition, which is merged four times into the block's layout, stand in its idm_channel/ subfolder for checks
@@ -251,7 +266,7 @@ straps of the southern band also on the east edge, 54 pin shapes of VDD and 53 o
 pins, and the block's grid carries the current from there to the partitions, which are joined from TopMetal2
 and draw four fifths of it.
 
-The table gives the figures of release 2.3 at both clocks. Power is the average over the testbench's workload
+The table gives the figures of release 2.4 at both clocks. Power is the average over the testbench's workload
 run at the typical corner, and the current is that power drawn from VDD at 1.2 V. The static IR drop is measured with the
 supplies ideal at the pins.
 
@@ -259,8 +274,8 @@ supplies ideal at the pins.
 clk        power of     current     power of each    static IR drop, partition   run
            the block    from VDD    partition        / block level / together
 =========  ===========  ==========  ===============  ==========================  ==========
-137.5 MHz  103.40 mW    86 mA       19.86 mW         0.129% / 0.428% / 0.557%    signoff-15
-150 MHz    112.77 mW    94 mA       21.67 mW         0.141% / 0.467% / 0.608%    signoff-14
+137.5 MHz  103.68 mW    86 mA       19.86 mW         0.129% / 0.429% / 0.558%    signoff-16
+150 MHz    113.08 mW    94 mA       21.67 mW         0.141% / 0.468% / 0.609%    signoff-16
 =========  ===========  ==========  ===============  ==========================  ==========
 
 The peak current was not measured, because the sign-off's power is an average over the run and no analysis over
@@ -287,18 +302,19 @@ of either domain alone is safe at any time (see the specification's table of res
 The chip's clock tree must allow for the block's insertion delay from its clock pins to its registers. The
 table gives the mean arrival at the block's own registers, which the port budgets count from, and the largest
 distance of a port register from that mean, as the sign-off measured them in the functional mode of release
-2.3, the same at 137.5 MHz and at 150 MHz (signoff-15, and signoff-14 at 150 MHz). Each partition adds 1.34,
-0.85 and 0.57 ns at slow, typ and fast from its own clk pin (the partition's runs of signoff-15), and clk
-reaches the partitions' clk pins at 1.046 ns (slow) and 0.455 ns (fast) on average, within 0.059 and 0.040 ns
-of each other (own clock report, signoff-15). Across all flops of clk the spread is 0.161 ns at the block's
-level and 0.240 ns inside a partition at the slow corner (own clock report, signoff-15).
+2.4, the same at 137.5 MHz and at 150 MHz (signoff-16). Each partition adds 1.34, 0.85 and 0.57 ns at slow, typ
+and fast from its own clk pin (the partition's runs of signoff-16), and clk reaches the partitions' clk pins at
+0.705 ns (slow) and 0.344 ns (fast) on average, within 0.110 and 0.084 ns of each other (own clock report,
+signoff-16). Across all flops of clk the spread is 0.169 ns at the block's level and 0.241 ns inside a partition
+at the slow corner (own clock report, signoff-16). The top of 2.4 is a new layout, and its tree reaches its
+registers 0.37 ns earlier than 2.3's at the slow corner.
 
 =========  ===================  ==================  =======================  ======================
 corner     clk mean arrival     clk port skew       ring_clk mean arrival    ring_clk port skew
 =========  ===================  ==================  =======================  ======================
-slow       2.683 ns             0.078 ns            1.358 ns                 0.004 ns
-typ        1.686 ns             0.045 ns            0.859 ns                 0.003 ns
-fast       1.118 ns             0.037 ns            0.574 ns                 0.003 ns
+slow       2.310 ns             0.077 ns            1.434 ns                 0.009 ns
+typ        1.458 ns             0.043 ns            0.920 ns                 0.006 ns
+fast       0.974 ns             0.026 ns            0.621 ns                 0.005 ns
 =========  ===================  ==================  =======================  ======================
 
 Test
@@ -319,8 +335,8 @@ chains              clock      flops                                            
 18                  ring_clk   the ring domain                                       72
 ==================  =========  ====================================================  ========
 
-The lengths are those of release 2.3's stitch record, which the scan shift simulation through all 19 chains of
-the routed netlist matched (floorplan check and scan shift of signoff-15).
+The lengths are those of release 2.4's stitch record, which the scan shift simulation through all 19 chains of
+the routed netlist matched (floorplan check and scan shift of signoff-16a, on the build of signoff-16).
 
 What the chip must check
 ------------------------
@@ -334,26 +350,36 @@ What the chip must check
 Known weaknesses
 ----------------
 
-* In 2.3's mutant draws, at 150 MHz (signoff-14) and at 137.5 MHz (signoff-15) alike, four mutants survive in
-  the partition and three at the top: a decoder mutant that ignores row 0's erasure-bit validity, the third
+* In 2.4's mutant draws at both clocks (signoff-16), as in 2.3's, four mutants survive in the partition and
+  three at the top: a decoder mutant that ignores row 0's erasure-bit validity, the third
   slot's block entry loaded on every offer, an equivalent mutant of the block-joining logic and mag_valid's
   reset; the resets of erase_valid and of a partition's period_start_q and the scheduler SRAM's read enable
   during a write. The run records of 2.2 and 2.3 argue them; that was not shown by simulation.
 * The peak supply current was not measured.
+* The sign-off's electrical check does not judge the constraints' transition limit of clock paths (0.45 ns), and
+  passed 2.3's partition with its SRAM clock buffers' inputs at 0.58 ns. The own clock-slew check stands in: it
+  times the sign-off run's wires and effective constraints with the layout tool's timer, not the sign-off's, and
+  reads the cells' Liberty from the kit, where the sign-off reads the flow platform's copy. Both levels of 2.4 pass it at both clocks, the worst clock
+  pins at 0.309 ns (partition) and 0.366 ns (top) at the slow corner (signoff-16). The layouts of 1.0 to 2.2 were
+  not measured against that limit.
+* The partition's SRAM clock now passes a repeater, and its SRAMs are clocked 0.055 to 0.096 ns later than in
+  2.3 at the slow corner; the read of the lowest SRAM into the Hadamard stage keeps +0.427 ns at 150 MHz
+  (+0.480 ns in 2.3). The repeater stands where the stage's rule puts it, beside the SRAM clock buffer nearest
+  the tap, and no other place was tried.
 * The sign-off's RTL check of the block leaves some compare points of the squarer to 20,000 random cycles
-  instead of a proof: 15 of 9,848 in 2.3 at both clocks (signoff-15), all in
+  instead of a proof: 16 of 9,848 in 2.4 at both clocks (signoff-16), all in
   u_detector.u_floor.u_squarer.cross_product. The own check squarer-equiv proves the squarer synthesized alone
   equal to its RTL, but not the squarer's cells inside the block's netlist.
 * The clock-trunk report judges every shape of a trunk, the router's patches included, and its spacing to
   every other net at twice the minimum (0.42 um on Metal4 and Metal5). A router's patch on the landing of a via
-  that stands on the trunk's own pin, below Metal4, passes with that via stack as pin access. Both levels of 2.3
+  that stands on the trunk's own pin, below Metal4, passes with that via stack as pin access. Both levels of 2.4
   pass it (0 failed), and the hand-off stops on a failed report. The tops of the replaced releases 1.0 to 2.0
   fail it, as the pending list details.
 * The bench cannot reach a saturated ERASED_COUNT, so the rule that period_erased is set then too is
   checked by the model's own test alone, and a delay of a core cycle or two on bit 6's way to ring_irq would
   pass the bench, because ring_irq may move at the third or fourth ring edge.
 * LOST_BLOCKS saturation is not reached by the bench; the model's self-test covers it.
-* Releases 1.0 to 2.2 misjudge some range profiles, as the table of fixes gives. Release 2.3 judges every
+* Releases 1.0 to 2.2 misjudge some range profiles, as the table of fixes gives. Release 2.4, as 2.3, judges every
   profile by its own period for every input that the compressor contract allows, the rest of a profile cut by
   a core reset included. The contract asks the compressor to raise each first bin no later than the strobe of
   period q + 16, and to be reset with both resets; a compressor that raises a first bin later may have it

@@ -12,7 +12,7 @@ Top-level ports
 port                                   dir     edge   meaning
 =====================================  ======  =====  =========================================================
 clk                                    in      north  core clock, 137.5 MHz (7.2727 ns), or 150 MHz (6.6666 ns)
-                                                      for the derivative; release 2.3 runs at either
+                                                      for the derivative; release 2.4 runs at either
 rst_n                                  in      north  core reset, active low, asynchronous assertion
 test_mode                              in      north  1 bypasses the reset synchronizers
 scan_en                                in      north  1 shifts the scan chains and opens every clock gate

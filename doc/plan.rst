@@ -11,12 +11,13 @@ streams the result to the Doppler block. A scheduler keeps interference counts f
 and tells the transmit sequencer when to hop.
 
 The block is built on IHP SG13G2 for an AEC-Q100 Grade 1 part and closed at the slow corner (1.08 V, 125 C)
-with clk at 137.5 MHz, and at 150 MHz for a derivative of the transceiver. Release 2.3 serves both clocks: one
-layout of each level, closed at 150 MHz and signed off at 137.5 MHz and at 150 MHz (the section on release 2.3).
-Releases 1.0 to 2.2 misjudge some range profiles, so that a chip decodes another period's data (the sections on
-releases 2.1 to 2.3), and release 2.3 replaces them. Ports, registers and the contracts with the neighbouring
-blocks are in the interface document (markhor-idm interface). This document gives the behaviour, the arithmetic
-and the physical plan.
+with clk at 137.5 MHz, and at 150 MHz for a derivative of the transceiver. Release 2.4 serves both clocks: one
+layout of each level, closed at 150 MHz and signed off at 137.5 MHz and at 150 MHz (the sections on releases 2.3
+and 2.4). Releases 1.0 to 2.2 misjudge some range profiles, so that a chip decodes another period's data (the
+sections on releases 2.1 to 2.3), release 2.3's partition drives its SRAM clock buffers over the transition
+limit of clock paths (the section on release 2.4), and release 2.4 replaces them. Ports, registers and the
+contracts with the neighbouring blocks are in the interface document (markhor-idm interface). This document
+gives the behaviour, the arithmetic and the physical plan.
 
 Levels, clocks and modes
 ------------------------
@@ -27,7 +28,7 @@ item               name            notes
 top level          markhor_idm     L-shaped, four partitions and one single-port 256x32 SRAM
 partition          idm_channel     hardened once, placed four times as u_chan0 to u_chan3
 core clock         clk             137.5 MHz (7.2727 ns) in func, or 150 MHz (6.6666 ns) for the
-                                   derivative, release 2.3 at either; 25 MHz (40 ns) in shift
+                                   derivative, release 2.4 at either; 25 MHz (40 ns) in shift
 ring clock         ring_clk        25 MHz (40 ns) in both modes, asynchronous to clk
 modes              func, shift     shift holds scan_en and test_mode at 1
 core reset         rst_n           active low, asserted asynchronously, released through a synchronizer
@@ -939,7 +940,7 @@ function (ID version 3, STATUS and IRQ_MASK bits 5 and 6, LOST_BLOCKS) closed at
 rounded down) at the same corner, derates and uncertainty, and it drops into 1.3's place on the chip: the top's
 outline, ports, pins and pin order are 1.3's, and the partition's outline and pins are 1.2's, so the top's
 floorplan keeps its partitions where they were. Both levels are synthesized, placed and routed again from 1.3's
-sources. Release 2.3, laid out by this grade's flow, serves at 137.5 MHz as well (its section).
+sources. Releases 2.3 and 2.4, laid out by this grade's flow, serve at 137.5 MHz as well (their sections).
 
 Targets
 ~~~~~~~
@@ -1322,3 +1323,93 @@ The layouts, clock trees and hold margins are those of 150 MHz: clock skew, inse
 unchanged, and hold is the same to the picosecond. Setup gains the 0.606 ns of the longer period on paths
 between registers; on paths from and to the partition's ports it gains 0.296 ns, since their budgets, half the
 cycle less the uncertainty, grow by 0.31 ns.
+
+Release 2.4: the SRAM clock tap
+-------------------------------
+
+Release 2.4 is release 2.3 with a repeater on the partition's SRAM clock tap. In 2.3's partition the SRAM tap
+buffer, which takes the four SRAMs' clock from the root net of the tree at the north-west corner, drove both
+SRAM clock buffers in the channels of the SRAM stack over one net. The router took that net down the west edge
+and round the east side of the stack, 3.0 mm of trunk wire for one buf_8, and the SRAM clock buffers' inputs
+came to 0.58 and 0.54 ns at the slow corner and 0.47 ns at typ, over the 0.45 ns limit of clock paths, in both
+modes. The function, RTL, bench, clocks, corner, margins, outlines, ports, pins, pin order and trunk rule are
+2.3's. Both levels are laid out once more from 2.3's sources by the grade's flow (make r24-final).
+
+Change
+~~~~~~
+
+The routed repair stage runs 2.3's repairs and then measures the clock network on its extracted wires. Each
+SRAM tap net with a pin over 0.30 ns at the slow corner gets a buf_8 beside the load nearest the tap's driver,
+which takes over all the net's loads: the tap's wire then ends in the channel of the upper SRAM pair, and the
+repeater drives both SRAM clock buffers from there. The flow's wires read the sign-off's transition on that net
+1.21 times lower (0.48 ns for 0.58 ns), so 0.30 ns leaves a third of the limit. Decap cells within 10 um make
+room for the repeater, every other cell keeps its place, and both nets are routed again under the trunk rule
+with the routing stage's via stacks at their pins, followed by the routed stage's trunk repairs. The router also
+routed five signal nets beside them again; no other net of the partition's DEF changed. A clock pin
+over the constraints' own limit on any other net stops the stage. Up to that stage the partition's databases
+are 2.3's byte for byte.
+
+============================================  =================  =================
+SRAM clock, flow's wires, slow corner         2.3                2.4
+============================================  =================  =================
+sram_clock_buffer7573/A transition            0.476 ns           0.20 ns
+sram_clock_buffer7574/A transition            0.448 ns           0.15 ns
+repeater's input transition                                      0.24 ns
+arrival at sram_clock_buffer7573/X            0.988 ns           1.084 ns
+arrival at sram_clock_buffer7574/X            0.959 ns           1.014 ns
+============================================  =================  =================
+
+The SRAMs' clock comes 0.055 to 0.096 ns later at the slow corner, and the read of the lowest SRAM into the
+Hadamard stage's capture registers, the partition's worst path between registers, loses 0.053 ns at the
+sign-off at 150 MHz (+0.480 ns in 2.3, +0.427 ns in 2.4). The partition's worst setup path is still the
+recovery of rst_n (+0.2315 ns at 150 MHz) and its worst hold still the port path of rp_data[3] (+0.068 ns). The
+partition's timing models differ from 2.3's only in the sixth decimal of a few load indices, but synthesis
+gives the top another netlist from them, and the top is laid out anew.
+
+Clock-path transitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints limit the transition of data pins to 0.9 ns and that of clock paths to 0.45 ns. The sign-off's
+electrical check judges the first alone (pending list), and an own check judges both: every pin of each level,
+in both modes at the three corners, on the wires and effective constraints of the level's sign-off run (make
+clock-slew-check). It fails 2.3's partition on the two SRAM clock buffers' inputs and on nothing else (make
+clock-slew-fault: 0.5819 and 0.5422 ns at slow, 0.4702 ns at typ).
+
+Results
+~~~~~~~
+
+Both levels were signed off at both clocks on a clean checkout (signoff-16): at 137.5 MHz against the
+specification's 137.5 MHz limits with the 137.5 MHz constraints, port budgets of 3.53 ns and the bench at
+7.2727 ns, and at 150 MHz against the grade's, with every own check of each clock, the clock-slew check among
+them. The same layouts, abstracts, netlists, timing models and wires serve both clocks.
+
+===============================  ==========================  ==========================  =====================
+figure                           idm_channel                 markhor_idm                 run
+===============================  ==========================  ==========================  =====================
+setup / hold at 150 MHz          +0.232 / +0.068 ns          +0.206 / +0.106 ns          signoff-16
+setup / hold at 137.5 MHz        +0.528 / +0.068 ns          +0.812 / +0.106 ns          signoff-16
+path that sets setup             rst_n into the Hadamard     u_chan0's dec_last into
+                                 stage's capture_use[1]      u_dec_slice0
+                                 (recovery)
+period that the slack implies    6.435 ns (155.4 MHz)        6.460 ns (154.8 MHz)        signoff-16
+flat timing of the top           (in the top's figure)       setup +0.239 / +0.773 ns    own checks, signoff-16
+                                                             (150 / 137.5 MHz), hold
+                                                             +0.075 ns (fast corner)
+worst transition, clock paths    0.309 ns of 0.45 ns         0.366 ns of 0.45 ns         own checks, signoff-16
+worst transition, data           0.660 ns of 0.9 ns          0.853 ns of 0.9 ns          signoff-16
+clock trunks                     0 failed of 125 nets        0 failed of 180 nets        own checks, signoff-16
+flop skew, slow / fast           0.241 / 0.176 ns            0.169 / 0.072 ns            own checks, signoff-16
+static IR drop, 150 / 137.5 MHz  0.141% / 0.129% of 2.0%     0.468% / 0.429% of 1.0%     signoff-16
+power, workload at typ           21.67 / 19.86 mW            113.08 / 103.68 mW          signoff-16
+placed cells                     18,828                      20,913                      signoff-16
+spare clusters                   27 (28 by the rule, within  32 (32 by the rule)         own checks, signoff-16
+                                 one)
+verdict                          SIGNOFF PASS at both        SIGNOFF PASS at both        signoff-16,
+                                 clocks, and with --release  clocks, and with --release  release-137-16
+                                 at 137.5 MHz                at 137.5 MHz
+===============================  ==========================  ==========================  =====================
+
+The top was laid out anew, so its figures moved against 2.3's: its clock tree reaches its registers 0.37 ns
+earlier at the slow corner (mean 2.310 ns, 2.683 ns in 2.3) and the partitions' clk pins at 0.705 ns (1.046 ns),
+its setup at 150 MHz is +0.206 ns (+0.291 ns) on the same kind of path, and the sign-off's RTL check leaves 16
+compare points of the squarer to random cycles (15 in 2.3).

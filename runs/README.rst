@@ -194,6 +194,42 @@ release-137-15   2.3 both     --release of both 137.5 MHz configurations on the 
                               2.2's RTL pass again, 51 min
 ci-23d           all          .ci/run on a clean clone of aaca380: 41 passed, 0 failed in 1,898 s
 ci-23e           all          .ci/run on a clean clone of 892a1c4: 41 passed, 0 failed in 2,115 s
+probe-23         2.3 part.    --only parasitics,electrical of idm_channel_cut_profiles on the project build of d1ca28b:
+                              electrical passes, worst slew rebuffer4313/A 0.6597 ns against 0.9; the SRAM clock
+                              buffers' inputs are not judged against the clock-path limit of 0.45 ns
+trial-24a        2.4 part.    the repeater stage on a copy of 2.3's routed partition: 0.476 / 0.448 ns to 0.19 /
+                              0.15 ns, but a Metal4 piece off the trunk rule at an SRAM's north edge after four
+                              routing runs; the stage then took the routing stage's SRAM-edge blockages
+trial-24b        2.4 part.    the same with the blockages: 0 nets off the rule after three runs, flow's final slacks
+                              within 4 ps of 2.3's, 0 markers, electrical report empty
+build-24a        2.4 both     make r24-final: the partition built (DEF md5 fbba4fc0); the top's stage stopped on six
+                              clock pins at 0.354 to 0.381 ns on the flow's wires, over the stage's 0.30 ns target
+                              but under the limit and on no SRAM tap net; the stage now repeats only SRAM tap nets
+build-24b        2.4 both     make r24-final r24-views with that stage: top DEF md5 fc33319c, partition unchanged
+probe-24         2.4 part.    --only parasitics,electrical,slack,routing,antenna,drc,lvs on build-24b: all pass,
+                              setup +0.232 ns, hold +0.068 ns at 150 MHz
+probe-24t        2.4 top      --only parasitics,electrical,slack,clocks on build-24b: all pass
+slewcheck-24     2.4 both     the clock-slew check on probe-24 and probe-24t: every item passes; worst clock pin
+                              0.309 ns (partition), 0.366 ns (top) at the slow corner
+slewfault-1      2.3 part.    make clock-slew-fault: the check fails 2.3's partition at 150 MHz on
+                              sram_clock_buffer7573/A (0.5819 ns slow, 0.4702 ns typ) and 7574/A (0.5422 ns slow),
+                              in both modes, and on nothing else, as it must
+slewfault-137    2.3 part.    the same check on a run of idm_channel_cut_profiles_137mhz: the same four failures
+ci-24a           all          .ci/run on a clean clone of 688068d: 45 passed, 0 failed in 2,557 s
+signoff-16a      2.4 both     make signoff SIGNOFF_FLAGS=--record on a clean clone of 688068d: no whole run ran (the
+                              configuration lists were empty), so the own checks that read the runs failed; the
+                              clock-free checks, clock-slew-fault and the runs on the replaced releases' RTL passed
+handoff-24       2.4 both     make handoff and handoff-150mhz on the project build at 253baf0: 50 files each, exit 0;
+                              worst clk setup in the hand-off reports +0.675 / +0.816 ns (137.5 MHz), +0.260 /
+                              +0.210 ns (150 MHz), top / partition
+signoff-16       2.4 both     make signoff SIGNOFF_FLAGS=--record on the clone of signoff-16a brought to 253baf0:
+                              201 min, SIGNOFF PASS at both levels at 137.5 MHz (31 and 32 checks) and at 150 MHz
+                              (31 and 32); every own check of 2.4 at both clocks, the clock-slew check and its
+                              fault and the runs on the replaced releases' RTL pass
+release-137-16   2.4 both     --release of both 137.5 MHz configurations: on a clean clone of ffce28e reading
+                              signoff-16's build: SIGNOFF PASS at both (32 and 33 checks, record 16 of 16 and 17 of
+                              17), 77 min
+ci-24b           all          .ci/run on a clean clone of ffce28e: 45 passed, 0 failed in 2,385 s
 ===============  ===========  =======================================================================================
 
 Records:
@@ -236,6 +272,9 @@ Records:
   run signoff-14, the surviving mutants and the release runs release-2.3-14.
 - release-2.3-137mhz.rst: release 2.3 signed off at 137.5 MHz: the runs of the faults on the replaced
   releases' RTL, the clean-checkout run signoff-15 at both clocks and the release runs release-137-15.
+- release-2.4.rst: release 2.3's SRAM clock net over the transition limit of clock paths, the own clock-slew
+  check and its fault, the repeater stage of 2.4, the clean-checkout run signoff-16 at both clocks and the
+  release runs release-137-16.
 - reports/: summary lines of the sign-off runs.
 
 Pictures: idm_channel_1.2_spares.png and markhor_idm_1.2_spares.png (the spare clusters of 1.2, from
@@ -244,4 +283,5 @@ all of route-06 (the build of signoff-05); idm_channel_2.0_routed.png and markho
 build of signoff-11; idm_channel_2.1_routed.png and markhor_idm_2.1_routed.png (make r21-pictures), the layouts
 of signoff-12; idm_channel_2.2_routed.png and markhor_idm_2.2_routed.png (make r22-pictures), the layouts of
 signoff-13; idm_channel_2.3_routed.png and markhor_idm_2.3_routed.png (make r23-pictures), the layouts of
-signoff-14.
+signoff-14; idm_channel_2.4_routed.png and markhor_idm_2.4_routed.png (make r24-pictures on build-24b), the
+layouts of signoff-16.
